@@ -5,6 +5,11 @@ set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLO
 set block [ord::get_db_block]
 set stage_notes {}
 
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
 proc note_slack {when} {
   foreach corner $::env(CORNERS) {
     set scene [sta::find_scene $corner]
@@ -20,10 +25,12 @@ foreach corner $::env(CORNERS) {
 note_slack "routed, before repair"
 
 # The repair only swaps threshold flavours, which share every cell's outline
-# and pins, so the routing stands as it is. A detailed route after a change of
-# cells or nets took as long as the first one on the pipe.
+# and pins, so the routing can stand as it is. A detailed route after a change
+# of cells or nets took as long as the first one on the pipe.
 # The global router follows every swap once the database has guides, and
-# crashes in a swap unless it was started first.
+# crashes in a swap unless it was started first. Ending it destroys the wires
+# of every net on a swapped cell, so this session only lists the swaps, and
+# eco_apply.tcl makes them on the routed database.
 global_route -start_incremental
 
 # SETUP
@@ -77,10 +84,20 @@ for {set round 0} {$round < 6} {incr round} {
   }
 }
 lappend stage_notes [format "threshold swaps for hold %4d" $swaps]
-global_route -end_incremental
 
-global_connect
-write_db $::env(LEVEL_DIR)/eco.odb
-
-# REPORTS
-source $::env(FLOW_DIR)/report_corners.tcl
+# SWAP LIST
+set added [expr {[llength [$block getInsts]] - [dict size $masters]}]
+if {$added != 0} {
+  error "the repair changed the cell count by $added; only threshold swaps are allowed here"
+}
+set out [open $::env(LEVEL_DIR)/eco_swaps.txt w]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ne [dict get $masters [$inst getName]]} {
+    puts $out [list [$inst getName] $master]
+  }
+}
+close $out
+set out [open $::env(LEVEL_DIR)/eco_notes.txt w]
+puts $out [join $stage_notes \n]
+close $out

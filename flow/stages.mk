@@ -58,7 +58,7 @@ ROUTE_INPUTS = $(call values,TOOLS DONT_USE CELL_PAD MIN_LAYER MAX_LAYER CLOCK_M
                flow/stages.mk flow/open_corners.tcl flow/route.tcl flow/report_corners.tcl $(LEVEL_DIR)/cts.stamp
 ECO_INPUTS = $(call values,TOOLS DONT_USE CELL_PAD MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER CORNERS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ROUTE_THREADS) \
               $(SDC_FUNC) $(SS_LIBS) $(FF_LIBS) $(MACRO_LIBS) $(EXTRA_LIBS) $(EXTRA_FF_LIBS) $(RC_TCL) $(RCX_RULES) \
-              flow/stages.mk flow/open_corners.tcl flow/eco.tcl flow/report_corners.tcl $(LEVEL_DIR)/route.stamp
+              flow/stages.mk flow/open_corners.tcl flow/eco.tcl flow/eco_apply.tcl flow/report_corners.tcl $(LEVEL_DIR)/route.stamp
 FINAL_INPUTS := $(call values,TOOLS FILL_CELLS GDS_ALLOW_EMPTY) $(CELL_GDS) $(MACRO_GDS) $(KLAYOUT_TECH) \
                 flow/stages.mk flow/final.tcl $(LEVEL_DIR)/eco.stamp
 VIEWS_INPUTS := $(call values,TOOLS) $(SDC_VIEWS) $(TT_LIBS) flow/stages.mk flow/views.tcl $(LEVEL_DIR)/final.stamp
@@ -126,11 +126,12 @@ route: cts
 	  STAGE=route INPUT_DB=$(LEVEL_DIR)/cts.odb $(OPENROAD) flow/route.tcl && cat $(LEVEL_DIR)/route.rpt)
 
 # ECO
-# Timing is repaired once more on the extracted routes, and only the nets
-# that the repair touched are routed again.
+# Timing is repaired once more on the extracted routes by threshold swaps.
+# One session finds them, a second makes them on the routed database.
 eco: route
 	$(call stage,eco,$(ECO_INPUTS),$(LEVEL_DIR)/eco.odb $(LEVEL_DIR)/eco.rpt, \
-	  STAGE=eco INPUT_DB=$(LEVEL_DIR)/route.odb $(OPENROAD) flow/eco.tcl && cat $(LEVEL_DIR)/eco.rpt)
+	  STAGE=eco INPUT_DB=$(LEVEL_DIR)/route.odb $(OPENROAD) flow/eco.tcl && \
+	  STAGE=eco INPUT_DB=$(LEVEL_DIR)/route.odb $(OPENROAD) flow/eco_apply.tcl && cat $(LEVEL_DIR)/eco.rpt)
 
 # FINISH
 # The GDS is streamed as the kit's own flow does it: KLayout reads the DEF

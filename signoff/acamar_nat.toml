@@ -8,7 +8,6 @@ pipe_slow = "build/bind_pipe/bind_pipe.lib"
 pipe_typical = "build/bind_pipe/bind_pipe_TT.lib"
 pipe_fast = "build/bind_pipe/bind_pipe_FF.lib"
 
-# The flow writes synth.v. The routed database and GDS come from stages that are not built yet.
 [files]
 synth = "build/acamar_nat/synth.v"
 odb = "build/acamar_nat/final.odb"
@@ -55,8 +54,7 @@ model = ["$FLOW_HOME/platforms/asap7/verilog/fakeram7_256x256.v"]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.sv"]
 
-# The pipe's abstract and its slow view are written from the placed block. The typical and fast views
-# and the routed GDS are not built yet.
+# The pipe's abstract and its three views are written from its final database.
 [[macro]]
 name = "bind_pipe"
 lef = "build/bind_pipe/bind_pipe.lef"
