@@ -41,6 +41,10 @@ MAX_LAYER := M7
 CTS_SCRIPT := flow/cts_acamar_nat.tcl
 PIPE_INSERTION := $(BUILD)/bind_pipe/tree_insertion.txt
 
+# ROUTING
+# The top's detailed route runs after the pipe's, with the machine to itself.
+ROUTE_THREADS := 14
+
 # The placed abstract has an ideal clock. From the tree on, the top reads the
 # pipe's tree views instead, which count its insertion delay, until the
 # routed views exist.

@@ -41,15 +41,26 @@ note_slack "at global route"
 # The tree's placement estimate missed the routed delay of the long nets to
 # the SRAM pins by about 120 ps on the pipe (run route-5), so timing is
 # repaired again on the global routes before the detailed route.
+proc repair_on_routes {congestion_report} {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes 10
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  global_route -start_incremental
+  detailed_placement -max_displacement {100 100}
+  global_route -end_incremental -congestion_report_file $::env(LEVEL_DIR)/$congestion_report
+  global_connect
+  estimate_parasitics -global_routing
+}
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes 10
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-global_route -start_incremental
 set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
-detailed_placement -max_displacement {100 100}
-global_route -end_incremental -congestion_report_file $::env(LEVEL_DIR)/route_congestion_repair.rpt
-global_connect
-estimate_parasitics -global_routing
+repair_on_routes route_congestion_repair.rpt
+note_slack "after first repair on global routes"
+
+# Rerouting the legalized buffers also rips up and detours nets whose pins
+# did not move, clock nets among them. On the pipe this cost 359 ps of setup
+# and up to 66 ps of hold (run pipe-4), so timing is repaired once more on
+# the new routes. That gave +8.5 ps of setup at SS and +9.5 ps of hold at FF
+# at global route, for 858 buffers against 523.
+repair_on_routes route_congestion_repair_2.rpt
 note_slack "after repair on global routes"
 
 # ANTENNAS

@@ -2,7 +2,7 @@
 include = ["signoff/bind_pipe.limits.toml", "power/bind_pipe_sources.toml"]
 design = "designs/bind_pipe.json"
 
-# The flow writes synth.v now. The routed database and GDS come from stages that are not built yet.
+# The flow writes every file named here.
 [files]
 synth = "build/bind_pipe/synth.v"
 odb = "build/bind_pipe/final.odb"
