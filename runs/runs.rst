@@ -149,6 +149,16 @@ row says otherwise. Overflow and DRC count are n/a before routing.
      - 2 router violations after 40 passes, 864 open nets in the GDS
      - 236.4 x 115.0 um, 49.4% placed
      - d602d54 and the ECO stage of the record's commit (RTL ab5001d)
+   * - pipe-5
+     - bind_pipe
+     - final, GDS, views, whole signoff run (fails)
+     - -29.4 ps (extracted)
+     - -82.8 ps
+     - -32.0 ps at FF (extracted)
+     - 0
+     - 2 router violations after 40 passes, 1 in signoff's deck
+     - 236.4 x 115.0 um, 49.4% placed
+     - ed172b1 (RTL ab5001d)
    * - top-9
      - acamar_nat
      - tree, global route; detailed route stopped (DRT-0255)
@@ -234,6 +244,8 @@ Records
 - ``acamar_nat_cts_1.rst``: run top-cts-1, the top's first clock tree and port skew (finding R8).
 - ``bind_pipe_route_2.rst``: run pipe-4, the pipe on its routed outline through repair on global
   routes, detailed route, the threshold-swap ECO, fill and GDS, and its whole signoff run.
+- ``bind_pipe_signoff_2.rst``: run pipe-5, the ECO stage that keeps the routes, its whole signoff
+  run, and the setup lost to the reroute after repair on global routes.
 - ``acamar_nat_route_1.rst``: run top-9, the top on its derived outline through placement, the tree
   with copied clock gates and global route, up to the first detailed route.
 

@@ -5,10 +5,10 @@ bind_pipe,core_area_um2,26776.8
 bind_pipe,die_area_um2,27190.7
 bind_pipe,excepted_endpoints,0
 bind_pipe,exceptions,2
-bind_pipe,hold_slack_ns,-0.058475
+bind_pipe,hold_slack_ns,-0.032026
 bind_pipe,period_ns,0.943
-bind_pipe,power_mw,49.0444
-bind_pipe,setup_slack_ns,-0.007866
+bind_pipe,power_mw,49.3375
+bind_pipe,setup_slack_ns,-0.029358
 bind_pipe,synth_cells,12294
 bind_pipe,timed_endpoints,10298
-bind_pipe,wire_length_um,258561
+bind_pipe,wire_length_um,277018
