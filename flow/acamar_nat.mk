@@ -44,6 +44,10 @@ PIPE_INSERTION := $(BUILD)/bind_pipe/tree_insertion.txt
 # ROUTING
 # The top's detailed route runs after the pipe's, with the machine to itself.
 ROUTE_THREADS := 14
+# The top skips repair on global routes. There, setup repair stops on the
+# don't-touch nets between the pipes and their clamps (ODB-0373), and in run
+# top-9, before the clamps were held, it gained 3 ps.
+REPAIR_ON_ROUTES := 0
 
 # The placed abstract has an ideal clock. From the tree on, the top reads the
 # pipe's tree views instead, which count its insertion delay, until the

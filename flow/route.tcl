@@ -50,18 +50,20 @@ proc repair_on_routes {congestion_report} {
   global_connect
   estimate_parasitics -global_routing
 }
-repair_design
-set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
-repair_on_routes route_congestion_repair.rpt
-note_slack "after first repair on global routes"
+if {$::env(REPAIR_ON_ROUTES)} {
+  repair_design
+  set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
+  repair_on_routes route_congestion_repair.rpt
+  note_slack "after first repair on global routes"
 
-# Rerouting the legalized buffers also rips up and detours nets whose pins
-# did not move, clock nets among them. On the pipe this cost 359 ps of setup
-# and up to 66 ps of hold (run pipe-4), so timing is repaired once more on
-# the new routes. That gave +8.5 ps of setup at SS and +9.5 ps of hold at FF
-# at global route, for 858 buffers against 523.
-repair_on_routes route_congestion_repair_2.rpt
-note_slack "after repair on global routes"
+  # Rerouting the legalized buffers also rips up and detours nets whose pins
+  # did not move, clock nets among them. On the pipe this cost 359 ps of setup
+  # and up to 66 ps of hold (run pipe-4), so timing is repaired once more on
+  # the new routes. That gave +8.5 ps of setup at SS and +9.5 ps of hold at FF
+  # at global route, for 858 buffers against 523.
+  repair_on_routes route_congestion_repair_2.rpt
+  note_slack "after repair on global routes"
+}
 
 # ANTENNAS
 # The kit's technology LEF has no antenna rules and its library no diode, so

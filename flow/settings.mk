@@ -70,6 +70,7 @@ HOLD_MARGIN := 10
 # The detailed route runs with the machine to itself.
 ROUTE_THREADS := 12
 ROUTE_ADJUSTMENT := 0.15
+REPAIR_ON_ROUTES := 1
 
 # ECO
 # The last repair sees extracted wires, so it works to a smaller margin.
