@@ -72,9 +72,9 @@ check_antennas -report_file $::env(LEVEL_DIR)/route_antenna_global.rpt
 
 # DETAILED ROUTE
 # Run route-5 came clean after 30 passes. A later run hung inside pass 48 with two
-# violations left, so the router stops at 40 passes and the count is reported.
+# violations left, so the router stops at ROUTE_PASSES (40) and the count is reported.
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $::env(LEVEL_DIR)/route_drc.rpt -droute_end_iter 40 -verbose 1
+detailed_route -output_drc $::env(LEVEL_DIR)/route_drc.rpt -droute_end_iter $::env(ROUTE_PASSES) -verbose 1
 set_thread_count $::env(THREADS)
 set violations [drt::detailed_route_num_drvs]
 lappend stage_notes [format "router violations   %8d" $violations]

@@ -71,6 +71,7 @@ HOLD_MARGIN := 10
 ROUTE_THREADS := 12
 ROUTE_ADJUSTMENT := 0.15
 REPAIR_ON_ROUTES := 1
+ROUTE_PASSES := 40
 
 # ECO
 # The last repair sees extracted wires, so it works to a smaller margin.
