@@ -48,9 +48,10 @@ ROUTE_THREADS := 14
 # don't-touch nets between the pipes and their clamps (ODB-0373), and in run
 # top-9, before the clamps were held, it gained 3 ps.
 REPAIR_ON_ROUTES := 0
-# The router's first pass over the top took 32 minutes and left about 40,000
-# violations, so 40 passes would take hours. Until the top's congestion is
-# worked on, its runs to GDS stop after that pass, and the routing is not clean.
+# The router's first pass over the top took 42 minutes at 14 threads and left
+# 52,889 violations, so 40 passes as on the pipe would take many hours. Until the top's
+# congestion is worked on, its runs to GDS stop after pass 1 (the router
+# counts from pass 0), and the routing is not clean.
 ROUTE_PASSES := 1
 
 # The placed abstract has an ideal clock. From the tree on, the top reads the

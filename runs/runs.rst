@@ -169,6 +169,16 @@ row says otherwise. Overflow and DRC count are n/a before routing.
      - n/a
      - 525.1 x 505.2 um, 48.1% placed, 48.8% after the tree
      - b133f31 (RTL ab5001d)
+   * - top-10
+     - acamar_nat
+     - detailed route, two passes
+     - -325.3 ps (extracted)
+     - -140,220 ps
+     - -64.6 ps at FF (extracted)
+     - 0
+     - 15,902 router violations after pass 1
+     - 525.1 x 505.2 um, 48.8% after the tree
+     - ed172b1 to the tree, route stage of 7554697 (RTL ab5001d with R23)
 
 Synthesis of the same runs:
 
@@ -248,6 +258,8 @@ Records
   run, and the setup lost to the reroute after repair on global routes.
 - ``acamar_nat_route_1.rst``: run top-9, the top on its derived outline through placement, the tree
   with copied clock gates and global route, up to the first detailed route.
+- ``acamar_nat_route_2.rst``: run top-10, the top through detailed route, with the clamps fixed and
+  the spine SRAMs on tracks.
 
 The RTL changed between the top runs, so their timing is not a comparison of the outline alone.
 
@@ -260,4 +272,5 @@ for runs pipe-1 and top-3. ``acamar_nat_place_first.png`` was drawn by the same 
 the database of run top-1, kept before the outline change. ``acamar_nat_place_6.png`` and
 ``bind_pipe_place_3.png`` are the copies for runs top-6 and pipe-3, and ``acamar_nat_place_8.png``
 for run top-8. ``acamar_nat_cts_9.png`` was drawn with the same two scripts from the tree database of
-run top-9. ``bind_pipe_final_4.png`` shows the filled pipe of run pipe-4.
+run top-9. ``bind_pipe_final_4.png`` shows the filled pipe of run pipe-4, and ``acamar_nat_cts_10.png`` the
+tree database of run top-10.

@@ -6,26 +6,27 @@ downstream IPv4 headers at 530 Mpps each way, and plans tunnel fragments. It is 
 1.06 GHz (SS, 0.63 V, 100 C) as a top level `acamar_nat` that places four copies of the hardened
 partition `bind_pipe`, with 35 SRAM macros. Pipes 2 and 3 sit on the switchable rail VDD_PIPE.
 
-![Top level after its clock tree (run top-9)](runs/img/acamar_nat_cts_9.png)
+![Top level after its clock tree (run top-10)](runs/img/acamar_nat_cts_10.png)
 
 The design is not signed off. The RTL is frozen (see the plan, RTL freeze and outlines), with one
-change since, the fix of finding R23. The pipe went through the committed flow to GDS and its first
-whole `signoff` run on it (run pipe-4), which fails: 864 nets are open after the ECO stage's
-threshold swaps, setup misses by 7.9 ps at SS, hold by 58.5 ps at FF, and static IR reads 0.93%
-against 0.6%. The top, on its derived 524 x 504 um outline, went through placement, its clock tree
-and global route (run top-9), and its detailed route stopped on an SRAM clock pin between M4 tracks;
-the floorplan fix is in, not yet routed. So the top has no GDS and no whole `signoff` run. The table
-gives the state of each target with the run or check that measured it (runs are recorded in
-`runs/`). Bench, coverage and mutant figures come from `signoff run --only bench,coverage,mutants`
-on commit 6f6de18.
+change since, the fix of finding R23. The pipe went through the committed flow to GDS and a whole
+`signoff` run (run pipe-5), which fails: setup misses by 29.4 ps at SS, hold by 32.0 ps at FF,
+211 pins break the slew limit, one V5 spacing is left, and static IR reads 0.93% against 0.6%. The
+grid and route-stage fixes for the IR drop and for the setup lost on global routes are committed but
+not yet built. The top went through placement, its clock tree and two passes of detailed route
+(run top-10), which left 15,902 router violations in the cell cluster west of the spine SRAMs;
+setup misses by 325.3 ps at SS and hold by 64.6 ps at FF. The top has no GDS and no whole
+`signoff` run yet. The table gives the state of each
+target with the run or check that measured it (runs are recorded in `runs/`). Bench, coverage and
+mutant figures come from `signoff run --only bench,coverage,mutants` on commit 6f6de18.
 
 ## Targets
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clk at SS, pipe | 0.943 ns | +3.7 ps placed, +15.4 ps after the tree, -254.0 ps routed, -7.9 ps after the ECO stage (signoff, extracted); hold -58.5 ps at FF (not met) | run pipe-4 |
-| clk at SS, top | 0.943 ns | -134.3 ps placed (ideal clock), -183.5 ps after the tree, -166.3 ps at global route (not met) | run top-9 |
-| Port skew at SS and FF (finding R8) | 47 ps | -60.9 to +116.7 ps at SS, -31.4 to +70.2 ps at FF around the mean (not met) | run top-9 |
+| clk at SS, pipe | 0.943 ns | +3.7 ps placed, +15.4 ps after the tree, -254.0 ps routed, -29.4 ps after the ECO stage (signoff, extracted); hold -32.0 ps at FF (not met) | runs pipe-4, pipe-5 |
+| clk at SS, top | 0.943 ns | -44.7 ps placed (ideal clock), -396.9 ps after the tree, -325.3 ps routed (extracted, 15,902 router violations); hold -64.6 ps at FF (not met) | run top-10 |
+| Port skew at SS and FF (finding R8) | 47 ps | -40.0 to +119.1 ps at SS, -13.5 to +75.9 ps at FF around the mean (not met) | run top-10 |
 | Upstream rate, all pipes | 530 Mpps | 530.5 | top bench, `test=workload` |
 | Downstream rate, all pipes | 530 Mpps | 530.2 | top bench, `test=workload` |
 | Rates in half capacity | 265 Mpps | 265.2 up, 265.2 down | top bench, `test=half` |
@@ -82,4 +83,5 @@ at both levels, the pipe's flow through global placement with its constraint, ma
 floorplan and scan checks (and the check's bad inputs), `signoff run --early` on the pipe's placed
 database and the top's netlist, the pipe's scan shift, and the clamp and reset simulations with their
 damaged inputs. Open items stand in `signoff/pending`. `make signoff` has not yet been run whole:
-the top has not reached GDS.
+the top has not reached GDS. The top's detailed route stops after two passes (ROUTE_PASSES in
+`flow/acamar_nat.mk`), so its routing is not clean.
