@@ -258,7 +258,8 @@ proc add_buffer {name xy input_net} {
   lassign $xy x y
   $inst setLocation [expr {round($x * $units - [$master getWidth] / 2)}] [expr {round($y * $units - [$master getHeight] / 2)}]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  # A net that shares its driver's name stops Yosys from reading the netlist.
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm Y] connect $net
