@@ -171,10 +171,10 @@ row says otherwise. Overflow and DRC count are n/a before routing.
      - b133f31 (RTL ab5001d)
    * - top-10
      - acamar_nat
-     - detailed route, two passes
-     - -325.3 ps (extracted)
-     - -140,220 ps
-     - -64.6 ps at FF (extracted)
+     - final, GDS (two router passes); whole signoff run not finished
+     - -303.9 ps (extracted, after the ECO)
+     - -30,099 ps
+     - -60.7 ps at FF (extracted)
      - 0
      - 15,902 router violations after pass 1
      - 525.1 x 505.2 um, 48.8% after the tree
@@ -258,8 +258,8 @@ Records
   run, and the setup lost to the reroute after repair on global routes.
 - ``acamar_nat_route_1.rst``: run top-9, the top on its derived outline through placement, the tree
   with copied clock gates and global route, up to the first detailed route.
-- ``acamar_nat_route_2.rst``: run top-10, the top through detailed route, with the clamps fixed and
-  the spine SRAMs on tracks.
+- ``acamar_nat_route_2.rst``: run top-10, the top to GDS with two router passes, the own checks on
+  the final databases, and the part of its first whole signoff run that had reported.
 
 The RTL changed between the top runs, so their timing is not a comparison of the outline alone.
 

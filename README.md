@@ -15,8 +15,8 @@ change since, the fix of finding R23. The pipe went through the committed flow t
 grid and route-stage fixes for the IR drop and for the setup lost on global routes are committed but
 not yet built. The top went through placement, its clock tree and two passes of detailed route
 (run top-10), which left 15,902 router violations in the cell cluster west of the spine SRAMs;
-setup misses by 325.3 ps at SS and hold by 64.6 ps at FF. The top has no GDS and no whole
-`signoff` run yet. The table gives the state of each
+setup misses by 303.9 ps at SS and hold by 60.7 ps at FF after the ECO stage. It reached GDS,
+and its first whole `signoff` run had not finished when recorded (see the run record). The table gives the state of each
 target with the run or check that measured it (runs are recorded in `runs/`). Bench, coverage and
 mutant figures come from `signoff run --only bench,coverage,mutants` on commit 6f6de18.
 
@@ -25,7 +25,7 @@ mutant figures come from `signoff run --only bench,coverage,mutants` on commit 6
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | clk at SS, pipe | 0.943 ns | +3.7 ps placed, +15.4 ps after the tree, -254.0 ps routed, -29.4 ps after the ECO stage (signoff, extracted); hold -32.0 ps at FF (not met) | runs pipe-4, pipe-5 |
-| clk at SS, top | 0.943 ns | -44.7 ps placed (ideal clock), -396.9 ps after the tree, -325.3 ps routed (extracted, 15,902 router violations); hold -64.6 ps at FF (not met) | run top-10 |
+| clk at SS, top | 0.943 ns | -44.7 ps placed (ideal clock), -396.9 ps after the tree, -325.3 ps routed (extracted, 15,902 router violations), -303.9 ps after the ECO stage; hold -60.7 ps at FF (not met) | run top-10 |
 | Port skew at SS and FF (finding R8) | 47 ps | -40.0 to +119.1 ps at SS, -13.5 to +75.9 ps at FF around the mean (not met) | run top-10 |
 | Upstream rate, all pipes | 530 Mpps | 530.5 | top bench, `test=workload` |
 | Downstream rate, all pipes | 530 Mpps | 530.2 | top bench, `test=workload` |
@@ -34,7 +34,7 @@ mutant figures come from `signoff run --only bench,coverage,mutants` on commit 6
 | Lookup latency | 8 cycles | 4 | pipe bench, `test=workload` |
 | Cells, pipe / top | 22,000 / 17,000 (estimates) | 12,294 / 56,070 synthesized | runs pipe-3, top-6 |
 | Utilization, pipe / top | 54% / 48% | 49.4% (not met, the 54% outline does not route) / 48.1% placed | runs pipe-4, top-9 |
-| SLVT share, pipe / top | 32% | 14.9% / 6.4% after placement | runs pipe-4, top-9 |
+| SLVT share, pipe / top | 32% | 13.9% / 10.7% final | runs pipe-5, top-10 |
 | Coverage, lines and branches | 90% | pipe 100% / 100%, top 99.4% / 99.1% | `signoff run --only coverage` |
 | Mutants killed, top / pipe | signoff's bar | 26 of 30 (control 100%) / 30 of 30 (control 90%) | `signoff run --only mutants` |
 | Static IR, both levels added, at 1.25 x peak | 3% | 2.34% on VSS, 1.82% on VDD, 1.67% on VDD_PIPE (own estimate, placed, run top-6) | `make power-ir` |
@@ -83,5 +83,5 @@ at both levels, the pipe's flow through global placement with its constraint, ma
 floorplan and scan checks (and the check's bad inputs), `signoff run --early` on the pipe's placed
 database and the top's netlist, the pipe's scan shift, and the clamp and reset simulations with their
 damaged inputs. Open items stand in `signoff/pending`. `make signoff` has not yet been run whole:
-the top has not reached GDS. The top's detailed route stops after two passes (ROUTE_PASSES in
+the top's first whole run did not finish. The top's detailed route stops after two passes (ROUTE_PASSES in
 `flow/acamar_nat.mk`), so its routing is not clean.
