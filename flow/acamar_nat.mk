@@ -34,6 +34,11 @@ endif
 
 # PLACEMENT
 MAX_LAYER := M7
+# At 0.60 the top's cells gathered west of the spine SRAMs, and after two
+# router passes 10,719 of the 15,902 violations lay in six 50 um tiles there
+# (run top-10) while global route saw no overflow. The cells take about 14%
+# of the free core, so a lower target spreads them at little cost in wire.
+PLACE_DENSITY := 0.45
 
 # CLOCK TREE
 # The top's tree script gives the pipes and the SRAMs branches of their own

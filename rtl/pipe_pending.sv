@@ -198,9 +198,16 @@ module pipe_pending
 
   // CHECKS
   // With the test enable high every gated register loads at each edge, so the checks hold only in
-  // functional operation.
+  // functional operation. They start once rst_n has been low, because at the top the pipe's rst_n is
+  // a register of its own, which can come up released before the table has been cleared.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n && !test_enable) begin
+    if (rst_n && reset_seen && !test_enable) begin
       assert (!(write && !(|merge) && &pend_used));
       for (int e = 0; e < ENTRIES; e++) begin
         for (int f = e + 1; f < ENTRIES; f++) begin

@@ -1203,12 +1203,16 @@ module acamar_nat_tb;
     rst_n = 1'b0;
     ref_rst_n = 1'b0;
     model_reset();
-    clocks(10);
-    ref_rst_n = 1'b1;
-    clocks(2);
+    // ref_rst_n is held for its minimum of 4 ref_clk cycles and released after rst_n, so that the
+    // clk timeline of the timed cases stays as it was with a shorter ref_rst_n.
+    fork
+      #160.002 ref_rst_n = 1'b1;
+    join_none
+    clocks(12);
     release_rst();
     thru_checking = 1'b1;
     wait_ready();
+    wait (ref_rst_n);
   endtask
 
   // from reset to the given mode with every pipe powered
