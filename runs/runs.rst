@@ -179,6 +179,16 @@ row says otherwise. Overflow and DRC count are n/a before routing.
      - 15,902 router violations after pass 1
      - 525.1 x 505.2 um, 48.8% after the tree
      - ed172b1 to the tree, route stage of 7554697 (RTL ab5001d with R23)
+   * - pipe-6
+     - bind_pipe
+     - final, GDS, views, whole signoff run (open: clocks, electrical)
+     - +5.9 ps (extracted, after the ECO)
+     - 0.0 ps
+     - +8.1 ps at FF (extracted)
+     - 0
+     - 0 router violations after 8 passes, 0 in signoff's deck
+     - 236.4 x 115.0 um, 50.2% after the ECO
+     - 6876dcf
 
 Synthesis of the same runs:
 
@@ -260,6 +270,8 @@ Records
   with copied clock gates and global route, up to the first detailed route.
 - ``acamar_nat_route_2.rst``: run top-10, the top to GDS with two router passes, the own checks on
   the final databases, and the part of its first whole signoff run that had reported.
+- ``bind_pipe_signoff_3.rst``: run pipe-6, the pipe with the channel-end straps and the second repair
+  round, and its whole signoff run.
 
 The RTL changed between the top runs, so their timing is not a comparison of the outline alone.
 
@@ -273,4 +285,5 @@ the database of run top-1, kept before the outline change. ``acamar_nat_place_6.
 ``bind_pipe_place_3.png`` are the copies for runs top-6 and pipe-3, and ``acamar_nat_place_8.png``
 for run top-8. ``acamar_nat_cts_9.png`` was drawn with the same two scripts from the tree database of
 run top-9. ``bind_pipe_final_4.png`` shows the filled pipe of run pipe-4, and ``acamar_nat_cts_10.png`` the
-tree database of run top-10.
+tree database of run top-10. ``bind_pipe_final_6.png`` was drawn by ``flow/picture.py`` from the final
+DEF of run pipe-6.
