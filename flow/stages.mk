@@ -60,7 +60,8 @@ ECO_INPUTS = $(call values,TOOLS DONT_USE CELL_PAD MIN_LAYER MAX_LAYER CLOCK_MIN
               $(SDC_FUNC) $(SS_LIBS) $(FF_LIBS) $(MACRO_LIBS) $(EXTRA_LIBS) $(EXTRA_FF_LIBS) $(RC_TCL) $(RCX_RULES) \
               flow/stages.mk flow/open_corners.tcl flow/eco.tcl flow/eco_apply.tcl flow/report_corners.tcl $(LEVEL_DIR)/route.stamp
 FINAL_INPUTS := $(call values,TOOLS FILL_CELLS GDS_ALLOW_EMPTY) $(CELL_GDS) $(MACRO_GDS) $(KLAYOUT_TECH) \
-                flow/stages.mk flow/final.tcl $(LEVEL_DIR)/eco.stamp
+                flow/stages.mk flow/final.tcl flow/macro_gds.py $(LEVEL_DIR)/eco.stamp
+MERGE_GDS := $(foreach gds,$(MACRO_GDS),$(LEVEL_DIR)/merge_$(notdir $(patsubst %/,%,$(dir $(gds)))).gds)
 VIEWS_INPUTS := $(call values,TOOLS) $(SDC_VIEWS) $(TT_LIBS) flow/stages.mk flow/views.tcl $(LEVEL_DIR)/final.stamp
 
 VIEW_SESSION = NO_PORT_DRIVERS=1 INPUT_DB=$(LEVEL_DIR)/final.odb SPEF=$(LEVEL_DIR)/final.spef $(OPENROAD) flow/views.tcl
@@ -141,11 +142,13 @@ final: eco
 	$(call stage,final,$(FINAL_INPUTS), \
 	  $(LEVEL_DIR)/final.odb $(LEVEL_DIR)/final.def $(LEVEL_DIR)/final.gds $(LEVEL_DIR)/final.rpt, \
 	  STAGE=final INPUT_DB=$(LEVEL_DIR)/eco.odb $(OPENROAD) flow/final.tcl && \
+	  $(foreach gds,$(MACRO_GDS),MACRO_IN=$(gds) MACRO_OUT=$(LEVEL_DIR)/merge_$(notdir $(patsubst %/,%,$(dir $(gds)))).gds \
+	    $$PYTHON_EXE flow/macro_gds.py && ) \
 	  $$PYTHON_EXE $$FLOW_HOME/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
 	    --output $(LEVEL_DIR)/klayout.lyt --reference-dir $(LEVEL_DIR) \
 	    --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(EXTRA_LEFS) && \
 	  klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(LEVEL_DIR)/final.def \
-	    -rd in_files="$(CELL_GDS) $(MACRO_GDS)" -rd seal_file= -rd layer_map= \
+	    -rd in_files="$(CELL_GDS) $(MERGE_GDS)" -rd seal_file= -rd layer_map= \
 	    -rd tech_file=$(LEVEL_DIR)/klayout.lyt -rd out_file=$(LEVEL_DIR)/final.gds \
 	    -r $$FLOW_HOME/util/def2stream.py && \
 	  cat $(LEVEL_DIR)/final.rpt)

@@ -14,11 +14,12 @@ PIPE_CHAINS = 8
 SYNCHRONIZER = re.compile(r"sync|meta", re.IGNORECASE)
 PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL)")
 # Cells that a chain may pass between two flops: buffers, inverters, hold
-# buffers and the AND2 clamps on the outputs of pipes 2 and 3.
+# buffers and the AND2 clamps on the outputs of pipes 2 and 3. Repair strings
+# up to nine buffers on the long hops of a routed top, so a hop may pass 32.
 THROUGH = re.compile(r"^(BUF|HB|INV|CKINV|AND2)")
 INVERTING = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF[HL]")
-DEPTH = 8
+DEPTH = 32
 
 
 # CHAIN TRACE
