@@ -189,6 +189,26 @@ row says otherwise. Overflow and DRC count are n/a before routing.
      - 0 router violations after 8 passes, 0 in signoff's deck
      - 236.4 x 115.0 um, 50.2% after the ECO
      - 6876dcf
+   * - top-11
+     - acamar_nat
+     - final, GDS (two router passes), whole signoff run
+     - -374.6 ps (extracted, after the ECO)
+     - -22,581 ps
+     - -28.9 ps at FF (extracted)
+     - 0
+     - 10,205 router violations after pass 1
+     - 525.1 x 505.2 um, 48.8% after the tree
+     - 6876dcf, GDS streamed again with the merge of b93c989, pipe views of run pipe-6
+   * - top-12
+     - acamar_nat
+     - tree (exploration of the output gate enables)
+     - -415.8 ps (after the tree)
+     - -21,418 ps
+     - -0.5 ps at FF (after the tree)
+     - n/a
+     - n/a
+     - 525.1 x 505.2 um
+     - 0681532 with ds_rebuild's gates opened from registers (not committed)
 
 Synthesis of the same runs:
 
@@ -272,6 +292,9 @@ Records
   the final databases, and the part of its first whole signoff run that had reported.
 - ``bind_pipe_signoff_3.rst``: run pipe-6, the pipe with the channel-end straps and the second repair
   round, and its whole signoff run.
+- ``acamar_nat_route_3.rst``: runs top-11 and top-12, the top on the pipe's early views with a spread
+  placement to GDS, the merge fault of the pipe's vias, its whole signoff run, and the clock gates'
+  early clock.
 
 The RTL changed between the top runs, so their timing is not a comparison of the outline alone.
 
@@ -286,4 +309,5 @@ the database of run top-1, kept before the outline change. ``acamar_nat_place_6.
 for run top-8. ``acamar_nat_cts_9.png`` was drawn with the same two scripts from the tree database of
 run top-9. ``bind_pipe_final_4.png`` shows the filled pipe of run pipe-4, and ``acamar_nat_cts_10.png`` the
 tree database of run top-10. ``bind_pipe_final_6.png`` was drawn by ``flow/picture.py`` from the final
-DEF of run pipe-6.
+DEF of run pipe-6, ``acamar_nat_place_11.png`` by ``make top-picture``'s recipe from run top-11's
+placement, and ``acamar_nat_cts_11.png`` by the same two scripts from its tree database.

@@ -6,40 +6,41 @@ downstream IPv4 headers at 530 Mpps each way, and plans tunnel fragments. It is 
 1.06 GHz (SS, 0.63 V, 100 C) as a top level `acamar_nat` that places four copies of the hardened
 partition `bind_pipe`, with 35 SRAM macros. Pipes 2 and 3 sit on the switchable rail VDD_PIPE.
 
-![Top level after its clock tree (run top-10)](runs/img/acamar_nat_cts_10.png)
+![Top level after its clock tree (run top-11)](runs/img/acamar_nat_cts_11.png)
 
 The design is not signed off. The RTL is frozen (see the plan, RTL freeze and outlines), with one
-change since, the fix of finding R23. The pipe went through the committed flow to GDS and a whole
-`signoff` run (run pipe-5), which fails: setup misses by 29.4 ps at SS, hold by 32.0 ps at FF,
-211 pins break the slew limit, one V5 spacing is left, and static IR reads 0.93% against 0.6%. The
-grid and route-stage fixes for the IR drop and for the setup lost on global routes are committed but
-not yet built. The top went through placement, its clock tree and two passes of detailed route
-(run top-10), which left 15,902 router violations in the cell cluster west of the spine SRAMs;
-setup misses by 303.9 ps at SS and hold by 60.7 ps at FF after the ECO stage. It reached GDS,
-and its first whole `signoff` run had not finished when recorded (see the run record). The table gives the state of each
-target with the run or check that measured it (runs are recorded in `runs/`). Bench, coverage and
-mutant figures come from `signoff run --only bench,coverage,mutants` on commit 6f6de18.
+change since, the fix of finding R23; the pipe-table assertions and the bench's power-up reset
+changed later, which leaves the synthesized logic as it was. The pipe went through the committed
+flow to GDS and a whole `signoff` run (run pipe-6) that ends SIGNOFF OPEN: setup (+5.9 ps at SS),
+hold (+8.1 ps at FF), routing, DRC, LVS and static IR (0.28%) pass, and 40 pins over the slew limit
+and one clock pin over the typical-corner clock slew limit stand open. The top was built to GDS on
+the pipe's early views of the same run (run top-11), with two passes of detailed route that left
+10,205 router violations in the cell cluster west of the spine SRAMs; setup misses by 374.6 ps at SS
+on clock-gate enables, whose gates are clocked about 310 ps ahead of the registers that launch
+them, and hold by 28.9 ps at FF. See the run record for its whole `signoff` run. The table gives
+the state of each target with the run or check that measured it (runs are recorded in `runs/`).
+Bench, coverage and mutant figures come from the whole signoff runs of runs pipe-6 and top-11.
 
 ## Targets
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clk at SS, pipe | 0.943 ns | +3.7 ps placed, +15.4 ps after the tree, -254.0 ps routed, -29.4 ps after the ECO stage (signoff, extracted); hold -32.0 ps at FF (not met) | runs pipe-4, pipe-5 |
-| clk at SS, top | 0.943 ns | -44.7 ps placed (ideal clock), -396.9 ps after the tree, -325.3 ps routed (extracted, 15,902 router violations), -303.9 ps after the ECO stage; hold -60.7 ps at FF (not met) | run top-10 |
-| Port skew at SS and FF (finding R8) | 47 ps | -40.0 to +119.1 ps at SS, -13.5 to +75.9 ps at FF around the mean (not met) | run top-10 |
+| clk at SS, pipe | 0.943 ns | +12.8 ps after the tree, -40.3 ps routed, +5.9 ps after the ECO stage (signoff, extracted); hold +8.1 ps at FF (met) | run pipe-6 |
+| clk at SS, top | 0.943 ns | -61.8 ps placed (ideal clock), -422.2 ps after the tree, -398.2 ps routed (extracted, 10,205 router violations), -374.6 ps after the ECO stage; hold -28.9 ps at FF (not met) | run top-11 |
+| Port skew at SS and FF (finding R8) | 47 ps | -49.0 to +115.1 ps at SS, -24.2 to +77.9 ps at FF around the mean, after the tree (not met) | run top-11 |
 | Upstream rate, all pipes | 530 Mpps | 530.5 | top bench, `test=workload` |
 | Downstream rate, all pipes | 530 Mpps | 530.2 | top bench, `test=workload` |
 | Rates in half capacity | 265 Mpps | 265.2 up, 265.2 down | top bench, `test=half` |
 | Upstream rate held in DRAIN and FILL (finding R6) | 530 Mpps | 472.4 and 502.0 (not met) | top bench, `test=modes` |
 | Lookup latency | 8 cycles | 4 | pipe bench, `test=workload` |
 | Cells, pipe / top | 22,000 / 17,000 (estimates) | 12,294 / 56,070 synthesized | runs pipe-3, top-6 |
-| Utilization, pipe / top | 54% / 48% | 49.4% (not met, the 54% outline does not route) / 48.1% placed | runs pipe-4, top-9 |
-| SLVT share, pipe / top | 32% | 13.9% / 10.7% final | runs pipe-5, top-10 |
+| Utilization, pipe / top | 54% / 48% | 50.2% final (not met, the 54% outline does not route) / 48.8% final | runs pipe-6, top-11, `make power-area` |
+| SLVT share, pipe / top | 32% | 16.3% / 10.1% final | runs pipe-6, top-11, `make power-area` |
 | Coverage, lines and branches | 90% | pipe 100% / 100%, top 99.4% / 99.1% | `signoff run --only coverage` |
 | Mutants killed, top / pipe | signoff's bar | 26 of 30 (control 100%) / 30 of 30 (control 90%) | `signoff run --only mutants` |
 | Static IR, both levels added, at 1.25 x peak | 3% | 2.34% on VSS, 1.82% on VDD, 1.67% on VDD_PIPE (own estimate, placed, run top-6) | `make power-ir` |
 | Clamp and reset four-state simulations | no unknown output | pass | `make gate-clamp gate-reset` |
-| Scan shift through every chain | all chains | 8 pipe and 41 top chains shift | `make gate-scan` on runs pipe-3, top-6 |
+| Scan shift through every chain | all chains | 8 pipe and 41 top chains shift on the final netlists | `make gate-scan` on runs pipe-6, top-11 |
 
 Figures at the top and every timing figure rest on typical-only SRAM views with a 10% derate, and the
 top's on the pipe's placed and tree views, so they are estimates. The IR figures of the table are the
