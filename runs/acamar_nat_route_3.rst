@@ -195,8 +195,8 @@ A first ``signoff run signoff/acamar_nat.toml --record -j 12`` on the first GDS 
 kernel's out-of-memory killer after its rtl check (its process held 29.5 GB while the flat timing,
 the top-12 tree and a second lvs run shared the machine). It was started again alone at ``-j 10``
 on the GDS streamed with the via renaming, with the structure allowances in place. It had not
-finished when this record was written (after 104 minutes, ir was running and slack, electrical,
-parasitics, routing and clocks had not reported), so runs/signoff.csv has no top row from it::
+finished when this record was written (after 115 minutes, ir was running and routing and clocks
+had not reported), so runs/signoff.csv has no top row from it::
 
     PASS  lock, design, structure, equiv, bench (14 of 14), coverage, gatesim (20 of 20), mutants,
           crossings, power, grid, placement
@@ -206,20 +206,27 @@ parasitics, routing and clocks had not reported), so runs/signoff.csv has no top
     OPEN  drc: 3 of 19 items passed (541 of 2,703 windows, 66 minutes)
       fail rule/M4.S.2: 228 of 'Min. horizontal spacing between M4 : 40nm'
       fail rule/M5.S.2: 20, M4.AUX.3: 18, M6.S.2: 12, M4.S.1: 10 and more
+    PASS  parasitics, corners
+    OPEN  electrical: slew/func/SS: 564 pins over; worst _89346_/A 2.055 ns (at most 0.32)
+    OPEN  slack: 48 of 63 items passed
+      fail setup/func/SS: -0.37461 ns, u_ds_rebuild.u_hold.head_select[4]$_SDFFE_PN0P_/QN to
+        u_ds_rebuild.u_out_gate.u_cell_copy1/ENA; 800 of 35206 endpoints miss
+      fail setup/func/TT: -0.1032 ns; 4 of 35206 endpoints miss
+      fail output_setup/func/SS: -0.073251 ns, u_pipe_power.g_copy[0].copy$_DFF_P_/QN to scan_out[23]
+      fail hold/func/FF: -0.023707 ns, us_in_data[502] to u_us_parse.word[502]$_DFF_P_/D; 75 of 35203
 
 The gate-level runs now pass from every start. The deck's markers sit in the cell cluster (x 186 to
 263 um, y 238 to 358 um), and the 9,825 M4.W.3 markers of run top-10 are gone with the merged vias.
 The rtl check's registers without partners (``u_dist.state[2][0]`` in the RTL against
 ``u_dist.state[0][2]`` in the netlist) point at the bit names of unpacked arrays of packed types;
-equiv (the final netlist against the synthesis netlist) passes. Read from signoff's timing session
-files, before its verdict: setup at SS -374.6 ps (``u_ds_rebuild.u_out_gate.u_cell_copy1/ENA``), at
-FF +40.6 ps; hold -21.8 ps at SS and -23.7 ps at FF, on the port registers ``u_us_parse.word``.
+equiv (the final netlist against the synthesis netlist) passes. The clock legs of the pipes now have
+their parasitics, and setup at FF is met. The hold misses are port registers behind ``us_in_data``.
 
 Not done
 --------
 
-- The rest of the whole signoff run (ir, slack, electrical, parasitics, routing, clocks), and with
-  it the IR sum of the two levels (``make power-ir``).
+- The rest of the whole signoff run (ir, routing, clocks), and with it the IR sum of the two
+  levels (``make power-ir``).
 - A tree that clocks the gates later, and the output-gate enables of run top-12 with it.
 - The functional-mode scan net from ``scan_in[23]`` to pipe 2, which repair leaves unbuffered in
   some runs.
