@@ -196,7 +196,7 @@ row says otherwise. Overflow and DRC count are n/a before routing.
      - -22,581 ps
      - -28.9 ps at FF (extracted)
      - 0
-     - 10,205 router violations after pass 1
+     - 10,205 router violations after pass 1, 8,894 in signoff's routing check (0 opens)
      - 525.1 x 505.2 um, 48.8% after the tree
      - 6876dcf, GDS streamed again with the merge of b93c989, pipe views of run pipe-6
    * - top-12
@@ -239,6 +239,16 @@ row says otherwise. Overflow and DRC count are n/a before routing.
      - n/a
      - 525.1 x 505.2 um, 48.8% after the tree
      - 3a2e77a, pipe views of run pipe-7
+   * - pipe-9
+     - bind_pipe
+     - final, GDS, views, tree views (a make from an empty folder)
+     - +5.9 ps (extracted, after the ECO and its reroute)
+     - 0.0 ps
+     - +0.9 ps at FF (extracted)
+     - 0
+     - final netlist and final.rpt those of run pipe-8
+     - 236.4 x 115.0 um, 50.2% after the ECO
+     - 05ced76
 
 Synthesis of the same runs:
 
@@ -330,6 +340,8 @@ Records
 - ``acamar_nat_route_4.rst``: run top-13 to the tree on the register-only gate enables and the
   renamed synthesis, the signoff items of run top-11 that had not reported, and two studies on the
   tree of run top-11.
+- ``acamar_nat_route_5.rst``: signoff's routing check of run top-11 run to its end, with a map of
+  its violations, run pipe-9 from an empty folder, and the late paths of run top-13 after its tree.
 
 The RTL changed between the top runs, so their timing is not a comparison of the outline alone.
 
@@ -347,3 +359,5 @@ tree database of run top-10. ``bind_pipe_final_6.png`` was drawn by ``flow/pictu
 DEF of run pipe-6, ``acamar_nat_place_11.png`` by ``make top-picture``'s recipe from run top-11's
 placement, and ``acamar_nat_cts_11.png`` by the same two scripts from its tree database.
 ``acamar_nat_cts_13.png`` was drawn by the same two scripts from the tree database of run top-13.
+``acamar_nat_violations_11.png`` was drawn by ``runs/violation_map.py`` from the violations that
+signoff's routing check listed for run top-11.

@@ -16,7 +16,8 @@ there with its reason: the fix of finding R23, and register-only enables for ds_
 gates. Synthesis now keeps every register's RTL name, which changes the top's netlist but not the
 pipe's. The last top run to GDS (run top-11) was built on the pipe's early views and the earlier
 RTL, with two passes of detailed route that left 10,205 router violations in the cell cluster west
-of the spine SRAMs. There, setup misses by 374.6 ps at SS on clock-gate enables and hold by
+of the spine SRAMs (signoff's routing check on it: 8,894 violations, 87% in that cluster, no open
+net). There, setup misses by 374.6 ps at SS on clock-gate enables and hold by
 28.9 ps at FF. Run top-13, on the current RTL and synthesis and the pipe's routed views, reached
 the tree at -168.4 ps against -422.2 ps for run top-11 at the same stage, and was not routed. The
 table gives the state of each target with the run or check that measured it (runs are recorded in
@@ -101,6 +102,8 @@ Yosys (with read_slang), Verilator, KLayout and the ASAP7 platform of OpenROAD-f
 at both levels, the pipe's flow through global placement with its constraint, macro, supply,
 floorplan and scan checks (and the check's bad inputs), `signoff run --early` on the pipe's placed
 database and the top's netlist, the pipe's scan shift, and the clamp and reset simulations with their
-damaged inputs. Open items stand in `signoff/pending`. `make signoff` has not yet been run whole:
-the top's first whole run did not finish. The top's detailed route stops after two passes (ROUTE_PASSES in
+damaged inputs. Open items stand in `signoff/pending`. `make signoff` has not yet been run whole
+at the top: every signoff check of the top has reported on run top-11's databases, but in three
+runs (a whole run that stopped before ir, clocks and routing reported, one of ir and clocks, and one
+of routing). The top's detailed route stops after two passes (ROUTE_PASSES in
 `flow/acamar_nat.mk`), so its routing is not clean.
