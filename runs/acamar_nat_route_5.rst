@@ -75,6 +75,26 @@ the top's tree uses::
     tt 163.7 150.4 180.8 502
     ff 131.4 120.4 146.3 502
 
+Run top-14
+----------
+
+``make top-final BUILD=/var/cache/b15`` at commit 05ced76 then took the top from an empty folder on
+run pipe-9's views. Its synthesis netlist is byte for byte that of run top-13 (55,946 cells, 12.0%
+SLVT). After the tree (2,558 s)::
+
+    corner      setup WNS    setup TNS     hold WNS     hold TNS
+    ss          -293.6 ps  -72179.0 ps       9.5 ps       0.0 ps
+    ff          -189.8 ps    -189.8 ps       4.3 ps       0.0 ps
+    hold buffers 11705, clock buffers 3636, 83,167 cells, 48.8%
+    port registers from the mean: -55.5 to +84.3 ps at SS, -28.7 to +48.5 ps at FF
+
+Its worst path at both corners is ``scan_in[0]`` to pipe 0's ``scan_in[0]``: after two buffers at the
+port, 99 fF of wire with a 2.03 ns slew (671.5 ps), the same kind of net as in the tree study below.
+The next, -256.5 ps, is the path of run top-13's worst, from ``g_pipe_reset[3].copy`` to the enable of
+``g_queue[3].u_queue.u_head_gate`` (-168.4 ps there); why it lost 88 ps on the new pipe views is not
+traced. Hold is met at both corners after the tree. The route stage was still running when this
+record was written, so the run has no routed figures here.
+
 Late paths of run top-13 after its tree
 ---------------------------------------
 
@@ -119,3 +139,71 @@ of the SDC act on nearly all of each branch's 500 to 700 ps, and the common part
 (590.0 to 691.5 ps) and the 2,174 others at 673.2 ps (clk and ref_clk together). Several levels of
 both trees are single buffers with one load. The tree's depth, and so the span that the derate acts
 on, costs these paths as much as the logic does.
+
+Tree study on the placement of run top-13
+-----------------------------------------
+
+The tree stage was run once more on run top-13's placed database, outside the flow, with
+``-sink_clustering_size 30 -sink_clustering_max_diameter 80 -distance_between_buffers 100`` added to
+``clock_tree_synthesis`` (the script otherwise the flow's). The gates' tree went from 8 levels to 5
+and the registers' tree from 8 or 9 to 3 or 4, but the register mean hardly moved (595.3 against
+607.6 ps at SS), since the pipe branch then led by 112.8 ps too much and the stage's delay for the
+registers took 4 buffers in place of 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree
+     - Run top-13
+     - Study
+   * - Register arrivals at SS, from the mean
+     - -52.9 to +100.7 ps
+     - -75.0 to +67.3 ps
+   * - Port registers at SS, from the mean
+     - -49.7 to +100.3 ps
+     - -38.8 to +59.4 ps
+   * - Port registers at FF, from the mean
+     - -23.9 to +58.1 ps
+     - -26.6 to +34.1 ps
+   * - Setup at SS, WNS and TNS
+     - -168.4 ps, -57,617 ps
+     - -376.1 ps, -33,852 ps
+   * - Setup at FF
+     - +74.9 ps
+     - -307.7 ps
+   * - Hold at FF
+     - -9.9 ps
+     - -6.4 ps
+   * - Hold buffers, clock buffers
+     - 11,868, 3,666
+     - 11,359, 3,270
+
+The study's worst path at both corners is one net: ``scan_in[23]`` drives pipe 2's ``scan_in[7]``
+through a port buffer and then 108 fF of wire with a 2.43 ns slew, which repair left in place. Why
+that net was left is not traced. The study is not in the flow: it narrows the port registers'
+spread and cuts the total miss by 41%, but its worst path and its FF misses are unexplained.
+
+Pipe insertion, routed against the tree views
+---------------------------------------------
+
+The top's tree balances the pipe pins to the insertion that the pipe's tree views give (placement
+parasitics). The same measure on the routed and extracted pipe of run pipe-9 (the tree-view script
+with ``read_spef`` of ``final.spef`` in place of the estimate, one corner a session):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Tree views
+     - Routed
+   * - SS
+     - 220.7 ps
+     - 214.7 ps
+   * - TT
+     - 163.7 ps
+     - 159.7 ps
+   * - FF
+     - 131.4 ps
+     - 128.7 ps
+
+The routed pipe clocks its port registers 3 to 6 ps earlier than the top allows for.

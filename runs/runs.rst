@@ -249,6 +249,16 @@ row says otherwise. Overflow and DRC count are n/a before routing.
      - final netlist and final.rpt those of run pipe-8
      - 236.4 x 115.0 um, 50.2% after the ECO
      - 05ced76
+   * - top-14
+     - acamar_nat
+     - tree (a make from an empty folder; route under way at the stop)
+     - -293.6 ps (after the tree)
+     - -72,179 ps
+     - +4.3 ps at FF (after the tree)
+     - n/a
+     - n/a
+     - 525.1 x 505.2 um, 48.8% after the tree
+     - 05ced76, pipe views of run pipe-9
 
 Synthesis of the same runs:
 
@@ -341,7 +351,8 @@ Records
   renamed synthesis, the signoff items of run top-11 that had not reported, and two studies on the
   tree of run top-11.
 - ``acamar_nat_route_5.rst``: signoff's routing check of run top-11 run to its end, with a map of
-  its violations, run pipe-9 from an empty folder, and the late paths of run top-13 after its tree.
+  its violations, runs pipe-9 and top-14 from an empty folder, the late paths of run top-13 after its
+  tree, a tree study, and the routed pipe's insertion.
 
 The RTL changed between the top runs, so their timing is not a comparison of the outline alone.
 

@@ -16,10 +16,11 @@ there with its reason: the fix of finding R23, and register-only enables for ds_
 gates. Synthesis now keeps every register's RTL name, which changes the top's netlist but not the
 pipe's. The last top run to GDS (run top-11) was built on the pipe's early views and the earlier
 RTL, with two passes of detailed route that left 10,205 router violations in the cell cluster west
-of the spine SRAMs (signoff's routing check on it: 8,894 violations, 87% in that cluster, no open
+of the spine SRAMs (signoff's routing check on it: 8,894 violations, 90% around and west of those SRAMs, no open
 net). There, setup misses by 374.6 ps at SS on clock-gate enables and hold by
 28.9 ps at FF. Run top-13, on the current RTL and synthesis and the pipe's routed views, reached
-the tree at -168.4 ps against -422.2 ps for run top-11 at the same stage, and was not routed. The
+the tree at -168.4 ps against -422.2 ps for run top-11 at the same stage, and was not routed; run
+top-14, the same from an empty folder, reached the tree at -293.6 ps and was not routed either. The
 table gives the state of each target with the run or check that measured it (runs are recorded in
 `runs/`).
 Bench, coverage and mutant figures come from the whole signoff runs of runs pipe-8 and top-11.
@@ -29,7 +30,7 @@ Bench, coverage and mutant figures come from the whole signoff runs of runs pipe
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | clk at SS, pipe | 0.943 ns | +12.8 ps after the tree, -14.9 ps routed, +5.9 ps after the ECO stage (signoff, extracted); hold +0.9 ps at FF (met) | run pipe-8 |
-| clk at SS, top | 0.943 ns | run top-11: -61.8 ps placed (ideal clock), -422.2 ps after the tree, -398.2 ps routed (extracted, 10,205 router violations), -374.6 ps after the ECO stage, hold -28.9 ps at FF (not met); run top-13: -101.3 ps placed, -168.4 ps after the tree, hold -9.9 ps at FF (not routed) | runs top-11, top-13 |
+| clk at SS, top | 0.943 ns | run top-11: -61.8 ps placed (ideal clock), -422.2 ps after the tree, -398.2 ps routed (extracted, 10,205 router violations), -374.6 ps after the ECO stage, hold -28.9 ps at FF (not met); run top-13: -101.3 ps placed, -168.4 ps after the tree, hold -9.9 ps at FF (not routed); run top-14, the same netlist from an empty folder on run pipe-9's views: -293.6 ps after the tree on an unbuffered scan wire into pipe 0, -256.5 ps on the next path, hold met at FF | runs top-11, top-13, top-14 |
 | Port skew at SS and FF (finding R8) | 47 ps | -49.7 to +100.3 ps at SS, -23.9 to +58.1 ps at FF around the mean on the top port paths, after the tree (not met; run top-11: -49.0 to +115.1 and -24.2 to +77.9 ps) | run top-13 |
 | Upstream rate, all pipes | 530 Mpps | 530.5 | top bench, `test=workload` |
 | Downstream rate, all pipes | 530 Mpps | 530.2 | top bench, `test=workload` |
