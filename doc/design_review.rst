@@ -167,3 +167,101 @@ with a trace, and each is now a rule of the interface note.
      - A ``MOVE_IN`` that inserts makes the waiting reports of its port from that pipe dead
      - Protocol model. Top bench ``ownership``: the second ``MOVE_IN`` held behind a stream of lookups while the sweep reports the new entry
 
+
+
+Review of the spine placement, top clock tree and RTL freeze list
+------------------------------------------------------------------
+
+The sections Spine placement, Top clock tree and RTL freeze were reviewed on the same terms once
+they had changed, against the requirements and the plan alone, before their first full run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 28 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R24
+     - serious
+     - The tree's targets were taken on the earlier outline. On the present one the far pipe pin is
+       about 457 um from the clock port, so the pipes' feed is about 260 ps and the mean that matches
+       them about 481 ps at SS, not 520 to 550. Building to 550 ps puts up to 69 ps of uncommon delay
+       on each side of a crossing, 3.9 to 6.9 ps more derate at SS
+     - Targets derived again from the present outline and the pipe's tree views of run pipe-10: mean
+       about 480 ps at SS and 306 ps at FF. The tree balances to the pipes' measured insertion, not to
+       a fixed mean
+     - Top clock tree stage of runs top-17 and top-18: register mean and pipe lead at SS and FF
+   * - R25
+     - serious
+     - The tree is estimated on M5 but routed on M4 to M7. Two first-level legs of 131 um on M4 and M6
+       differ by about 15 ps at SS, which can take a port register at +40 ps past 47 ps
+     - Open. The router has no layer setting for single nets, so the routed skew is measured, and a
+       leg that parts is given a layer by a non-default rule if it fails
+     - Port-register skew of the routed top at SS and FF (signoff)
+   * - R26
+     - serious
+     - A leaf group of 32 registers over 40 um of M4 loads its gate with about 28 fF. ICGx4 then gives
+       67 ps of clock slew at TT against 60, and sizing toward the mean may pick it. The tree is kept
+       from repair, so nothing mends it
+     - Groups of at most 24 registers and leaf drivers of at most 8 loads. No size is taken that leaves
+       the slew at its loads above 75 ps at SS (about 50 ps at TT), with gates up to ICGx8DC and
+       buffers up to BUFx10
+     - Clock slew at TT on the routed top (signoff); the tree stage's own slew figure
+   * - R27
+     - serious
+     - A register placed outside the spine, for example a punt output register at the north channel
+       mouth, counts at the spine's edge and has up to 128 um of unbalanced wire, about 73 ps late
+     - The tree stage reports every register's arrival against the mean, port registers apart, and
+       the leaf groups are built at the registers' real positions
+     - Top clock tree stage: every register within -34.7 to +33.6 ps of the mean at SS on run top-17
+   * - R28
+     - minor
+     - In a tap with more than 12 leaf cells, registers on different leaf drivers part at the tap,
+       so the derates act on about 2 x 135 ps, not on 90 ps
+     - The common share is taken as 85% only below one leaf driver; CRPR on the worst paths is
+       reported from the tree database
+     - Top clock tree stage: CRPR of the worst setup paths (21.96 ps on run top-17)
+   * - R29
+     - minor
+     - The four request queues are placed between the parsers and the spine SRAMs, not beside their
+       pipes. Pipe 3's far request pin is then 349 to 429 um away, about 51 ps over the 377 ps outside
+       budget on the request bus
+     - Open. The port budgets stay as set. The top's own port timing and flat timing across the
+       hierarchy show whether the crossings close
+     - Flat timing of both levels at SS and FF on the routed databases
+   * - R30
+     - minor
+     - The spine's 474 rows beside the SRAM band cannot hold 513 bus flops at one a row, so at least
+       39 bits of the through bus cross the SRAM band on M6
+     - Stated. The bus columns run over the SRAMs on M6 where they must
+     - Global route of the top: no overflow over the SRAMs
+   * - R31
+     - serious
+     - In ``DRAIN`` with 10% new bindings the key bus must carry about 0.975 grants a cycle (lookups
+       0.5, probes 0.25 of which about 90% hit and cost two moves), so any lost grant costs rate, and
+       issue order alone cannot reach 530 Mpps
+     - Open (finding R6). More issue capacity is needed, for example a second path for move requests
+     - Top bench ``modes``: upstream rate in ``DRAIN`` and ``FILL``
+   * - R32
+     - minor
+     - A lookup of key K during a move of K: its probe misses at the old home once ``MOVE_OUT`` is
+       done, and its second lookup could insert K with a new port before the ``MOVE_IN``
+     - None needed. ``MOVE_IN`` precedes ``MOVE_OUT`` (R18), so the second lookup finds the moved
+       entry, and ``MOVE_IN`` returns an existing entry of the key (R17)
+     - Protocol model. Top bench ``moves`` and ``ownership``
+   * - R33
+     - minor
+     - Second lookups leave lowest entry first, not in header order, so the later of two headers of a
+       new flow may insert first and the earlier one gets its port
+     - None needed. The interface lets a new binding take any free port, and the reorder buffer keeps
+       header order at the output
+     - Top bench ``pool`` and ``moves``
+   * - R34
+     - minor
+     - The plan gave the pipe's outside budget as 40% of the usable 915 ps (366 ps) while the SDC sets
+       40% of the period (377 ps)
+     - The plan now says 40% of the period, and 538 ps of the usable 915 inside
+     - Pipe constraints (func.sdc) against the plan's budget table

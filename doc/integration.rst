@@ -1,55 +1,355 @@
 Integration
 ===========
 
-These notes are for the chip team that places ``acamar_nat``, one per slice.
+``acamar_nat`` is the DS-Lite binding engine of one 300 Gb/s slice, and the chip places eight
+identical copies of it. Each copy is a hard block of 525.1 x 469.3 um (runs top-16 and top-17) that
+holds four copies of the pipe partition ``bind_pipe`` and 35 SRAM macros, on two rails, VDD and the
+switchable VDD_PIPE. The top level is not signed off. Its last run to GDS (run top-11) was made on
+an earlier outline (525.1 x 505.2 um) and RTL, and the items that stand open at hand-off are listed
+at the end of this note.
+
+Outline and pins
+----------------
+
+The long side runs east-west. Pipes 0 and 2 stand against the north edge and pipes 1 and 3
+(mirrored, MX) against the south edge, at x 61.3 to 256.3 um in the west and 268.3 to 463.2 um in
+the east (tree database of run top-17), so the channel between them is 12 um wide. The spine
+between the north and south pipes (y 128.5 to 340.7 um) holds the top logic and the three spine
+SRAMs. The block routes signals on M1 to M7. M8 and M9 carry the VDD, VDD_PIPE and VSS straps, and
+the block's supply pins are its M9 straps.
+
+The floorplan places the signal pins in bit order along each edge, on two layers in turn. West and
+east pins stay within the spine's height, and north and south pins within the 12 um mouth of the
+channel. Each pin is one rectangle of the layer's wire width (24 nm on M4 and M5, 32 nm on M6 and
+M7), 0.2 um deep from the die edge. The span is that of the pin centres along the edge (y on the
+west and east edges, x on the north and south edges) in the block's own coordinates.
+
+The table below is generated from the tree database of run top-17 by ``openroad -python
+flow/integration_tables.py <top database> <pipe database>``, which also writes the chain table of
+the Test section. The pins are fixed at the floorplan stage, and later stages do not move them.
+
+===================== ==== ==== ================== ==============
+Ports                 Pins Edge Span (um)          Pins by layer
+===================== ==== ==== ================== ==============
+Upstream header in    514  W    268.752 to 336.636 M4 257, M6 257
+Downstream header in  514  W    132.636 to 200.528 M4 257, M6 257
+Through bus in        513  W    200.748 to 268.524 M4 257, M6 256
+Upstream header out   226  E    302.544 to 336.592 M4 113, M6 113
+Downstream header out 540  E    142.668 to 224.464 M4 270, M6 270
+Fragment descriptors  66   E    132.684 to 142.416 M4 33, M6 33
+Through bus out       513  E    224.604 to 302.316 M4 257, M6 256
+Punt stream           131  N    256.332 to 268.188 M5 66, M7 65
+clk                   1    N    262.096            M7 1
+ref_clk               1    N    262.284            M5 1
+pipe_pwr_good         1    N    262.288            M7 1
+rst_n                 1    S    256.380            M5 1
+ref_rst_n             1    S    256.400            M7 1
+scan_en, test_mode    2    S    256.656 to 256.668 M5 1, M7 1
+scan_in               41   S    256.956 to 268.140 M5 41
+scan_out              41   S    256.912 to 268.112 M7 41
+===================== ==== ==== ================== ==============
+
+A header group holds the stream's valid, ready and data pins. The clocks and ``pipe_pwr_good`` stand
+in the middle of the punt pins. The through bus has no logic between its two register stages, which
+are fixed in columns at a third and at two thirds of the core's width, each bit in the row nearest
+its pin. ``thru_out`` therefore follows ``thru_in`` by exactly two ``clk`` edges, in reset too.
+
+Clocks and port budgets
+-----------------------
+
+``clk`` (943 ps, 1.06 GHz) and ``ref_clk`` (25 MHz, with no phase relation to ``clk``) enter on the
+north edge. ``clk`` is one tree built by hand from its pin down the channel to the spine centre,
+with branches to the registers, the SRAMs and the four pipe clock pins. ``ref_clk`` drives only the
+age tick divider.
+
+======= ======== ======== =============================================== ======================
+Mode    clk      ref_clk  Settings                                        Constraints
+======= ======== ======== =============================================== ======================
+func    943 ps   40 ns    ``scan_en`` and ``test_mode`` low               ``func.sdc``
+half    943 ps   40 ns    As func, with the clamps of pipes 2 and 3 on    ``func.sdc``, ``half.sdc``
+shift   5.0 ns   5.0 ns   ``scan_en`` and ``test_mode`` high              ``shift.sdc``
+======= ======== ======== =============================================== ======================
+
+The constraints are those of ``constraints/acamar_nat``. In half, the pass inputs of the clamps are
+held low, so no path out of pipes 2 and 3 is timed. Both clocks carry 28 ps of setup and 8 ps of
+hold uncertainty in every mode. Cells and nets carry 5% early and late derates, and the SRAMs 10%.
+Inputs are driven by a BUFx4_ASAP7_75t_R and outputs loaded with 5 fF, and all minimum delays are
+zero.
+
+The input and output delays are the chip's share of each path, counted from the mean arrival of
+``clk`` at the block's registers. The block keeps the rest of 915 ps (the period less the setup
+uncertainty). The header streams are ``us_in_``, ``ds_in_``, ``us_out_``, ``ds_out_`` and
+``frag_``, ready pins included.
+
+============================== ====== ========== ========== ========================
+Ports                          Edge   Input      Output     Block's share
+============================== ====== ========== ========== ========================
+Header streams                 W, E   380 ps     420 ps     535 ps in, 495 ps out
+Through bus                    W, E   330 ps     330 ps     585 ps
+Punt stream                    N      520 ps     520 ps     395 ps
+Scan ports, func and half      S      30% of     30% of     The rest
+                                      the period the period
+Scan and stream ports, shift   all    1,500 ps   1,500 ps   3,472 ps
+============================== ====== ========== ========== ========================
+
+In func and half, chains 0 to 39 thus have 282.9 ps outside the block and chain 40 has 12 ns. They
+carry nothing in those modes but are still timed. ``rst_n``, ``ref_rst_n`` and ``pipe_pwr_good``
+are asynchronous. Each is held to 943 ps from its pin in every mode, without clock latency and
+without a hold check. The two crossings between the clocks are bounded in the same way, because the
+age tick enters ``clk`` through a toggle synchronizer and the divider setting is quasi-static in
+``ref_clk``.
+
+Because the budgets count from the block's own clock arrival, the chip must allow for the insertion
+delay of ``clk`` inside the block. The last recorded figures are those of the hand-built tree on
+the placement of run top-14 (tree study r2). There the registers' mean is 550.8 ps at SS and
+340.4 ps at FF, and every port register lies within 41.1 ps of it at SS and 26.0 ps at FF, inside
+the 47 ps of finding R8. Run top-17 is the first full run with that tree, and its figures are not
+recorded yet.
+
+Resets
+------
+
+=============== ==== ============================================= ==========================
+Reset           Edge Behaviour                                     Minimum length
+=============== ==== ============================================= ==========================
+``rst_n``       S    Asserted asynchronously, released through a   8 ``clk`` cycles, with
+                     two-stage synchronizer on ``clk``. Resets     ``clk`` running
+                     every ``clk`` register except the through
+                     bus. The top then clears the reverse map and
+                     the bitmap, and the pipes clear themselves.
+                     ``us_in_ready`` and ``ds_in_ready`` rise at
+                     most 300 cycles after the release.
+``ref_rst_n``   S    Asserted asynchronously, released through a   4 ``ref_clk`` cycles
+                     two-stage synchronizer on ``ref_clk``.
+                     Restarts the age tick divider. The epoch
+                     keeps its value (finding R12).
+=============== ==== ============================================= ==========================
+
+Each reset has its own minimum, and they may be released in either order. The top bench's
+``resets`` run applies both at these lengths, alone and together. After ``rst_n`` the configuration
+registers hold their reset values, so the block is in ``HALF`` with the clamps on, and the host
+brings pipes 2 and 3 into service with the power-up order below.
+
+Power
+-----
+
+================ ================== =============================================== ===============
+Domain           Supply             Contents                                        States
+================ ================== =============================================== ===============
+``PD_VDD``       VDD, VSS           The top, its three SRAMs, pipes 0 and 1, the    On in full and
+                                    clamps of pipes 2 and 3                         half
+``PD_VDD_PIPE``  VDD_PIPE, VSS      ``u_pipe2`` and ``u_pipe3``                     On in full, off
+                                                                                    in half
+================ ================== =============================================== ===============
+
+The UPF (``upf/acamar_nat.upf``) gives both rails 0.7 V when on and allows two states, full and
+half, so VDD_PIPE is not raised while VDD is off. The four pipe copies load the same pipe UPF, and
+the top joins their supply pins to the rail of their domain. The isolation strategy describes the
+clamps that the RTL already contains, so no isolation cell is inserted. All outputs of the block
+are on VDD, and the chip needs no isolation of its own for this block.
+
+Clamps
+~~~~~~
+
+Every output of pipes 2 and 3 (``req_ready``, ``rsp_valid``, ``rsp_data`` and ``scan_out``, 235 bits
+a pipe) passes an AND2x2 on VDD, fixed in the rows under the pipe pin that it serves. The clamp
+enable is (clamp request OR NOT synchronized ``pipe_pwr_good``) AND NOT ``test_mode`` (finding
+R10), taken from 16 copies of the clamp register, which resets to on.
+
+* A low ``pipe_pwr_good`` closes the clamps on the third ``clk`` edge after it falls (two
+  synchronizer stages and the clamp register), without the host. VDD_PIPE must therefore stay up
+  for four ``clk`` cycles after ``pipe_pwr_good`` falls.
+* The clamp release is refused until synchronized power good has been high for 16 cycles.
+* Pipes 2 and 3 are held in reset while the clamps are on, and while synchronized power good is low
+  or has been high for less than 16 cycles.
+* ``test_mode`` opens the clamps.
+
+The four-state clamp simulation (``make gate-clamp``) drives the outputs of pipes 2 and 3 unknown
+with the clamps on and checks that no block output goes unknown. It passes on the RTL.
+
+Power-down and power-up
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The host steps ``CTRL`` through its modes with in-band writes, and a refused step is answered with
+reason 1 and changes nothing. To turn VDD_PIPE off:
+
+1. The host writes mode ``DRAIN``. Bindings homed in pipes 2 and 3 move to pipes 0 and 1 as their
+   flows are seen, and the others age out.
+2. When the ``PIPE`` counts of pipes 2 and 3 read zero, the host writes mode ``HALF``.
+3. The host sets the clamp request. It is refused outside ``HALF`` or while a request to pipe 2 or 3
+   is outstanding.
+4. The regulator lowers ``pipe_pwr_good`` and turns VDD_PIPE off.
+
+To turn it on:
+
+1. The regulator raises VDD_PIPE and then ``pipe_pwr_good``.
+2. The host releases the clamp once synchronized power good has been high for 16 cycles
+   (``STATUS`` bit 0 shows it).
+3. Pipes 2 and 3 leave reset (``STATUS`` bit 2) and clear themselves within 264 cycles.
+4. The host writes mode ``FILL``, which is refused while the clamps are on. Lookups for pipes 2 and
+   3 wait until those pipes have cleared.
+5. When the displaced counts of pipes 0 and 1 read zero, the host writes mode ``FULL``.
+
+A flush (``CTRL`` bit 3) ends either transition at once, at the cost of the remaining bindings. In
+half-capacity operation the block carries 265.2 Mpps each way (top bench, ``test=half``).
+
+Grid and bumps
+~~~~~~~~~~~~~~
+
+M8 and M9 straps are 1.8 um wide at an 8 um pitch on both rails. VDD_PIPE straps stand only over
+pipes 2 and 3, and two M9 bridges across the spine join them into one net. The supply bumps stand
+on a 50 um grid centred on the die, 10 columns by 9 rows, with pads 25 um square. VDD and VSS
+alternate, and over pipes 2 and 3 the power bumps carry VDD_PIPE. The map below was written by
+``power/bumps.py`` from the top's grid of run top-16 (VDD 37, VDD_PIPE 8, VSS 45 bumps). Columns
+start at x 37.548 um, and D is VDD, P is VDD_PIPE and S is VSS, north row first::
+
+    y  434.630  D S D S D S P S P S
+    y  384.630  S D S D S P S P S D
+    y  334.630  D S D S D S D S D S
+    y  284.630  S D S D S D S D S D
+    y  234.630  D S D S D S D S D S
+    y  184.630  S D S D S D S D S D
+    y  134.630  D S D S D S D S D S
+    y   84.630  S D S D S P S P S D
+    y   34.630  D S D S D S P S P S
+
+The IR analysis feeds each rail at these bumps, so the chip's bumps must stand at the same places.
+
+IR drop
+~~~~~~~
+
+The limit is 3% static drop on each rail at 1.25 times peak, which is 2.4% at peak, shared as 1.8%
+for the top and 0.6% for the pipe. The drops below are signoff's at peak. The top's were measured
+on run top-11, on the earlier outline and bump map, and the release run will give them on the
+final databases. The pipe's were measured on run pipe-10, with the feed points over ``u_pipe2``,
+so they hold for the pipes on either rail.
+
+========== ============================= ============================ ============= ===========
+Rail       Power                         Top level (run top-11)       Pipe level    Both levels
+                                                                      (run pipe-10)
+========== ============================= ============================ ============= ===========
+VDD        Not yet measured on the final 1.36%, 9.54 mV at            0.25%         1.61%
+           databases                     ``u_pipe0``
+VDD_PIPE   Not yet measured on the final 1.40%, 9.79 mV at            0.25%         1.65%
+           databases                     ``u_pipe3``
+VSS        Not yet measured on the final 1.64%, 11.5 mV at            0.22%         1.86%
+           databases                     ``u_pipe1``
+========== ============================= ============================ ============= ===========
+
+Signoff gives 48.6 mW for one pipe (run pipe-10), and its record does not say where the pipe's
+worst drop lies. The project's own estimate at 1.25 times peak was 2.34% on VSS (placed, run
+top-6).
+
+Test
+----
+
+``scan_en`` and ``test_mode`` are high while the chains shift, both clocks run at 5.0 ns and the
+tester holds both resets high. Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to
+31 are the pipes' own (chain *c* of pipe *p* on bit 8 *p* + *c*), stitched in the pipe after its
+global placement. Chains 32 to 39 hold the top's ``clk`` flops and chain 40 its ``ref_clk`` flops,
+stitched in placement order after the top's global placement (``SCAN_CHAINS`` in
+``flow/acamar_nat.mk`` and ``flow/bind_pipe.mk``). No chain crosses between VDD and VDD_PIPE.
+
+The table is generated by ``flow/integration_tables.py``, which traces each chain through its
+buffers on the tree database of run top-17 and, inside the pipes, on the final database of run
+pipe-10.
+
+======== ======= ======= ======== ======================================================
+Chains   Logic   Clock   Rail     Flops in each chain
+======== ======= ======= ======== ======================================================
+0 to 7   u_pipe0 clk     VDD      248, 248, 249, 248, 248, 249, 248, 249
+8 to 15  u_pipe1 clk     VDD      248, 248, 249, 248, 248, 249, 248, 249
+16 to 23 u_pipe2 clk     VDD_PIPE 248, 248, 249, 248, 248, 249, 248, 249
+24 to 31 u_pipe3 clk     VDD_PIPE 248, 248, 249, 248, 248, 249, 248, 249
+32 to 39 top     clk     VDD      2,128, 2,128, 2,128, 2,128, 2,128, 2,128, 2,128, 2,129
+40       top     ref_clk VDD      52
+======== ======= ======= ======== ======================================================
+
+The top's chains set the shift length, so a full load takes 2,129 shift cycles (10.6 us at 5 ns).
+The six flops of the three reset synchronizers (``u_rst_sync``, ``u_ref_rst_sync`` and
+``u_ref_rst_clk_sync``) are on no chain. They are the design's only flops with an asynchronous
+reset, and the kit has no scan flop of that kind.
+
+Because ``test_mode`` opens the clamps, the chains of pipes 2 and 3 shift only with VDD_PIPE up.
+With the rail off, ``scan_out[16]`` to ``scan_out[31]`` carry the outputs of unpowered pipes and
+must be masked. The gate-level shift through all 41 chains (``make gate-scan``) passed on the final
+netlist of run top-11, which is an earlier netlist. It has not been run on the databases of run
+top-17.
 
 Views
 -----
 
 The block is handed over as GDS, LEF, Liberty at SS, TT and FF, the netlist, SPEF, the SDC of each
-mode and the UPF. The pipe's views are internal to the block. Every timing figure that depends on the
-SRAM macros rests on their typical-only views with a 10% derate, and is an estimate.
+mode and the UPF. The pipe's views are internal to the block.
 
-Placement and pins
-------------------
+Estimates
+---------
 
-The outline is a rectangle with the long side east-west. Header inputs and the through bus enter on the
-west edge, header outputs, fragments and the through bus leave on the east edge, the punt stream,
-``pipe_pwr_good`` and both clocks are on the north edge at the channel mouth, and resets and scan are on
-the south edge. The block routes up to M7. M8 and M9 carry VDD and VDD_PIPE straps, and the chip's bumps
-stand on a 50 um grid, with VDD_PIPE bumps only over the east pipes.
+* The SRAM macros (``fakeram_256x128`` in the pipes, ``fakeram7_256x256`` and ``fakeram7_128x64``
+  in the spine) have a typical-only Liberty view, which the SDC of each mode at both levels derates
+  by 10% at all corners. Any timing figure of either level that passes an SRAM is an estimate. The
+  kit has no layout for them, so their cells are empty in the GDS.
+* The top is timed on the pipe's Liberty views, which are written from the pipe's final database
+  with its extracted parasitics (run pipe-10 at present) and contain the same SRAM estimate. Until
+  the pipe is routed, the top runs on its placed abstract and its tree views. Run top-11 was placed
+  and routed on the abstract and timed on the routed views of run pipe-6. CI's early runs have only
+  the pipe's slow view, which then stands for all three corners.
+* The macro powers of the IR analysis are the fixed figures of the power plan (2.0 mW per 256x128,
+  3.5 mW per 256x256 and 0.8 mW per 128x64 at full rate), not measured.
+* The top's timing on the current RTL and outline comes from placed and tree databases (runs
+  top-16 and top-17). None of them has been routed.
 
-Clocks and resets
------------------
+Open items at hand-off
+----------------------
 
-``clk`` enters at the north edge and must be delivered at the pin with the latency that the Liberty
-view assumes. ``ref_clk`` is a free-running 25 MHz clock with no phase relation to ``clk``. Both resets
-are asynchronous to assert. ``rst_n`` must stay low for at least 8 ``clk`` cycles with ``clk`` running,
-and ``ref_rst_n`` for at least 4 ``ref_clk`` cycles. They may be released in either order. The block
-raises ``us_in_ready`` and ``ds_in_ready`` at most 300 ``clk`` cycles after ``rst_n`` is released.
+These rows stand in ``signoff/pending``. The top's rows come from the databases of run top-11, the
+last top run to GDS, and none has been measured again since.
 
-The through bus passes words in reset too, exactly two cycles after they enter.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
 
-Power
------
-
-VDD feeds the top, its SRAMs and pipes 0 and 1. VDD_PIPE feeds pipes 2 and 3 and can be switched off by
-the board regulator. VSS is common. The outputs of pipes 2 and 3 are clamped to zero inside the block,
-so no isolation is needed outside it. ``pipe_pwr_good`` comes from the regulator and may change at any
-time. It is synchronized inside, and a low level clamps the pipes on the third ``clk`` edge after it
-falls. The rail must stay up for four ``clk`` cycles after ``pipe_pwr_good`` falls.
-
-To turn VDD_PIPE off, the host writes ``CTRL`` in this order: mode ``DRAIN``, wait until the ``PIPE``
-counts of pipes 2 and 3 are zero, mode ``HALF``, clamp request. Only then may the regulator drop the
-rail. To turn it on, the regulator raises the rail and ``pipe_pwr_good``, the host releases the clamp
-(refused until power good has been stable for 16 cycles), then writes mode ``FILL``, waits until the
-displaced counts of pipes 0 and 1 are zero, and writes mode ``FULL``. ``FLUSH`` ends either transition
-at once at the cost of the remaining bindings.
-
-Test
-----
-
-``scan_en`` and ``test_mode`` are high in shift, with both clocks at 5.0 ns. The block has 41 chains:
-eight per pipe, eight on ``clk`` in the top and one on ``ref_clk``. Chains never cross between VDD and
-VDD_PIPE. With ``test_mode`` high the clamps are open, so the chains of pipes 2 and 3 shift only with
-VDD_PIPE up.
+   * - Item
+     - Figure and cause
+   * - ``acamar_nat:slack``
+     - Setup in func at SS -374.6 ps (800 of 35,206 endpoints), worst at the clock-gate enable of
+       a copy of ``u_ds_rebuild.u_out_gate``, whose gates were clocked about 310 ps ahead of the
+       registers that launch their enables. TT -103.2 ps, FF met. Output setup at SS -73.3 ps on
+       ``scan_out[23]`` in func. Hold -21.8 ps at SS, -15.8 ps at TT and -23.7 ps at FF, all on the
+       port registers ``u_us_parse.word`` behind ``us_in_data``.
+   * - ``acamar_nat:clocks``
+     - Port skew 75.2 ps at SS against 47.2 ps (64 of 2,692 port registers over), 59.0 ps at TT
+       and 53.7 ps at FF (finding R8). Clock slew at TT 162.4 ps against 60 ps on 11 of 16,467
+       clock pins, not traced.
+   * - ``acamar_nat:electrical``
+     - 564 pins over the 320 ps slew limit at SS (worst 2.055 ns), 535 at TT and 565 at FF, not
+       traced.
+   * - ``acamar_nat:routing``
+     - 8,894 violations in signoff's routing check, among them 4,044 shorts, 86% on M2 and M3 and
+       90% around and west of the spine SRAMs. No signal net open. The router stopped after two
+       passes with 10,205 violations.
+   * - ``acamar_nat:drc``
+     - 16 of 19 rule items fail on 541 of 2,703 windows (M4.S.2 228, M5.S.2 20, M4.AUX.3 18,
+       M6.S.2 12, M4.S.1 10), all in the cell cluster west of the spine SRAMs where the router left
+       its violations.
+   * - ``acamar_nat:lvs``
+     - 329 shorts, VDD to VSS and between signal nets, where the router left its 10,205
+       violations. The GDS was streamed again with the via renaming of the final stage, and the
+       pipe cell matches its library.
+   * - ``acamar_nat:macros``
+     - The top was placed and routed on the pipe's placed abstract and timed on its routed views.
+       The 12 differences are obstruction boxes whose top edge stands at 114.597 um in the abstract
+       and at 114.605 um in the routed LEF.
+   * - ``acamar_nat:rtl``
+     - 6,694 of 16,388 register next states and 26 of 1,632 SRAM inputs differ from the RTL while
+       equivalence of the final netlist with synthesis passes. 85 RTL registers and 61 netlist
+       registers have no partner, which points at the bit names of unpacked arrays of packed types
+       in the synthesis netlist. Not traced further.
+   * - ``flat_timing``
+     - Flat timing of the final databases of runs pipe-8 and top-11 fails on port paths (func at SS
+       -649.6 ps setup and -525.9 ps hold, at FF -302.2 ps and -350.7 ps, shift at SS -490.7 ps
+       hold). Between registers, func at SS reads -111.1 ps setup and -7.9 ps hold, and FF
+       -3.8 ps hold, all in the top's own logic.
+   * - ``early/acamar_nat:sdc:derate/func``, ``half``, ``shift``
+     - The pipe's typical and fast views are not built in the early runs, so its slow view stands
+       for all three corners, where it reads as typical-only.

@@ -133,9 +133,9 @@ Every port is driven by a BUFx4 and loaded with 5 fF. Minimum delays are zero.
 
 The pipe's own budgets follow from the spine. The request bus runs from the request register next
 to each pipe, and the response bus to the first register of the spine, so each crossing is one
-register-to-register path shared by the two levels. Of the usable 915 ps (943 ps less 28 ps of
-uncertainty), each side outside the pipe gets 40%, 377 ps, on every request, response, ``rst_n``,
-``epoch`` and ``age_limit`` pin. That leaves 538 ps inside for pin to register, and 161 ps for the
+register-to-register path shared by the two levels. Each side outside the pipe gets 40% of the
+period, 377 ps, on every request, response, ``rst_n``, ``epoch`` and ``age_limit`` pin. Of the usable
+915 ps (943 ps less 28 ps of uncertainty), that leaves 538 ps inside for pin to register, and 161 ps for the
 one combinational arc through the pipe, from ``rst_n`` to ``req_ready`` and ``rsp_valid``, which
 the pipe gates in the same cycle. Those three pins stand side by side. The scan pins take 60% outside
 in ``func`` and 40% in ``shift``, for the route from the south edge.
@@ -148,27 +148,28 @@ registers as if they were sinks, so a gate was clocked one gated subtree ahead o
 that drive its enable, and the registers' and gates' trees parted at the trunk's end, so the
 5% derates acted on almost the whole insertion.
 
-The insertion is set by the pipes. The far pipe clock pins lie 530 um of wire from the clock port
-(389 um down the channel and the spine, 140 um across), and buffered wire on M5 costs about 0.57
-ps/um at SS, so the pipes' feed is about 300 ps. With the pipe's own insertion of 220.7 ps at SS
-and 131.4 ps at FF (tree views of run pipe-9), the registers' mean is planned at 520 to 550 ps at SS
-and about 340 ps at FF. A shorter register tree would only leave the pipes' registers late against
-the top's. These distances are those of the earlier outline (core 524 x 504 um). On the present
-one the channel is 36 um shorter.
+The insertion is set by the pipes. On the present outline the far pipe clock pins lie about 457 um
+of wire from the clock port (234 um down the channel to the spine centre, 106 um north or south
+and about 103 um east or west), and buffered wire on M5 costs about 0.57 ps/um at SS, so the pipes'
+feed is about 260 ps. With the pipe's own insertion of 192.9 ps at SS and 114.8 ps at FF (tree
+views of run pipe-10), the registers' mean is planned at about 480 ps at SS and 306 ps at FF. The
+tree does not aim at a fixed mean: delay buffers at the spine centre set the pipes' lead to their
+insertion, and a longer register tree would only put uncommon delay on both sides of a crossing.
 
 ==================================== ===================== =====================
 Target                               SS                    FF
 ==================================== ===================== =====================
-Registers' mean                      520 to 550 ps         about 340 ps
+Registers' mean                      about 480 ps          about 306 ps
 Every register, from the mean        within 45 ps          within 30 ps
-Pipe pins                            mean less 220.7 ps    mean less 131.4 ps
+Pipe pins                            mean less 192.9 ps    mean less 114.8 ps
 SRAM clock pins, from the mean       within 25 ps          within 25 ps
 ==================================== ===================== =====================
 
 The port registers thus keep the 47 ps of finding R8 with some room for routing. The trunk and the
 delay at the spine centre, about 40% of the insertion, are common to every register of the top.
-Two registers of one tap region part only below their leaf driver, so about 85% of their
-insertion is common and the derates act on about 90 ps. A gate hangs on a leaf driver like a
+Two registers on one leaf driver part only below it, so about 85% of their insertion is common
+and the derates act on about 90 ps. Two of one tap on different leaf drivers part at the tap, and
+the derates act on about 2 x 135 ps. A gate hangs on a leaf driver like a
 buffer, so it shares everything above that driver with its own registers and with the others of
 its tap region, and leads them by its own delay only.
 
@@ -180,19 +181,23 @@ The tree is built as follows:
   its box across the longer side with two legs of one length, buffered like the trunk, down to
   taps of at most 2,500 um2 (six levels, 64 taps). Halves without sinks are left out, and a sink
   outside the spine counts at its edge.
-* Leaf drivers: each tap's loads are halved into groups of at most 12 within 40 um, each driven by
-  a BUFx12f at its centre.
+* Leaf drivers: each tap's loads are halved into groups of at most 8 within 40 um, each driven by
+  a BUFx12f at its centre. Eight is set by the largest gates' clock pins (5.6 fF).
 * Leaf cells: the clock gates and the buffers of the free registers. Each gate's registers are
-  halved into groups of at most 32 within 40 um. The gate moves to the centre of its first group,
+  halved into groups of at most 24 within 40 um. The gate moves to the centre of its first group,
   and a copy of it stands at the centre of each other group. Free registers hang in groups of the
   same size on a buffer of the gates' threshold voltage.
 * Balance: taps, leaf drivers and leaf cells are sized level by level toward the registers' mean
-  at SS. A leaf cell that is still early at its smallest size gets a delay buffer ahead of it.
+  at SS. No size is taken that leaves the clock slew at its loads above 75 ps at SS, which is
+  about 50 ps at TT against the limit of 60 ps. Gates go up to ICGx8DC and free-register buffers
+  up to BUFx10 for that. A leaf cell that is still early at its smallest size gets a delay buffer
+  ahead of it.
 * Pipe branch: from the spine centre, a feed to the point midway between the pipe pins, legs north
   and south to the pipes' edge, and legs of one length to the four pins. Delay buffers at the
   spine centre, on the registers' side or the pipes', set the pipes' lead to their insertion.
 * SRAM branch: a root buffer and a buffer beside each SRAM clock pin, hung on the net of the
-  register tree within 60 um of the SRAMs whose arrival brings them nearest the registers' mean.
+  register tree within 60 um of the SRAMs. The four nets whose arrival should bring them nearest
+  the registers' mean are tried in place, since the wire to the root moves the result.
 * ``ref_clk``: the tree builder, for its own registers alone.
 
 The tree's buffers are kept from timing repair. The trunk and the H-tree are estimated on M5, and
@@ -324,6 +329,25 @@ failing test, and is listed here with it.
   could not be issued. The same run now gives 526.0 and 518.5 Mpps, so R6 stays open. Alone, the
   change takes the synthesized top to 60,029 cells, and with the key selects above to 63,955, over
   the planned 56,000. The binding protocol model answers each ``MOVE_OUT`` on its own as well.
+* ``req_queue``: the spare and head registers and their keys load whenever they are free (gate
+  enables ``vacant`` and ``head_free``), and their words count only through ``spare_valid`` and
+  ``head_valid``. On the tree database of run top-17 the four key gates' enables were the worst
+  endpoints at SS (-235.6 ps), reached from the downstream reorder buffer through the issue
+  choice, the offer and ``taken``. The late offer now reaches data pins only.
+* ``distributor``: a queue's key select takes the first entry that waits on its own pipe (a
+  registered bit per entry and queue), with no term of the READ, which excludes pipes, not
+  entries. The second-lookup choice is made from the registers for each pipe that the READ can
+  take and for none, and the READ picks one of the five. The key store entries load while they
+  are free, from the entry states alone. On run top-17 the READ offer reached the queues' key
+  registers through the eight-entry priority chain (-133.2 ps at SS on the head keys).
+* ``move_seq``: the next move request is made ready for the registered one kept and for it
+  taken, and the grant picks one, and the map write is offered from registers. The grant came from
+  the issue point into the slot search (-101.4 ps placed on run top-18), and the map location
+  went through the slot search onto the reverse map's SRAM address (-147.0 ps after the tree). A
+  move's map write now goes out a cycle later.
+* ``rev_map``: the second register of each pipe's report pair takes every report (enable
+  ``age_push``), since a push never meets a full pair that is not popped. Its enable had waited
+  for the engine's pop (-112.2 ps after the tree on run top-18).
 
 The outlines are derived from the placed area at the freeze, standard cells, taps and macros over
 the core, with the pipes counted by their footprint at the top. Core and die differ by the 0.54 um

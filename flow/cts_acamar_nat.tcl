@@ -71,7 +71,7 @@ set free_buffer BUFx4f[regsub {^[^_]+} $gate_master ""]
 # centre of the first group, and each other group gets a copy of the gate at
 # its centre. Every gate then hangs on a leaf driver like a buffer, so that a
 # gate and its registers share the tree down to the leaf.
-set gate_sinks 32
+set gate_sinks 24
 set gate_span 40.0
 
 proc halves {iterms limit span} {
@@ -266,7 +266,7 @@ proc add_leg {name points input_net} {
 # FREE REGISTER LEAVES
 # Registers without a gate hang in groups on a buffer of their own, which
 # stands at the depth of a gate.
-set free_sinks 32
+set free_sinks 24
 set free_span 40.0
 set leaf_pins $gate_pins
 set index 0
@@ -324,9 +324,11 @@ lappend stage_notes [format "trunk               %8d buffers (%s) from (%.1f, %.
 # H-TREE
 # Each level halves its box across the longer side, with legs of one length to
 # both halves, until a box holds no more than tap_area of the spine. Halves
-# without sinks are left out. Sinks outside the spine count at its edge.
+# without sinks are left out. Sinks outside the spine count at its edge. A
+# leaf driver takes at most leaf_fanout loads, since the largest gates have
+# 5.6 fF clock pins.
 set tap_area 2500.0
-set leaf_fanout 12
+set leaf_fanout 8
 set leaf_span 40.0
 set tree_nets {}
 set leaf_count 0
@@ -472,20 +474,20 @@ foreach pin [dict values $registers] {
 # corner. Level by level from the taps down, each cell steps one size at a
 # time toward the registers' mean at the slow corner, measured over the
 # registers below it. A size already tried that did no better is not tried
-# again, nor one that left its registers' clock slew above leaf_slew. A leaf
+# again, nor one that left the clock slew at its loads above leaf_slew. A leaf
 # cell that is still early at its smallest size gets a delay buffer ahead of
 # it, since a gate with a few registers leads a full one by 30 to 40 ps.
 set balance_rounds 4
 set balance_tolerance 5.0
-set leaf_slew 75.0
+set leaf_slew 75.0  ;# at SS, about 0.7 of it at TT against a limit of 60 ps
 set gate_flavour [regsub {^[^_]+} $gate_master ""]
 set driver_sizes [lmap size {x6f x8 x10 x12f x16f} {string cat BUF $size $flavour}]
-set leaf_sizes [list [lmap size {x2 x3 x4 x5} {string cat ICG $size $gate_flavour}] \
-  [lmap size {x2 x3 x4f x6f} {string cat BUF $size $gate_flavour}]]
+set leaf_sizes [list [lmap size {x2 x3 x4 x5 x6p67DC x8DC} {string cat ICG $size $gate_flavour}] \
+  [lmap size {x2 x3 x4f x6f x8 x10} {string cat BUF $size $gate_flavour}]]
 
 set delayed_leaves {}
 
-proc balance {groups size_lists label {delay ""}} {
+proc balance {groups loads size_lists label {delay ""}} {
   set block [ord::get_db_block]
   set corner [lindex $::env(CORNERS) 0]
   set tried {}
@@ -496,9 +498,11 @@ proc balance {groups size_lists label {delay ""}} {
     set errors {}
     dict for {name pins} $groups {
       set sum 0.0
-      set slew 0.0
       foreach pin $pins {
         set sum [expr {$sum + [dict get [arrivals $pin] $corner]}]
+      }
+      set slew 0.0
+      foreach pin [dict get $loads $name] {
         set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
       }
       set error [expr {$sum / [llength $pins] - $mean}]
@@ -557,7 +561,18 @@ proc balance {groups size_lists label {delay ""}} {
     $label [dict size $groups] $corner [expr {[lindex $times 1] - $mean}] [expr {[lindex $times 2] - $mean}]]
 }
 
-# The registers below each leaf cell, leaf driver and tap.
+# The registers below each leaf cell, leaf driver and tap, and the clock
+# inputs that each one drives, whose slew is checked.
+proc input_above {pin} {
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  set cell [get_cells -of_objects $driver]
+  set input [get_pins -quiet -of_objects $cell -filter "lib_pin_name == A"]
+  if {![llength $input]} {
+    set input [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+  }
+  return $input
+}
+
 proc driver_of {iterm} {
   return [[[$iterm getNet] getFirstOutput] getInst]
 }
@@ -566,26 +581,42 @@ proc clock_input {inst} {
   return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
 }
 
-set below(leaf) {}
-set below(driver) {}
-set below(tap) {}
-foreach pin $register_pins {
-  set leaf [driver_of [sta::sta_to_db_pin $pin]]
-  set driver [driver_of [clock_input $leaf]]
-  set tap [driver_of [clock_input $driver]]
-  dict lappend below(leaf) [$leaf getName] $pin
-  dict lappend below(driver) [$driver getName] $pin
-  dict lappend below(tap) [$tap getName] $pin
+proc name_of {pin} {
+  return [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
 }
-lappend stage_notes [balance $below(tap) [list $driver_sizes] taps]
-lappend stage_notes [balance $below(driver) [list $driver_sizes] "leaf drivers"]
-lappend stage_notes [balance $below(leaf) $leaf_sizes "leaf cells" BUFx2$gate_flavour]
+
+foreach level {leaf driver tap} {
+  set below($level) {}
+  set driven($level) {}
+}
+set inputs {}
+foreach pin $register_pins {
+  set leaf_input [input_above $pin]
+  set leaf [name_of $leaf_input]
+  dict lappend below(leaf) $leaf $pin
+  dict lappend driven(leaf) $leaf $pin
+  if {![dict exists $inputs $leaf]} {
+    set driver_input [input_above $leaf_input]
+    set tap_input [input_above $driver_input]
+    dict set inputs $leaf [list [name_of $driver_input] [name_of $tap_input]]
+    dict lappend driven(driver) [name_of $driver_input] $leaf_input
+    if {![dict exists $driven(tap) [name_of $tap_input]] || $driver_input ni [dict get $driven(tap) [name_of $tap_input]]} {
+      dict lappend driven(tap) [name_of $tap_input] $driver_input
+    }
+  }
+  lassign [dict get $inputs $leaf] driver tap
+  dict lappend below(driver) $driver $pin
+  dict lappend below(tap) $tap $pin
+}
+lappend stage_notes [balance $below(tap) $driven(tap) [list $driver_sizes] taps]
+lappend stage_notes [balance $below(driver) $driven(driver) [list $driver_sizes] "leaf drivers"]
+lappend stage_notes [balance $below(leaf) $driven(leaf) $leaf_sizes "leaf cells" BUFx2$gate_flavour]
 lappend stage_notes [format "delay buffers ahead of leaf cells %d (BUFx2%s)" [dict size $delayed_leaves] $gate_flavour]
 
 # PIPE BRANCH
-# The legs run from the trunk's end to the height of the pins' centre, then
-# north and south to a node beside the pipes' edge midway between the west and
-# east pins, then to each pin, so that the four pins see legs of one length.
+# The legs run from the trunk's end to the centre of the four pins, then north
+# and south to a node beside the pipes' edge, then to each pin, so that the
+# four pins see legs of one length.
 set pins_xy {}
 foreach pin $pipe_pins {
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
@@ -685,6 +716,7 @@ lappend stage_notes [format "delay on the %s: %d buffers at (%.1f, %.1f) um" $si
 # register tree within sram_reach whose arrival brings the SRAMs nearest the
 # registers' mean, then sized like the tree.
 set sram_reach 60.0
+set sram_tries 4
 
 proc name_driver {pin inst_name net_name} {
   set net [[sta::sta_to_db_pin $pin] getNet]
@@ -757,22 +789,33 @@ proc build_branch {pins name candidates target_pins} {
     set offset [expr {$offset + [get_property $pin arrival_max_rise]}]
   }
   set offset [expr {$offset / $count - [get_property $root_pin arrival_max_rise]}]
-  set best ""
-  set best_error 1e9
+  set expected {}
   foreach entry $near {
     set net [lindex $entry 0]
     set driver [get_pins [[[$net getFirstOutput] getInst] getName]/Y]
-    set error [expr {[get_property $driver arrival_max_rise] + $offset - $target}]
+    lappend expected [list $net [expr {abs([get_property $driver arrival_max_rise] + $offset - $target)}]]
+  }
+
+  # The wire to the root moves the result, so the best few are tried in place.
+  set corner [lindex $::env(CORNERS) 0]
+  set root_input [[$block findInst ${name}_root] findITerm A]
+  set best ""
+  set best_error 1e9
+  foreach entry [lrange [lsort -real -index 1 $expected] 0 $::sram_tries-1] {
+    set net [lindex $entry 0]
+    $root_input disconnect
+    $root_input connect $net
+    estimate_parasitics -placement
+    set error [expr {[mean_at $pins $corner] - [mean_at $target_pins $corner]}]
     if {abs($error) < abs($best_error)} {
       set best $net
       set best_error $error
     }
   }
-  set root_input [[$block findInst ${name}_root] findITerm A]
   $root_input disconnect
   $root_input connect $best
   estimate_parasitics -placement
-  return [format "%s on %s, expected %+.1f ps from the register mean at the slow corner" $name [$best getName] $best_error]
+  return [format "%s on %s, %+.1f ps from the register mean at %s" $name [$best getName] $best_error $corner]
 }
 
 lappend stage_notes [build_branch $sram_pins sram_clock [concat [list [lindex $delayed(registers) 0]] $tree_nets] $register_pins]
@@ -780,12 +823,18 @@ set sram_groups [dict create sram_clock_root $sram_pins]
 foreach pin $sram_pins {
   dict set sram_groups [[driver_of [sta::sta_to_db_pin $pin]] getName] [list $pin]
 }
-lappend stage_notes [balance $sram_groups [list $driver_sizes] "SRAM branch"]
+set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
+detailed_placement -max_displacement {100 100}
+estimate_parasitics -placement
+lappend stage_notes [balance $sram_groups $sram_groups [list $driver_sizes] "SRAM branch"]
 
 # TREE CELLS KEPT
-# Setup repair once swapped 33 buffers of the tree to SLVT, which moved the
-# registers' mean 53 ps off the pipes' lead, so every buffer of both trees is
-# kept from repair. The gates are kept by the list of cells not to use.
+# Setup repair swaps the tree's buffers to SLVT like any others. On the
+# placement of run top-14 it swapped 33 and moved the registers' mean 53 ps off
+# the pipes' lead, so every buffer of both trees is kept from repair. The
+# gates are kept by the list of cells not to use. global_connect skips a cell
+# that is kept, so the supplies are joined first.
+global_connect
 set kept 0
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -823,6 +872,26 @@ estimate_parasitics -placement
 # Setup repair is held to the five passes of placement, which took the
 # placed top about three minutes; the remaining misses are left to the RTL.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes 5
+
+# Setup repair strings rebuffer cells in series, each driving only the next
+# (ten deep and 140 ps on a state register of the issue point in run top-18).
+# Every rebuffer whose one load is another rebuffer is taken out again.
+set chained {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match rebuffer* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] == 1 && [string match rebuffer* [[[lindex $loads 0] getInst] getName]]} {
+    lappend chained [$inst getName]
+  }
+}
+lappend stage_notes [format "rebuffer cells in series removed %d" [llength $chained]]
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+  estimate_parasitics -placement
+}
 # Setup repair removes wire buffers on nets that show no slew, which left the
 # scan wire to pipe 0 at 466 um, so long wires are split once more.
 repair_design -max_wire_length 150

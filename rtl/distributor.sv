@@ -282,9 +282,11 @@ module distributor
     logic [9:0]   stored_slot;
     logic [2:0]   stored_addr;
 
+    // The first free entry takes every lookup, so that its enable comes from the entry states
+    // alone. Its fields count only once a probe turns it to ENTRY_PROBE.
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (lk_taken && us_probe && free_entry == EW'(e)),
+      .enable      (state[e] == ENTRY_FREE && free_entry == EW'(e)),
       .test_enable (test_enable),
       .gated_clk   (gated_clk)
     );
@@ -487,27 +489,49 @@ module distributor
 
   assign read_ahead = read_valid && queue_open[read_pipe];
 
+  // The READ takes at most one pipe from the second lookups. Their choice is made from the
+  // registers for each pipe that it can take and for none, and the READ picks one of the five
+  // at the end, because it comes late from the downstream reorder buffer.
+  logic [ENTRIES-1:0] select_if [5];
+  logic [4:0]         want_if;
+  logic [1:0]         pipe_if [5];
+  logic [2:0]         excluded;
+  logic [1:0]         retry_pipe;
+
   always_comb begin
-    logic earlier;
-    earlier = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
-      entry_pipe[e]   = entry_old[e] ^ 2'd2;
-      retry_select[e] = retry_ready[e] && !(read_ahead && read_pipe == entry_pipe[e]) && !earlier;
-      earlier         = earlier || retry_select[e];
+      entry_pipe[e] = entry_old[e] ^ 2'd2;
     end
-    retry_want = earlier;
+    for (int x = 0; x < 5; x++) begin
+      logic earlier;
+      earlier    = 1'b0;
+      pipe_if[x] = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        select_if[x][e] = retry_ready[e] && !(x < 4 && entry_pipe[e] == 2'(x)) && !earlier;
+        if (select_if[x][e]) begin
+          pipe_if[x] = entry_pipe[e];
+        end
+        earlier = earlier || select_if[x][e];
+      end
+      want_if[x] = earlier;
+    end
   end
+
+  assign excluded     = read_ahead ? {1'b0, read_pipe} : 3'd4;
+  assign retry_select = select_if[excluded];
+  assign retry_want   = want_if[excluded];
+  assign retry_pipe   = pipe_if[excluded];
 
   assign bus_lk    = lk_claim;
   assign bus_retry = !lk_claim && retry_want;
   assign bus_move  = !lk_claim && !retry_want && move_valid;
 
   always_comb begin
-    bus_pipe = bus_lk ? us_pipe : move_pipe;
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (bus_retry && retry_select[e]) begin
-        bus_pipe = entry_pipe[e];
-      end
+    bus_pipe = move_pipe;
+    if (bus_lk) begin
+      bus_pipe = us_pipe;
+    end else if (bus_retry) begin
+      bus_pipe = retry_pipe;
     end
   end
 
@@ -538,50 +562,56 @@ module distributor
 
   // KEY BUS
   // Each queue has its own key select, from its own copy of the entry states, so that the select
-  // of one queue is placed beside it and loads no register of the others. The copies repeat the
-  // bus choice above exactly, and are kept, since synthesis would otherwise merge them.
+  // of one queue is placed beside it and loads no register of the others. A queue takes a second
+  // lookup only from the first entry that waits on its pipe, since the READ rule excludes pipes,
+  // not entries, so its select needs no term of the READ. The copies are kept, since synthesis
+  // would otherwise merge them.
   for (genvar q = 0; q < 4; q++) begin : g_key
     entry_state_t [ENTRIES-1:0] copy;
+    logic [ENTRIES-1:0] waiting;    // second lookups on this pipe
     logic [ENTRIES-1:0] select;
+    logic               here;       // a second lookup waits on this pipe
     logic               want;
     logic               credit;
     logic               claim;
-    logic               retry;
-    logic               move;
+    logic [183:0]       stored;
 
+    // An entry's pipe is loaded only while the entry is free, so it holds for every entry that
+    // waits in the next cycle.
     (* keep *)
     always_ff @(posedge clk) begin
       for (int e = 0; e < ENTRIES; e++) begin
-        copy[e] <= state_next[e];
+        copy[e]    <= state_next[e];
+        waiting[e] <= state_next[e] == ENTRY_RETRY && (entry_old[e] ^ 2'd2) == 2'(q);
       end
     end
 
     always_comb begin
-      logic earlier;
       logic found;
-      earlier = 1'b0;
-      found   = 1'b0;
+      here  = 1'b0;
+      want  = 1'b0;
+      found = 1'b0;
       for (int e = 0; e < ENTRIES; e++) begin
-        select[e] = copy[e] == ENTRY_RETRY && !(read_ahead && read_pipe == entry_pipe[e]) && !earlier;
-        earlier   = earlier || select[e];
+        select[e] = waiting[e] && !here;
+        here      = here || select[e];
+        want      = want || (copy[e] == ENTRY_RETRY && !(read_ahead && read_pipe == entry_pipe[e]));
         found     = found || copy[e] == ENTRY_FREE;
       end
-      want   = earlier;
       credit = !us_probe || found;
     end
 
     assign claim = lk_valid && enable && alloc_ready && credit && !(!lk_aged && want);
-    assign retry = !claim && want;
-    assign move  = !claim && !want && move_valid;
 
     always_comb begin
-      bus_key[q] = {184{claim}} & lk_key;
+      stored = '0;
       for (int e = 0; e < ENTRIES; e++) begin
-        if ((retry && select[e]) || (move && move_entry == EW'(e))) begin
-          bus_key[q] = bus_key[q] | entry_key[e];
+        if (select[e] || (!here && move_entry == EW'(e))) begin
+          stored = stored | entry_key[e];
         end
       end
     end
+
+    assign bus_key[q] = claim ? lk_key : stored;
   end
 
   always_comb begin

@@ -110,21 +110,22 @@ module move_seq
   // The oldest slot of each kind. A MOVE_OUT goes first, because it frees an entry. The request is
   // chosen a cycle ahead into a register, leaving out the slot whose request is taken at this
   // edge, so that the issue point sees only flops.
-  logic          in_found;
-  logic [SW-1:0] in_slot;
-  logic          out_found;
-  logic [SW-1:0] out_slot;
+  logic          in_found [2];   // [1]: the registered request is taken at this edge
+  logic [SW-1:0] in_slot [2];
+  logic          out_found [2];
+  logic [SW-1:0] out_slot [2];
   logic          drop_found;     // a MOVE_OUT whose old home has left service is not sent
   logic [SW-1:0] drop_slot;
   logic          map_found;
   logic [SW-1:0] map_slot;
+  logic [SW-1:0] map_request_slot;   // slot of the offered map write
   logic [SLOTS-1:0] answered;    // the slot is the oldest waiting on the pipe that answers now
   logic          request_out;    // the registered request is a MOVE_OUT
   logic [SW-1:0] request_slot;
   logic          granted;
   logic          out_granted;
   logic          in_granted;
-  logic          next_out;
+  logic          next_out [2];
 
   assign granted     = request_valid && request_grant;
   assign out_granted = granted && request_out;
@@ -133,10 +134,10 @@ module move_seq
   always_comb begin
     logic       map_blocked;
     logic [3:0] pipe_seen;
-    in_found    = 1'b0;
-    in_slot     = '0;
-    out_found   = 1'b0;
-    out_slot    = '0;
+    in_found    = '{default: 1'b0};
+    in_slot     = '{default: '0};
+    out_found   = '{default: 1'b0};
+    out_slot    = '{default: '0};
     drop_found  = 1'b0;
     drop_slot   = '0;
     map_found   = 1'b0;
@@ -148,16 +149,18 @@ module move_seq
       logic [SW-1:0] s;
       logic [1:0]    new_pipe;
       logic          taken_now;
-      s         = position[k];
-      new_pipe  = old_pipe[s] ^ 2'd2;
-      taken_now = granted && request_slot == s;
-      if (!in_found && state[s] == SLOT_SEND_IN && !taken_now) begin
-        in_found = 1'b1;
-        in_slot  = s;
-      end
-      if (!out_found && state[s] == SLOT_SEND_OUT && !taken_now && in_service[old_pipe[s]]) begin
-        out_found = 1'b1;
-        out_slot  = s;
+      s        = position[k];
+      new_pipe = old_pipe[s] ^ 2'd2;
+      for (int c = 0; c < 2; c++) begin
+        taken_now = c == 1 && request_slot == s;
+        if (!in_found[c] && state[s] == SLOT_SEND_IN && !taken_now) begin
+          in_found[c] = 1'b1;
+          in_slot[c]  = s;
+        end
+        if (!out_found[c] && state[s] == SLOT_SEND_OUT && !taken_now && in_service[old_pipe[s]]) begin
+          out_found[c] = 1'b1;
+          out_slot[c]  = s;
+        end
       end
       if (!drop_found && state[s] == SLOT_SEND_OUT && !in_service[old_pipe[s]]) begin
         drop_found = 1'b1;
@@ -177,41 +180,58 @@ module move_seq
     end
   end
 
-  assign next_out = out_found;
-
   // REQUEST REGISTER
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      request_valid <= 1'b0;
-    end else begin
-      request_valid <= next_out || in_found;
+  // The next request is made ready both for the registered one kept and for it taken, because the
+  // grant comes late from the issue point. The grant then only picks one of the two.
+  logic          next_valid [2];
+  logic [1:0]    next_pipe [2];
+  logic [EW-1:0] next_entry [2];
+  logic [SW-1:0] next_slot [2];
+  command_t      next_request [2];
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      logic [SW-1:0] chosen;
+      next_out[c]     = out_found[c];
+      next_valid[c]   = out_found[c] || in_found[c];
+      chosen          = next_out[c] ? out_slot[c] : in_slot[c];
+      next_slot[c]    = chosen;
+      next_entry[c]   = entry[chosen];
+      next_request[c] = '0;
+      if (next_out[c]) begin
+        next_pipe[c]          = old_pipe[chosen];
+        next_request[c].op    = OP_MOVE_OUT;
+        next_request[c].tag   = TAG_MOVE_OUT | 6'(chosen);
+        next_request[c].way   = old_way[chosen];
+        next_request[c].index = row[chosen];
+      end else begin
+        next_pipe[c]              = old_pipe[chosen] ^ 2'd2;
+        next_request[c].op        = OP_MOVE_IN;
+        next_request[c].tag       = TAG_MOVE_IN;
+        next_request[c].insert    = 1'b1;
+        next_request[c].refresh   = 1'b1;
+        next_request[c].displaced = displaced[chosen];
+        next_request[c].index     = row[chosen];
+        next_request[c].pub_addr  = addr[chosen];
+        next_request[c].slot      = slot[chosen];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    logic [SW-1:0] chosen;
-    chosen        = next_out ? out_slot : in_slot;
-    request_out   <= next_out;
-    request_slot  <= chosen;
-    request_entry <= entry[chosen];
-    request       <= '0;
-    if (next_out) begin
-      request_pipe  <= old_pipe[chosen];
-      request.op    <= OP_MOVE_OUT;
-      request.tag   <= TAG_MOVE_OUT | 6'(chosen);
-      request.way   <= old_way[chosen];
-      request.index <= row[chosen];
+    if (!rst_n) begin
+      request_valid <= 1'b0;
     end else begin
-      request_pipe      <= old_pipe[chosen] ^ 2'd2;
-      request.op        <= OP_MOVE_IN;
-      request.tag       <= TAG_MOVE_IN;
-      request.insert    <= 1'b1;
-      request.refresh   <= 1'b1;
-      request.displaced <= displaced[chosen];
-      request.index     <= row[chosen];
-      request.pub_addr  <= addr[chosen];
-      request.slot      <= slot[chosen];
+      request_valid <= next_valid[granted];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    request_out   <= next_out[granted];
+    request_slot  <= next_slot[granted];
+    request_entry <= next_entry[granted];
+    request_pipe  <= next_pipe[granted];
+    request       <= next_request[granted];
   end
 
   // MOVE_IN ANSWERS
@@ -316,7 +336,7 @@ module move_seq
             end
           end
           SLOT_MAP: begin
-            if (map_ready && map_slot == SW'(s)) begin
+            if (map_ready && map_request_slot == SW'(s)) begin
               slot_state <= SLOT_WAIT_MAP;
             end
           end
@@ -419,10 +439,23 @@ module move_seq
   end
 
   // MAP WRITE
-  assign map_valid    = map_found;
-  assign map_location = {addr[map_slot], slot[map_slot]};
-  assign map_pointer  = {1'b1, old_pipe[map_slot] ^ 2'd2, new_way[map_slot], row[map_slot]};
-  assign map_counted  = counted[map_slot];
+  // Offered from registers, because the reverse map puts the location on its SRAM address in the
+  // cycle it takes it. A write taken at this edge is not offered again, and the slot behind it is
+  // offered a cycle after it could be.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      map_valid <= 1'b0;
+    end else begin
+      map_valid <= map_found && !map_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    map_request_slot <= map_slot;
+    map_location     <= {addr[map_slot], slot[map_slot]};
+    map_pointer      <= {1'b1, old_pipe[map_slot] ^ 2'd2, new_way[map_slot], row[map_slot]};
+    map_counted      <= counted[map_slot];
+  end
 
   assign busy = count != '0;
 

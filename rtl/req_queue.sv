@@ -187,30 +187,33 @@ module req_queue
   logic head_clk;
   logic head_key_clk;
 
+  // The spare and the head load whenever they are free, and their words count only through
+  // spare_valid and head_valid. So the late offer from the issue point reaches their data pins
+  // only, never a gate enable.
   clock_gate u_spare_gate (
     .clk         (clk),
-    .enable      (taken),
+    .enable      (vacant),
     .test_enable (test_enable),
     .gated_clk   (spare_clk)
   );
 
   clock_gate u_spare_key_gate (
     .clk         (clk),
-    .enable      (taken && !offer_read),
+    .enable      (vacant),
     .test_enable (test_enable),
     .gated_clk   (spare_key_clk)
   );
 
   clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (head_load),
+    .enable      (head_free),
     .test_enable (test_enable),
     .gated_clk   (head_clk)
   );
 
   clock_gate u_head_key_gate (
     .clk         (clk),
-    .enable      (head_free && (spare_valid || (taken && !offer_read))),
+    .enable      (head_free),
     .test_enable (test_enable),
     .gated_clk   (head_key_clk)
   );

@@ -85,7 +85,9 @@ module rev_map
     assign report    = {age_report[p].pub_addr, age_report[p].slot, age_report[p].way, age_report[p].index};
     assign head_take = !age_valid[p] || age_pop[p];
     assign head_load = head_take && (back_valid[p] || age_push[p]);
-    assign back_load = age_push[p] && !(head_take && !back_valid[p]);
+    // The back register takes every report, since a push never meets a full pair that is not
+    // popped (see the assertion below). So its enable does not wait for the engine's pop.
+    assign back_load = age_push[p];
 
     always_ff @(posedge clk) begin
       if (!rst_n || clearing) begin

@@ -291,7 +291,7 @@ row says otherwise. Overflow and DRC count are n/a before routing.
      - the commit that adds this row, netlist of run top-14
    * - top-17
      - acamar_nat
-     - place; tree under way at the stop
+     - place, tree (after the tree -235.6 ps, TNS -212,892 ps, hold +6.0 ps at FF)
      - -95.6 ps
      - -38,715 ps
      - +23.8 ps
@@ -299,6 +299,16 @@ row says otherwise. Overflow and DRC count are n/a before routing.
      - n/a
      - 525.1 x 469.3 um, 48.6%
      - b54ecf6, pipe of run pipe-10
+   * - top-18
+     - acamar_nat
+     - place, tree (after the tree -147.0 ps, TNS -95,151 ps, hold -0.6 ps at SS, +2.0 ps at FF)
+     - -101.4 ps
+     - -45,914 ps
+     - +24.7 ps
+     - n/a
+     - n/a
+     - 525.1 x 469.3 um, 48.7%
+     - the commit that adds this row, pipe of run pipe-10
 
 Synthesis of the same runs:
 
@@ -400,6 +410,8 @@ Records
   pipe of run pipe-10.
 - ``acamar_nat_cts_2.rst``: the top's clock tree built by hand (trunk, H-tree, leaf drivers, gate
   copies as leaf cells), judged on the placement of run top-14.
+- ``acamar_nat_cts_3.rst``: runs top-17 and top-18 to the tree, the queues' and key store's gate
+  enables taken from registers, the tree's slew bound, and the buffer chains of setup repair.
 
 The RTL changed between the top runs, so their timing is not a comparison of the outline alone.
 
@@ -421,4 +433,5 @@ placement, and ``acamar_nat_cts_11.png`` by the same two scripts from its tree d
 signoff's routing check listed for run top-11. ``bind_pipe_place_10.png``, ``acamar_nat_place_15.png`` and
 ``acamar_nat_place_16.png`` are ``make pictures``' placements of runs pipe-10, top-15 and top-16, and
 ``acamar_nat_density_*.png`` and ``acamar_nat_usage_16.png`` were drawn by ``make top-maps``
-(``runs/tile_map.py``) from the placements of runs top-14 to top-16.
+(``runs/tile_map.py``) from the placements of runs top-14 to top-16. ``acamar_nat_cts_18.png`` was
+drawn by ``flow/write_def.tcl`` and ``flow/picture.py`` from the tree database of run top-18.

@@ -30,14 +30,14 @@ Bench, coverage and mutant figures come from the whole signoff runs of runs pipe
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | clk at SS, pipe | 0.943 ns | +13.3 ps after the tree, -13.7 ps routed, +10.7 ps after the ECO stage (signoff, extracted); hold +5.7 ps at FF (met) | run pipe-10 |
-| clk at SS, top | 0.943 ns | run top-11: -61.8 ps placed (ideal clock), -422.2 ps after the tree, -398.2 ps routed (extracted, 10,205 router violations), -374.6 ps after the ECO stage, hold -28.9 ps at FF (not met); run top-13: -101.3 ps placed, -168.4 ps after the tree, hold -9.9 ps at FF (not routed); run top-14, the same netlist from an empty folder on run pipe-9's views: -293.6 ps after the tree on an unbuffered scan wire into pipe 0, -256.5 ps on the next path, hold met at FF | runs top-11, top-13, top-14 |
-| Port skew at SS and FF (finding R8) | 47 ps | -49.7 to +100.3 ps at SS, -23.9 to +58.1 ps at FF around the mean on the top port paths, after the tree (not met; run top-11: -49.0 to +115.1 and -24.2 to +77.9 ps) | run top-13 |
+| clk at SS, top | 0.943 ns | not met and not routed on the present outline: run top-18, -101.4 ps placed (ideal clock), -147.0 ps after the tree (TNS -95.2 ns), hold -0.6 ps at SS and +2.0 ps at FF; run top-17, -95.6 ps placed, -235.6 ps after the tree; the last run to GDS, top-11 on the earlier outline and RTL: -374.6 ps after the ECO stage, hold -28.9 ps at FF | runs top-18, top-17, top-11 |
+| Port skew at SS and FF (finding R8) | 47 ps | -36.6 to +23.9 ps at SS, -21.6 to +15.4 ps at FF around the mean on the top port paths, after the tree (met before routing; run top-13 with the tree builder: -49.7 to +100.3 and -23.9 to +58.1 ps) | run top-18 |
 | Upstream rate, all pipes | 530 Mpps | 530.5 | top bench, `test=workload` |
 | Downstream rate, all pipes | 530 Mpps | 530.2 | top bench, `test=workload` |
 | Rates in half capacity | 265 Mpps | 265.2 up, 265.2 down | top bench, `test=half` |
-| Upstream rate held in DRAIN and FILL (finding R6) | 530 Mpps | 526.0 and 518.5 (not met; 472.4 and 502.0 before the issue and move changes of the plan's RTL freeze list) | top bench, `test=modes` |
+| Upstream rate held in DRAIN and FILL (finding R6) | 530 Mpps | 525.4 and 526.5 (not met; 472.4 and 502.0 before the issue and move changes of the plan's RTL freeze list) | top bench, `test=modes` |
 | Lookup latency | 8 cycles | 4 | pipe bench, `test=workload` |
-| Cells, pipe / top | 12,500 / 56,000 planned, ceiling twice that | 12,181 / 63,955 synthesized (55,946 before the per-queue key selects and the R6 changes) | signoff run of pipe-10, synthesis of the current RTL |
+| Cells, pipe / top | 12,500 / 56,000 planned, ceiling twice that | 12,181 / 64,479 synthesized (55,946 before the per-queue key selects and the R6 changes) | signoff run of pipe-10, synthesis of run top-19 |
 | Utilization, pipe / top | 54% / 48% | 54.5% final / 48.1% placed on the outline derived from it (48.8% final on the earlier outline, run top-11) | runs pipe-10, top-16, top-11, `make power-area` |
 | Die area, pipe / top | 24,990 / 265,600 um2 | 24,947 / 246,406 | runs pipe-10, top-16 |
 | SLVT share, pipe / top | 32% | 16.8% / 10.1% final | runs pipe-10, top-11, `make power-area` |
@@ -64,7 +64,7 @@ document defines, so no test was added for them:
   this mutant.
 
 One control mutant of the top survives on the current RTL, and it is a miss of the bench:
-`move_seq.sv:162` (`state[s] == SLOT_SEND_OUT` stuck at 0 in the search for moves to drop). The
+`move_seq.sv:165` (`state[s] == SLOT_SEND_OUT` stuck at 0 in the search for moves to drop). The
 bench never reaches a `MOVE_OUT` whose old home leaves service. The test it needs holds a move in
 that state in `DRAIN` by holding downstream headers, drops `pipe_pwr_good`, and checks that the move
 is freed and that mode steps are accepted again. It is not written yet.
