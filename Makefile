@@ -73,3 +73,4 @@ test-flow: pipe-global
 test-flow-top: top-place
 	@$(ODB_PYTHON) tests/flow/perturb.py acamar_nat $(BUILD)/acamar_nat/place.odb $(BUILD)/flow-test-top
 include checks.mk
+include flow/handoff.mk

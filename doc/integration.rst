@@ -280,7 +280,93 @@ Views
 -----
 
 The block is handed over as GDS, LEF, Liberty at SS, TT and FF, the netlist, SPEF, the SDC of each
-mode and the UPF. The pipe's views are internal to the block.
+mode and the UPF. The pipe's views are internal to the block, but its netlist, SPEF and SDC come
+along, so that the block can be timed as a hierarchy. Every timing figure that depends on the SRAM
+macros rests on their typical-only views with a 10% derate, and is an estimate.
+
+``make handoff`` writes the views into ``build/handoff`` from the final databases that ``make
+signoff`` leaves in ``build/bind_pipe`` and ``build/acamar_nat``. It runs no stage of the flow. When a
+database, stamp or view of either level is missing, it names the files and stops, and it stops as
+well when any step fails. Its steps are stamped like the flow's stages, and the top's sessions run
+one at a time, since each holds about 6 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - How it is made
+   * - ``gds/acamar_nat.gds``
+     - The block with its four pipes
+     - The top's final GDS, in which the pipe's cell is replaced by the pipe's own final GDS
+       (KLayout). The kit has no layout for the SRAMs, so the cells ``fakeram_256x128``,
+       ``fakeram7_256x256`` and ``fakeram7_128x64`` are empty and are filled at the chip.
+   * - ``lef/acamar_nat.lef``
+     - Pins, an obstruction over every layer, and VDD, VDD_PIPE and VSS on M8 and M9
+     - ``write_abstract_lef`` on the final database. The grid's supply pins are on M9 only, so the
+       M8 straps of each rail are made pins first.
+   * - ``lib/acamar_nat_SS.lib``, ``_TT``, ``_FF``
+     - Timing views
+     - ``write_timing_model`` in a session for each corner with only that corner loaded, from the
+       func SDC without port drivers, as for the pipe's views.
+   * - ``lib/estimates.txt``
+     - The arcs that rest on a typical-only SRAM view
+     - A search of each port's cone for SRAM pins, at the top and behind each pipe port.
+   * - ``netlist/acamar_nat.v``, ``netlist/bind_pipe.v``
+     - Final netlist of each level
+     - ``write_verilog`` on the final database, without fill and tap cells.
+   * - ``spef/<level>_SS.spef``, ``_TT``, ``_FF``
+     - Parasitics of each level
+     - The final stage's extraction. The kit's extraction rules hold one corner, so the TT and FF
+       names link to the SS file.
+   * - ``constraints/<level>/<mode>.sdc``
+     - func, half and shift for the top, func and shift for the pipe
+     - ``write_sdc`` after the mode's SDC files are read on the extracted database with the tree
+       built, so that the files need neither the repository nor its environment.
+   * - ``upf/acamar_nat.upf``, ``upf/bind_pipe.upf``
+     - Power intent of both domains, with the clamps as the isolation of the VDD_PIPE outputs
+     - Copied from the repository. ``make power-upf`` holds it to the final database.
+   * - ``correlation.txt``
+     - The views against the database's own timing
+     - Measured in the session that writes each view.
+   * - ``MANIFEST``
+     - Size and checksum of every file
+     - Written last.
+
+Times are in ps and capacitances in fF, as in the kit, and the SDC sets no units. Each port budget
+counts from the register nearest the mean clock arrival (``-reference_pin``), as at sign-off. The
+reasons for the timing exceptions stand in the repository's constraints, not in the written SDC.
+
+Two properties of the views matter at the chip:
+
+- ``write_timing_model`` sets the SDC's derates aside, so the views carry neither the 5% OCV derate
+  nor the SRAMs' 10%. A chip derate on cell delays reaches the clock-to-output arcs, but not the
+  setup and hold values, which are checks.
+- Each clock-to-output arc holds the latest arrival only, so a hold check at the chip against these
+  outputs sees them later than they can come.
+
+For the correlation, the four worst stream ports of each kind are taken by slack at each corner, and
+the quantity that the view holds is measured on the database for each transition: the setup or hold
+margin against the clock pin for an input, and the delay from the launching edge for an output, at the
+SDC's load of 5 fF. Each is measured without the derates, as the views are written, and with them, as
+sign-off times the block. The table gives the largest difference, the view's value less the
+database's, in ps, without the derates and then with them. These figures come from a hand-off run
+on the final databases of runs top-11 and pipe-6 (the earlier outlines), not from a signed-off run.
+
+========== ================ ================ ======================== =========================
+Corner     Setup            Hold             Clock to output, latest  Clock to output, earliest
+========== ================ ================ ======================== =========================
+SS         0.0 / -45.4      0.0 / -30.9      +12.8 / -38.3            +35.4 / +65.4
+TT         0.0 / -38.9      0.0 / -24.2      +9.0 / -31.2             +24.7 / +47.6
+FF         0.0 / -33.9      0.0 / -20.7      +7.5 / -27.0             +18.5 / +37.5
+========== ================ ================ ======================== =========================
+
+Without derates, the setup and hold values equal the database's to 0.1 ps, and the latest
+clock-to-output lies up to 12.8 ps above it. Against sign-off's derated timing, the views are up to
+45.4 ps optimistic on setup and 30.9 ps on hold at SS. The earliest clock-to-output at FF comes 37.5
+ps before the view's value, which a hold check at the chip must leave as margin. In that run no port
+arc rested on an SRAM view: every SRAM sits behind the port registers of both levels, and the only
+top ports whose cone reaches a pipe port are the 64 scan ports of the pipes' chains.
 
 Estimates
 ---------

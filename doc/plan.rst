@@ -101,8 +101,10 @@ the period) of that mean at every corner (finding R8).
 crossing into ``clk`` is a toggle through a two-stage synchronizer. ``pipe_pwr_good`` and both reset
 releases have two-stage synchronizers.
 
-Every flop is a scan flop. Wide enabled registers are clocked through ``clock_gate`` cells, whose test
-enable is ``scan_en``.
+Every flop is a scan flop, except the six of the three reset synchronizers, which have an
+asynchronous reset that no scan flop of the kit has. Those are not yet on a chain (a scan mux ahead
+of each would put them on one). Wide enabled registers are clocked through ``clock_gate`` cells,
+whose test enable is ``scan_en``.
 
 =========== ================================== ================================================
 Mode        Clocks                             Settings

@@ -1357,9 +1357,11 @@ module acamar_nat_tb;
     epoch = int'(value[11:4]);
   endtask
 
+  // A flow counts from its first header on. One whose header still waits in the bench would
+  // otherwise be bound a little later, never refreshed, and age out under a live expectation.
   function automatic void collect_live();
     live_set.delete();
-    for (int f = 0; f < flows; f++) if (flow_state[f] == LIVE) live_set.push_back(f);
+    for (int f = 0; f < flows; f++) if (flow_state[f] == LIVE || flow_state[f] == NEW) live_set.push_back(f);
   endfunction
 
   // idle flows age out while the live set keeps refreshing; returns when the pipes hold only the live set
@@ -1373,12 +1375,12 @@ module acamar_nat_tb;
     longint start;
     saved_ready = ready_pct;
     ready_pct = 100;
-    for (int p = 0; p < 4; p++) want[p] = 0;
-    for (int f = 0; f < flows; f++) if (flow_state[f] == LIVE) want[flow_pipe[f]]++;
 
     // every live stamp is brought up to the current epoch before the tick speeds up
     refresh_traffic(2 * live_set.size() + 20);
     wait_us_quiet();
+    for (int p = 0; p < 4; p++) want[p] = 0;
+    for (int f = 0; f < flows; f++) if (flow_state[f] == LIVE) want[flow_pipe[f]]++;
     void'(cfg_push(8'd1, REG_AGE, {32'd0, 8'(limit), 24'(divider)}, '1));
     start = cycle;
     done = 1'b0;
@@ -2658,6 +2660,9 @@ module acamar_nat_tb;
 
     step("stale report against a second move of the flow");
     stale_report_second_move();
+
+    step("rail of the old home lost under a held move");
+    rail_lost_move();
   endtask
 
   // A second move of one flow starts while the first is held open, and its MOVE_IN is kept off
@@ -2718,6 +2723,97 @@ module acamar_nat_tb;
     wait_quiet();
     hold_epoch(255, epoch);
     check_pipes("stale report end");
+  endtask
+
+  // A move in DRAIN is held open by downstream headers that read the old pointer, and the rail
+  // of its old home is lost. The pipe reset empties pipes 2 and 3, so only the move refuses HALF.
+  // The READs and the MOVE_OUT wait for pipe 2 to come back cleared, and find nothing there.
+  task automatic rail_lost_move();
+    int epoch, flow;
+    int lost [$];
+    logic [63:0] inserted;
+    longint punted, translated, early;
+    // between edges, so that the monitor never samples rst_n low with the ready of the cycle before
+    @(negedge clk);
+    power_up_reset();
+    bring_up(FULL);
+    hold_epoch(255, epoch);
+
+    step("rail lost: bindings in every pipe, and one homed in pipe 2 to be moved");
+    flow = slot_flow(-1, 4 * fresh_row() + 2);
+    send(flow);
+    for (int i = 0; i < 24; i++) send(slot_flow(-1, 4 * fresh_row() + i % 4));
+    wait_quiet();
+    ctrl(4'h1, 1'b0);
+    check_pipes("rail lost: DRAIN");
+
+    step("rail lost: the move waits for the READs of the held headers");
+    ds_hold_out = 1'b1;
+    send_down(flow, 32, 1'b1);
+    clocks(80);
+    moves_open = 1;
+    send(flow);
+    clocks(200);
+    wait_us_quiet();
+
+    // The rail drops with nothing in flight to pipes 2 and 3, since a request that a pipe has
+    // taken is dropped by its reset without a response.
+    step("rail lost: pipes 2 and 3 reset under the move, and HALF is still refused");
+    set_pg(1'b0);
+    for (int f = 0; f < flows; f++)
+      if ((flow_state[f] == LIVE || flow_state[f] == IDLE) && flow_pipe[f] >= 2) begin
+        kill_flow(f);
+        lost.push_back(f);
+      end
+    if (flow_state[flow] != LIVE || flow_pipe[flow] != 0) fail("bench: rail lost before the move reached pipe 0");
+    clocks(40);
+    cfg(8'd0, REG_STATUS, '0, 64'h7);
+    check_pipes("rail lost: pipes 2 and 3 reset");
+    ctrl(4'h2, 1'b1);
+
+    step("rail lost: the held headers go on, and their READs wait for pipe 2");
+    punted = count_punt;
+    translated = ds_out_count;
+    ds_hold_out = 1'b0;
+    clocks(300);
+    ctrl(4'h2, 1'b1);
+    read_expect(REG_CTRL, 64'h1, "rail lost");
+
+    step("rail back: the pipes clear, the move ends, and HALF is taken");
+    early = ds_out_count - translated;
+    set_pg(1'b1);
+    wait_quiet();
+    moves_open = 0;
+    step($sformatf("rail back: %0d held headers translated while the rail was down, %0d after, %0d punted", early,
+                   ds_out_count - translated - early, count_punt - punted));
+    cfg(8'd0, REG_STATUS, '0, 64'h7);
+    check_pipes("rail back");
+    foreach (lost[i]) if (i < 8)
+      ds_source.push_back(downstream_to(pub[flow_addr[lost[i]]][47:16], pub[flow_addr[lost[i]]][15:0] +
+                                        16'(flow_port[lost[i]]), flow_key[lost[i]][7:0], 16'd60, 1'b0));
+    wait_quiet();
+    ctrl(4'h2, 1'b0);
+
+    // CNT_INS counts the MOVE_IN inserts too, so it is read around each step
+    step("rail back: the moved binding is found once, translates, and moves home through FILL");
+    cfg_read(REG_CNT_INS, inserted);
+    send_down(flow, 2);
+    send(flow);
+    wait_quiet();
+    read_expect(REG_CNT_INS, inserted, "rail back: a hit in HALF");
+    check_pipes("rail back: HALF");
+    ctrl(4'h3, 1'b0);
+    send(flow);
+    wait_quiet();
+    read_expect(REG_CNT_INS, inserted + 64'd1, "rail back: the move home");
+    check_pipes("rail back: FILL");
+    ctrl(4'h0, 1'b0);
+    send_down(flow, 2);
+    send(flow);
+    foreach (lost[i]) if (i < 8) send(clone_flow(lost[i]));
+    wait_quiet();
+    read_expect(REG_CNT_INS, inserted + 64'd1 + 64'(lost.size() < 8 ? lost.size() : 8), "rail back: FULL");
+    check_pipes("rail back: FULL");
   endtask
 
   logic [1023:0] vectors_up [96];

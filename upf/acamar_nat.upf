@@ -41,7 +41,12 @@ connect_supply_net VSS -ports {u_pipe0/VSS u_pipe1/VSS u_pipe2/VSS u_pipe3/VSS}
 # each group of gates), each equal to NOT clamp_en.
 set_isolation iso_pipe_outputs -domain PD_VDD_PIPE -applies_to outputs -clamp_value 0 \
   -isolation_signal u_pipe_power/clamp_en -isolation_sense high -location parent
-use_interface_cell pipe_clamp -domain PD_VDD_PIPE -strategy iso_pipe_outputs -lib_cells {AND2x2_ASAP7_75t_R}
+# Timing repair may size a clamp up or change its threshold voltage, so every
+# AND2 of the three flavours is named.
+use_interface_cell pipe_clamp -domain PD_VDD_PIPE -strategy iso_pipe_outputs \
+  -lib_cells {AND2x2_ASAP7_75t_R AND2x4_ASAP7_75t_R AND2x6_ASAP7_75t_R
+              AND2x2_ASAP7_75t_L AND2x4_ASAP7_75t_L AND2x6_ASAP7_75t_L
+              AND2x2_ASAP7_75t_SL AND2x4_ASAP7_75t_SL AND2x6_ASAP7_75t_SL}
 
 # STATES
 # VDD_PIPE is turned off by the board regulator only in half-capacity

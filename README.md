@@ -41,7 +41,7 @@ Bench, coverage and mutant figures come from the whole signoff runs of runs pipe
 | Utilization, pipe / top | 54% / 48% | 54.5% final / 48.1% placed on the outline derived from it (48.8% final on the earlier outline, run top-11) | runs pipe-10, top-16, top-11, `make power-area` |
 | Die area, pipe / top | 24,990 / 265,600 um2 | 24,947 / 246,406 | runs pipe-10, top-16 |
 | SLVT share, pipe / top | 32% | 16.8% / 10.1% final | runs pipe-10, top-11, `make power-area` |
-| Coverage, lines and branches | 90% | pipe 100% / 100%, top 99.4% / 99.1% | `signoff run --only coverage` |
+| Coverage, lines and branches | 90% | pipe 100% / 100%, top 99.5% / 99.1% | `signoff run --only coverage` |
 | Mutants killed, top / pipe | signoff's bar | 26 of 30 (control 19 of 20) / 30 of 30 (control 90%); the top's survivors are listed below | `signoff run --only mutants` |
 | Static IR, both levels added, at 1.25 x peak | 3% | signoff at peak, top plus pipe: 1.86% on VSS (1.64 on run top-11 + 0.22 on run pipe-10), 1.61% on VDD (1.36 + 0.25), VDD_PIPE 1.40% at the top (the top's figures on the earlier outline); own estimate at 1.25 x peak 2.34% on VSS (placed, run top-6) | runs top-11, pipe-10, `make power-ir` |
 | Clamp and reset four-state simulations | no unknown output | pass | `make gate-clamp gate-reset` |
@@ -63,16 +63,29 @@ document defines, so no test was added for them:
   of the top's final netlist passes pipe 2's chains through these clamps, but it was not run on
   this mutant.
 
-One control mutant of the top survives on the current RTL, and it is a miss of the bench:
-`move_seq.sv:165` (`state[s] == SLOT_SEND_OUT` stuck at 0 in the search for moves to drop). The
-bench never reaches a `MOVE_OUT` whose old home leaves service. The test it needs holds a move in
-that state in `DRAIN` by holding downstream headers, drops `pipe_pwr_good`, and checks that the move
-is freed and that mode steps are accepted again. It is not written yet.
+One control mutant of the top survives on the current RTL: `move_seq.sv:165` (`state[s] ==
+SLOT_SEND_OUT` stuck at 0 in the search for moves to drop). That search drops a `MOVE_OUT` whose
+old home has left service, and a pipe leaves service only with a mode step to `HALF`, which is
+refused while a move is in progress. So the branch is not reached from the ports, and the bench's
+`ownership` run, whose last phase now drops `pipe_pwr_good` of the old home under a held move in
+`DRAIN`, passes with and without the mutant. The phase checks that the move ends after the rail
+returns, that `HALF` is refused until then, and that no binding is lost or doubled. It also kills a
+mutant of `pipe_count.sv:29` that the bench missed before.
 
-The `modes` run has a known weakness: the flows it takes as live right after a measurement window
-miss new flows whose first header is still queued in the bench. Such a flow is never refreshed and
-ages out, and the run then fails with fewer live flows than expected or with a downstream punt that
-none was due. It shows on some seeds once the timing of the design shifts; the default seed passes.
+Three weaknesses of the bench and the design were found by probes and are not yet closed:
+
+- The `ownership` run fails on seeds 11, 12, 19 and 20 ("stale report: CNT_AGE moved by 0"), with
+  the RTL before and after the changes of run top-18. The case depends on the run's timeline.
+- With upstream traffic in `DRAIN`, a loss of VDD_PIPE for 200 cycles with requests in flight to
+  pipes 2 and 3 stopped the block: no progress for 5,000 cycles after the rail returned. The
+  interface document gives no outcome for a lost rail outside `HALF`. This was seen in a scratch
+  copy of the bench, not in a bench run.
+- The `modes` run's live set now counts a flow from its first header, so a flow whose header is
+  still queued in the bench is refreshed. Seeds 1 to 100 pass (12 of them failed before).
+
+The requirement that all flops be scanned is not met by six flops: those of the three reset
+synchronizers (`u_rst_sync`, `u_ref_rst_sync`, `u_ref_rst_clk_sync`) have an asynchronous reset, the
+kit has no scan flop with one, and the flow does not yet put a scan mux ahead of them.
 
 Figures at the top and every timing figure rest on typical-only SRAM views with a 10% derate, and the
 top's on the pipe's placed and tree views, so they are estimates. The IR figures of the table are the
@@ -108,6 +121,7 @@ Yosys (with read_slang), Verilator, KLayout and the ASAP7 platform of OpenROAD-f
     make gate            scan shift, clamp and reset simulations on the placed databases and the RTL
     make flat-timing     flat timing of both levels (FLAT_STAGE=place until the levels are routed)
     make power-area power-ir power-upf   utilization, channels, SLVT share, IR split and UPF
+    make handoff         the hand-off views of both levels from the final databases, into build/handoff
     make pictures        layout pictures of the placed databases
     make model           the Murphi models, outside CI
 
