@@ -49,8 +49,9 @@ CTS_SCRIPT := flow/cts_acamar_nat.tcl
 PIPE_INSERTION := $(BUILD)/bind_pipe/tree_insertion.txt
 
 # ROUTING
-# The top's detailed route runs after the pipe's, with the machine to itself.
-ROUTE_THREADS := 14
+# The top's detailed route runs after the pipe's. Twelve of the 15 cores leave
+# room for the top's other stages while it runs.
+ROUTE_THREADS := 12
 # The top skips repair on global routes. There, setup repair stops on the
 # don't-touch nets between the pipes and their clamps (ODB-0373), and in run
 # top-9, before the clamps were held, it gained 3 ps.

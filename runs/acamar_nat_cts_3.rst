@@ -87,3 +87,46 @@ from -104.2 to -85.5 ns, so the tree stage now removes them after setup repair.
 
 The port registers stay within 47.2 ps at both corners. Hold at SS misses by 0.6 ps on one
 endpoint, ``u_us_parse.word[255]``.
+
+Run top-19
+----------
+
+``make top-cts`` on the next changes of the plan's RTL freeze list (the move request made ready for
+both outcomes of the grant, map writes from registers, the reverse map's second report register on
+every push, and a registered bit per entry and queue for the key select; 64,479 cells), with the
+rebuffer chains removed in the tree stage (28 this time). Placed -74.3 ps at SS with a TNS of
+-5.8 ns (against -101.4 ps and -45.9 ns), on ``punt_data[8]``. That output's 300 um wire has no
+buffer at placement. Split at 150 um as the tree stage does first, in a copy of the placed
+database, the placement reads -34.2 ps (TNS -3.6 ns), on ``ds_out_data[395]`` and the punt outputs,
+within the 47 ps (5% of the period) set for starting the detailed route. Global route of the
+placement (``make top-maps``) has no overflow, the fullest tile uses 0.80 of its M4 tracks, and the
+fullest 10 um tile holds 44% cells (0.50 is the map's mark).
+
+After the tree::
+
+    rebuffer cells in series removed 28
+    clock arrival at ss, register mean 499.5 ps, pipe insertion 192.9 ps (182.6 to 218.8)
+      on top port paths                   2701     -30.3   +27.1 ps
+    clock arrival at ff, register mean 304.9 ps, pipe insertion 114.8 ps (107.2 to 131.1)
+      on top port paths                   2701     -19.2   +15.3 ps
+    ss           -82.5 ps  -16928.7 ps      11.2 ps       0.0 ps
+    ff            96.3 ps       0.0 ps       6.4 ps       0.0 ps
+    hold buffers            7008
+
+=============================================== ================ ================
+Endpoint group after the tree                   top-18           top-19
+=============================================== ================ ================
+``u_dist.u_lk_gate``                            -148.2 ps        -62.5 ps
+``u_us_rebuild.u_hold.g_entry[*]``              -142.2 ps        -58.5 ps
+``u_rev_map.g_macro[*]`` SRAM address           -138.0 ps        met
+``u_move_seq.request``                          -130.4 ps        -41.5 ps
+``u_rev_map.g_age[*]`` head gate                -127.7 ps        -69.0 ps
+``u_ds_rebuild.out_word``                       -109.5 ps        -58.2 ps
+``u_cfg_regs.g_pub[*]`` gates                   -98.1 ps         -90.8 ps
+``g_queue[*]`` head key register                -83.0 ps         -35.2 ps
+``u_punt_mux.u_out_gate``                       -29.1 ps         -97.4 ps
+Failing endpoints in all                        2,723            988
+=============================================== ================ ================
+
+The tree database of run top-19 is the first on the present outline and RTL to go on to the
+detailed route (run with no pass limit, 12 threads).

@@ -308,7 +308,17 @@ row says otherwise. Overflow and DRC count are n/a before routing.
      - n/a
      - n/a
      - 525.1 x 469.3 um, 48.7%
-     - the commit that adds this row, pipe of run pipe-10
+     - the queue, key-select and issue-choice changes of a3deb11 without its ``move_seq``, ``rev_map`` and select-bit changes, pipe of run pipe-10
+   * - top-19
+     - acamar_nat
+     - place, tree (after the tree -82.5 ps, TNS -16,929 ps, hold +11.2 ps at SS, +6.4 ps at FF); route under way
+     - -74.3 ps
+     - -5,770 ps
+     - +24.1 ps
+     - none at global route (``make top-maps``)
+     - n/a
+     - 525.1 x 469.3 um, 48.7%
+     - a3deb11, pipe of run pipe-10, route on 12 threads
 
 Synthesis of the same runs:
 
@@ -434,4 +444,6 @@ signoff's routing check listed for run top-11. ``bind_pipe_place_10.png``, ``aca
 ``acamar_nat_place_16.png`` are ``make pictures``' placements of runs pipe-10, top-15 and top-16, and
 ``acamar_nat_density_*.png`` and ``acamar_nat_usage_16.png`` were drawn by ``make top-maps``
 (``runs/tile_map.py``) from the placements of runs top-14 to top-16. ``acamar_nat_cts_18.png`` was
-drawn by ``flow/write_def.tcl`` and ``flow/picture.py`` from the tree database of run top-18.
+drawn by ``flow/write_def.tcl`` and ``flow/picture.py`` from the tree database of run top-18, and
+``acamar_nat_density_19.png`` and ``acamar_nat_usage_19.png`` by ``make top-maps`` from the placement of
+run top-19.
