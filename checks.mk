@@ -34,7 +34,8 @@ model:
 
 # GATE-LEVEL, FLAT, POWER AND AREA CHECKS
 # CI shifts the block's chains on its globally placed database, and runs the
-# clamp and reset simulations on the RTL, each with its damaged input. The
+# clamp, power sequence and reset simulations on the RTL, each with its damaged
+# input. The clamp simulation on the top's netlist needs a placed top. The
 # top's chains, flat timing, IR, UPF and area need the placed and routed
 # levels (make signoff).
 include tests/gate/gate.mk
@@ -43,7 +44,7 @@ include tests/power/power.mk
 
 ci-gate: pipe-global
 	@$(MAKE) --no-print-directory -f Makefile GATE_PIPE_DB=$(BUILD)/bind_pipe/global.odb \
-	  gate-scan-pipe gate-clamp gate-reset test-gate
+	  gate-scan-pipe gate-clamp gate-power gate-reset test-gate
 
 # SIGN-OFF
 # Both levels to GDS from the committed files, a whole recorded signoff run of
@@ -51,7 +52,7 @@ ci-gate: pipe-global
 # of its own, so that the top is built on the routed views of the pipe; every
 # step runs, and the target fails if any of them failed.
 SIGNOFF_STEPS := signoff-pipe signoff-top own-final
-FINAL_CHECKS := gate-scan gate-clamp gate-reset flat-timing power-area power-upf power-ir
+FINAL_CHECKS := gate-scan gate-clamp gate-clamp-top gate-power gate-reset flat-timing power-area power-upf power-ir
 
 .PHONY: signoff signoff-pipe signoff-top own-final
 

@@ -68,8 +68,13 @@ First review
    * - R10
      - minor
      - With VDD_PIPE off and clamps on, ``scan_en`` opens every clamp, and a lost power good does not clamp
-     - Clamp enable is (request OR NOT power good) AND NOT ``test_mode``
-     - Four-state clamp simulation with ``scan_en`` high and with power good low
+     - Clamp enable is (request OR NOT power good) AND NOT ``test_mode``. Open at gate level: the 16
+       copies of the clamp register are scan flops, so with ``scan_en`` high and ``test_mode`` low
+       they shift their chain and open the clamps. They need their scan enable gated by
+       ``test_mode``, or to stay off the chains
+     - Four-state clamp simulation with ``scan_en`` high and with power good low: passes on the RTL
+       (``make gate-clamp``), fails on the tree database of run top-19 (``make gate-clamp-top``,
+       pipe 2 reaches ``scan_out[23]`` at the first shift edge)
    * - R11
      - minor
      - ``rst_n`` during through-bus traffic loses words

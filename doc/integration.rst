@@ -164,8 +164,18 @@ R10), taken from 16 copies of the clamp register, which resets to on.
   or has been high for less than 16 cycles.
 * ``test_mode`` opens the clamps.
 
-The four-state clamp simulation (``make gate-clamp``) drives the outputs of pipes 2 and 3 unknown
-with the clamps on and checks that no block output goes unknown. It passes on the RTL.
+The four-state clamp simulation drives the outputs of pipes 2 and 3 unknown with the clamps on and
+compares every output in every cycle with a run in which they are zero. ``make gate-clamp`` runs it
+on the RTL, and ``make gate-clamp-top`` on the top's netlist (``GATE_TOP_DB``) with pipes 0 and 1 as
+RTL. It passes on the RTL. On the tree database of run top-19 it matches the reference in every
+phase except one: while ``scan_en`` is high with ``test_mode`` low, the 16 copies of the clamp
+register are scan flops that shift their chain, so the clamps open and pipe 2 reaches
+``scan_out[23]`` at the first shift edge. Until that is fixed, ``scan_en`` must stay low while
+VDD_PIPE is off. ``make gate-power`` runs the power-down and power-up order below once on the RTL,
+with the lost rail as unknown outputs and unknown state, and checks that no output goes unknown and
+that every flow keeps its public port. STATUS bit 0 shows synchronized power good but not the 16
+cycles of settling, so the host waits 16 cycles after it reads 1, or repeats a release answered
+with reason 1.
 
 Power-down and power-up
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -350,6 +350,38 @@ failing test, and is listed here with it.
 * ``rev_map``: the second register of each pipe's report pair takes every report (enable
   ``age_push``), since a push never meets a full pair that is not popped. Its enable had waited
   for the engine's pop (-112.2 ps after the tree on run top-18).
+* ``us_parse``, ``us_hold`` and ``header_pkg``: the parser pushes the IPv4 checksum and the L4
+  partial sum in carry-save form, and the hold adds them up in the cycle after the push into
+  registers of their own in each entry. Only the fold of the tunnel source is registered with the
+  input word, and the public address is selected from it in the next cycle, in the last two adder
+  levels of the sums. The hold keeps its head's address index and L4 partial sum in a head register.
+  At placement of run top-18 the hold entries' sum bits missed by 79.2 ps (360 endpoints), through
+  the one's-complement adder and a fanout of 12 across the spine, ``u_us_parse.public_ip`` by 46.8
+  ps behind the input delay and a select fanout of 96, and ``u_us_rebuild.out_word`` by 72.8 ps
+  behind the 12-way head read.
+* ``us_rebuild`` and ``us_rob``: a refused header leaves the hold one cycle after its punt starts,
+  a taken give-back or map insert clears its flag one cycle later from a register, and the port
+  base is picked into one register at the allocation. The hold's count and ``head_select`` (-94 ps
+  after the tree of run top-17), ``u_us_rob.insert`` (-48.6 ps) and ``u_us_rob.give`` (-41.5 ps)
+  ended behind the punt arbitration and the late readies of the map engine and the port allocator.
+* ``port_alloc``: the refill engine takes its op choice into its op registers a cycle before the op
+  starts, the waiting lookup is registered before it enters the choice, and the bitmap takes its
+  address and enables from registers. On run top-18 the issue point's lookup address reached the
+  refill start through 13 gates and 7 buffers and fanned out to the FIFO and reservation registers
+  and the bitmap's address (-74.5 to -56.6 ps placed). A refill for a waiting lookup starts up to two
+  cycles later.
+* ``cfg_regs``: the gates of ``PUB``, ``TUNNEL``, ``AFTR_HI`` and ``AFTR_LO`` open in every cycle in
+  which a write waits only for the punt stream, and the counters take their event strobes through a
+  register and read as their value plus the pending event. After the tree of run top-17 these
+  enables read -136 ps, -112 ps and -93 ps behind the punt arbitration and the age-out count. No
+  upstream header is in the block while such a write waits, and downstream headers in flight may
+  see either value, so the earlier load cannot be seen.
+* ``ds_rob``, ``move_seq`` and ``acamar_nat``: after its map write, a move waits only for the
+  downstream lookups that read the map at its own port, not for every lookup and READ in flight.
+  In a trace of the ``modes`` run a move kept its issue-point entry for 32.0 cycles, 8.6 of them in
+  this wait, so that probes found no free entry at the start of ``FILL`` (finding R6). It now keeps
+  it for 27.8 cycles, and the input cycles lost in the ``FILL`` window fall from 17 to 9. The
+  binding protocol model waits in the same way.
 
 The outlines are derived from the placed area at the freeze, standard cells, taps and macros over
 the core, with the pipes counted by their footprint at the top. Core and die differ by the 0.54 um

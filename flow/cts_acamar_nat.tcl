@@ -863,6 +863,228 @@ foreach clock [all_clocks] {
 }
 lappend stage_notes [format "tree cells kept from repair %d" $kept]
 
+# SCAN CHAINS ALONG THE TREE
+# The chains were stitched by location before the tree existed, so most links
+# joined flops on different leaf cells, and on the placement of run top-17
+# hold repair put 3,946 of its 6,066 buffers on scan links. Each clock's flops
+# are listed here leaf cell by leaf cell, in a walk down its tree that always
+# takes the nearest branch next, and the chains are cut from that list in
+# equal lengths. Only the links between leaf cells then see skew, and those
+# join leaves that are near in the tree. Each clock keeps chains of its own,
+# so no link needs a lockup.
+proc nearest {insts} {
+  lassign $::scan_cursor x0 y0
+  set best 0
+  set best_distance inf
+  set index 0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+
+proc nearest_first {insts} {
+  set ordered {}
+  while {[llength $insts]} {
+    set best [nearest $insts]
+    set inst [lindex $insts $best]
+    set insts [lreplace $insts $best $best]
+    set ::scan_cursor [$inst getLocation]
+    lappend ordered $inst
+  }
+  return $ordered
+}
+
+proc tree_walk {net} {
+  set flops {}
+  set branches {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDF* $master] && $pin eq "CLK"} {
+      lappend flops $inst
+    } elseif {[regexp {^(BUF|INV|CKINV|ICG|HB)} $master] && $pin in {A CLK}} {
+      lappend branches $inst
+    }
+  }
+  lappend ::scan_order {*}[nearest_first $flops]
+  while {[llength $branches]} {
+    set best [nearest $branches]
+    set inst [lindex $branches $best]
+    set branches [lreplace $branches $best $best]
+    # The tree builder's dummy loads drive no net.
+    set output [$inst getFirstOutput]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      tree_walk [$output getNet]
+    }
+  }
+}
+
+# The net that a scan port feeds, past its port buffer, and the input pin
+# that drives a scan output port.
+proc scan_head {block number} {
+  set net [[$block findBTerm "scan_in\[$number\]"] getNet]
+  set loads [$net getITerms]
+  set buffer [[lindex $loads 0] getInst]
+  if {[llength $loads] == 1 && [string match BUF* [[$buffer getMaster] getName]]} {
+    return [[$buffer getFirstOutput] getNet]
+  }
+  return $net
+}
+
+proc scan_tail {block number} {
+  set driver [[[$block findBTerm "scan_out\[$number\]"] getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    error "scan_out\[$number\] has no port buffer"
+  }
+  return [[$driver getInst] findITerm A]
+}
+
+# A buffer or inverter left driving nothing goes, with its net and any
+# upstream buffer that it alone loaded. Nets are passed by name, since one
+# sweep can remove a net that is still listed for another.
+proc sweep_dead {block name} {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return 0
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] || ![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+      return 0
+    }
+    lappend drivers $inst
+  }
+  if {![llength $drivers]} {
+    return 0
+  }
+  set upstream {}
+  foreach inst $drivers {
+    lappend upstream [[[$inst findITerm A] getNet] getName]
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  set removed [llength $drivers]
+  foreach input [lsort -unique $upstream] {
+    incr removed [sweep_dead $block $input]
+  }
+  return $removed
+}
+
+proc link_length {insts} {
+  set total 0
+  foreach from [lrange $insts 0 end-1] to [lrange $insts 1 end] {
+    lassign [$from getLocation] x0 y0
+    lassign [$to getLocation] x1 y1
+    incr total [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  return $total
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+set old_nets {}
+set placed {}
+set removed 0
+foreach item $::env(SCAN_CHAINS) {
+  lassign [split $item :] clock numbers
+  lassign [split $numbers -] first last
+  if {$last eq ""} {
+    set last $first
+  }
+  set count [expr {$last - $first + 1}]
+  set box [[$block findBTerm "scan_in\[$first\]"] getBBox]
+  set scan_cursor [list [$box xMin] [$box yMin]]
+  set scan_order {}
+  tree_walk [[$block findBTerm $clock] getNet]
+  foreach inst $scan_order {
+    if {[dict exists $placed [$inst getName]]} {
+      error "[$inst getName] is reached twice from $clock"
+    }
+    dict set placed [$inst getName] $clock
+  }
+
+  set lengths {}
+  set crossings 0
+  set wire 0
+  for {set index 0} {$index < $count} {incr index} {
+    set number [expr {$first + $index}]
+    set total [llength $scan_order]
+    set members [lrange $scan_order [expr {$total * $index / $count}] [expr {$total * ($index + 1) / $count - 1}]]
+    if {![llength $members]} {
+      error "chain $number on $clock is empty"
+    }
+
+    # A chain must not end on a synchronizer's first stage, which would then
+    # drive a scan output. Both stages are kept from the end, by name.
+    if {[regexp {sync|meta} [[lindex $members end] getName]]} {
+      for {set spare [expr {[llength $members] - 2}]} {$spare >= 0} {incr spare -1} {
+        if {![regexp {sync|meta} [[lindex $members $spare] getName]]} {
+          break
+        }
+      }
+      set members [concat [lreplace $members $spare $spare] [list [lindex $members $spare]]]
+    }
+
+    set previous [scan_head $block $number]
+    foreach inst $members {
+      set input [$inst findITerm SI]
+      set old [$input getNet]
+      if {$old ne $previous} {
+        if {$old ne "NULL"} {
+          $input disconnect
+          lappend old_nets [$old getName]
+        }
+        $input connect $previous
+      }
+      set output [$inst findITerm QN]
+      set previous [$output getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "[$inst getName]_qn"]
+        $output connect $previous
+      }
+    }
+    set tail [scan_tail $block $number]
+    if {[$tail getNet] ne $previous} {
+      lappend old_nets [[$tail getNet] getName]
+      $tail disconnect
+      $tail connect $previous
+    }
+
+    foreach from [lrange $members 0 end-1] to [lrange $members 1 end] {
+      if {[[$from findITerm CLK] getNet] ne [[$to findITerm CLK] getNet]} {
+        incr crossings
+      }
+    }
+    set wire [expr {$wire + [link_length $members]}]
+    lappend lengths $number:[llength $members]
+  }
+  lappend stage_notes [format "scan chains on %-7s %s" $clock [join $lengths " "]]
+  lappend stage_notes [format "  %d links between leaf cells, %.0f um between flops" $crossings [expr {$wire / double($units)}]]
+}
+if {[dict size $placed] != $scan_flops} {
+  error "the chains hold [dict size $placed] of $scan_flops scan flops"
+}
+foreach net [lsort -unique $old_nets] {
+  incr removed [sweep_dead $block $net]
+}
+lappend stage_notes [format "  %d buffers of the old links removed" $removed]
+
 # TIMING REPAIR
 # Both corners are loaded, so hold is repaired at FF and setup at SS in one
 # pass. Hold gets a margin, because the block is timed a little worse inside

@@ -507,8 +507,11 @@ module acamar_nat
   logic       resolve;
   logic       resolve_read;
   logic       answer;
+  logic       move_seen;
   logic       ds_quiet;
 
+  // The map engine gives the location of its op on free_addr and free_slot, which is the moved
+  // port while move_map_written is high.
   ds_rob #(
     .DEPTH (5),
     .OPS   (8)
@@ -547,6 +550,8 @@ module acamar_nat
     .resolve         (resolve),
     .resolve_read    (resolve_read),
     .answer          (answer),
+    .move_location   ({free_addr, free_slot}),
+    .move_seen       (move_seen),
     .idle            (ds_quiet)
   );
 
@@ -623,6 +628,7 @@ module acamar_nat
     .resolve         (resolve),
     .resolve_read    (resolve_read),
     .answer          (answer),
+    .port_seen       (move_seen),
     .finish          (move_done),
     .busy            (move_busy)
   );

@@ -58,7 +58,7 @@ module cfg_regs (
 
   // ACCEPT
   // A word is offered for its reply once every earlier upstream header has left the block,
-  // and takes effect at the edge at which the reply starts on the punt stream. The reply is
+  // and takes effect by the edge at which the reply starts on the punt stream. The reply is
   // built from the word in the input register, so it needs no register of its own.
   logic take;
   logic is_write;
@@ -165,9 +165,15 @@ module cfg_regs (
 
   logic refused;
   logic write_ok;
+  logic write_open;
 
   assign refused  = ~known | (is_write & read_only) | (is_write & at_ctrl & ctrl_refused);
   assign write_ok = take & is_write & ~refused;
+
+  // A write to a register without refusal rules loads in every cycle in which its word waits only
+  // for the punt stream, so those gates need not wait for the punt arbitration. No upstream header
+  // is in the block then, and downstream headers in flight may see either value.
+  assign write_open = reply_valid & is_write;
 
   // READ VALUE
   logic [63:0] current_value;
@@ -237,21 +243,21 @@ module cfg_regs (
 
   clock_gate u_aftr_high_gate (
     .clk         (clk),
-    .enable      (~rst_sync_n | (write_ok & at_aftr_hi)),
+    .enable      (~rst_sync_n | (write_open & at_aftr_hi)),
     .test_enable (scan_en),
     .gated_clk   (aftr_high_clk)
   );
 
   clock_gate u_aftr_low_gate (
     .clk         (clk),
-    .enable      (~rst_sync_n | (write_ok & at_aftr_lo)),
+    .enable      (~rst_sync_n | (write_open & at_aftr_lo)),
     .test_enable (scan_en),
     .gated_clk   (aftr_low_clk)
   );
 
   clock_gate u_tunnel_gate (
     .clk         (clk),
-    .enable      (~rst_sync_n | (write_ok & at_tunnel)),
+    .enable      (~rst_sync_n | (write_open & at_tunnel)),
     .test_enable (scan_en),
     .gated_clk   (tunnel_clk)
   );
@@ -315,7 +321,7 @@ module cfg_regs (
 
     clock_gate u_pub_gate (
       .clk         (clk),
-      .enable      (~rst_sync_n | (write_ok && at_pub && low_index == 3'(a))),
+      .enable      (~rst_sync_n | (write_open && at_pub && low_index == 3'(a))),
       .test_enable (scan_en),
       .gated_clk   (pub_clk)
     );
@@ -337,17 +343,28 @@ module cfg_regs (
   end
 
   // COUNTERS
-  logic [4:0] count_inc;
+  // The event strobes are registered before they open the counter gates. A counter reads as its
+  // value plus the event still pending, which is the count a counter without the delay would hold.
+  logic [4:0] count_pending;
 
-  assign count_inc = {cnt_age_inc, cnt_ins_inc, cnt_punt_inc, cnt_ds_inc, cnt_us_inc};
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      count_pending <= 5'd0;
+    end else begin
+      count_pending <= {cnt_age_inc, cnt_ins_inc, cnt_punt_inc, cnt_ds_inc, cnt_us_inc};
+    end
+  end
 
   for (genvar c = 0; c < 5; c++) begin : g_count
     logic        count_clk;
     logic [31:0] value;
+    logic [31:0] total;
+
+    assign total = count_pending[c] ? value + 32'd1 : value;
 
     clock_gate u_count_gate (
       .clk         (clk),
-      .enable      (~rst_sync_n | count_inc[c]),
+      .enable      (~rst_sync_n | count_pending[c]),
       .test_enable (scan_en),
       .gated_clk   (count_clk)
     );
@@ -356,11 +373,11 @@ module cfg_regs (
       if (!rst_sync_n) begin
         value <= 32'd0;
       end else begin
-        value <= value + 32'd1;
+        value <= total;
       end
     end
 
-    assign counter[c] = value;
+    assign counter[c] = total;
   end
 
   // REPLY

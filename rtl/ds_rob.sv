@@ -52,6 +52,8 @@ module ds_rob
   output logic         resolve,
   output logic         resolve_read,
   output logic         answer,
+  input  logic [12:0]  move_location,   // port whose map entry a move writes in this cycle
+  output logic         move_seen,       // a lookup in flight may hold its old pointer
   output logic         idle
 );
 
@@ -366,6 +368,20 @@ module ds_rob
   assign ds_res_port   = head_data[15:0];
   assign result_taken  = ds_res_valid && ds_res_ready;
   assign data_pop      = result_taken && head_read;
+
+  // LOOKUPS OF A MOVING PORT
+  // A lookup that read the map before the write is still in d1 or the check stage, or its READ
+  // is in the ring. Places that hold no lookup keep old locations and are compared as well,
+  // which at worst makes the move wait for the lookups in flight as before.
+  always_comb begin
+    move_seen = d1_valid && d1_data[20:8] == move_location;
+    for (int i = 0; i < 2; i++) begin
+      move_seen = move_seen || d2_data[i][20:8] == move_location;
+    end
+    for (int i = 0; i < DEPTH; i++) begin
+      move_seen = move_seen || expected[i][20:8] == move_location;
+    end
+  end
 
   assign idle = in_count == 2'd0 && !d1_valid && d2_count == 2'd0 && in_flight == '0 && !checked;
 

@@ -3,7 +3,7 @@ package header_pkg;
 
   // UPSTREAM HOLD ENTRY
   // Only what the output rebuilds is held. Fields that the checks fixed (version, IHL, MF,
-  // offset) are constants at the output, the IPv4 checksum is already final, and the L4
+  // offset) are constants at the output, the held IPv4 checksum is final, and the held L4
   // delta lacks only the public port of the lookup result.
   typedef struct packed {
     logic [15:0] id;
@@ -14,12 +14,23 @@ package header_pkg;
     logic        flag_df;
     logic [7:0]  ttl;              // decremented
     logic        udp;
-    logic [15:0] checksum;         // for the public source and the new TTL
     logic [2:0]  pub_index;
     logic [31:0] destination;
     logic [15:0] destination_port;
-    logic [15:0] l4_partial;       // L4 delta before the public port is added
+  } us_fields_t;
+
+  // The parser pushes both sums in carry-save form, and the hold adds them up on the way in.
+  typedef struct packed {
+    us_fields_t  fields;
+    logic [31:0] checksum_terms;   // {sum, carry}, not yet inverted
+    logic [31:0] l4_terms;         // {sum, carry}
   } us_entry_t;
+
+  typedef struct packed {
+    us_fields_t  fields;
+    logic [15:0] checksum;         // for the public source and the new TTL
+    logic [15:0] l4_partial;       // L4 delta before the public port is added
+  } us_held_t;
 
   // DOWNSTREAM HOLD ENTRY
   typedef struct packed {
@@ -45,17 +56,6 @@ package header_pkg;
     sum   = a ^ b ^ c;
     carry = (a & b) | (a & c) | (b & c);
     return {sum, carry[14:0], carry[15]};
-  endfunction
-
-  // Six terms to two, in three adder levels.
-  function automatic logic [31:0] ones_csa6(input logic [95:0] terms);
-    logic [31:0] first;
-    logic [31:0] second;
-    logic [31:0] third;
-    first  = ones_csa(terms[95:80], terms[79:64], terms[63:48]);
-    second = ones_csa(terms[47:32], terms[31:16], terms[15:0]);
-    third  = ones_csa(first[31:16], first[15:0], second[31:16]);
-    return ones_csa(third[31:16], third[15:0], second[15:0]);
   endfunction
 
   // ONE'S-COMPLEMENT ADDER

@@ -52,6 +52,7 @@ module move_seq
   input  logic               resolve,
   input  logic               resolve_read,
   input  logic               answer,
+  input  logic               port_seen,       // a lookup in flight may hold the old pointer of the port written
 
   // ENTRIES DONE: the move was given up, or has sent its MOVE_OUT
   output logic [ENTRIES-1:0] finish,
@@ -248,10 +249,17 @@ module move_seq
   // Taken when the map is written: lookups that read the map and are not yet checked, and READs
   // not yet answered. Checks resolve in order and READs answer in order, so the first resolves
   // and answers after that belong to the ones counted here. The counts follow the events a cycle
-  // late, so that the READ grant, which comes from the pipes, only feeds a register.
-  logic event_resolve;
-  logic event_read;
-  logic event_answer;
+  // late, so that the READ grant, which comes from the pipes, only feeds a register. Only a
+  // lookup of the moving port can hold the old pointer, so when none is in flight the counts
+  // start at zero and MOVE_OUT follows the map write.
+  logic       event_resolve;
+  logic       event_read;
+  logic       event_answer;
+  logic [2:0] unresolved_start;
+  logic [3:0] reads_start;
+
+  assign unresolved_start = port_seen ? unresolved_now : '0;
+  assign reads_start      = port_seen ? reads_now : '0;
 
   always_ff @(posedge clk) begin
     event_resolve <= resolve;
@@ -375,8 +383,8 @@ module move_seq
 
     always_ff @(posedge clk) begin
       if (slot_state == SLOT_WAIT_MAP && map_written) begin
-        slot_unresolved <= unresolved_now;
-        slot_reads      <= reads_now;
+        slot_unresolved <= unresolved_start;
+        slot_reads      <= reads_start;
       end else begin
         if (event_resolve && slot_unresolved != 3'd0) begin
           slot_unresolved <= slot_unresolved - 3'd1;

@@ -63,7 +63,10 @@ module port_alloc #(
 
   // ENGINE
   stage_t      stage;
+  logic        op_want;
   logic        op_refill;
+  logic        op_urgent;
+  logic        op_fifo;
   logic [6:0]  op_row;
   logic [5:0]  op_bit;
   logic        clearing;
@@ -73,7 +76,6 @@ module port_alloc #(
   logic [5:0]  found_high;
   logic        found;
   logic        found_two;
-  logic        op_two;
   logic        second_valid;
   logic [2:0]  second_addr;
   logic [9:0]  second_slot;
@@ -86,20 +88,33 @@ module port_alloc #(
 
   // GIVE-BACK ROUTE
   // A give-back waits the cycle a refill lands on its address, so a pool takes one port a cycle.
+  // Its outcome for each address is worked out from registers, and give_addr only selects it.
   logic [2:0] land_addr;
   logic [9:0] land_slot;
+  logic [7:0] land_match;
+  logic [7:0] pool_room;       // room for a give-back beside the ports still to land
+  logic [7:0] pool_open;       // a give-back goes to the pool
+  logic [7:0] give_open;       // a give-back is taken, into the pool or the FIFO
+  logic [7:0] fifo_open;       // a give-back goes to the FIFO
+  logic [7:0] give_here;
+  logic       give_to_fifo;
 
   assign land_addr = second_valid ? second_addr : op_row[6:4];
   assign land_slot = second_valid ? second_slot : {op_row[3:0], found_bit};
 
-  logic give_to_pool;
-  logic give_blocked;
-  logic give_to_fifo;
+  always_comb begin
+    for (int a = 0; a < 8; a++) begin
+      land_match[a] = landing && land_addr == 3'(a);
+      pool_room[a]  = {1'b0, pool_count[a]} + (PW+2)'(reserved[a]) < (PW+2)'(POOL);
+      pool_open[a]  = pool_room[a] && !land_match[a];
+      give_open[a]  = !land_match[a] && (pool_room[a] || fifo_count[1] != 2'd2);
+      fifo_open[a]  = give_open[a] && !pool_room[a];
+      give_here[a]  = give_valid && give_addr == 3'(a) && pool_open[a];
+    end
+  end
 
-  assign give_to_pool = {1'b0, pool_count[give_addr]} + (PW+2)'(reserved[give_addr]) < (PW+2)'(POOL);
-  assign give_blocked = landing && land_addr == give_addr;
-  assign give_ready   = !give_blocked && (give_to_pool || fifo_count[1] != 2'd2);
-  assign give_to_fifo = give_valid && !give_blocked && !give_to_pool && fifo_count[1] != 2'd2;
+  assign give_ready   = give_open[give_addr];
+  assign give_to_fifo = give_valid && fifo_open[give_addr];
   assign free_room    = fifo_count[0] != 2'd2;
 
   // OP CHOICE
@@ -107,17 +122,41 @@ module port_alloc #(
   // topped up in turn, leaving room for a give-back in the cycle the refill starts. A refill reads
   // the row after the last one it filled, so the rows of an address are tried in turn, and an
   // address is taken as exhausted once all 16 rows were found full since its last free port.
-  logic        start;
-  logic        start_refill;
-  logic [2:0]  start_addr;
-  logic        start_fifo;
+  //
+  // The choice is taken into the op registers a cycle before the op starts, so the bitmap's
+  // address comes from registers. They follow the choice in idle cycles and in the write cycle.
+  // An address under refill is never chosen then, and a stale row of an address just freed costs
+  // one more row read. The pool is checked again at the start, since a give-back can land between.
+  // The waiting lookup is registered first because its address comes late from the issue point,
+  // so a lookup that has gone meanwhile can only cause a refill that a top-up would also make.
+  logic        waiting;
+  logic [2:0]  waiting_addr;
   logic        urgent;
   logic        low;
-  logic        want;
-  logic [12:0] start_free;
-
-  assign urgent = wait_valid && pool_count[wait_addr] == '0 && reserved[wait_addr] == 2'd0 && has_free[wait_addr];
   logic [2:0]  low_addr;
+  logic        choice_want;
+  logic        choice_refill;
+  logic [2:0]  choice_addr;
+  logic        choice_fifo;
+  logic [12:0] choice_free;
+  logic [6:0]  choice_row;
+  logic        room;
+  logic        start;
+  logic        op_load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting <= 1'b0;
+    end else begin
+      waiting <= wait_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    waiting_addr <= wait_addr;
+  end
+
+  assign urgent = waiting && pool_count[waiting_addr] == '0 && reserved[waiting_addr] == 2'd0 && has_free[waiting_addr];
 
   always_comb begin
     low      = 1'b0;
@@ -132,25 +171,27 @@ module port_alloc #(
     end
   end
 
+  assign choice_fifo = fifo_count[0] == 2'd0;
+  assign choice_free = fifo_data[choice_fifo][fifo_read[choice_fifo]];
+
   always_comb begin
-    want         = 1'b1;
-    start_refill = 1'b1;
-    start_addr   = low_addr;
-    start_fifo   = 1'b0;
+    choice_want   = 1'b1;
+    choice_refill = 1'b1;
+    choice_addr   = low_addr;
     if (urgent) begin
-      start_addr = wait_addr;
-    end else if (fifo_count[0] != 2'd0) begin
-      start_refill = 1'b0;
-    end else if (fifo_count[1] != 2'd0) begin
-      start_refill = 1'b0;
-      start_fifo   = 1'b1;
+      choice_addr = waiting_addr;
+    end else if (fifo_count[0] != 2'd0 || fifo_count[1] != 2'd0) begin
+      choice_refill = 1'b0;
     end else if (!low) begin
-      want = 1'b0;
+      choice_want = 1'b0;
     end
   end
 
-  assign start      = !clearing && stage == STAGE_IDLE && want;
-  assign start_free = fifo_data[start_fifo][fifo_read[start_fifo]];
+  assign choice_row = choice_refill ? {choice_addr, next_row[choice_addr]} : choice_free[12:6];
+
+  assign room    = !op_refill || pool_count[op_row[6:4]] < (PW+1)'(POOL - 1);
+  assign start   = !clearing && stage == STAGE_IDLE && op_want && room;
+  assign op_load = stage == STAGE_WRITE || (stage == STAGE_IDLE && !start);
 
   always_ff @(posedge clk) begin
     if (!rst_n || clearing) begin
@@ -169,23 +210,25 @@ module port_alloc #(
 
   clock_gate u_op_gate (
     .clk         (clk),
-    .enable      (start),
+    .enable      (op_load),
     .test_enable (test_enable),
     .gated_clk   (op_clk)
   );
 
   always_ff @(posedge op_clk) begin
-    op_two    <= pool_count[start_addr] < (PW+1)'(POOL - 2);
-    op_refill <= start_refill;
-    op_row    <= start_refill ? {start_addr, next_row[start_addr]} : start_free[12:6];
-    op_bit    <= start_free[5:0];
+    op_want   <= choice_want;
+    op_refill <= choice_refill;
+    op_urgent <= urgent;
+    op_fifo   <= choice_fifo;
+    op_row    <= choice_row;
+    op_bit    <= choice_free[5:0];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       refill_next <= 3'd0;
-    end else if (start && start_refill && !urgent) begin
-      refill_next <= start_addr + 3'd1;
+    end else if (start && op_refill && !op_urgent) begin
+      refill_next <= op_row[6:4] + 3'd1;
     end
   end
 
@@ -256,7 +299,7 @@ module port_alloc #(
       found_bit  <= lowest_index;
       found_high <= highest_index;
       found      <= group_free != 8'd0;
-      found_two  <= op_two && lowest_index != highest_index;
+      found_two  <= reserved[op_row[6:4]] == 2'd2 && lowest_index != highest_index;
     end
   end
 
@@ -282,26 +325,14 @@ module port_alloc #(
   end
 
   // BITMAP MACRO
+  // A chosen op reads its row in every idle cycle until it starts, so the enable needs no start.
   logic       sram_ce;
   logic       sram_we;
   logic [6:0] sram_addr;
 
-  always_comb begin
-    sram_ce   = 1'b0;
-    sram_we   = 1'b0;
-    sram_addr = op_row;
-    if (clearing) begin
-      sram_ce   = 1'b1;
-      sram_we   = 1'b1;
-      sram_addr = clear_row;
-    end else if (stage == STAGE_WRITE) begin
-      sram_ce = 1'b1;
-      sram_we = 1'b1;
-    end else if (start) begin
-      sram_ce   = 1'b1;
-      sram_addr = start_refill ? {start_addr, next_row[start_addr]} : start_free[12:6];
-    end
-  end
+  assign sram_ce   = clearing || stage == STAGE_WRITE || (stage == STAGE_IDLE && op_want);
+  assign sram_we   = clearing || stage == STAGE_WRITE;
+  assign sram_addr = clearing ? clear_row : op_row;
 
   sram_128x64 u_bitmap (
     .rd_out  (row_data),
@@ -367,7 +398,7 @@ module port_alloc #(
   assign fifo_in[1]   = {give_addr, give_slot};
 
   for (genvar f = 0; f < 2; f++) begin : g_fifo
-    assign fifo_pop[f] = start && !start_refill && start_fifo == 1'(f);
+    assign fifo_pop[f] = start && !op_refill && op_fifo == 1'(f);
 
     always_ff @(posedge clk) begin
       if (!rst_n || clearing) begin
@@ -381,7 +412,11 @@ module port_alloc #(
         if (fifo_pop[f]) begin
           fifo_read[f] <= !fifo_read[f];
         end
-        fifo_count[f] <= fifo_count[f] + 2'(fifo_push[f]) - 2'(fifo_pop[f]);
+        if (fifo_push[f] && !fifo_pop[f]) begin
+          fifo_count[f] <= fifo_count[f] + 2'd1;
+        end else if (fifo_pop[f] && !fifo_push[f]) begin
+          fifo_count[f] <= fifo_count[f] - 2'd1;
+        end
       end
     end
 
@@ -408,18 +443,14 @@ module port_alloc #(
   // Per address and cycle: one take at the head and one push at the tail.
   for (genvar a = 0; a < 8; a++) begin : g_pool
     logic          take_here;
-    logic          give_here;
-    logic          land_here;
     logic          push;
     logic [9:0]    push_slot;
     logic [PW-1:0] tail;
     logic [9:0]    slots [POOL];
 
     assign take_here = take_go && take_addr == 3'(a) && pool_count[a] != '0;
-    assign land_here = landing && land_addr == 3'(a);
-    assign give_here = give_valid && give_ready && give_to_pool && give_addr == 3'(a);
-    assign push      = land_here || give_here;
-    assign push_slot = land_here ? land_slot : give_slot;
+    assign push      = land_match[a] || give_here[a];
+    assign push_slot = land_match[a] ? land_slot : give_slot;
     assign tail      = pool_read[a] + pool_count[a][PW-1:0];
 
     always_ff @(posedge clk) begin
@@ -431,8 +462,12 @@ module port_alloc #(
         if (take_here) begin
           pool_read[a] <= pool_read[a] + PW'(1);
         end
-        pool_count[a] <= pool_count[a] + (PW+1)'(push) - (PW+1)'(take_here);
-        if (start && start_refill && start_addr == 3'(a)) begin
+        if (push && !take_here) begin
+          pool_count[a] <= pool_count[a] + (PW+1)'(1);
+        end else if (take_here && !push) begin
+          pool_count[a] <= pool_count[a] - (PW+1)'(1);
+        end
+        if (start && op_refill && op_row[6:4] == 3'(a)) begin
           reserved[a] <= pool_count[a] < (PW+1)'(POOL - 2) ? 2'd2 : 2'd1;
         end else if (refill_done && op_row[6:4] == 3'(a)) begin
           reserved[a] <= 2'(found && found_two);

@@ -50,7 +50,8 @@ module us_parse
 
   // PUBLIC ADDRESS
   // Every flow of a tunnel source uses the public address given by the source folded to
-  // 16 bits, bits 2:0. The fold is taken on the input bus to keep it off the sums below.
+  // 16 bits, bits 2:0. Only the fold is taken on the input bus. The address is selected from
+  // its register below, because fold and select together did not fit behind the input delay.
   logic [2:0] in_pub_index;
 
   always_comb begin
@@ -64,7 +65,6 @@ module us_parse
   logic         word_valid;
   logic [511:0] word;
   logic [2:0]   pub_index;
-  logic [31:0]  public_ip;
   logic [5:0]   fail;
   logic         word_load;
   logic         word_leave;
@@ -83,7 +83,6 @@ module us_parse
   always_ff @(posedge word_clk) begin
     word      <= us_in_data;
     pub_index <= in_pub_index;
-    public_ip <= cfg_pub_ip[{in_pub_index, 5'd0} +: 32];
     fail      <= in_fail;
   end
 
@@ -142,30 +141,42 @@ module us_parse
 
   // SUMS
   // The address and TTL change the IPv4 checksum completely here. The TTL decrement adds
-  // 0xFEFF. The L4 delta gets the public port at the output. The public address is taken with
-  // the word, so that the sums start from flops.
+  // 0xFEFF. The L4 delta gets the public port at the output. Both sums leave in carry-save
+  // form and are added up in the hold, with the public address in the last two adder levels.
+  logic [31:0] public_ip;
+  logic [31:0] ip_first;
+  logic [31:0] ip_header;
+  logic [31:0] ip_high;
   logic [31:0] ip_terms;
+  logic [31:0] l4_header;
+  logic [31:0] l4_high;
   logic [31:0] l4_terms;
 
-  assign ip_terms = ones_csa6({~header[79:64], ~header[63:48], ~header[47:32], 16'hfeff,
-                               public_ip[31:16], public_ip[15:0]});
-  assign l4_terms = ones_csa6({~header[63:48], ~header[47:32], ~source_port,
-                               public_ip[31:16], public_ip[15:0], 16'd0});
+  assign public_ip = cfg_pub_ip[{pub_index, 5'd0} +: 32];
+
+  assign ip_first  = ones_csa(~header[79:64], ~header[63:48], ~header[47:32]);
+  assign ip_header = ones_csa(ip_first[31:16], ip_first[15:0], 16'hfeff);
+  assign ip_high   = ones_csa(ip_header[31:16], ip_header[15:0], public_ip[31:16]);
+  assign ip_terms  = ones_csa(ip_high[31:16], ip_high[15:0], public_ip[15:0]);
+
+  assign l4_header = ones_csa(~header[63:48], ~header[47:32], ~source_port);
+  assign l4_high   = ones_csa(l4_header[31:16], l4_header[15:0], public_ip[31:16]);
+  assign l4_terms  = ones_csa(l4_high[31:16], l4_high[15:0], public_ip[15:0]);
 
   // HOLD ENTRY
-  assign hold_entry.id               = id;
-  assign hold_entry.tos              = header[151:144];
-  assign hold_entry.total_length     = header[143:128];
-  assign hold_entry.ident            = header[127:112];
-  assign hold_entry.flag_reserved    = header[111];
-  assign hold_entry.flag_df          = header[110];
-  assign hold_entry.ttl              = header[95:88] - 8'd1;
-  assign hold_entry.udp              = protocol[4];
-  assign hold_entry.checksum         = ~ones_add(ip_terms[31:16], ip_terms[15:0]);
-  assign hold_entry.pub_index        = pub_index;
-  assign hold_entry.destination      = header[31:0];
-  assign hold_entry.destination_port = word[15:0];
-  assign hold_entry.l4_partial       = ones_add(l4_terms[31:16], l4_terms[15:0]);
+  assign hold_entry.fields.id               = id;
+  assign hold_entry.fields.tos              = header[151:144];
+  assign hold_entry.fields.total_length     = header[143:128];
+  assign hold_entry.fields.ident            = header[127:112];
+  assign hold_entry.fields.flag_reserved    = header[111];
+  assign hold_entry.fields.flag_df          = header[110];
+  assign hold_entry.fields.ttl              = header[95:88] - 8'd1;
+  assign hold_entry.fields.udp              = protocol[4];
+  assign hold_entry.fields.pub_index        = pub_index;
+  assign hold_entry.fields.destination      = header[31:0];
+  assign hold_entry.fields.destination_port = word[15:0];
+  assign hold_entry.checksum_terms          = ip_terms;
+  assign hold_entry.l4_terms                = l4_terms;
 
   // PUNT AT PARSE
   // A punted header waits until every earlier header has its lookup result, so that the

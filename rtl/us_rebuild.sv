@@ -32,7 +32,7 @@ module us_rebuild
 );
 
   // HOLD FIFO
-  us_entry_t head;
+  us_held_t  head;
   logic      pop;
 
   us_hold #(
@@ -66,13 +66,24 @@ module us_rebuild
   assign result_port  = skid_valid ? skid_port : us_res_pub_port;
 
   // OUTCOME
+  // A refused header leaves the hold one cycle after its punt has started, and is not offered
+  // again in that cycle. The punt arbitration then reaches no register here.
   logic out_free;
   logic out_load;
+  logic late_pop;
 
   assign out_load   = result_valid & result_ok & out_free;
-  assign late_valid = skid_valid & ~skid_ok;
-  assign late_id    = head.id;
-  assign pop        = out_load | late_start;
+  assign late_valid = skid_valid & ~skid_ok & ~late_pop;
+  assign late_id    = head.fields.id;
+  assign pop        = out_load | late_pop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      late_pop <= 1'b0;
+    end else begin
+      late_pop <= late_start;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -95,7 +106,7 @@ module us_rebuild
   logic [31:0] public_ip;
   logic [15:0] l4_delta;
 
-  assign public_ip = cfg_pub_ip[{head.pub_index, 5'd0} +: 32];
+  assign public_ip = cfg_pub_ip[{head.fields.pub_index, 5'd0} +: 32];
   assign l4_delta  = ones_add(head.l4_partial, result_port);
 
   // OUTPUT REGISTER AND SKID
@@ -127,18 +138,18 @@ module us_rebuild
   logic      out_skid_clk;
   logic      out_clk;
 
-  assign word.id               = head.id;
-  assign word.tos              = head.tos;
-  assign word.total_length     = head.total_length;
-  assign word.ident            = head.ident;
-  assign word.flags            = {head.flag_reserved, head.flag_df};
-  assign word.ttl              = head.ttl;
-  assign word.udp              = head.udp;
+  assign word.id               = head.fields.id;
+  assign word.tos              = head.fields.tos;
+  assign word.total_length     = head.fields.total_length;
+  assign word.ident            = head.fields.ident;
+  assign word.flags            = {head.fields.flag_reserved, head.fields.flag_df};
+  assign word.ttl              = head.fields.ttl;
+  assign word.udp              = head.fields.udp;
   assign word.checksum         = head.checksum;
   assign word.source           = public_ip;
-  assign word.destination      = head.destination;
+  assign word.destination      = head.fields.destination;
   assign word.source_port      = result_port;
-  assign word.destination_port = head.destination_port;
+  assign word.destination_port = head.fields.destination_port;
   assign word.l4_delta         = l4_delta;
 
   assign out_free  = ~out_skid_valid;

@@ -63,11 +63,21 @@ module us_rob
   logic [IW:0]      count;
   logic             retire;
   logic [DEPTH-1:0] give_taken;
+  logic [DEPTH-1:0] give_taken_last;
+  logic [DEPTH-1:0] insert_taken_last;
   logic [DEPTH-1:0] insert_taken;
 
   function automatic logic [IW-1:0] next_entry(logic [IW-1:0] entry);
     return entry == IW'(DEPTH - 1) ? '0 : entry + IW'(1);
   endfunction
+
+  // The port base of the address is picked into a register at the allocation and reaches the
+  // entry one cycle later, because the address comes late from the issue point.
+  logic [15:0] alloc_base;
+
+  always_ff @(posedge clk) begin
+    alloc_base <= port_base[16*alloc_addr +: 16];
+  end
 
   assign alloc_index = 4'(tail);
   assign alloc_ready = count != (IW+1)'(DEPTH) && !give[tail] && !insert[tail];
@@ -136,10 +146,10 @@ module us_rob
         give[e]   <= held[e] && !inserted;
         insert[e] <= inserted;
       end else begin
-        if (give_taken[e]) begin
+        if (give_taken_last[e]) begin
           give[e] <= 1'b0;
         end
-        if (insert_taken[e]) begin
+        if (insert_taken_last[e]) begin
           insert[e] <= 1'b0;
         end
       end
@@ -147,6 +157,8 @@ module us_rob
 
     logic        alloc_clk;
     logic        answer_clk;
+    logic        base_clk;
+    logic        base_due;
     logic        entry_held;
     logic [9:0]  entry_slot;
     logic [2:0]  entry_addr;
@@ -173,7 +185,25 @@ module us_rob
       entry_held <= alloc_held;
       entry_slot <= alloc_slot;
       entry_addr <= alloc_addr;
-      entry_base <= port_base[16*alloc_addr +: 16];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        base_due <= 1'b0;
+      end else begin
+        base_due <= alloc_valid && tail == IW'(e);
+      end
+    end
+
+    clock_gate u_base_gate (
+      .clk         (clk),
+      .enable      (base_due),
+      .test_enable (test_enable),
+      .gated_clk   (base_clk)
+    );
+
+    always_ff @(posedge base_clk) begin
+      entry_base <= alloc_base;
     end
 
     always_ff @(posedge answer_clk) begin
@@ -198,9 +228,11 @@ module us_rob
   logic [11:0]      insert_result;
   logic [2:0]       insert_addr;
   logic [9:0]       insert_slot;
+  logic [DEPTH-1:0] give_offer;
 
   assign insert_first = insert & ~(insert - DEPTH'(1));
-  assign give_first   = give & ~(give - DEPTH'(1));
+  assign give_offer   = give & ~give_taken_last;
+  assign give_first   = give_offer & ~(give_offer - DEPTH'(1));
 
   always_comb begin
     insert_result = '0;
@@ -222,7 +254,21 @@ module us_rob
   assign insert_pointer  = {1'b1, insert_result};
   assign insert_taken    = insert_ready ? insert_first : '0;
 
-  assign give_valid = give != '0;
+  // TAKEN FLAGS
+  // Both readies come late, so a take is registered and clears its flag one cycle later. The
+  // give-back picker skips the flag meanwhile. The map engine spends three cycles on each op,
+  // so it never sees an insert again while its flag clears.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      give_taken_last   <= '0;
+      insert_taken_last <= '0;
+    end else begin
+      give_taken_last   <= give_taken;
+      insert_taken_last <= insert_taken;
+    end
+  end
+
+  assign give_valid = give_offer != '0;
   assign give_taken = give_valid && give_ready ? give_first : '0;
 
   // RESULTS
@@ -255,7 +301,7 @@ module us_rob
 
   always_comb begin
     head_done      = |(head_select & done);
-    head_insert    = |(head_select & insert);
+    head_insert    = |(head_select & insert & ~insert_taken_last);
     head_ok        = |(head_select & ok);
     head_fresh     = |(head_select & fresh);
     head_held_slot = '0;

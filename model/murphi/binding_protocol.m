@@ -693,7 +693,11 @@ ruleset i: ring_t do
     reverse[ring[i].slot].valid := true;
     reverse[ring[i].slot].pipe := 1 - ring[i].old_pipe;
     reverse[ring[i].slot].way := ring[i].new_way;
-    ring[i].reads := down.phase != D_IDLE;
+    -- Only a downstream header of the moving port can hold the old pointer.
+    ring[i].reads := false;
+    if down.phase != D_IDLE then
+      ring[i].reads := down.slot = ring[i].slot;
+    end;
     ring[i].phase := WAIT_READS;
   end;
 end;

@@ -3,6 +3,7 @@ import os
 import re
 import shutil
 
+import netlist
 import sim
 from sim import CheckError
 
@@ -25,10 +26,10 @@ COLLAPSED_KEYS = (("      inner  = 32'hc0a80002 + 32'((first + n) * 256 + n);\n"
                    "      port   = 16'(1024 + n);\n"))
 
 
-def prepare(source, target, clamps_off):
+def prepare(source, target, clamps_off, stub="pipe_stub"):
     with open(sim.need_file(source)) as stream:
         text = stream.read()
-    text, stubs = re.subn(r"^(\s*)bind_pipe(\s+u_pipe[23]\s*\()", r"\1pipe_stub\2", text, flags=re.MULTILINE)
+    text, stubs = re.subn(r"^(\s*)bind_pipe(\s+u_pipe[23]\s*\()", rf"\1{stub}\2", text, flags=re.MULTILINE)
     if stubs != 2:
         raise CheckError(f"expected pipes u_pipe2 and u_pipe3 in {source}, replaced {stubs}")
     if clamps_off:
@@ -78,37 +79,125 @@ def rail_off_bursts(name, log):
     return failures
 
 
-def first_difference(unknown, reference):
+def first_differences(unknown, reference):
+    # The first difference in each phase of the sequence, in order.
     with open(unknown) as left, open(reference) as right:
         header = left.readline().split()
         if header != right.readline().split() or header[2:] != PORTS:
             raise CheckError("output traces have unexpected columns")
         lines = 0
-        found = None
+        found = {}
         for line_unknown, line_reference in zip(left, right):
             lines += 1
-            if found or line_unknown == line_reference or line_unknown.split()[1] == "power_on":
+            phase = line_unknown.split()[1]
+            if phase in found or line_unknown == line_reference or phase == "power_on":
                 continue
             fields_unknown, fields_reference = line_unknown.split(), line_reference.split()
             for name, a, b in zip(header[2:], fields_unknown[2:], fields_reference[2:]):
                 if a != b:
                     bit = next(len(a) - 1 - index for index in range(len(a)) if a[index] != b[index])
-                    found = (f"{name}[{bit}] is {a[len(a) - 1 - bit]} against {b[len(b) - 1 - bit]} "
-                             f"in cycle {fields_unknown[0]} ({fields_unknown[1]})")
+                    port = f"{name}[{bit}]" if len(a) > 1 else name
+                    found[phase] = (port, f"{port} is {a[len(a) - 1 - bit]} against {b[len(b) - 1 - bit]} "
+                                          f"in cycle {fields_unknown[0]} ({phase})")
                     break
             else:
-                found = f"traces differ in cycle {fields_unknown[0]}"
-        return found, lines
+                found[phase] = (None, f"traces differ in cycle {fields_unknown[0]} ({phase})")
+        return list(found.values()), lines
+
+
+# CAUSE IN A NETLIST
+# From an output bit that differs, back through buffers to the cell that
+# drives it and, for a clamp, on from its B pin to the flops and ports that
+# set it, with what drives their scan enables.
+PASS_THROUGH = re.compile(r"^(BUF|HB)")
+FLOP = re.compile(r"^(SDF|DFF|ICG)")
+SOURCE_DEPTH = 6
+
+
+def netlist_design(path, pipe):
+    directions = {}
+    models = [os.path.join(os.path.dirname(path), "asap7_cells.v")] + sim.model_files()
+    for model in models + [pipe, os.path.join(sim.HERE, "pipe_stub.sv")]:
+        with open(model) as stream:
+            directions.update(netlist.model_directions(stream.read()))
+    module = netlist.read(path)["acamar_nat"]
+    design = netlist.Design(module, directions)
+    design.cells = {name: (cell, pins) for cell, name, pins in module.instances}
+    return design
+
+
+def driver(design, net):
+    drivers = [item for item in design.drivers.get(net, []) if item[0]]
+    return drivers[0] if len(drivers) == 1 else None
+
+
+def inputs(design, instance):
+    cell, pins = design.cells[instance]
+    found = []
+    for pin in pins:
+        net = design.net(instance, pin)
+        if net is not None and (instance, cell, pin) not in design.drivers.get(net, []):
+            found.append((pin, net))
+    return found
+
+
+def behind_buffers(design, net):
+    while True:
+        item = driver(design, net)
+        if item is None or not PASS_THROUGH.match(item[1]):
+            return net, item
+        net = design.net(item[0], "A")
+
+
+def port_behind(design, net):
+    net, item = behind_buffers(design, net)
+    if item is None:
+        ports = [pin for instance, cell, pin in design.drivers.get(net, []) if not instance]
+        return ports[0] if ports else net
+    return f"{item[0]} ({item[1]})"
+
+
+def sources(design, net, depth=0):
+    net, item = behind_buffers(design, net)
+    if item is None:
+        ports = [pin for instance, cell, pin in design.drivers.get(net, []) if not instance]
+        return [f"port {ports[0]}" if ports else f"undriven net {net}"]
+    instance, cell, _ = item
+    if FLOP.match(cell):
+        note = "".join(f", {pin} from {port_behind(design, design.net(instance, pin))}" for pin in ("SE", "SI")
+                       if design.net(instance, pin) is not None)
+        return [f"{instance} ({cell}{note})"]
+    if depth >= SOURCE_DEPTH:
+        return [f"{instance} ({cell})"]
+    found = []
+    for _, source in inputs(design, instance):
+        found += sources(design, source, depth + 1)
+    return found
+
+
+def explain(design, port):
+    net, item = behind_buffers(design, design.find(port))
+    if item is None:
+        return f"{port} has no driving cell"
+    instance, cell, _ = item
+    if "u_clamp" not in instance:
+        return f"{port} is driven by {instance} ({cell})"
+    enable = design.net(instance, "B")
+    if enable is not None and enable.startswith("1'b"):
+        return f"{port} passes {instance}, whose B is tied to {enable}"
+    named = sorted(set(sources(design, enable)))
+    return f"{port} passes {instance}, whose B is set by " + ", ".join(named)
 
 
 def unknown_outputs(path):
-    # Output bits left unknown in the reference run, per port, after the first clear.
+    # Output bits left unknown in the reference run, per port, after the first
+    # clear and outside scan shifting.
     counts = {}
     with open(path) as stream:
         header = stream.readline().split()
         for line in stream:
             fields = line.split()
-            if int(fields[0]) < 400:
+            if int(fields[0]) < 400 or fields[1] == "scan_en":
                 continue
             for name, value in zip(header[2:], fields[2:]):
                 if "x" in value or "z" in value:
@@ -119,7 +208,9 @@ def unknown_outputs(path):
 def body():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default=os.path.join(sim.BUILD, "clamp"))
-    parser.add_argument("--netlist", choices=("rtl", "synth"), default="rtl")
+    parser.add_argument("--netlist", choices=("rtl", "synth", "top"), default="rtl",
+                        help="top: the netlist of --top-db with pipes 0 and 1 as RTL")
+    parser.add_argument("--top-db")
     parser.add_argument("--clamps-off", action="store_true", help="damaged copy with the clamps left off")
     parser.add_argument("--collapsed-keys", action="store_true", help="damaged traffic whose keys fill two rows")
     args = parser.parse_args()
@@ -128,7 +219,14 @@ def body():
     folder = args.build
     shutil.rmtree(folder, ignore_errors=True)
     os.makedirs(folder)
-    source, pipe = sim.views(args.netlist, folder)
+    clashes = []
+    if args.netlist == "top":
+        if not args.top_db:
+            raise CheckError("--netlist top needs --top-db")
+        source, clashes = sim.write_netlist(args.top_db, folder, "acamar_nat")
+        pipe = sim.elaborate("bind_pipe", folder)
+    else:
+        source, pipe = sim.views(args.netlist, folder)
     top = os.path.join(folder, "acamar_nat_clamp.v")
     clamps = prepare(source, top, args.clamps_off)
 
@@ -146,7 +244,7 @@ def body():
         runs.append((binary, os.path.join(folder, name), "clamp", plusargs))
     (unknown_log, seconds), (reference_log, _) = sim.simulate_together(runs)
 
-    failures = []
+    failures = [f"netlist: {clash}" for clash in clashes]
     for name, log in (("unknown", unknown_log), ("reference", reference_log)):
         print(f"{name} run:")
         for line in log.splitlines():
@@ -161,14 +259,17 @@ def body():
                 failures.append(f"{name} run: no '{expected}' line")
         failures += rail_off_bursts(name, log)
 
-    difference, cycles = first_difference(os.path.join(folder, "unknown", "outputs.txt"),
-                                          os.path.join(folder, "reference", "outputs.txt"))
-    if difference:
-        failures.insert(0, f"X from pipes 2 and 3 reaches {difference}")
+    differences, cycles = first_differences(os.path.join(folder, "unknown", "outputs.txt"),
+                                            os.path.join(folder, "reference", "outputs.txt"))
+    failures[:0] = [f"X from pipes 2 and 3 reaches {difference}" for _, difference in differences]
+    if args.netlist == "top" and differences:
+        design = netlist_design(top, pipe)
+        for port in dict.fromkeys(port for port, _ in differences if port):
+            print(f"cause: {explain(design, port)}")
     if cycles < 1000:
         failures.append(f"only {cycles} cycles traced")
     left = unknown_outputs(os.path.join(folder, "reference", "outputs.txt"))
-    print("output bits unknown in both runs after cycle 400: "
+    print("output bits unknown in both runs after cycle 400, scan_en aside: "
           + (", ".join(f"{name} {count}" for name, count in left.items()) or "none"))
     return failures, (f"{cycles} cycles, {clamps} clamp cells, outputs equal to the reference run, "
                       f"at least {MIN_TRANSLATED} headers translated by each live pipe in every burst with the rail off")

@@ -42,23 +42,7 @@ module clamp_tb;
     thru_in_data  <= {16{$random}};
   end
 
-  // OUTPUT TRACE
-  // Every output, every cycle, for comparison with the reference run.
-  int    trace;
-  int    cycle = 0;
-  string phase = "power_on";
-
-  initial begin
-    trace = $fopen("outputs.txt", "w");
-    $fdisplay(trace, "cycle phase us_in_ready ds_in_ready us_out_valid us_out_data ds_out_valid ds_out_data frag_valid frag_data thru_out_valid thru_out_data punt_valid punt_data punt_last scan_out");
-  end
-
-  always @(negedge clk) begin
-    cycle <= cycle + 1;
-    $fdisplay(trace, "%0d %s %b %b %b %b %b %b %b %b %b %b %b %b %b %b", cycle, phase, us_in_ready, ds_in_ready,
-              us_out_valid, us_out_data, ds_out_valid, ds_out_data, frag_valid, frag_data, thru_out_valid,
-              thru_out_data, punt_valid, punt_data, punt_last, scan_out);
-  end
+  `include "trace.svh"
 
   // RAIL CHECK
   // A run in which the stubs show no X while the rail is off would prove nothing.
@@ -118,6 +102,7 @@ module clamp_tb;
     configure(8'd3, 1'b0, 16'h0023, 64'd0, reason, value);
 
     // scan_en in functional mode, then a reset to clear what it shifted
+    // In a netlist the chains on ref_clk shift as well, so both resets are applied.
     phase = "scan_en";
     @(negedge clk);
     scan_en = 1'b1;
@@ -125,9 +110,12 @@ module clamp_tb;
     @(negedge clk);
     scan_en = 1'b0;
     rst_n = 1'b0;
+    ref_rst_n = 1'b0;
     repeat (8) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
+    #200;
+    ref_rst_n = 1'b1;
     phase = "half";
     wait_ready();
     traffic(20);

@@ -16,7 +16,8 @@ KIT_FILES = ["asap7sc7p5t_INVBUF_RVT_TT_201020.v", "asap7sc7p5t_SIMPLE_RVT_TT_20
              "asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_OA_RVT_TT_201020.v",
              "asap7sc7p5t_SEQ_RVT_TT_220101.v", "empty.v"]
 FLAVOURS = ("R", "L", "SL")
-MODELS = [os.path.join(HERE, "icg.v"), os.path.join(HERE, "fakeram_256x128.sv"),
+CLOCK_GATE = os.path.join(HERE, "icg.v")
+MODELS = [os.path.join(HERE, "fakeram_256x128.sv"),
           os.path.join(HERE, "fakeram7_256x256.sv"), os.path.join(ROOT, "models", "fakeram7_128x64.sv")]
 TIME_LIMIT = 3600
 
@@ -51,6 +52,15 @@ def run(command, log, cwd=None, limit=TIME_LIMIT):
 
 
 # CELL LIBRARY
+def gate_model(name):
+    with open(need_file(CLOCK_GATE)) as stream:
+        model = stream.read()
+    model, count = re.subn(r"^module ICGx2_ASAP7_75t_R\b", f"module {name}", model, flags=re.MULTILINE)
+    if count != 1:
+        raise CheckError(f"no clock gate module in {CLOCK_GATE}")
+    return model.strip() + "\n"
+
+
 # The kit's models are written for the R flavour only, so every module is also
 # emitted under its L and SL names. Icarus refuses the edge-sensitive ifnone
 # paths, and the specify blocks carry no delays, so those lines are dropped.
@@ -58,6 +68,7 @@ def run(command, log, cwd=None, limit=TIME_LIMIT):
 # clock gates, and without it a flop on a shorter clock path would change its
 # output before a flop on a longer one had sampled it.
 def cell_library(folder):
+    need_file(CLOCK_GATE)
     for name in KIT_FILES:
         need_file(os.path.join(KIT, name))
     path = os.path.join(folder, "asap7_cells.v")
@@ -70,8 +81,9 @@ def cell_library(folder):
         text = re.sub(r"^\s*// Additional timing gates$.*?^(?=\s*specify$)", "", text, flags=re.MULTILINE | re.DOTALL)
         if "SEQ" in name:
             text = re.sub(r"^(\s*)buf \((QN?|Q), ", r"\1buf #(0.01) (\2, ", text, flags=re.MULTILINE)
-            # The clock gates are modelled in tests/gate/icg.v.
-            text = re.sub(r"^module ICG\w+.*?^endmodule\s*$", "", text, flags=re.MULTILINE | re.DOTALL)
+            # Every clock gate of the kit takes the latch model of tests/gate/icg.v.
+            text = re.sub(r"^module (ICG\w+).*?^endmodule\s*$", lambda match: gate_model(match.group(1)), text,
+                          flags=re.MULTILINE | re.DOTALL)
         parts.append(text)
     base = "\n".join(parts)
     library = [base]
@@ -134,6 +146,22 @@ def views(kind, folder, replace=None):
         shutil.copyfile(need_file(os.path.join(ROOT, "build", level, "synth.v")), target)
         copies.append(target)
     return copies
+
+
+def write_netlist(database, folder, level):
+    # The placed or routed database as a flat netlist, with the names that
+    # write_verilog would short to a port listed as failures.
+    need_tool("openroad")
+    target = os.path.join(folder, f"{level}_netlist.v")
+    log = os.path.join(folder, f"{level}_netlist.log")
+    run(["openroad", "-python", "-no_splash", "-threads", "1", "-exit", os.path.join(HERE, "write_netlist.py"),
+         need_file(database), target], log)
+    with open(log) as stream:
+        text = stream.read()
+    if f"WROTE {target}" not in text:
+        raise CheckError(f"no netlist written from {database}, log in {log}")
+    clashes = [line[len("CLASH "):].strip() for line in text.splitlines() if line.startswith("CLASH ")]
+    return target, clashes
 
 
 def model_files():

@@ -1,13 +1,14 @@
 // Header and configuration traffic for the gate-level testbenches, included inside the bench module.
 
   localparam int WAIT_LIMIT = 2000;
+  localparam int BOUND_LIMIT = 256;
 
   logic [15:0] reply_reason [256];
   logic [63:0] reply_data   [256];
   logic        reply_seen   [256];
   logic        punt_first = 1'b1;
-  logic [15:0] bound_port  [64];
-  logic [7:0]  bound_proto [64];
+  logic [15:0] bound_port  [BOUND_LIMIT];
+  logic [7:0]  bound_proto [BOUND_LIMIT];
   int          bound = 0;
   int          errors = 0;
 
@@ -121,21 +122,35 @@
   endtask
 
   // WORDS MOVED
+  // A netlist shifts its chains onto the output ports while scan_en is high,
+  // and in the cycle after it falls, and what it shows then is not a word.
+  logic shift_over = 1'b1;
+
+  always @(posedge clk) begin
+    shift_over <= scan_en === 1'b0;
+  end
+
+  wire functional   = scan_en === 1'b0 && shift_over;
+  wire us_out_moves = us_out_valid === 1'b1 && us_out_ready === 1'b1 && functional;
+  wire ds_out_moves = ds_out_valid === 1'b1 && ds_out_ready === 1'b1 && functional;
+  wire frag_moves   = frag_valid === 1'b1 && frag_ready === 1'b1 && functional;
+  wire punt_moves   = punt_valid === 1'b1 && punt_ready === 1'b1 && functional;
+
   int moved_us = 0;
   int moved_ds = 0;
   int moved_frag = 0;
   int moved_punt = 0;
 
   always @(posedge clk) begin
-    moved_us   <= moved_us + (us_out_valid === 1'b1 && us_out_ready === 1'b1);
-    moved_ds   <= moved_ds + (ds_out_valid === 1'b1 && ds_out_ready === 1'b1);
-    moved_frag <= moved_frag + (frag_valid === 1'b1 && frag_ready === 1'b1);
-    moved_punt <= moved_punt + (punt_valid === 1'b1 && punt_ready === 1'b1);
+    moved_us   <= moved_us + us_out_moves;
+    moved_ds   <= moved_ds + ds_out_moves;
+    moved_frag <= moved_frag + frag_moves;
+    moved_punt <= moved_punt + punt_moves;
   end
 
   // BOUND PORTS
   always @(posedge clk) begin
-    if (us_out_valid === 1'b1 && us_out_ready === 1'b1 && bound < 64) begin
+    if (us_out_moves && bound < BOUND_LIMIT) begin
       bound_port[bound]  <= us_out_data[63:48];
       bound_proto[bound] <= us_out_data[151:144];
       bound <= bound + 1;
@@ -144,11 +159,12 @@
 
   // BURST COUNTS
   // Words of the current burst at the outputs, found by the id they carry.
-  // Both benches stay in HALF, so pipe 0 serves homes 0 and 2 and pipe 1
-  // serves homes 1 and 3.
+  // In HALF pipe 0 serves homes 0 and 2 and pipe 1 serves homes 1 and 3.
   int          burst_first = -1000;
   logic [1:0]  burst_home [8];
   int          burst_translated [2];
+  int          burst_keys [4];
+  int          burst_by_home [4];
   int          burst_punted_us = 0;
   int          burst_punted_ds = 0;
   int          burst_returned = 0;
@@ -165,18 +181,21 @@
     return burst_offset(id) >= 99 && burst_offset(id) < 164;
   endfunction
 
-  always @(posedge clk) begin
-    if (us_out_valid === 1'b1 && us_out_ready === 1'b1 && burst_upstream(us_out_data[15:0])) begin
-      if (burst_home[burst_offset(us_out_data[15:0])][0]) begin
+  always @(posedge clk) begin : count_burst
+    logic [1:0] home;
+    if (us_out_moves && burst_upstream(us_out_data[15:0])) begin
+      home = burst_home[burst_offset(us_out_data[15:0])];
+      burst_by_home[home] <= burst_by_home[home] + 1;
+      if (home[0]) begin
         burst_translated[1] <= burst_translated[1] + 1;
       end else begin
         burst_translated[0] <= burst_translated[0] + 1;
       end
     end
-    if (ds_out_valid === 1'b1 && ds_out_ready === 1'b1 && burst_downstream(ds_out_data[15:0])) begin
+    if (ds_out_moves && burst_downstream(ds_out_data[15:0])) begin
       burst_returned <= burst_returned + 1;
     end
-    if (punt_valid === 1'b1 && punt_ready === 1'b1 && punt_first) begin
+    if (punt_moves && punt_first) begin
       if (punt_data[127:126] === 2'd1 && burst_upstream(punt_data[119:104])) begin
         burst_punted_us <= burst_punted_us + 1;
       end
@@ -187,9 +206,12 @@
   end
 
   // CONFIGURATION REPLIES
-  // The first beat of every punt message is its descriptor.
+  // The first beat of every punt message is its descriptor, and a reset ends
+  // any message.
   always @(posedge clk) begin
-    if (punt_valid === 1'b1 && punt_ready === 1'b1) begin
+    if (rst_n !== 1'b1) begin
+      punt_first <= 1'b1;
+    end else if (punt_moves) begin
       if (punt_first && punt_data[127:126] === 2'd0) begin
         reply_seen[punt_data[111:104]]   <= 1'b1;
         reply_reason[punt_data[111:104]] <= {10'd0, punt_data[125:120]};
@@ -254,6 +276,10 @@
     burst_punted_us     = 0;
     burst_punted_ds     = 0;
     burst_returned      = 0;
+    for (int home = 0; home < 4; home++) begin
+      burst_keys[home]    = 0;
+      burst_by_home[home] = 0;
+    end
     for (int n = 0; n < 8; n++) begin
       tunnel = {96'h20010db8_00000000_00000000, 32'((first + n) * 8 + 1)};
       inner  = 32'hc0a80002 + 32'((first + n) * 256 + n);
@@ -261,12 +287,13 @@
       proto  = n[0] ? 8'd17 : 8'd6;
       hash   = key_hash(tunnel, inner, port, proto);
       burst_home[n] = hash[1:0];
+      burst_keys[hash[1:0]]++;
       $display("key %0d: home %0d row %0d", first + n, hash[1:0], hash[9:2]);
       send_upstream(upstream_header(16'(first + n), tunnel, inner, port, proto));
     end
     repeat (40) @(posedge clk);
     for (int n = start; n < bound; n++) begin
-      send_downstream(downstream_header(16'(first + 100 + n), bound_port[n], bound_proto[n],
+      send_downstream(downstream_header(16'(first + 100 + n - start), bound_port[n], bound_proto[n],
                                         n == start ? 16'd3000 : 16'd60));
     end
     send_downstream(downstream_header(16'(first + 99), 16'd1000, 8'd6, 16'd60));
@@ -274,5 +301,8 @@
     repeat (50) @(posedge clk);
     $display("burst %0d: translated pipe 0 %0d pipe 1 %0d, punted %0d, returned %0d, punted back %0d",
              first, burst_translated[0], burst_translated[1], burst_punted_us, burst_returned, burst_punted_ds);
+    $display("burst %0d by home: keys %0d %0d %0d %0d, translated %0d %0d %0d %0d", first, burst_keys[0],
+             burst_keys[1], burst_keys[2], burst_keys[3], burst_by_home[0], burst_by_home[1], burst_by_home[2],
+             burst_by_home[3]);
     burst_first = -1000;
   endtask

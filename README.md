@@ -35,16 +35,16 @@ Bench, coverage and mutant figures come from the whole signoff runs of runs pipe
 | Upstream rate, all pipes | 530 Mpps | 530.5 | top bench, `test=workload` |
 | Downstream rate, all pipes | 530 Mpps | 530.2 | top bench, `test=workload` |
 | Rates in half capacity | 265 Mpps | 265.2 up, 265.2 down | top bench, `test=half` |
-| Upstream rate held in DRAIN and FILL (finding R6) | 530 Mpps | 525.4 and 526.5 (not met; 472.4 and 502.0 before the issue and move changes of the plan's RTL freeze list) | top bench, `test=modes` |
+| Upstream rate held in DRAIN and FILL (finding R6) | 530 Mpps | 525.4 and 518.5 (not met; 472.4 and 502.0 before the issue and move changes of the plan's RTL freeze list) | top bench, `test=modes` |
 | Lookup latency | 8 cycles | 4 | pipe bench, `test=workload` |
-| Cells, pipe / top | 12,500 / 56,000 planned, ceiling twice that | 12,181 / 64,479 synthesized (55,946 before the per-queue key selects and the R6 changes) | signoff run of pipe-10, synthesis of run top-19 |
+| Cells, pipe / top | 12,500 / 56,000 planned, ceiling twice that | 12,181 / 64,812 synthesized (55,946 before the per-queue key selects and the R6 changes) | signoff run of pipe-10, synthesis of run top-20 |
 | Utilization, pipe / top | 54% / 48% | 54.5% final / 48.1% placed on the outline derived from it (48.8% final on the earlier outline, run top-11) | runs pipe-10, top-16, top-11, `make power-area` |
 | Die area, pipe / top | 24,990 / 265,600 um2 | 24,947 / 246,406 | runs pipe-10, top-16 |
 | SLVT share, pipe / top | 32% | 16.8% / 10.1% final | runs pipe-10, top-11, `make power-area` |
-| Coverage, lines and branches | 90% | pipe 100% / 100%, top 99.5% / 99.1% | `signoff run --only coverage` |
+| Coverage, lines and branches | 90% | pipe 100% / 100%, top 99.5% / 99.2% | `signoff run --only coverage` |
 | Mutants killed, top / pipe | signoff's bar | 26 of 30 (control 19 of 20) / 30 of 30 (control 90%); the top's survivors are listed below | `signoff run --only mutants` |
 | Static IR, both levels added, at 1.25 x peak | 3% | signoff at peak, top plus pipe: 1.86% on VSS (1.64 on run top-11 + 0.22 on run pipe-10), 1.61% on VDD (1.36 + 0.25), VDD_PIPE 1.40% at the top (the top's figures on the earlier outline); own estimate at 1.25 x peak 2.34% on VSS (placed, run top-6) | runs top-11, pipe-10, `make power-ir` |
-| Clamp and reset four-state simulations | no unknown output | pass | `make gate-clamp gate-reset` |
+| Clamp and reset four-state simulations | no unknown output | RTL: pass, and the power-down and power-up order passes end to end; top netlist (tree database of run top-19): fails while `scan_en` is high with `test_mode` low, since the clamp register's copies shift their chain (design review R10) | `make gate-clamp gate-power gate-reset`, `make gate-clamp-top` |
 | Scan shift through every chain | all chains | 8 pipe chains on run pipe-8, 41 top chains on run top-11, final netlists | `make gate-scan-pipe`, `make gate-scan` |
 
 The four surviving top mutants were traced by simulating each one against the unchanged RTL with
@@ -72,7 +72,7 @@ refused while a move is in progress. So the branch is not reached from the ports
 returns, that `HALF` is refused until then, and that no binding is lost or doubled. It also kills a
 mutant of `pipe_count.sv:29` that the bench missed before.
 
-Three weaknesses of the bench and the design were found by probes and are not yet closed:
+These weaknesses of the bench and the design were found by probes and are not yet closed:
 
 - The `ownership` run fails on seeds 11, 12, 19 and 20 ("stale report: CNT_AGE moved by 0"), with
   the RTL before and after the changes of run top-18. The case depends on the run's timeline.
@@ -80,6 +80,11 @@ Three weaknesses of the bench and the design were found by probes and are not ye
   pipes 2 and 3 stopped the block: no progress for 5,000 cycles after the rail returned. The
   interface document gives no outcome for a lost rail outside `HALF`. This was seen in a scratch
   copy of the bench, not in a bench run.
+- The `modes` figure is taken from the output times of the words counted in a window of 1,000
+  cycles, so the difference in latency between the first and the last of them (10 to 25 cycles)
+  enters it at about 0.5 Mpps a cycle, and it moves by several Mpps between runs that lose the same
+  input cycles. A trace of the run counts 6 lost input cycles in the `DRAIN` window and 9 in the
+  `FILL` window. The measurement is not yet changed.
 - The `modes` run's live set now counts a flow from its first header, so a flow whose header is
   still queued in the bench is refreshed. Seeds 1 to 100 pass (12 of them failed before).
 
