@@ -383,6 +383,26 @@ failing test, and is listed here with it.
   it for 27.8 cycles, and the input cycles lost in the ``FILL`` window fall from 17 to 9. The
   binding protocol model waits in the same way.
 
+* ``ds_rebuild`` and ``ds_hold``: the result queue's read pointer has four copies kept in
+  synthesis, one for each group of selected fields, and the inner address and port are reduced to
+  the two L4 terms as a result is taken. The head fields that the outcome and the sums need first
+  are held in a register loaded every cycle from the entry that will be head after the edge. Run
+  top-18 placed ``u_ds_rebuild.out_word`` at -93.3 ps and ``skid_word`` at -69.9 ps at SS, on paths
+  from ``result_read`` through a buffer of fanout 14 (332 ps to the select) and about 25 levels of
+  adder.
+* ``ds_parse``: each public address's port range is compared in pieces of at most six bits in the
+  first cycle, and the lowest hit is taken in the second. The header's sum terms are added byte by
+  byte in the first cycle and joined with the end-around carry in the second. Run top-18 placed
+  ``check_addr`` at -60.1 ps and ``check_slot`` at -54.2 ps (a 17-bit subtract and an 8-stage
+  priority chain), and the hold entries' sum fields at -57.1 ps.
+* ``punt_mux``: the beat word is chosen by ``busy``, and the skid and output gates open on an empty
+  skid and a free port, supersets of their loads taken from registers and ``punt_ready``. Run top-18
+  placed ``u_punt_mux.punt_data`` at -67.3 ps from the downstream hold through the outcome and the
+  start, and run top-19's tree put ``u_out_gate``'s enable at -97.4 ps.
+
+The last three items are not yet placed. On the synthesized top timed with ideal wires they move
+the groups named by 80 to 120 ps, and they add 1,130 cells.
+
 The outlines are derived from the placed area at the freeze, standard cells, taps and macros over
 the core, with the pipes counted by their footprint at the top. Core and die differ by the 0.54 um
 margin on each side (0.7 um at the pipe, whose die is rounded to the placement grid).

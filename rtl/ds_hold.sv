@@ -30,6 +30,7 @@ module ds_hold
   output logic             head_counted,
   output logic [5:0]       head_quotient,
   output logic             head_inexact,
+  output logic             head_too_many,
   input  logic             pop
 );
 
@@ -136,12 +137,80 @@ module ds_hold
     end
   end
 
+  // EARLY HEAD
+  // The fields that the outcome and the rewrite need first are also held in a register of their
+  // own, loaded every cycle from the entry that is the head after the edge, so that they do not
+  // wait for the head read port. A push into that entry is seen a cycle later. That is soon
+  // enough, because an entry is never issued, and so never a valid head, in the cycle of its
+  // push. A fragment count written at the same edge is taken from the landed registers below.
+  typedef struct packed {
+    logic [15:0] ip_sum;
+    logic [15:0] l4_sum;
+    logic [3:0]  reason;
+    logic        need_frag;
+    logic        df;
+    logic        unit_zero;   // no fragment size
+    logic        counted;
+    logic        overflow;    // more than 63 fragments
+  } early_t;
+
+  localparam int EARLY_WIDTH = $bits(early_t);
+
+  logic [DEPTH-1:0]       next_select;
+  logic [EARLY_WIDTH-1:0] early_entry [DEPTH];
+  logic [EARLY_WIDTH-1:0] early_stay;
+  logic [EARLY_WIDTH-1:0] early_next;
+  early_t                 early_head;
+
+  assign next_select = {head_select[DEPTH-2:0], head_select[DEPTH-1]};
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_early
+    assign early_entry[i] = {entry[i].ip_sum, entry[i].l4_sum, entry[i].reason, entry[i].need_frag,
+                             entry[i].header[110], entry[i].frag_unit == 13'd0, counted[i],
+                             (quotient[i] == 6'd63) & inexact[i]};
+  end
+
+  always_comb begin
+    early_stay = '0;
+    early_next = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      early_stay = early_stay | (early_entry[i] & {EARLY_WIDTH{head_select[i]}});
+      early_next = early_next | (early_entry[i] & {EARLY_WIDTH{next_select[i]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    early_head <= pop ? early_next : early_stay;
+  end
+
+  // LANDED COUNT
+  // The count written at the last edge, kept with its target, so that the divider's result
+  // reaches a register of its own rather than the early head through the read port.
+  logic             landed_valid;
+  logic [DEPTH-1:0] landed_target;
+  logic             landed_overflow;
+  logic             landed_head;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      landed_valid <= 1'b0;
+    end else begin
+      landed_valid <= count_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    landed_target   <= count_target;
+    landed_overflow <= (count_quotient == 6'd63) & count_inexact;
+  end
+
+  assign landed_head = landed_valid & ((landed_target & head_select) != '0);
+
   // READ PORTS
   logic [WIDTH-1:0] head_bits;
 
   always_comb begin
     head_bits     = '0;
-    head_counted  = 1'b0;
     head_quotient = '0;
     head_inexact  = 1'b0;
     issue_reason  = '0;
@@ -150,7 +219,6 @@ module ds_hold
     issue_proto  = '0;
     for (int i = 0; i < DEPTH; i++) begin
       head_bits     = head_bits | (entry[i] & {WIDTH{head_select[i]}});
-      head_counted  = head_counted | (counted[i] & head_select[i]);
       head_quotient = head_quotient | (quotient[i] & {6{head_select[i]}});
       head_inexact  = head_inexact | (inexact[i] & head_select[i]);
       issue_reason = issue_reason | (entry[i].reason & {4{issue_select[i]}});
@@ -160,6 +228,16 @@ module ds_hold
     end
   end
 
-  assign head = head_bits;
+  always_comb begin
+    head             = head_bits;
+    head.ip_sum      = early_head.ip_sum;
+    head.l4_sum      = early_head.l4_sum;
+    head.reason      = early_head.reason;
+    head.need_frag   = early_head.need_frag;
+    head.header[110] = early_head.df;
+  end
+
+  assign head_counted  = early_head.counted | landed_head;
+  assign head_too_many = early_head.unit_zero | (landed_head ? landed_overflow : early_head.overflow);
 
 endmodule

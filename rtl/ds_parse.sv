@@ -30,6 +30,33 @@ module ds_parse
   input  logic         count_free_next
 );
 
+  // BYTE-WISE ONE'S-COMPLEMENT ADDITION
+  // byte_sums adds the two words of a carry-save pair byte by byte and returns {high all ones,
+  // low all ones, high byte sum, low byte sum}. A byte sum is all ones exactly when the bytes
+  // are complements, so those flags need no carry. join_bytes turns the result into the
+  // one's-complement sum of the pair exactly as ones_add does. The carry out of the low byte
+  // and the end-around carry never both step the high byte, because a low byte sum with a carry
+  // is at most 0x1FE.
+  function automatic logic [19:0] byte_sums(input logic [31:0] terms);
+    logic [8:0] low;
+    logic [8:0] high;
+    low  = {1'b0, terms[23:16]} + {1'b0, terms[7:0]};
+    high = {1'b0, terms[31:24]} + {1'b0, terms[15:8]};
+    return {(terms[31:24] ^ terms[15:8]) == 8'hff, (terms[23:16] ^ terms[7:0]) == 8'hff, high, low};
+  endfunction
+
+  function automatic logic [15:0] join_bytes(input logic [19:0] sums);
+    logic [8:0] low;
+    logic [8:0] high;
+    logic       carry_out;
+    logic       low_wrap;
+    low       = sums[8:0];
+    high      = sums[17:9];
+    carry_out = high[8] | (sums[19] & low[8]);
+    low_wrap  = carry_out & sums[18];
+    return {high[7:0] + {7'd0, low[8] | low_wrap}, low[7:0] + {7'd0, carry_out}};
+  endfunction
+
   // INPUT REGISTER
   // Only the id, the IPv4 header and the ports are kept. The sideband and payload bits of the
   // word are ignored.
@@ -58,31 +85,34 @@ module ds_parse
     destination_port <= ds_in_data[175:160];
   end
 
-  // FIRST CYCLE: PUBLIC ADDRESS MATCH
-  // Each public address is compared and its port range checked in parallel, and the lowest
-  // matching address is taken.
-  logic [7:0]  address_hit;
-  logic [79:0] address_slot;
-  logic [2:0]  lowest_addr;
-  logic [9:0]  lowest_slot;
+  // FIRST CYCLE: PUBLIC ADDRESS COMPARES
+  // The port is in range of a base when its top six bits equal those of the base and its low ten
+  // bits are not below the base's, or when its top bits are one more and its low bits are below.
+  // The low bits are compared in two halves of five here, and the hit is formed in the second
+  // cycle, so that no carry runs wider than five bits before the check register.
+  typedef struct packed {
+    logic       address_same;
+    logic       high_same;     // port bits 15:10
+    logic       high_next;
+    logic       upper_same;    // port bits 9:5
+    logic       upper_below;
+    logic       lower_below;   // port bits 4:0
+    logic [9:0] slot;
+  } compare_t;
+
+  compare_t address_compare [8];
 
   for (genvar a = 0; a < 8; a++) begin : g_public
-    logic [16:0] offset;
+    logic [15:0] base;
 
-    assign offset                   = {1'b0, destination_port} - {1'b0, cfg_pub_base[16*a +: 16]};
-    assign address_slot[10*a +: 10] = offset[9:0];
-    assign address_hit[a]           = (header[31:0] == cfg_pub_ip[32*a +: 32]) && (offset[16:10] == 7'd0);
-  end
-
-  always_comb begin
-    lowest_addr = 3'd0;
-    lowest_slot = address_slot[9:0];
-    for (int a = 7; a >= 0; a--) begin
-      if (address_hit[a]) begin
-        lowest_addr = 3'(a);
-        lowest_slot = address_slot[10*a +: 10];
-      end
-    end
+    assign base                            = cfg_pub_base[16*a +: 16];
+    assign address_compare[a].address_same = header[31:0] == cfg_pub_ip[32*a +: 32];
+    assign address_compare[a].high_same    = destination_port[15:10] == base[15:10];
+    assign address_compare[a].high_next    = {1'b0, destination_port[15:10]} == {1'b0, base[15:10]} + 7'd1;
+    assign address_compare[a].upper_same   = destination_port[9:5] == base[9:5];
+    assign address_compare[a].upper_below  = destination_port[9:5] < base[9:5];
+    assign address_compare[a].lower_below  = destination_port[4:0] < base[4:0];
+    assign address_compare[a].slot         = destination_port[9:0] - base[9:0];
   end
 
   // FIRST CYCLE: FRAGMENT SIZE AND FIRST QUOTIENT BIT
@@ -97,23 +127,68 @@ module ds_parse
   assign need_frag    = ({1'b0, total_length} + 17'd40) > {1'b0, cfg_mtu};
   assign first_step   = divide_step(total_length[15:3], {1'b0, cfg_frag_unit, 5'd0});
 
+  // FIRST CYCLE: SUM TERMS
+  // The terms of the rewrite that come from the header alone are reduced to two here: the old
+  // checksum, the old destination address and port, which the binding replaces, and 0xFEFF for
+  // the TTL decrement. The two are then added byte by byte, and the bytes are joined with the
+  // end-around carry in the second cycle, so that no carry chain spans the whole word in a cycle.
+  logic [31:0] ip_first;
+  logic [31:0] ip_terms;
+  logic [31:0] l4_terms;
+  logic [19:0] ip_bytes;
+  logic [19:0] l4_bytes;
+
+  assign ip_first = ones_csa(~header[79:64], ~header[31:16], ~header[15:0]);
+  assign ip_terms = ones_csa(ip_first[31:16], ip_first[15:0], 16'hfeff);
+  assign l4_terms = ones_csa(~header[31:16], ~header[15:0], ~destination_port);
+  assign ip_bytes = byte_sums(ip_terms);
+  assign l4_bytes = byte_sums(l4_terms);
+
   // CHECK REGISTER
   // Loaded every cycle from the stable input register, so it holds the first-cycle results in
   // the second cycle, taken from one snapshot of the configuration.
-  logic        check_match;
-  logic [2:0]  check_addr;
-  logic [9:0]  check_slot;
+  compare_t    check_compare [8];
   logic        check_need;
   logic [12:0] check_unit;
   logic [13:0] check_step;
+  logic [19:0] check_ip_bytes;
+  logic [19:0] check_l4_bytes;
 
   always_ff @(posedge clk) begin
-    check_match <= |address_hit;
-    check_addr  <= lowest_addr;
-    check_slot  <= lowest_slot;
-    check_need  <= need_frag;
-    check_unit  <= cfg_frag_unit;
-    check_step  <= first_step;
+    check_compare  <= address_compare;
+    check_need     <= need_frag;
+    check_unit     <= cfg_frag_unit;
+    check_step     <= first_step;
+    check_ip_bytes <= ip_bytes;
+    check_l4_bytes <= l4_bytes;
+  end
+
+  // SECOND CYCLE: LOWEST MATCHING ADDRESS
+  logic [7:0] check_hit;
+  logic       check_match;
+  logic [2:0] check_addr;
+  logic [9:0] check_slot;
+
+  for (genvar a = 0; a < 8; a++) begin : g_hit
+    logic low_below;
+
+    assign low_below    = check_compare[a].upper_below
+                          | (check_compare[a].upper_same & check_compare[a].lower_below);
+    assign check_hit[a] = check_compare[a].address_same
+                          & ((check_compare[a].high_same & ~low_below) | (check_compare[a].high_next & low_below));
+  end
+
+  assign check_match = |check_hit;
+
+  always_comb begin
+    check_addr = 3'd0;
+    check_slot = check_compare[0].slot;
+    for (int a = 7; a >= 0; a--) begin
+      if (check_hit[a]) begin
+        check_addr = 3'(a);
+        check_slot = check_compare[a].slot;
+      end
+    end
   end
 
   // SECOND CYCLE: SECOND QUOTIENT BIT
@@ -140,18 +215,6 @@ module ds_parse
     end
   end
 
-  // SECOND CYCLE: SUMS
-  // The terms of the rewrite that come from the header alone are summed here: the old checksum,
-  // the old destination address and port, which the binding replaces, and 0xFEFF for the TTL
-  // decrement.
-  logic [31:0] ip_first;
-  logic [31:0] ip_terms;
-  logic [31:0] l4_terms;
-
-  assign ip_first = ones_csa(~header[79:64], ~header[31:16], ~header[15:0]);
-  assign ip_terms = ones_csa(ip_first[31:16], ip_first[15:0], 16'hfeff);
-  assign l4_terms = ones_csa(~header[31:16], ~header[15:0], ~destination_port);
-
   // PUSH
   // A header that will be fragmented needs a divider for its count. Headers with a punt
   // reason or DF set never use the count.
@@ -165,8 +228,8 @@ module ds_parse
   assign hold_entry.header           = header;
   assign hold_entry.source_port      = source_port;
   assign hold_entry.destination_port = destination_port;
-  assign hold_entry.ip_sum           = ones_add(ip_terms[31:16], ip_terms[15:0]);
-  assign hold_entry.l4_sum           = ones_add(l4_terms[31:16], l4_terms[15:0]);
+  assign hold_entry.ip_sum           = join_bytes(check_ip_bytes);
+  assign hold_entry.l4_sum           = join_bytes(check_l4_bytes);
   assign hold_entry.reason           = reason;
   assign hold_entry.addr             = check_addr;
   assign hold_entry.slot             = check_slot;

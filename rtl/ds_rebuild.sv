@@ -61,6 +61,7 @@ module ds_rebuild
   logic             head_counted;
   logic [5:0]       head_quotient;
   logic             head_inexact;
+  logic             head_too_many;
   logic             pop;
   logic [DEPTH-1:0] tail_select;
   logic             issue_valid;
@@ -97,6 +98,7 @@ module ds_rebuild
     .head_counted   (head_counted),
     .head_quotient  (head_quotient),
     .head_inexact   (head_inexact),
+    .head_too_many  (head_too_many),
     .pop            (pop)
   );
 
@@ -128,18 +130,20 @@ module ds_rebuild
   // RESULT QUEUE
   // Results are taken into two registers here before they are used, so that the result bus
   // from the binding control crosses the spine from flop to flop and the outcome below sees
-  // only local flops. ds_res_ready is a flop, and a result can be taken every cycle.
+  // only local flops. ds_res_ready is a flop, and a result can be taken every cycle. The
+  // address and port are also reduced to the two terms of the L4 delta as they are taken.
   typedef struct packed {
     logic         ok;
     logic [127:0] tunnel;
     logic [31:0]  inner;
     logic [15:0]  port;
+    logic [31:0]  l4_pair;
   } result_t;
 
   result_t      result_entry [2];
-  result_t      result;
   logic         result_write;
   logic         result_read;
+  logic [3:0]   read_copy;
   logic [1:0]   result_count;
   logic [1:0]   result_count_next;
   logic         result_full;
@@ -149,16 +153,17 @@ module ds_rebuild
   logic [127:0] result_tunnel;
   logic [31:0]  result_inner;
   logic [15:0]  result_port;
+  logic [31:0]  result_l4_pair;
   logic         result_used;
 
   assign ds_res_ready      = ~result_full;
   assign result_accept     = ds_res_valid & ~result_full;
   assign result_count_next = result_count + 2'(result_accept) - 2'(result_used);
-  assign result            = result_entry[result_read];
-  assign result_ok         = result.ok;
-  assign result_tunnel     = result.tunnel;
-  assign result_inner      = result.inner;
-  assign result_port       = result.port;
+  assign result_ok         = result_entry[result_read].ok;
+  assign result_inner      = result_entry[read_copy[0]].inner;
+  assign result_port       = result_entry[read_copy[1]].port;
+  assign result_l4_pair    = result_entry[read_copy[1]].l4_pair;
+  assign result_tunnel     = {result_entry[read_copy[2]].tunnel[127:64], result_entry[read_copy[3]].tunnel[63:0]};
 
   for (genvar i = 0; i < 2; i++) begin : g_result
     logic    entry_clk;
@@ -172,7 +177,8 @@ module ds_rebuild
     );
 
     always_ff @(posedge entry_clk) begin
-      value <= {ds_res_ok, ds_res_tunnel, ds_res_inner, ds_res_port};
+      value <= {ds_res_ok, ds_res_tunnel, ds_res_inner, ds_res_port,
+                ones_csa(ds_res_inner[31:16], ds_res_inner[15:0], ds_res_port)};
     end
 
     assign result_entry[i] = value;
@@ -190,7 +196,7 @@ module ds_rebuild
   logic       out_load;
 
   assign early    = (head.reason != 4'd0);
-  assign too_many = (head.frag_unit == 13'd0) | ((head_quotient == 6'd63) & head_inexact);
+  assign too_many = head_too_many;
   assign decided  = head_valid & head_counted & ~punting & (early | result_valid);
 
   always_comb begin
@@ -239,6 +245,18 @@ module ds_rebuild
     end
   end
 
+  // The read pointer has copies for the inner address, the port and each half of the tunnel
+  // source, so that the terms reach the sums through short select trees. They are kept apart
+  // in synthesis.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      read_copy <= 4'd0;
+    end else if (result_used) begin
+      read_copy <= ~read_copy;
+    end
+  end
+
   // FRAGMENT PLAN
   assign plan_load   = out_load & head.need_frag;
   assign plan_id     = head.id;
@@ -249,15 +267,13 @@ module ds_rebuild
   // The terms of the held header were summed at parse, so that the result only goes through
   // the last carry-save level and one end-around-carry addition.
   logic [31:0]  ip_terms;
-  logic [31:0]  l4_first;
   logic [31:0]  l4_terms;
   logic [183:0] key;
   logic [19:0]  flow_label;
   logic [5:0]   fragments;
 
   assign ip_terms = ones_csa(head.ip_sum, result_inner[31:16], result_inner[15:0]);
-  assign l4_first = ones_csa(result_inner[31:16], result_inner[15:0], result_port);
-  assign l4_terms = ones_csa(head.l4_sum, l4_first[31:16], l4_first[15:0]);
+  assign l4_terms = ones_csa(head.l4_sum, result_l4_pair[31:16], result_l4_pair[15:0]);
   assign key      = {result_tunnel, result_inner, result_port, head.header[87:80]};
 
   always_comb begin

@@ -145,7 +145,10 @@ module punt_mux (
 
   // OUTPUT REGISTER AND SKID
   // A beat goes straight to the output register when that is free, and otherwise waits in the
-  // skid, so punt_ready steers only these registers.
+  // skid, so punt_ready steers only these registers. A start can only happen outside a message,
+  // so the word is chosen by busy. Both gates open on registers and the port's ready alone, on a
+  // superset of their loads: the skid whenever it is empty, the output register whenever its
+  // word has gone. A word taken without a load is never marked valid.
   logic         out_load;
   logic [129:0] word_next;      // {upstream, last, data}
   logic [129:0] skid_word;
@@ -155,13 +158,13 @@ module punt_mux (
   logic         out_clk;
 
   assign out_load  = start | beat_load;
-  assign word_next = start ? {pick == SOURCE_US, single, descriptor}
-                           : {source == SOURCE_US, beat == 2'd3, word_beat};
+  assign word_next = busy ? {source == SOURCE_US, beat == 2'd3, word_beat}
+                          : {pick == SOURCE_US, single, descriptor};
   assign port_free = ~punt_valid | punt_ready;
 
   clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (out_load),
+    .enable      (~skid_valid),
     .test_enable (scan_en),
     .gated_clk   (skid_clk)
   );
@@ -172,7 +175,7 @@ module punt_mux (
 
   clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (port_free & (skid_valid | out_load)),
+    .enable      (port_free),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );

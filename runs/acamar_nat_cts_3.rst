@@ -130,3 +130,22 @@ Failing endpoints in all                        2,723            988
 
 The tree database of run top-19 is the first on the present outline and RTL to go on to the
 detailed route (run with no pass limit, 12 threads).
+
+Run top-20
+----------
+
+The next RTL of the plan's freeze list (carry-save sums and registered readies upstream, the port
+allocator's op choice a cycle ahead, the configuration gates, moves that wait only for lookups of
+their own port; 64,812 cells), placed through ``flow/stages.mk`` into a folder of its own beside run
+top-19's route. Placed -83.5 ps at SS (TNS -5.1 ns) on ``scan_out[19]``, whose wire has no buffer
+yet. With long wires split in a copy of the placed database, as for run top-19, it reads -64.4 ps
+with a TNS of -8.2 ns, against -34.2 ps and -3.6 ns for run top-19::
+
+    u_ds_rebuild.out_word[124]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  885.96  950.40  -64.44 (VIOLATED)
+    u_ds_rob.g_data[4].value[40]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  865.67  908.80  -43.14 (VIOLATED)
+
+The groups that the changes aimed at (the upstream hold's sums, the port allocator, the
+configuration gates) are off the list, but the downstream rebuilder's output word is 36 ps worse
+than on run top-19 and the downstream reorder buffer's entries, which the move wait now compares
+against, are a new group at -43 ps. The tree stage of this run was stopped by the memory guard
+while run top-19's detailed route held 30 GB, so its tree figures are not measured.

@@ -319,6 +319,16 @@ row says otherwise. Overflow and DRC count are n/a before routing.
      - n/a
      - 525.1 x 469.3 um, 48.7%
      - a3deb11, pipe of run pipe-10, route on 12 threads
+   * - top-20
+     - acamar_nat
+     - place (tree stopped for memory)
+     - -83.5 ps (-64.4 ps with long wires split)
+     - -5,073 ps
+     - +24.7 ps
+     - n/a
+     - n/a
+     - 525.1 x 469.3 um, 48.7%
+     - 16eff4a, pipe of run pipe-10
 
 Synthesis of the same runs:
 

@@ -37,7 +37,7 @@ Bench, coverage and mutant figures come from the whole signoff runs of runs pipe
 | Rates in half capacity | 265 Mpps | 265.2 up, 265.2 down | top bench, `test=half` |
 | Upstream rate held in DRAIN and FILL (finding R6) | 530 Mpps | 525.4 and 518.5 (not met; 472.4 and 502.0 before the issue and move changes of the plan's RTL freeze list) | top bench, `test=modes` |
 | Lookup latency | 8 cycles | 4 | pipe bench, `test=workload` |
-| Cells, pipe / top | 12,500 / 56,000 planned, ceiling twice that | 12,181 / 64,812 synthesized (55,946 before the per-queue key selects and the R6 changes) | signoff run of pipe-10, synthesis of run top-20 |
+| Cells, pipe / top | 12,500 / 56,000 planned, ceiling twice that | 12,181 / 64,812 synthesized, and about 1,130 more with the downstream changes after run top-20 (55,946 before the per-queue key selects and the R6 changes) | signoff run of pipe-10, synthesis of run top-20 |
 | Utilization, pipe / top | 54% / 48% | 54.5% final / 48.1% placed on the outline derived from it (48.8% final on the earlier outline, run top-11) | runs pipe-10, top-16, top-11, `make power-area` |
 | Die area, pipe / top | 24,990 / 265,600 um2 | 24,947 / 246,406 | runs pipe-10, top-16 |
 | SLVT share, pipe / top | 32% | 16.8% / 10.1% final | runs pipe-10, top-11, `make power-area` |
