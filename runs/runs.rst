@@ -311,12 +311,12 @@ row says otherwise. Overflow and DRC count are n/a before routing.
      - the queue, key-select and issue-choice changes of a3deb11 without its ``move_seq``, ``rev_map`` and select-bit changes, pipe of run pipe-10
    * - top-19
      - acamar_nat
-     - place, tree (after the tree -82.5 ps, TNS -16,929 ps, hold +11.2 ps at SS, +6.4 ps at FF); route under way
+     - route (routed and extracted: setup -96.8 ps, TNS -14,859 ps, hold -48.9 ps at SS and -41.1 ps at FF; after the tree -82.5 ps)
      - -74.3 ps
      - -5,770 ps
      - +24.1 ps
-     - none at global route (``make top-maps``)
-     - n/a
+     - none at global route
+     - 3 (M3 spacing), 0 antenna
      - 525.1 x 469.3 um, 48.7%
      - a3deb11, pipe of run pipe-10, route on 12 threads
    * - top-20
@@ -430,8 +430,10 @@ Records
   pipe of run pipe-10.
 - ``acamar_nat_cts_2.rst``: the top's clock tree built by hand (trunk, H-tree, leaf drivers, gate
   copies as leaf cells), judged on the placement of run top-14.
-- ``acamar_nat_cts_3.rst``: runs top-17 and top-18 to the tree, the queues' and key store's gate
+- ``acamar_nat_cts_3.rst``: runs top-17 to top-20 to the tree, the queues' and key store's gate
   enables taken from registers, the tree's slew bound, and the buffer chains of setup repair.
+- ``acamar_nat_route_6.rst``: run top-19 routed, the router's convergence on the spread spine, and
+  the timing classes on the routes.
 
 The RTL changed between the top runs, so their timing is not a comparison of the outline alone.
 
@@ -456,4 +458,5 @@ signoff's routing check listed for run top-11. ``bind_pipe_place_10.png``, ``aca
 (``runs/tile_map.py``) from the placements of runs top-14 to top-16. ``acamar_nat_cts_18.png`` was
 drawn by ``flow/write_def.tcl`` and ``flow/picture.py`` from the tree database of run top-18, and
 ``acamar_nat_density_19.png`` and ``acamar_nat_usage_19.png`` by ``make top-maps`` from the placement of
-run top-19.
+run top-19. ``acamar_nat_route_19.png`` was drawn by ``flow/write_def.tcl`` and ``flow/picture.py``
+from the routed database of run top-19.

@@ -30,7 +30,7 @@ Bench, coverage and mutant figures come from the whole signoff runs of runs pipe
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | clk at SS, pipe | 0.943 ns | +13.3 ps after the tree, -13.7 ps routed, +10.7 ps after the ECO stage (signoff, extracted); hold +5.7 ps at FF (met) | run pipe-10 |
-| clk at SS, top | 0.943 ns | not met and not routed on the present outline: run top-18, -101.4 ps placed (ideal clock), -147.0 ps after the tree (TNS -95.2 ns), hold -0.6 ps at SS and +2.0 ps at FF; run top-17, -95.6 ps placed, -235.6 ps after the tree; the last run to GDS, top-11 on the earlier outline and RTL: -374.6 ps after the ECO stage, hold -28.9 ps at FF | runs top-18, top-17, top-11 |
+| clk at SS, top | 0.943 ns | not met: run top-19, the first routed on the present outline, -96.8 ps routed and extracted (TNS -14.9 ns), hold -48.9 ps at SS and -41.1 ps at FF on the through bus's first stage, 3 router violations, no antenna (ECO and final not yet run); -82.5 ps after its tree, -34.2 ps placed with long wires split; run top-20 on the later RTL: -64.4 ps placed with long wires split | runs top-19, top-20 |
 | Port skew at SS and FF (finding R8) | 47 ps | -36.6 to +23.9 ps at SS, -21.6 to +15.4 ps at FF around the mean on the top port paths, after the tree (met before routing; run top-13 with the tree builder: -49.7 to +100.3 and -23.9 to +58.1 ps) | run top-18 |
 | Upstream rate, all pipes | 530 Mpps | 530.5 | top bench, `test=workload` |
 | Downstream rate, all pipes | 530 Mpps | 530.2 | top bench, `test=workload` |
