@@ -400,8 +400,14 @@ failing test, and is listed here with it.
   placed ``u_punt_mux.punt_data`` at -67.3 ps from the downstream hold through the outcome and the
   start, and run top-19's tree put ``u_out_gate``'s enable at -97.4 ps.
 
-The last three items are not yet placed. On the synthesized top timed with ideal wires they move
-the groups named by 80 to 120 ps, and they add 1,130 cells.
+* ``port_alloc``: a clear writes zero into the bitmap whatever the row register holds. After a
+  FLUSH the register still held the last op's row in the first clear cycle, so bitmap row 0 took it:
+  the top bench's ``pool`` run, which now binds all 1,024 ports of address 0 after a FLUSH, handed
+  out 960 and never ports 0 to 63. It hands out all 1,024 with the fix.
+
+The ``ds_rebuild``, ``ds_parse`` and ``punt_mux`` items and the bitmap clear are not yet placed. On
+the synthesized top timed with ideal wires the first three move the groups named by 80 to 120 ps,
+and they add 1,130 cells.
 
 The outlines are derived from the placed area at the freeze, standard cells, taps and macros over
 the core, with the pipes counted by their footprint at the top. Core and die differ by the 0.54 um

@@ -326,25 +326,29 @@ module port_alloc #(
 
   // BITMAP MACRO
   // A chosen op reads its row in every idle cycle until it starts, so the enable needs no start.
-  logic       sram_ce;
-  logic       sram_we;
-  logic [6:0] sram_addr;
+  logic        sram_ce;
+  logic        sram_we;
+  logic [6:0]  sram_addr;
+  logic [63:0] sram_data;
 
+  // A clear writes zero whatever the row register holds. After a FLUSH the register still held the
+  // last op's row in the first clear cycle, and row 0 of the bitmap took it (ports 0 to 63 of
+  // address 0 lost in the top bench's pool run).
   assign sram_ce   = clearing || stage == STAGE_WRITE || (stage == STAGE_IDLE && op_want);
   assign sram_we   = clearing || stage == STAGE_WRITE;
   assign sram_addr = clearing ? clear_row : op_row;
+  assign sram_data = clearing ? 64'd0 : row_write;
 
   sram_128x64 u_bitmap (
     .rd_out  (row_data),
     .addr_in (sram_addr),
     .we_in   (sram_we),
-    .wd_in   (row_write),
+    .wd_in   (sram_data),
     .clk     (clk),
     .ce_in   (sram_ce)
   );
 
   // CLEAR
-  // The row register is zeroed the cycle the clear begins, so every clear write is zero.
   always_ff @(posedge clk) begin
     if (!rst_n || clear_start) begin
       clearing  <= 1'b1;

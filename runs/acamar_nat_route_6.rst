@@ -57,9 +57,23 @@ clock arrives later on the routed clock wires than the tree estimated on M5 (des
 The ECO stage only swaps threshold voltages, which cannot add 49 ps, so this class needs hold
 buffers on the routed database.
 
+ECO stage
+---------
+
+``make top-eco`` on the routed database (threshold swaps only, from the extracted routes)::
+
+    routed, before repair, ss: setup WNS -96.8 ps, hold WNS -48.9 ps
+    threshold swaps for hold 1704
+    threshold swaps applied  2854
+    ss           -87.1 ps   -6364.9 ps     -48.8 ps   -5397.4 ps
+    ff            99.2 ps       0.0 ps     -41.1 ps   -5764.4 ps
+
+The swaps take setup TNS from -14.9 to -6.4 ns and hold TNS at SS from -7.4 to -5.4 ns, and leave the
+worst hold endpoints on the through bus where they were.
+
 Open after this run
 -------------------
 
 - Hold on the through bus's first stage at both corners, and about 7.4 ns of hold TNS in all.
 - The three spacing violations on M3 beside the through-bus column.
-- The ECO and final stages of this run, and its signoff run, were started after this record.
+- The final stage of this run and its signoff run were started after this record.

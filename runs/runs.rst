@@ -311,7 +311,7 @@ row says otherwise. Overflow and DRC count are n/a before routing.
      - the queue, key-select and issue-choice changes of a3deb11 without its ``move_seq``, ``rev_map`` and select-bit changes, pipe of run pipe-10
    * - top-19
      - acamar_nat
-     - route (routed and extracted: setup -96.8 ps, TNS -14,859 ps, hold -48.9 ps at SS and -41.1 ps at FF; after the tree -82.5 ps)
+     - route, eco (routed and extracted: setup -96.8 ps, TNS -14,859 ps, hold -48.9 ps at SS and -41.1 ps at FF; after the ECO stage -87.1 ps, TNS -6,365 ps; after the tree -82.5 ps)
      - -74.3 ps
      - -5,770 ps
      - +24.1 ps

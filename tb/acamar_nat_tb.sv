@@ -198,6 +198,9 @@ module acamar_nat_tb;
   bit            sequence_locked;
   logic [23:0]   sequence_next;
 
+  // upstream headers whose rebuilt checksum and L4 delta are checked on their own
+  bit            sums_checked [logic [15:0]];
+
   // downstream headers that may meet an expired entry: translated or punted with reason 10
   bit            ds_either_id [logic [15:0]];
   logic [537:0]  ds_either_word [logic [15:0]];
@@ -225,6 +228,20 @@ module acamar_nat_tb;
   bit           thru_checking = 1'b0;
   logic [512:0] thru_history [2];
   bit           thru_history_valid [2];
+
+  // paced sources and the held-rate window
+  bit           paced = 1'b0;           // each source offers one word every two cycles
+  longint       us_offered = 0;
+  longint       ds_offered = 0;
+  longint       us_taken = 0;
+  longint       ds_taken = 0;
+  bit           tracking = 1'b0;
+  bit           window_open = 1'b0;
+  longint       us_accepted_at [logic [15:0]];
+  longint       us_accept_times [$];
+  longint       ds_accept_times [$];
+  longint       us_leave_times [$];
+  int           us_latencies [$];
 
   // stability of outputs
   bit           held_us, held_ds, held_frag, held_punt;
@@ -807,9 +824,31 @@ module acamar_nat_tb;
     else due = us_expect.pop_front();
     f = due.flow;
     if (flow_port[f] < 0) learn(f, int'(us_out_data[63:48]), due.base);
+    if (sums_checked.exists(us_out_data[15:0])) begin
+      check_sums(due.word, us_out_data);
+      sums_checked.delete(us_out_data[15:0]);
+    end
     want = upstream_translate(due.word, due.pub_address, 16'(int'(due.base) + flow_port[f]));
     if (us_out_data !== want)
       fail($sformatf("us_out flow %0d\n  got  %h\n  want %h\n  from %h", f, us_out_data, want, due.word));
+  endfunction
+
+  // A header that came in with a good checksum leaves with one, and the L4 delta turns the old
+  // pseudo-header and port sum into the new one.
+  function automatic void check_sums(input logic [511:0] word, input logic [223:0] out);
+    logic [159:0] header;
+    logic [15:0] old_sum, moved, new_sum;
+    header = out[223:64];
+    if (ipv4_checksum(header) !== header[79:64])
+      fail($sformatf("us_out id %h: IPv4 checksum %h, the header sums to %h", out[15:0], header[79:64],
+                     ipv4_checksum(header)));
+    old_sum = ones_fold({16'd0, word[95:80]} + {16'd0, word[79:64]} + {16'd0, word[31:16]});
+    new_sum = ones_fold({16'd0, header[63:48]} + {16'd0, header[47:32]} + {16'd0, out[63:48]});
+    moved = ones_fold({16'd0, old_sum} + {16'd0, out[31:16]});
+    // 0000 and FFFF are both zero in one's complement
+    if (moved != new_sum && !(moved == 16'h0000 && new_sum == 16'hFFFF) && !(moved == 16'hFFFF && new_sum == 16'h0000))
+      fail($sformatf("us_out id %h: L4 delta %h takes the sum %h to %h, want %h", out[15:0], out[31:16], old_sum, moved,
+                     new_sum));
   endfunction
 
   function automatic void check_ds_out();
@@ -994,6 +1033,13 @@ module acamar_nat_tb;
            reply_expect.size() != 0 || flex_pending || punt_beat != 0 || ds_either_word.size() != 0;
   endfunction
 
+  function automatic void upstream_left(input logic [15:0] id);
+    us_leave_times.push_back(cycle);
+    if (!us_accepted_at.exists(id)) return;
+    us_latencies.push_back(int'(cycle - us_accepted_at[id]));
+    us_accepted_at.delete(id);
+  endfunction
+
   // CYCLE
 
   always @(posedge clk) begin
@@ -1032,16 +1078,24 @@ module acamar_nat_tb;
       if (held_punt && (!punt_valid || {punt_last, punt_data} !== held_punt_data)) fail("punt beat changed before it moved");
 
       if (us_in_valid && us_in_ready) begin
+        if (window_open) begin
+          us_accepted_at[us_source[0].word[511:496]] = cycle;
+          us_accept_times.push_back(cycle);
+        end
         upstream_accept(us_source.pop_front());
         us_moved = 1'b1;
+        us_taken++;
         last_progress = cycle;
       end
       if (ds_in_valid && ds_in_ready) begin
+        if (window_open) ds_accept_times.push_back(cycle);
         downstream_accept(ds_source.pop_front());
         ds_moved = 1'b1;
+        ds_taken++;
         last_progress = cycle;
       end
       if (us_out_valid && us_out_ready) begin
+        if (tracking) upstream_left(us_out_data[15:0]);
         check_us_out();
         us_out_count++;
         if (timing_words) us_times.push_back(cycle);
@@ -1059,6 +1113,7 @@ module acamar_nat_tb;
         last_progress = cycle;
       end
       if (punt_valid && punt_ready) begin
+        if (tracking && punt_beat == 0 && punt_data[127:126] == 2'd1) upstream_left(punt_data[119:104]);
         punt_beat_in();
         punt_count++;
         last_progress = cycle;
@@ -1096,8 +1151,12 @@ module acamar_nat_tb;
     end
 
     // next inputs
+    if (paced && cycle % 2 == 0) begin
+      us_offered++;
+      ds_offered++;
+    end
     if (!us_in_valid || us_moved) begin
-      if (us_source.size() != 0 && !chance(us_idle_pct)) begin
+      if (us_source.size() != 0 && !chance(us_idle_pct) && (!paced || us_offered > us_taken)) begin
         us_in_valid <= 1'b1;
         us_in_data <= us_source[0].word;
       end
@@ -1107,7 +1166,7 @@ module acamar_nat_tb;
       end
     end
     if (!ds_in_valid || ds_moved) begin
-      if (ds_source.size() != 0 && !chance(ds_idle_pct)) begin
+      if (ds_source.size() != 0 && !chance(ds_idle_pct) && (!paced || ds_offered > ds_taken)) begin
         ds_in_valid <= 1'b1;
         ds_in_data <= ds_source[0];
       end
@@ -1317,6 +1376,75 @@ module acamar_nat_tb;
                    ds_times.size(), stream_gaps(us_times, spacing), stream_gaps(ds_times, spacing), spacing));
   endtask
 
+  function automatic real window_rate(input longint words, input longint cycles);
+    return real'(words) / (real'(cycles) * period_ns) * 1000.0;
+  endfunction
+
+  // The held rate is the rate at which the block takes words while each source offers one every
+  // two cycles. A word not taken stays offered, so a rate below the offer shows as a growing
+  // backlog. Words are counted at the input, where latency does not enter the count. Over the same
+  // window shifted by the mean latency, the upstream words that leave may fall short of those
+  // taken by at most the twelve headers that the hold keeps.
+  task automatic measure_held(input string name, input int window);
+    longint start, stop, us_backlog, ds_backlog, left;
+    longint latency_sum;
+    int latency_min, latency_max, shift;
+    int us_words, ds_words;
+    real held, output_rate;
+    paced = 1'b1;
+    us_offered = us_taken;
+    ds_offered = ds_taken;
+    traffic(400, 10, 1'b1, 1'b1);
+    us_accepted_at.delete();
+    us_accept_times.delete();
+    ds_accept_times.delete();
+    us_leave_times.delete();
+    us_latencies.delete();
+    us_backlog = us_offered - us_taken;
+    ds_backlog = ds_offered - ds_taken;
+    tracking = 1'b1;
+    window_open = 1'b1;
+    start = cycle;
+    traffic(window, 10, 1'b1, 1'b1);
+    window_open = 1'b0;
+    stop = cycle;
+    us_words = us_accept_times.size();
+    ds_words = ds_accept_times.size();
+    step($sformatf("%s window: backlog %0d and %0d words at the start, %0d and %0d at the end", name, us_backlog,
+                   ds_backlog, us_offered - us_taken, ds_offered - ds_taken));
+    traffic(300, 10, 1'b1, 1'b1);
+    paced = 1'b0;
+    tracking = 1'b0;
+
+    // latency of the window's upstream words, and the words that leave in the shifted window
+    latency_sum = 0;
+    latency_min = 1 << 30;
+    latency_max = 0;
+    foreach (us_latencies[i]) begin
+      latency_sum += us_latencies[i];
+      if (us_latencies[i] < latency_min) latency_min = us_latencies[i];
+      if (us_latencies[i] > latency_max) latency_max = us_latencies[i];
+    end
+    if (us_latencies.size() != us_words || us_accepted_at.size() != 0)
+      fail($sformatf("%s window: %0d of %0d upstream words left within 300 cycles of its end", name,
+                     us_latencies.size(), us_words));
+    shift = us_latencies.size() != 0 ? int'((latency_sum + us_latencies.size() / 2) / us_latencies.size()) : 0;
+    left = 0;
+    foreach (us_leave_times[i]) if (us_leave_times[i] >= start + shift && us_leave_times[i] < stop + shift) left++;
+    if (left < us_words - 12)
+      fail($sformatf("%s window: %0d upstream words taken, %0d left in the window shifted by %0d cycles", name,
+                     us_words, left, shift));
+    held = window_rate(us_words, stop - start);
+    output_rate = window_rate(left, stop - start);
+    $display("FIGURE %supstream_held_mpps %0.1f", name, held);
+    $display("FIGURE %sdownstream_held_mpps %0.1f", name, window_rate(ds_words, stop - start));
+    $display("FIGURE %supstream_output_mpps %0.1f", name, output_rate);
+    us_times.delete();
+    foreach (us_leave_times[i]) if (us_leave_times[i] >= start && us_leave_times[i] < stop) us_times.push_back(us_leave_times[i]);
+    step($sformatf("%s window of %0d cycles: %0d upstream and %0d downstream words taken, %0d upstream words left in the window shifted by %0d cycles (latency %0d to %0d), first to last output %0.1f, %0d flows",
+                   name, stop - start, us_words, ds_words, left, shift, latency_min, latency_max, stream_rate(us_times), flows));
+  endtask
+
   task automatic read_expect(input logic [15:0] address, input logic [63:0] want, input string what);
     logic [63:0] value;
     cfg_read(address, value);
@@ -1373,6 +1501,7 @@ module acamar_nat_tb;
     int saved_ready;
     bit done;
     longint start;
+    string counts;
     saved_ready = ready_pct;
     ready_pct = 100;
 
@@ -1388,9 +1517,11 @@ module acamar_nat_tb;
       for (int p = 0; p < 4; p++) serial[p] = cfg_push(8'd0, REG_PIPE + 16'(p), '0, '0);
       refresh_traffic(100);
       done = 1'b1;
+      counts = "";
       for (int p = 0; p < 4; p++) begin
         while (!reply_data.exists(serial[p])) refresh_traffic(1);
         value = reply_data[serial[p]];
+        counts = {counts, $sformatf(" %0d of %0d", value[10:0], want[p])};
         if (int'(value[10:0]) != want[p]) done = 1'b0;
         if (int'(value[10:0]) < want[p]) begin
           fail($sformatf("pipe %0d holds %0d bindings, fewer than the %0d live ones", p, value[10:0], want[p]));
@@ -1398,7 +1529,7 @@ module acamar_nat_tb;
         end
       end
       if (cycle - start > 30000) begin
-        fail("idle bindings did not age out");
+        fail($sformatf("idle bindings did not age out: pipes hold%s live bindings", counts));
         done = 1'b1;
       end
     end
@@ -1450,6 +1581,7 @@ module acamar_nat_tb;
 
   task automatic test_modes();
     int f;
+    int first_held;
     half_rule = 1'b1;
     power_up_reset();
     bring_up(FULL);
@@ -1486,14 +1618,24 @@ module acamar_nat_tb;
     end
     refresh_traffic(300);
     measure("drain_", 1000);
+    first_held = flows;
+    measure_held("drain_", 4000);
     collect_live();
     refresh_traffic(2 * live_set.size() + 50);
     wait_quiet();
     check_pipes("drain");
 
+    // The bindings made in the held window age out with the idle ones, since the refresh below
+    // could not keep every one of them young.
+    for (int g = first_held; g < flows; g++) make_idle(g);
+    collect_live();
+
+    // A tick every second ref_clk cycle, because at one a cycle the epoch wraps about as often as
+    // the refresh load lets the sweep of pipes 0 and 1 finish a pass, and an entry can then meet
+    // the sweep young on every pass.
     step("idle bindings in pipes 2 and 3 hold DRAIN until they age out");
     ctrl(4'h2, 1'b1);
-    age_out_idle(1, 12);
+    age_out_idle(2, 12);
     wait_quiet();
     check_pipes("drain aged");
     ctrl(4'h2, 1'b0);
@@ -1525,6 +1667,7 @@ module acamar_nat_tb;
     collect_live();
     refresh_traffic(2 * live_set.size() + 50);
     measure("fill_", 1000);
+    measure_held("fill_", 4000);
     collect_live();
     refresh_traffic(2 * live_set.size() + 50);
     wait_quiet();
@@ -2024,6 +2167,45 @@ module acamar_nat_tb;
     end
     wait_quiet();
     read_expect(REG_CNT_PUNT, {32'd0, 32'(count_punt)}, "punts");
+
+    step("pairs of lookups at every spacing up to 40 cycles, the second on another address");
+    lookup_pairs(40);
+    read_expect(REG_CNT_US, {32'd0, 32'(count_us)}, "lookup pairs");
+  endtask
+
+  // The hold pops its head while the sums of the entry behind it are still on their way into
+  // the entry. One of these spacings puts that pop in the very cycle in which the sums land.
+  task automatic lookup_pairs(input int widest);
+    int saved_ready;
+    int first, second;
+    logic [511:0] word;
+    saved_ready = ready_pct;
+    ready_pct = 100;
+    for (int gap = 0; gap <= widest; gap++) begin
+      first = -1;
+      second = -1;
+      for (int attempt = 0; attempt < 20 && first < 0; attempt++) first = pick_known();
+      for (int attempt = 0; attempt < 40 && (second < 0 || flow_addr[second] == flow_addr[first]); attempt++)
+        second = pick_known();
+      if (first < 0 || second < 0 || flow_addr[second] == flow_addr[first]) begin
+        fail("bench: no two known flows on different addresses");
+        break;
+      end
+      wait_quiet(4);
+      word = upstream_word(first, 0);
+      word[111:96] = ipv4_checksum(word[191:32]);
+      sums_checked[word[511:496]] = 1'b1;
+      us_push(word, first);
+      while (us_source.size() != 0 || us_in_valid) @(posedge clk);
+      clocks(gap);
+      word = upstream_word(second, 0);
+      word[111:96] = ipv4_checksum(word[191:32]);
+      sums_checked[word[511:496]] = 1'b1;
+      us_push(word, second);
+    end
+    wait_quiet();
+    if (sums_checked.size() != 0) fail($sformatf("lookup pairs: %0d headers did not leave", sums_checked.size()));
+    ready_pct = saved_ready;
   endtask
 
   // PORT ALLOCATION
@@ -2282,6 +2464,75 @@ module acamar_nat_tb;
       if (addr_bound[a] != 1024) fail($sformatf("bench: %0d bindings after the flush", addr_bound[a]));
       check_pipes("full address after the flush");
     end
+
+    step("FLUSH, then every port of address 0 handed out exactly once, and the next new flow punted");
+    flush_fill_address(0);
+  endtask
+
+  // Address 0 owns the first rows of the bitmap, which the clear after FLUSH writes first.
+  task automatic flush_fill_address(input int address_index);
+    int burst [$];
+    int owner [1024];
+    int missing [$];
+    int f, newcomer, handed;
+    logic [127:0] tunnel;
+    logic [31:0] inner;
+    logic [63:0] inserted, punted;
+    string list;
+    void'(cfg_push(8'd1, REG_CTRL, 64'h8, '1));
+    wait_quiet(300);
+    check_pipes("flush before the fill");
+    cfg_read(REG_CNT_INS, inserted);
+    cfg_read(REG_CNT_PUNT, punted);
+
+    // one flow in each slot, so that no row fills
+    tunnel = tunnel_for(address_index);
+    inner = 32'h0A03_0405;
+    for (int s = 0; s < 1024; s++) begin
+      f = add_flow(make_key(tunnel, inner, port_for_slot(tunnel, inner, 16'(random32()), UDP, s), UDP));
+      send(f);
+      burst.push_back(f);
+      while (us_source.size() > 8) @(posedge clk);
+    end
+    wait_quiet();
+
+    for (int p = 0; p < 1024; p++) owner[p] = -1;
+    handed = 0;
+    foreach (burst[i]) begin
+      f = burst[i];
+      if (flow_state[f] != LIVE || flow_port[f] < 0) continue;
+      if (owner[flow_port[f]] >= 0)
+        fail($sformatf("fill: port %0d of address %0d handed to flows %0d and %0d", flow_port[f], address_index,
+                       owner[flow_port[f]], f));
+      owner[flow_port[f]] = f;
+      handed++;
+    end
+    // ports never handed out, as ranges
+    list = "";
+    for (int p = 0; p < 1024; p++) if (owner[p] < 0) begin
+      missing.push_back(p);
+      if (p == 1023 || owner[p + 1] >= 0) begin
+        int low;
+        low = p;
+        while (low > 0 && owner[low - 1] < 0) low--;
+        list = {list, low == p ? $sformatf(" %0d", p) : $sformatf(" %0d-%0d", low, p)};
+      end
+    end
+    if (missing.size() != 0)
+      fail($sformatf("fill: %0d of 1024 ports of address %0d handed out, never handed:%s", handed, address_index, list));
+    read_expect(REG_CNT_INS, inserted + 64'd1024, "fill");
+    read_expect(REG_CNT_PUNT, punted, "fill");
+
+    // the address is full: a new key is punted with reason 7, and the bound flows still translate
+    newcomer = add_flow(make_key(tunnel, inner + 32'd1, 16'(random32()), TCP));
+    send(newcomer);
+    for (int i = 0; i < 16; i++) begin
+      send(burst[i * 64 + 63]);
+      send_down(burst[i * 64], 1);
+    end
+    wait_quiet();
+    read_expect(REG_CNT_PUNT, punted + 64'd1, "fill: new flow on the full address");
+    step($sformatf("fill: %0d of 1024 ports of address %0d handed out", handed, address_index));
   endtask
 
   // MOVES AND PORT OWNERSHIP

@@ -30,12 +30,12 @@ Bench, coverage and mutant figures come from the whole signoff runs of runs pipe
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | clk at SS, pipe | 0.943 ns | +13.3 ps after the tree, -13.7 ps routed, +10.7 ps after the ECO stage (signoff, extracted); hold +5.7 ps at FF (met) | run pipe-10 |
-| clk at SS, top | 0.943 ns | not met: run top-19, the first routed on the present outline, -96.8 ps routed and extracted (TNS -14.9 ns), hold -48.9 ps at SS and -41.1 ps at FF on the through bus's first stage, 3 router violations, no antenna (ECO and final not yet run); -82.5 ps after its tree, -34.2 ps placed with long wires split; run top-20 on the later RTL: -64.4 ps placed with long wires split | runs top-19, top-20 |
+| clk at SS, top | 0.943 ns | not met: run top-19, the first routed on the present outline, -96.8 ps routed and extracted, -87.1 ps after the ECO stage (TNS -6.4 ns), hold -48.8 ps at SS and -41.1 ps at FF on the through bus's first stage, 3 router violations, no antenna; -82.5 ps after its tree, -34.2 ps placed with long wires split; run top-20 on the later RTL: -64.4 ps placed with long wires split | runs top-19, top-20 |
 | Port skew at SS and FF (finding R8) | 47 ps | -36.6 to +23.9 ps at SS, -21.6 to +15.4 ps at FF around the mean on the top port paths, after the tree (met before routing; run top-13 with the tree builder: -49.7 to +100.3 and -23.9 to +58.1 ps) | run top-18 |
 | Upstream rate, all pipes | 530 Mpps | 530.5 | top bench, `test=workload` |
 | Downstream rate, all pipes | 530 Mpps | 530.2 | top bench, `test=workload` |
 | Rates in half capacity | 265 Mpps | 265.2 up, 265.2 down | top bench, `test=half` |
-| Upstream rate held in DRAIN and FILL (finding R6) | 530 Mpps | 525.4 and 518.5 (not met; 472.4 and 502.0 before the issue and move changes of the plan's RTL freeze list) | top bench, `test=modes` |
+| Upstream rate held in DRAIN and FILL (finding R6) | 530 Mpps | held (input acceptances in 4,000 cycles with the source offering 530): 528.9 and 528.4 on the default seed, 525.5 to 529.7 and 528.4 to 530.2 over seeds 1 to 10 (not met); the older figure from output times in 1,000 cycles reads 525.4 and 521.7 (472.4 and 502.0 before the issue and move changes of the plan's RTL freeze list) | top bench, `test=modes` |
 | Lookup latency | 8 cycles | 4 | pipe bench, `test=workload` |
 | Cells, pipe / top | 12,500 / 56,000 planned, ceiling twice that | 12,181 / 64,812 synthesized, and about 1,130 more with the downstream changes after run top-20 (55,946 before the per-queue key selects and the R6 changes) | signoff run of pipe-10, synthesis of run top-20 |
 | Utilization, pipe / top | 54% / 48% | 54.5% final / 48.1% placed on the outline derived from it (48.8% final on the earlier outline, run top-11) | runs pipe-10, top-16, top-11, `make power-area` |
@@ -80,11 +80,12 @@ These weaknesses of the bench and the design were found by probes and are not ye
   pipes 2 and 3 stopped the block: no progress for 5,000 cycles after the rail returned. The
   interface document gives no outcome for a lost rail outside `HALF`. This was seen in a scratch
   copy of the bench, not in a bench run.
-- The `modes` figure is taken from the output times of the words counted in a window of 1,000
-  cycles, so the difference in latency between the first and the last of them (10 to 25 cycles)
-  enters it at about 0.5 Mpps a cycle, and it moves by several Mpps between runs that lose the same
-  input cycles. A trace of the run counts 6 lost input cycles in the `DRAIN` window and 9 in the
-  `FILL` window. The measurement is not yet changed.
+- The `modes` run's older figure is taken from the output times of the words counted in a window
+  of 1,000 cycles, so the difference in latency between the first and the last of them (10 to 25
+  cycles) enters it at about 0.5 Mpps a cycle. The run now also paces both sources at one offer
+  every two cycles for 4,000 cycles and counts the accepted words (the held figure), and checks
+  that the output keeps up within the hold's twelve headers. The `workload` run still uses output
+  times; its held count read 530.2 on nine seeds of ten in a scratch copy.
 - The `modes` run's live set now counts a flow from its first header, so a flow whose header is
   still queued in the bench is refreshed. Seeds 1 to 100 pass (12 of them failed before).
 
