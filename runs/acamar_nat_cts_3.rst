@@ -147,5 +147,31 @@ with a TNS of -8.2 ns, against -34.2 ps and -3.6 ns for run top-19::
 The groups that the changes aimed at (the upstream hold's sums, the port allocator, the
 configuration gates) are off the list, but the downstream rebuilder's output word is 36 ps worse
 than on run top-19 and the downstream reorder buffer's entries, which the move wait now compares
-against, are a new group at -43 ps. The tree stage of this run was stopped by the memory guard
-while run top-19's detailed route held 30 GB, so its tree figures are not measured.
+against, are a new group at -43 ps. The tree stage was first stopped by the memory guard while run
+top-19's detailed route held 30 GB, and was run again after the route, with the scan chains
+re-stitched along the tree (commit 16eff4a's tree script)::
+
+    scan chains on clk     32:2150 33:2151 34:2151 35:2151 36:2150 37:2151 38:2151 39:2151
+      1182 links between leaf cells, 77079 um between flops
+      167 buffers of the old links removed
+    rebuffer cells in series removed 24
+      on top port paths                   2671     -31.6   +21.5 ps
+      on top port paths                   2671     -19.7   +13.6 ps
+    ss           -79.8 ps  -10805.0 ps      11.1 ps       0.0 ps
+    ff           128.4 ps       0.0 ps       8.3 ps       0.0 ps
+    hold buffers            2689
+
+=================================== ================ ================
+After the tree                      top-19           top-20
+=================================== ================ ================
+Setup at SS (TNS)                   -82.5 ps (-16.9) -79.8 ps (-10.8)
+Hold at SS, FF                      +11.2, +6.4 ps   +11.1, +8.3 ps
+Hold buffers                        7,008            2,689
+Port registers at SS                -30.3 to +27.1   -31.6 to +21.5
+Cells (no taps, fill or macros)     89,188           85,329
+=================================== ================ ================
+
+The chains now follow the tree, so only 1,182 of about 17,000 links join flops on different leaf
+cells, and hold repair needs 62% fewer buffers. The worst setup endpoints are the downstream
+rebuilder's result flags (``u_ds_rebuild.result_full``, -79.8 ps), which the not yet placed
+downstream changes of commit 4670c54 address.

@@ -321,7 +321,7 @@ row says otherwise. Overflow and DRC count are n/a before routing.
      - a3deb11, pipe of run pipe-10, route on 12 threads
    * - top-20
      - acamar_nat
-     - place (tree stopped for memory)
+     - place, tree (after the tree -79.8 ps, TNS -10,805 ps, hold +11.1 ps at SS, +8.3 ps at FF, 2,689 hold buffers)
      - -83.5 ps (-64.4 ps with long wires split)
      - -5,073 ps
      - +24.7 ps
