@@ -1115,9 +1115,50 @@ if {[llength $chained]} {
   estimate_parasitics -placement
 }
 # Setup repair removes wire buffers on nets that show no slew, which left the
-# scan wire to pipe 0 at 466 um, so long wires are split once more.
-repair_design -max_wire_length 150
+# scan wire to pipe 0 at 466 um, so long wires are split once more. The test
+# enables of the gate copies are constant under the SDC, so repair sees their
+# slew only with the case analysis lifted. On run top-19's routes one such net
+# (55 gate copies of u_us_parse over 357 um) reached 429 ps against 320 after
+# meeting the limit on the placement estimate, so slew is repaired here with a
+# margin of 30%.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -max_wire_length 150 -slew_margin 30
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# The through bus's first stage met hold by about 10 ps after the tree of run
+# top-19 and missed it by 49 ps at SS on the routes, where its column's clock
+# arrives later than the tree estimated (design review R25). Hold is repaired
+# against a copy of the constraints in which the bus inputs' minimum delay is
+# 60 ps lower, and the real constraints are read again after it. Setup keeps
+# the real budget, since only the minimum delay changes.
+set thru_hold_margin 60
+set stream [open $::env(SDC_FUNC)]
+set lines [split [read $stream] \n]
+close $stream
+set bus_section 0
+set lowered 0
+set copy {}
+foreach line $lines {
+  if {[string match {set inputs \[get_ports \{thru_in_valid thru_in_data*} $line]} {
+    set bus_section 1
+  }
+  if {$bus_section && [regexp {^(set_input_delay \{\*\}\$outside -min) 0 (\$inputs)$} $line -> head tail]} {
+    set line "$head -$thru_hold_margin $tail"
+    set bus_section 0
+    incr lowered
+  }
+  lappend copy $line
+}
+if {$lowered != 1} {
+  error "found $lowered minimum input delays of the through bus in $::env(SDC_FUNC), expected one"
+}
+set hold_sdc $::env(LEVEL_DIR)/cts_hold.sdc
+set stream [open $hold_sdc w]
+puts -nonewline $stream [join $copy \n]
+close $stream
+read_constraints_on_tree $hold_sdc
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+read_constraints_on_tree $::env(SDC_FUNC)
 set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
 detailed_placement -max_displacement {100 100}
 optimize_mirroring

@@ -1,6 +1,8 @@
 import os
 import re
 
+import odb
+
 import layout
 import scan
 from layout import bit_index, ceil_to, env, floor_to, microns
@@ -166,6 +168,23 @@ layout.insert_taps(design, halo)
 swapped = scan.swap(block, "scan_en")
 lengths = scan.stitch(block, scan.parse_chains(env["SCAN_CHAINS"]), by_location=False)
 print(f"scan: {swapped} flops swapped, chains {lengths}")
+
+# The clamp register's flops shift only while test_mode is high as well. With
+# scan_en alone they would shift their chain and open the clamps of a pipe
+# whose rail is off.
+held = odb.dbNet_create(block, "scan_en_held")
+held_gate = odb.dbInst_create(block, block.getDataBase().findMaster("AND2x2_ASAP7_75t_R"), "scan_en_held_gate")
+held_gate.findITerm("A").connect(scan.port_net(block, "scan_en"))
+held_gate.findITerm("B").connect(scan.port_net(block, "test_mode"))
+held_gate.findITerm("Y").connect(held)
+clamp_flops = [inst for inst in block.getInsts() if inst.getName().startswith("u_pipe_power.") and scan.is_scan_flop(inst)]
+if not clamp_flops:
+    raise SystemExit("no scan flops under u_pipe_power")
+for inst in clamp_flops:
+    enable = inst.findITerm("SE")
+    enable.disconnect()
+    enable.connect(held)
+print(f"scan: {len(clamp_flops)} flops under u_pipe_power take scan_en AND test_mode")
 
 pad_sites = int(env["CELL_PAD"])
 widest_and2 = max(master.getWidth() for lib in block.getDataBase().getLibs() for master in lib.getMasters()

@@ -1,4 +1,5 @@
 import os
+import re
 import sys
 
 import pya
@@ -23,11 +24,25 @@ if len(tops) != 1:
     sys.exit(1)
 macro = tops[0].name
 
+# The macro's kit cells come again from the kit's own layouts, which the
+# merge reads first, and KLayout would add the second copy's shapes to the
+# first. They are emptied on the macro's side.
+KIT_CELL = re.compile(r"^\w+_ASAP7_75t_(R|L|SL)$")
+
 renamed = 0
+emptied = 0
 for cell in layout.each_cell():
+    if cell.cell_index() == tops[0].cell_index():
+        continue
     if cell.name.startswith("VIA_"):
         cell.name = f"{macro}_{cell.name}"
         renamed += 1
+    elif KIT_CELL.match(cell.name):
+        cell.clear()
+        emptied += 1
+    elif not cell.name.startswith("fakeram"):
+        print(f"macro_gds: {in_file} holds {cell.name}, neither a via, a kit cell nor an SRAM", file=sys.stderr)
+        sys.exit(1)
 
 layout.write(out_file)
-print(f"macro_gds: {macro}: {renamed} via cells renamed, written to {out_file}")
+print(f"macro_gds: {macro}: {renamed} via cells renamed, {emptied} kit cells emptied, written to {out_file}")

@@ -331,8 +331,16 @@ def check_scan(block, target):
     check(len(synchronizer) <= 6, f"{len(synchronizer)} reset synchronizer flops, at most 6 (three synchronizers)")
     flops = [inst for inst in flops if inst.getName() not in set(plain)]
 
+    # The clamp register's flops take scan_en through an AND2 with test_mode.
     enable = block.findBTerm("scan_en").getNet()
-    enabled = {term.getInst().getName() for term in through_buffers(enable) if hasattr(term, "getInst") and term.getMTerm().getName() == "SE"}
+    test_loads = {term.getInst().getName() for term in through_buffers(block.findBTerm("test_mode").getNet())
+                  if hasattr(term, "getInst")}
+    enable_loads = through_buffers(enable)
+    for term in list(enable_loads):
+        inst = term.getInst() if hasattr(term, "getInst") else None
+        if inst is not None and inst.getMaster().getName().startswith("AND2") and inst.getName() in test_loads:
+            enable_loads += through_buffers(inst.findITerm("Y").getNet())
+    enabled = {term.getInst().getName() for term in enable_loads if hasattr(term, "getInst") and term.getMTerm().getName() == "SE"}
     missing_enable = [inst.getName() for inst in flops if inst.getName() not in enabled]
     check(not missing_enable, f"{len(missing_enable)} scan flops without scan_en on SE, first {missing_enable[:3]}")
 

@@ -52,6 +52,13 @@ def chain_broken(block):
     flop.findITerm("SI").disconnect()
 
 
+def enable_cut(block):
+    flop = next(inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH"))
+    enable = flop.findITerm("SE")
+    enable.disconnect()
+    enable.connect(odb.dbNet_create(block, "enable_cut"))
+
+
 def macro_off_grid(block):
     inst = way_macros(block)[2]
     x, y = inst.getLocation()
@@ -89,6 +96,7 @@ CASES = {
         ("pin_on_m6", pin_on_m6, None, FLOORPLAN, r"pin req_valid is on M6, not M5"),
         ("macro_flipped", macro_flipped, None, FLOORPLAN, r"is not MY / R0"),
         ("chain_broken", chain_broken, None, FLOORPLAN, r"chain \d+ (forks or breaks|does not reach)"),
+        ("enable_cut", enable_cut, None, FLOORPLAN, r"1 scan flops without scan_en on SE"),
         ("macro_off_grid", macro_off_grid, None, GLOBAL, r"is off the placement grid"),
         ("supply_open", supply_open, None, GLOBAL, r"is not on a POWER net"),
         ("missing_object", None, missing_object, GLOBAL, r"STA-\d+\].*not found"),
@@ -96,6 +104,7 @@ CASES = {
     ],
     "acamar_nat": [
         ("outline_square", outline_square, None, FLOORPLAN, r"long side must run east-west"),
+        ("enable_cut", enable_cut, None, FLOORPLAN, r"1 scan flops without scan_en on SE"),
     ],
 }
 cases = CASES[level]
