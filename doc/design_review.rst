@@ -68,13 +68,14 @@ First review
    * - R10
      - minor
      - With VDD_PIPE off and clamps on, ``scan_en`` opens every clamp, and a lost power good does not clamp
-     - Clamp enable is (request OR NOT power good) AND NOT ``test_mode``. Open at gate level: the 16
-       copies of the clamp register are scan flops, so with ``scan_en`` high and ``test_mode`` low
-       they shift their chain and open the clamps. They need their scan enable gated by
-       ``test_mode``, or to stay off the chains
+     - Clamp enable is (request OR NOT power good) AND NOT ``test_mode``. At gate level the copies of
+       the clamp register are scan flops, which shifted their chain with ``scan_en`` high and
+       ``test_mode`` low and opened the clamps (run top-19). Every flop of ``u_pipe_power`` now
+       takes ``scan_en`` AND ``test_mode`` as its scan enable
      - Four-state clamp simulation with ``scan_en`` high and with power good low: passes on the RTL
-       (``make gate-clamp``), fails on the tree database of run top-19 (``make gate-clamp-top``,
-       pipe 2 reaches ``scan_out[23]`` at the first shift edge)
+       (``make gate-clamp``); on the top's netlist it failed on the tree database of run top-19
+       (pipe 2 reached ``scan_out[23]`` at the first shift edge) and passes on the placed database
+       of run top-21 (``make gate-clamp-top``)
    * - R11
      - minor
      - ``rst_n`` during through-bus traffic loses words

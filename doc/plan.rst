@@ -214,7 +214,10 @@ database. VSS is shared and joined in metal.
 Every output of pipes 2 and 3, scan outputs included, passes an AND2 clamp in the top, on VDD, next to
 the pipe's pins. The clamp enable is (clamp request OR NOT synchronized power good) AND NOT
 ``test_mode``, so that a lost rail clamps without the host and the chains of pipes 2 and 3 shift in
-test (finding R10). The clamps close on the third edge after power good falls (two synchronizer
+test (finding R10). The 24 flops of ``u_pipe_power`` (power-good synchronizer, settle count,
+clamp register copies and the reset of pipes 2 and 3) take ``scan_en`` AND ``test_mode`` as their
+scan enable, from one AND2 that the floorplan script adds, so ``scan_en`` alone never shifts them
+and a raised ``scan_en`` in functional operation leaves every clamp as it was. The clamps close on the third edge after power good falls (two synchronizer
 stages and the clamp register), so the regulator must keep VDD_PIPE up for four cycles after it lowers
 ``pipe_pwr_good``. The UPF describes both domains with the clamps as the isolation of the VDD_PIPE outputs.
 
@@ -405,9 +408,16 @@ failing test, and is listed here with it.
   the top bench's ``pool`` run, which now binds all 1,024 ports of address 0 after a FLUSH, handed
   out 960 and never ports 0 to 63. It hands out all 1,024 with the fix.
 
-The ``ds_rebuild``, ``ds_parse`` and ``punt_mux`` items and the bitmap clear are not yet placed. On
-the synthesized top timed with ideal wires the first three move the groups named by 80 to 120 ps,
-and they add 1,130 cells.
+* ``cfg_regs`` and ``acamar_nat``: the distributor, the move sequencer and the in-service set of
+  the queues, age reports and downstream reorder buffer each take a copy of the mode, loaded with
+  the control register and kept in synthesis. After the tree of run top-21 the mode register,
+  placed at x 162 um, started the worst path of nearly every failing group at SS: to the
+  distributor's entry states and key copies (-145.2 ps, about 300 ps of wire out to the move
+  sequencer at x 450 um and back), the upstream hold's gates, the move slots and the queues' head
+  registers. The copies always hold the mode's value, so nothing changes at the ports.
+
+The ``ds_rebuild``, ``ds_parse`` and ``punt_mux`` items and the bitmap clear were first placed in run
+top-21, and the mode copies in run top-22.
 
 The outlines are derived from the placed area at the freeze, standard cells, taps and macros over
 the core, with the pipes counted by their footprint at the top. Core and die differ by the 0.54 um

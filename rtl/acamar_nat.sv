@@ -74,7 +74,6 @@ module acamar_nat
   assign test_enable = scan_en || test_mode;
 
   // CONFIGURATION
-  logic [1:0]   cfg_mode;
   logic         cfg_pace_half;
   logic         cfg_clamp;
   logic         cfg_flush;
@@ -87,9 +86,16 @@ module acamar_nat
   logic [15:0]  cfg_mtu;
   logic [12:0]  cfg_frag_unit;
   logic [7:0]   cfg_hop_limit;
+  logic [1:0]   cfg_mode_dist;
+  logic [1:0]   cfg_mode_move;
+  logic [1:0]   cfg_mode_pipes;
   logic [3:0]   in_service;
+  logic [3:0]   in_service_dist;
+  logic [3:0]   in_service_move;
 
-  assign in_service = cfg_mode == MODE_HALF ? 4'b0011 : 4'b1111;
+  assign in_service      = cfg_mode_pipes == MODE_HALF ? 4'b0011 : 4'b1111;
+  assign in_service_dist = cfg_mode_dist == MODE_HALF ? 4'b0011 : 4'b1111;
+  assign in_service_move = cfg_mode_move == MODE_HALF ? 4'b0011 : 4'b1111;
 
   // POWER AND EPOCH
   logic        pwr_good_sync;
@@ -598,7 +604,7 @@ module acamar_nat
     .clk             (clk),
     .rst_n           (rst_sync_n),
     .test_enable     (test_enable),
-    .in_service      (in_service),
+    .in_service      (in_service_move),
     .reply_valid     (pipe_reply_valid),
     .reply           (pipe_reply),
     .ready           (move_ready),
@@ -640,8 +646,8 @@ module acamar_nat
     .clk                 (clk),
     .rst_n               (rst_sync_n),
     .test_enable         (test_enable),
-    .mode                (cfg_mode),
-    .in_service          (in_service),
+    .mode                (cfg_mode_dist),
+    .in_service          (in_service_dist),
     .us_lk_valid         (us_lk_valid),
     .us_lk_ready         (us_lk_ready),
     .us_lk_key           (us_lk_key),
@@ -929,7 +935,9 @@ module acamar_nat
     .reply_id             (reply_id),
     .reply_addr           (reply_addr),
     .reply_data           (reply_data),
-    .cfg_mode             (cfg_mode),
+    .cfg_mode_dist        (cfg_mode_dist),
+    .cfg_mode_move        (cfg_mode_move),
+    .cfg_mode_pipes       (cfg_mode_pipes),
     .cfg_pace_half        (cfg_pace_half),
     .cfg_clamp            (cfg_clamp),
     .cfg_flush            (cfg_flush),

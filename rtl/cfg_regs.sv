@@ -20,7 +20,9 @@ module cfg_regs (
   output logic [15:0]  reply_addr,
   output logic [63:0]  reply_data,
 
-  output logic [1:0]   cfg_mode,
+  output logic [1:0]   cfg_mode_dist,   // copy for the distributor
+  output logic [1:0]   cfg_mode_move,   // copy for the move sequencer
+  output logic [1:0]   cfg_mode_pipes,  // copy for the queues, age reports and reorder buffer
   output logic         cfg_pace_half,
   output logic         cfg_clamp,
   output logic         cfg_flush,
@@ -235,6 +237,28 @@ module cfg_regs (
     end
   end
 
+  // MODE COPIES
+  // The mode's users stand 150 to 290 um east of the control register, and the mode reached the
+  // distributor's entry states through the move sequencer in about 300 ps of wire (run top-21).
+  // Each group of users takes a copy loaded with the control register, so every copy always holds
+  // the same value. The copies are kept, since synthesis would otherwise merge them.
+  logic [1:0] mode_dist;
+  logic [1:0] mode_move;
+  logic [1:0] mode_pipes;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      mode_dist  <= MODE_HALF;
+      mode_move  <= MODE_HALF;
+      mode_pipes <= MODE_HALF;
+    end else if (write_ok && at_ctrl) begin
+      mode_dist  <= new_mode;
+      mode_move  <= new_mode;
+      mode_pipes <= new_mode;
+    end
+  end
+
   // WIDE REGISTERS
   logic aftr_high_clk;
   logic aftr_low_clk;
@@ -390,7 +414,9 @@ module cfg_regs (
   // The input pacing follows the mode of the next cycle, so that HALF pacing holds from the
   // first cycle in HALF.
   assign cfg_pace_half = (write_ok && at_ctrl) ? (new_mode == MODE_HALF) : (mode == MODE_HALF);
-  assign cfg_mode      = mode;
+  assign cfg_mode_dist  = mode_dist;
+  assign cfg_mode_move  = mode_move;
+  assign cfg_mode_pipes = mode_pipes;
   assign cfg_clamp     = clamp;
   assign cfg_aftr      = {aftr_high, aftr_low};
   assign cfg_mtu       = mtu;

@@ -69,8 +69,8 @@ test-gate-clamp-keys-bad:
 	  { cat $(GATE_DIR)/clamp-keys.txt; echo "test-gate-clamp-keys-bad: FAIL, no shortfall of translated headers was named"; exit 1; }
 	@echo "test-gate-clamp-keys-bad: PASS, $$(grep -m1 -o 'burst [0-9]* with the rail off, pipe [01] translated [0-9]* headers' $(GATE_DIR)/clamp-keys.txt)"
 
-# The open clamps must let X out in a phase other than scan_en, since the
-# intact netlist shifts its clamp registers while scan_en is high.
+# The open clamps must let X out in a phase other than scan_en, where a
+# netlist whose clamp registers shift with scan_en (run top-19) fails too.
 test-gate-clamp-top-bad:
 	@mkdir -p $(GATE_DIR)
 	@if $(GATE_PYTHON) tests/gate/clamp.py --netlist top --top-db $(GATE_TOP_DB) --clamps-off \
