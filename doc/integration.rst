@@ -277,8 +277,8 @@ Chains   Logic   Clock   Rail     Flops in each chain
 
 The top's chains set the shift length, so a full load takes 2,129 shift cycles (10.6 us at 5 ns).
 The six flops of the three reset synchronizers (``u_rst_sync``, ``u_ref_rst_sync`` and
-``u_ref_rst_clk_sync``) are on no chain. They are the design's only flops with an asynchronous
-reset, and the kit has no scan flop of that kind.
+``u_ref_rst_clk_sync``) keep their asynchronous reset behind an AO22 scan mux and are on chains of
+their own clock: four on chains 32 to 39 and two on chain 40.
 
 Because ``test_mode`` opens the clamps, the chains of pipes 2 and 3 shift only with VDD_PIPE up.
 With the rail off, ``scan_out[16]`` to ``scan_out[31]`` carry the outputs of unpowered pipes and

@@ -101,9 +101,12 @@ the period) of that mean at every corner (finding R8).
 crossing into ``clk`` is a toggle through a two-stage synchronizer. ``pipe_pwr_good`` and both reset
 releases have two-stage synchronizers.
 
-Every flop is a scan flop, except the six of the three reset synchronizers, which have an
-asynchronous reset that no scan flop of the kit has. Those are not yet on a chain (a scan mux ahead
-of each would put them on one). Wide enabled registers are clocked through ``clock_gate`` cells,
+Every flop is on a scan chain. The six flops of the three reset synchronizers keep their
+asynchronous reset, which no scan flop of the kit has, so each stays a plain flop with an AO22
+scan mux ahead of D (``scan_en`` selects the scan input) and sits on a chain of its own clock. The
+tester holds ``rst_n`` and ``ref_rst_n`` high while the chains shift. Every register behind a
+synchronizer takes its reset synchronously, so the scan test controls those resets from scan cells
+and no ``test_mode`` bypass of the synchronizers is needed. Wide enabled registers are clocked through ``clock_gate`` cells,
 whose test enable is ``scan_en``.
 
 =========== ================================== ================================================

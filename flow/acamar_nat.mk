@@ -21,6 +21,7 @@ PIPE_CHANNEL := 12
 MEMORY_CHANNEL := 20
 PIN_MARGIN := 4
 SCAN_CHAINS := clk:32-39 ref_clk:40
+floorplan: private FLOORPLAN_INPUTS += flow/scan_mux.py
 SUPPLY_PIN_LAYER := M9
 EXTRA_LEFS := $(BUILD)/bind_pipe/bind_pipe.lef
 EXTRA_LIBS := $(BUILD)/bind_pipe/bind_pipe.lib
@@ -41,6 +42,21 @@ MAX_LAYER := M7
 # through bus fixed in its two columns the placed design met timing at SS
 # within 20 ps (study on run top-14's netlist).
 PLACE_DENSITY := 0.20
+
+# The global stage stitches the chains again by location, and scan.stitch
+# links only SDFH and SDFL flops. The reset synchronizers' flops, which keep
+# their asynchronous reset behind a scan mux, are put back on their chains
+# beside the nearest flop of their clock before placement goes on.
+CHAINS_INPUTS = $(call values,TOOLS SCAN_CHAINS) flow/stages.mk flow/chains_acamar_nat.py flow/scan_mux.py \
+                flow/scan.py flow/layout.py $(LEVEL_DIR)/global.stamp
+
+.PHONY: chains
+chains: global
+	$(call stage,chains,$(CHAINS_INPUTS),$(LEVEL_DIR)/global.odb, \
+	  $(OPENROAD_PYTHON) flow/chains_acamar_nat.py)
+
+place: chains
+place: private PLACE_INPUTS += $(LEVEL_DIR)/chains.stamp
 
 # CLOCK TREE
 # The top's tree script gives the pipes and the SRAMs branches of their own

@@ -872,6 +872,35 @@ lappend stage_notes [format "tree cells kept from repair %d" $kept]
 # equal lengths. Only the links between leaf cells then see skew, and those
 # join leaves that are near in the tree. Each clock keeps chains of its own,
 # so no link needs a lockup.
+# The reset synchronizers' flops keep their asynchronous reset, so each is a
+# plain flop behind an AO22 scan mux, and its chain enters at the mux's A2.
+proc scan_mux {inst} {
+  set data [$inst findITerm D]
+  if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+    return NULL
+  }
+  set driver [[$data getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match AO22* [[[$driver getInst] getMaster] getName]]} {
+    return NULL
+  }
+  return [$driver getInst]
+}
+
+proc is_scan_flop {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match SDF* $master]} {
+    return 1
+  }
+  return [expr {[string match DFF* $master] && [scan_mux $inst] ne "NULL"}]
+}
+
+proc scan_input {inst} {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    return [$inst findITerm SI]
+  }
+  return [[scan_mux $inst] findITerm A2]
+}
+
 proc nearest {insts} {
   lassign $::scan_cursor x0 y0
   set best 0
@@ -911,7 +940,7 @@ proc tree_walk {net} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     set pin [[$iterm getMTerm] getName]
-    if {[string match SDF* $master] && $pin eq "CLK"} {
+    if {$pin eq "CLK" && [is_scan_flop $inst]} {
       lappend flops $inst
     } elseif {[regexp {^(BUF|INV|CKINV|ICG|HB)} $master] && $pin in {A CLK}} {
       lappend branches $inst
@@ -994,7 +1023,7 @@ proc link_length {insts} {
 
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[is_scan_flop $inst]} {
     incr scan_flops
   }
 }
@@ -1043,7 +1072,7 @@ foreach item $::env(SCAN_CHAINS) {
 
     set previous [scan_head $block $number]
     foreach inst $members {
-      set input [$inst findITerm SI]
+      set input [scan_input $inst]
       set old [$input getNet]
       if {$old ne $previous} {
         if {$old ne "NULL"} {

@@ -5,6 +5,7 @@ import odb
 
 import layout
 import scan
+import scan_mux
 from layout import bit_index, ceil_to, env, floor_to, microns
 
 design = layout.load_netlist(os.path.join(env["LEVEL_DIR"], "synth.v"))
@@ -168,6 +169,12 @@ layout.insert_taps(design, halo)
 swapped = scan.swap(block, "scan_en")
 lengths = scan.stitch(block, scan.parse_chains(env["SCAN_CHAINS"]), by_location=False)
 print(f"scan: {swapped} flops swapped, chains {lengths}")
+
+# The reset synchronizers' flops keep their asynchronous reset behind a scan
+# mux, and go at the head of their clock's first chain until placement.
+muxed = scan_mux.insert(block, "scan_en")
+targets = scan_mux.splice(block, scan.parse_chains(env["SCAN_CHAINS"]), by_location=False)
+print(f"scan: {len(muxed)} flops muxed ahead of D, " + ", ".join(f"{flop} before {target}" for flop, target in targets.items()))
 
 # The clamp register's flops shift only while test_mode is high as well. With
 # scan_en alone they would shift their chain and open the clamps of a pipe

@@ -28,6 +28,8 @@ GROUPS = [
 ]
 THROUGH = re.compile(r"^(BUF|HB|INV|CKINV|AND2)")
 SCAN_FLOP = re.compile(r"^SDF[HL]")
+SCAN_MUX = re.compile(r"^AO22")
+PLAIN_FLOP = re.compile(r"^DFF")
 SWITCHED_PIPES = ("u_pipe2", "u_pipe3")
 
 
@@ -115,6 +117,13 @@ def next_stops(net, depth=0):
         elif SCAN_FLOP.match(master.getName()):
             if pin == "SI":
                 stops.append(("flop", inst))
+        elif SCAN_MUX.match(master.getName()) and pin == "A2":
+            # A reset synchronizer's flop keeps its asynchronous reset behind an AO22 scan mux.
+            output = inst.findITerm("Y").getNet()
+            flops = [t.getInst() for t in output.getITerms() if t.getMTerm().getName() == "D"
+                     and PLAIN_FLOP.match(t.getInst().getMaster().getName())] if output else []
+            if len(flops) == 1:
+                stops.append(("flop", flops[0]))
         elif THROUGH.match(master.getName()) and depth < 32:
             output = next(t for t in inst.getITerms() if t.isOutputSignal())
             if output.getNet():

@@ -313,6 +313,32 @@ def through_buffers(net):
     return loads
 
 
+def scan_mux(inst):
+    # The AO22 that drives a plain flop's D, if any.
+    net = inst.findITerm("D").getNet() if inst.findITerm("D") else None
+    drivers = [term for term in net.getITerms() if term.isOutputSignal()] if net else []
+    if len(drivers) == 1 and drivers[0].getInst().getMaster().getName().startswith("AO22"):
+        return drivers[0].getInst()
+    return None
+
+
+def inversions_from(port, net):
+    # Inverters between a port and this net, back through buffers and inverters, or None.
+    parity = 0
+    for _ in range(64):
+        if net is None:
+            return None
+        if any(term.getName() == port for term in net.getBTerms()):
+            return parity
+        drivers = [term for term in net.getITerms() if term.isOutputSignal()]
+        if len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith(("BUF", "INV", "HB")):
+            return None
+        inst = drivers[0].getInst()
+        parity ^= inst.getMaster().getName().startswith("INV")
+        net = inst.findITerm("A").getNet()
+    return None
+
+
 def check_scan(block, target):
     flops = []
     for inst in block.getInsts():
@@ -321,15 +347,22 @@ def check_scan(block, target):
             continue
         if any(mterm.getName() in ("CLK",) for mterm in master.getMTerms()) and master.getName().startswith(("DFF", "SDF", "DHL", "DLL")):
             flops.append(inst)
-    # No ASAP7 scan flop has an asynchronous reset, so the two stages of each reset synchronizer
-    # stay off the chains. They are the only such flops the plan allows.
-    synchronizer = [inst for inst in flops
-                    if inst.getMaster().getName().startswith("DFFASRHQN") and re.match(r"u_\w*rst\w*_sync\.", inst.getName())]
-    flops = [inst for inst in flops if inst not in synchronizer]
-    plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith(("SDFH", "SDFL"))]
+
+    # No ASAP7 scan flop has an asynchronous reset, so the reset synchronizers' flops keep their
+    # master and take an AO22 ahead of D, which passes A2 (the scan input) while scan_en is high.
+    muxes = {}
+    for inst in flops:
+        if not inst.getMaster().getName().startswith(("SDFH", "SDFL")) and scan_mux(inst) is not None:
+            muxes[inst.getName()] = scan_mux(inst)
+    plain = [inst.getName() for inst in flops
+             if not inst.getMaster().getName().startswith(("SDFH", "SDFL")) and inst.getName() not in muxes]
     check(not plain, f"{len(plain)} flops are not scan flops, first {plain[:3]}")
-    check(len(synchronizer) <= 6, f"{len(synchronizer)} reset synchronizer flops, at most 6 (three synchronizers)")
     flops = [inst for inst in flops if inst.getName() not in set(plain)]
+    wrong_select = [name for name, mux in sorted(muxes.items())
+                    if inversions_from("scan_en", mux.findITerm("A1").getNet()) != 0
+                    or inversions_from("scan_en", mux.findITerm("B1").getNet()) != 1]
+    check(not wrong_select, f"{len(wrong_select)} muxed flops whose mux does not pass A2 on scan_en, first {wrong_select[:3]}")
+    mux_flops = {mux.getName(): block.findInst(name) for name, mux in muxes.items()}
 
     # The clamp register's flops take scan_en through an AND2 with test_mode.
     enable = block.findBTerm("scan_en").getNet()
@@ -341,7 +374,7 @@ def check_scan(block, target):
         if inst is not None and inst.getMaster().getName().startswith("AND2") and inst.getName() in test_loads:
             enable_loads += through_buffers(inst.findITerm("Y").getNet())
     enabled = {term.getInst().getName() for term in enable_loads if hasattr(term, "getInst") and term.getMTerm().getName() == "SE"}
-    missing_enable = [inst.getName() for inst in flops if inst.getName() not in enabled]
+    missing_enable = [inst.getName() for inst in flops if inst.getName() not in enabled and inst.getName() not in muxes]
     check(not missing_enable, f"{len(missing_enable)} scan flops without scan_en on SE, first {missing_enable[:3]}")
 
     chained = set()
@@ -360,6 +393,8 @@ def check_scan(block, target):
                     ended = True
                     break
                 nexts = [load.getInst() for load in loads if hasattr(load, "getInst") and load.getMTerm().getName() == "SI"]
+                nexts += [mux_flops[load.getInst().getName()] for load in loads if hasattr(load, "getInst")
+                          and load.getMTerm().getName() == "A2" and load.getInst().getName() in mux_flops]
                 if len(nexts) != 1:
                     failures.append(f"chain {number} forks or breaks after {length} flops ({len(nexts)} next)")
                     break
@@ -374,7 +409,7 @@ def check_scan(block, target):
             lengths[number] = length
     unchained = len(flops) - len(chained)
     check(unchained == 0, f"{unchained} scan flops are in no chain")
-    print(f"scan: {len(flops)} scan flops, {len(plain)} other flops, chains " +
+    print(f"scan: {len(flops)} scan flops ({len(muxes)} behind a scan mux), {len(plain)} other flops, chains " +
           ", ".join(f"{number}: {length}" for number, length in sorted(lengths.items())))
 
 

@@ -59,6 +59,20 @@ def enable_cut(block):
     enable.connect(odb.dbNet_create(block, "enable_cut"))
 
 
+def synchronizer_mux(block):
+    flop = next(inst for inst in block.getInsts()
+                if inst.getName().startswith("u_rst_sync.stage") and inst.getMaster().getName().startswith("DFFASRHQN"))
+    return next(term for term in flop.findITerm("D").getNet().getITerms() if term.isOutputSignal()).getInst()
+
+
+def muxed_input_cut(block):
+    synchronizer_mux(block).findITerm("A2").disconnect()
+
+
+def mux_select_open(block):
+    synchronizer_mux(block).findITerm("A1").disconnect()
+
+
 def macro_off_grid(block):
     inst = way_macros(block)[2]
     x, y = inst.getLocation()
@@ -105,6 +119,8 @@ CASES = {
     "acamar_nat": [
         ("outline_square", outline_square, None, FLOORPLAN, r"long side must run east-west"),
         ("enable_cut", enable_cut, None, FLOORPLAN, r"1 scan flops without scan_en on SE"),
+        ("muxed_input_cut", muxed_input_cut, None, FLOORPLAN, r"chain \d+ forks or breaks after \d+ flops \(0 next\)"),
+        ("mux_select_open", mux_select_open, None, FLOORPLAN, r"1 muxed flops whose mux does not pass A2 on scan_en"),
     ],
 }
 cases = CASES[level]

@@ -19,6 +19,9 @@ PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL)")
 THROUGH = re.compile(r"^(BUF|HB|INV|CKINV|AND2)")
 INVERTING = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF[HL]")
+# A flop with an asynchronous reset has no scan twin in the kit, so it keeps
+# its master behind an AO22 whose A2 is the scan input.
+SCAN_MUX = re.compile(r"^AO22")
 DEPTH = 32
 
 
@@ -34,6 +37,12 @@ def next_stops(design, net, parity, depth=0):
         elif SCAN_FLOP.match(cell):
             if pin == "SI":
                 stops.append(("flop", instance, parity))
+        elif SCAN_MUX.match(cell):
+            if pin == "A2":
+                flops = [load for load in design.loads.get(design.outputs[instance], [])
+                         if PLAIN_FLOP.match(load[1]) and load[2] == "D"]
+                if len(flops) == 1:
+                    stops.append(("flop", flops[0][0], parity))
         elif cell in design.blocks:
             if pin.startswith("scan_in["):
                 stops.append(("block", (instance, cell, pin), parity))
@@ -124,7 +133,8 @@ def rail_crossings(level, results):
 
 
 def notes(level, module, results):
-    plain = sorted(name for cell, name, _ in module.instances if PLAIN_FLOP.match(cell))
+    chained = {segment for _, _, segments, _ in results.values() for segment in segments}
+    plain = sorted(name for cell, name, _ in module.instances if PLAIN_FLOP.match(cell) and name not in chained)
     if plain:
         print(f"note: {level} has {len(plain)} flops outside the chains: {', '.join(plain)}")
     for number, (_, _, segments, problem) in sorted(results.items()):

@@ -89,9 +89,10 @@ These weaknesses of the bench and the design were found by probes and are not ye
 - The `modes` run's live set now counts a flow from its first header, so a flow whose header is
   still queued in the bench is refreshed. Seeds 1 to 100 pass (12 of them failed before).
 
-The requirement that all flops be scanned is not met by six flops: those of the three reset
-synchronizers (`u_rst_sync`, `u_ref_rst_sync`, `u_ref_rst_clk_sync`) have an asynchronous reset, the
-kit has no scan flop with one, and the flow does not yet put a scan mux ahead of them.
+The six flops of the three reset synchronizers (`u_rst_sync`, `u_ref_rst_sync`,
+`u_ref_rst_clk_sync`) keep their asynchronous reset, which no scan flop of the kit has, so the flow
+puts an AO22 scan mux ahead of each and links it into a chain of its own clock (first built in run
+top-22).
 
 Figures at the top and every timing figure rest on typical-only SRAM views with a 10% derate, and the
 top's on the pipe's placed and tree views, so they are estimates. The IR figures of the table are the
