@@ -1156,30 +1156,35 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # The through bus's first stage met hold by about 10 ps after the tree of run
 # top-19 and missed it by 49 ps at SS on the routes, where its column's clock
-# arrives later than the tree estimated (design review R25). Hold is repaired
-# against a copy of the constraints in which the bus inputs' minimum delay is
-# 60 ps lower, and the real constraints are read again after it. Setup keeps
-# the real budget, since only the minimum delay changes.
-set thru_hold_margin 60
+# arrives later than the tree estimated (design review R25). With 60 ps more
+# for those inputs, run top-21 met it there, and the header streams' input
+# registers missed by 23 ps instead. Hold is repaired against a copy of the
+# constraints in which each section's minimum input delay is lowered by its
+# margin, and the real constraints are read again after it. Setup keeps the
+# real budget, since only the minimum delays change.
+set input_hold_margins {
+  "HEADER STREAMS" 45
+  "THROUGH BUS"    60
+}
 set stream [open $::env(SDC_FUNC)]
 set lines [split [read $stream] \n]
 close $stream
-set bus_section 0
-set lowered 0
+set section ""
+set lowered {}
 set copy {}
 foreach line $lines {
-  if {[string match {set inputs \[get_ports \{thru_in_valid thru_in_data*} $line]} {
-    set bus_section 1
+  if {[regexp {^# (.+)$} $line -> title] && [dict exists $input_hold_margins $title]} {
+    set section $title
   }
-  if {$bus_section && [regexp {^(set_input_delay \{\*\}\$outside -min) 0 (\$inputs)$} $line -> head tail]} {
-    set line "$head -$thru_hold_margin $tail"
-    set bus_section 0
-    incr lowered
+  if {$section ne "" && [regexp {^(set_input_delay \{\*\}\$outside -min) 0 (\$inputs)$} $line -> head tail]} {
+    set line "$head -[dict get $input_hold_margins $section] $tail"
+    lappend lowered $section
+    set section ""
   }
   lappend copy $line
 }
-if {$lowered != 1} {
-  error "found $lowered minimum input delays of the through bus in $::env(SDC_FUNC), expected one"
+if {[lsort $lowered] ne [lsort [dict keys $input_hold_margins]]} {
+  error "lowered the minimum input delays of {$lowered} in $::env(SDC_FUNC), expected {[dict keys $input_hold_margins]}"
 }
 set hold_sdc $::env(LEVEL_DIR)/cts_hold.sdc
 set stream [open $hold_sdc w]
