@@ -11,9 +11,8 @@ read_spef $::env(TOP_SPEF)
 foreach copy {u_pipe0 u_pipe1 u_pipe2 u_pipe3} {
   read_spef -path $copy $::env(PIPE_SPEF)
 }
-foreach sdc $::env(SDC_FILES) {
-  read_sdc $sdc
-}
+# The constraints as the top alone read them, with its own port reference.
+read_sdc $::env(REFERENCE_SDC)
 
 # A placed database has no clock tree, so its clocks stay ideal.
 set source [string trim [read [open [file rootname $::env(TOP_SPEF)].source]]]
@@ -65,22 +64,100 @@ set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 puts [format "flat result %s %s setup %.1f tns %.1f hold %.1f" $::env(MODE) $::env(CORNER) $setup $tns $hold]
 
-# REGISTER TO REGISTER
-# Port paths are timed against the SDC's port delays, which signoff replaces
-# with its own budgets, so paths between registers are given apart.
-proc worst_inner {delay} {
-  set ends [find_timing_paths -from [all_registers] -to [all_registers] -path_delay $delay \
-              -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
-  if {![llength $ends]} {
-    error "flat: no path between registers"
-  }
-  return [get_property [lindex $ends 0] slack]
+proc in_pipe {pin} {
+  string match {u_pipe[0-3]/*} [get_full_name $pin]
 }
-puts [format "flat inner %s %s setup %.1f hold %.1f" $::env(MODE) $::env(CORNER) [worst_inner max] [worst_inner min]]
-report_checks -from [all_registers] -to [all_registers] -path_delay max -fields {fanout}
-report_checks -from [all_registers] -to [all_registers] -path_delay min -fields {fanout}
+
+# CLOCKED REGISTERS
+# A mode's case analysis may stop a clock, so that a register sees neither
+# edge. A clock pin that sees one edge only comes from the cell views: the
+# kit's clock gates pass only the falling edge while their scan enable is held
+# high, and every rising-edge register behind them then goes untimed.
+foreach level {top pipe} {
+  set stopped($level) 0
+  set one_edge($level) 0
+}
+foreach pin [all_registers -clock_pins] {
+  set edges 0
+  foreach edge {rise fall} {
+    if {abs([get_property $pin arrival_max_$edge]) < 1e30} {
+      incr edges
+    }
+  }
+  set level [expr {[in_pipe $pin] ? "pipe" : "top"}]
+  if {$edges == 0} {
+    incr stopped($level)
+  } elseif {$edges == 1} {
+    incr one_edge($level)
+  }
+}
+puts "flat clocks stopped top $stopped(top) pipe $stopped(pipe) one_edge top $one_edge(top) pipe $one_edge(pipe)"
+
+# REFERENCE PINS
+# The port budgets count from these pins, so their clock arrival here, set
+# against the top's own, shows how far the flattened pipes move it.
+foreach {clock pin} $::env(REFERENCE_PINS) {
+  if {$pin eq "ideal"} {
+    continue
+  }
+  set found [get_pins -quiet $pin]
+  if {$found eq ""} {
+    error "flat: reference pin $pin of $clock is not in the flat netlist"
+  }
+  set latency [expr {([get_property $found arrival_min_rise] + [get_property $found arrival_max_rise]) / 2}]
+  puts [format "flat clock %s %s latency %.1f" $clock $pin $latency]
+}
+
+# PATH CLASSES
+# Port paths are given apart from paths between registers, and those by the
+# level of each end. Pipe register, SRAM and clock gate ends inside a copy
+# count as the pipe's.
+set starts(top) {}
+set starts(pipe) {}
+foreach pin [all_registers -clock_pins] {
+  lappend starts([expr {[in_pipe $pin] ? "pipe" : "top"}]) $pin
+}
+set ends(top) {}
+set ends(pipe) {}
+foreach pin [sta::endpoints] {
+  if {[$pin is_top_level_port]} {
+    continue
+  }
+  lappend ends([expr {[in_pipe $pin] ? "pipe" : "top"}]) $pin
+}
+
+set classes [list \
+  input [list -from [all_inputs -no_clocks]] \
+  output [list -to [all_outputs]] \
+  top [list -from $starts(top) -to $ends(top)] \
+  top_pipe [list -from $starts(top) -to $ends(pipe)] \
+  pipe_top [list -from $starts(pipe) -to $ends(top)] \
+  pipe [list -from $starts(pipe) -to $ends(pipe)]]
+
+foreach {check delay} {setup max hold min} {
+  set least ""
+  foreach {class selection} $classes {
+    set paths [find_timing_paths {*}$selection -path_delay $delay -sort_by_slack \
+                 -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} {
+      error "flat: no $check path in class $class"
+    }
+    set path [lindex $paths 0]
+    set slack [get_property $path slack]
+    puts [format "flat paths %s %s %s %s %.1f %s %s" $::env(MODE) $::env(CORNER) $class $check $slack \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    sta::report_path_ends [list $path]
+    if {$least eq "" || $slack < $least} {
+      set least $slack
+    }
+  }
+
+  # A path end that no class holds would go unreported.
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd $delay]]
+  if {$worst < $least - 0.05} {
+    error [format "flat: worst %s slack %.1f is outside every path class (%.1f)" $check $worst $least]
+  }
+}
 
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
-report_checks -path_delay max -fields {fanout}
-report_checks -path_delay min -fields {fanout}

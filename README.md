@@ -126,7 +126,9 @@ Yosys (with read_slang), Verilator, KLayout and the ASAP7 platform of OpenROAD-f
     make signoff         both levels to GDS, a recorded whole signoff run of each, the own checks
     make check-floorplan the floorplan and scan targets on both placed databases
     make gate            scan shift, clamp and reset simulations on the placed databases and the RTL
-    make flat-timing     flat timing of both levels (FLAT_STAGE=place until the levels are routed)
+    make flat-timing     flat timing of both levels against the top's own port reference, port and
+                         register paths apart (FLAT_STAGE=place until the levels are routed)
+    make test-flat-bad   damaged inputs of the flat timing, on the outputs of make flat-timing
     make power-area power-ir power-upf   utilization, channels, SLVT share, IR split and UPF
     make handoff         the hand-off views of both levels from the final databases, into build/handoff
     make pictures        layout pictures of the placed databases
