@@ -46,9 +46,12 @@ First review
      - serious
      - In ``DRAIN`` and ``FILL`` half the upstream keys need a second lookup, and one issue slot gives 353 Mpps
      - Up to two requests per cycle to different pipes. The reorder buffers take one response from each pipe per cycle.
-       A new lookup yields the key bus for one cycle to a waiting second lookup, eight move slots
-       answer their ``MOVE_OUT`` each on its own tag, and twelve headers are held. Not yet met
-     - Top bench ``modes``: 526.0 Mpps in ``DRAIN`` and 518.5 in ``FILL`` against 530
+       A new lookup yields the key bus for one cycle only to a second lookup on its own pipe, and a
+       second lookup to another pipe goes beside it. Eight move slots answer their ``MOVE_OUT`` each
+       on its own tag, a second lookup register stands behind the first, pools hold eight ports, and
+       thirteen headers are held. Met on the RTL, not yet placed
+     - Top bench ``modes``, held rate: 530.2 Mpps in ``DRAIN`` and ``FILL`` on the default seed, at
+       least 530.0 on seeds 1 to 30 (528.9 and 528.4 before)
    * - R7
      - serious
      - Full-width queues and 16-entry reorder buffers need about 14,200 flops in the top
@@ -249,8 +252,9 @@ they had changed, against the requirements and the plan alone, before their firs
      - In ``DRAIN`` with 10% new bindings the key bus must carry about 0.975 grants a cycle (lookups
        0.5, probes 0.25 of which about 90% hit and cost two moves), so any lost grant costs rate, and
        issue order alone cannot reach 530 Mpps
-     - Open (finding R6). More issue capacity is needed, for example a second path for move requests
-     - Top bench ``modes``: upstream rate in ``DRAIN`` and ``FILL``
+     - A second lookup to another pipe now goes in the same cycle as an upstream lookup (finding R6).
+       Moves keep the single path, since giving them the second one did not change the held rate
+     - Top bench ``modes``: held upstream rate in ``DRAIN`` and ``FILL``
    * - R32
      - minor
      - A lookup of key K during a move of K: its probe misses at the old home once ``MOVE_OUT`` is

@@ -24,7 +24,7 @@ channel. Each pin is one rectangle of the layer's wire width (24 nm on M4 and M5
 M7), 0.2 um deep from the die edge. The span is that of the pin centres along the edge (y on the
 west and east edges, x on the north and south edges) in the block's own coordinates.
 
-The table below is generated from the tree database of run top-17 by ``openroad -python
+The table below is generated from the tree database of run top-22 by ``openroad -python
 flow/integration_tables.py <top database> <pipe database>``, which also writes the chain table of
 the Test section. The pins are fixed at the floorplan stage, and later stages do not move them.
 
@@ -271,11 +271,11 @@ Chains   Logic   Clock   Rail     Flops in each chain
 8 to 15  u_pipe1 clk     VDD      248, 248, 249, 248, 248, 249, 248, 249
 16 to 23 u_pipe2 clk     VDD_PIPE 248, 248, 249, 248, 248, 249, 248, 249
 24 to 31 u_pipe3 clk     VDD_PIPE 248, 248, 249, 248, 248, 249, 248, 249
-32 to 39 top     clk     VDD      2,128, 2,128, 2,128, 2,128, 2,128, 2,128, 2,128, 2,129
-40       top     ref_clk VDD      52
+32 to 39 top     clk     VDD      2,186, 2,186, 2,186, 2,186, 2,186, 2,186, 2,186, 2,187
+40       top     ref_clk VDD      54
 ======== ======= ======= ======== ======================================================
 
-The top's chains set the shift length, so a full load takes 2,129 shift cycles (10.6 us at 5 ns).
+The top's chains set the shift length, so a full load takes 2,187 shift cycles (10.9 us at 5 ns).
 The six flops of the three reset synchronizers (``u_rst_sync``, ``u_ref_rst_sync`` and
 ``u_ref_rst_clk_sync``) keep their asynchronous reset behind an AO22 scan mux and are on chains of
 their own clock: four on chains 32 to 39 and two on chain 40.
@@ -283,8 +283,8 @@ their own clock: four on chains 32 to 39 and two on chain 40.
 Because ``test_mode`` opens the clamps, the chains of pipes 2 and 3 shift only with VDD_PIPE up.
 With the rail off, ``scan_out[16]`` to ``scan_out[31]`` carry the outputs of unpowered pipes and
 must be masked. The gate-level shift through all 41 chains (``make gate-scan``) passed on the final
-netlist of run top-11, which is an earlier netlist. It has not been run on the databases of run
-top-17.
+database of run top-21, whose six synchronizer flops were not yet on the chains, and on the
+floorplan and global databases of a trial run with them. It has not been run on run top-22.
 
 Views
 -----

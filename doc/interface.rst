@@ -473,7 +473,7 @@ Public ports
 Every public address has 1,024 ports, port base to port base + 1023. The top stores a binding's port
 in the pipe as its offset from the port base (0 to 1023, in bits 9:0 of ``pub_port``), so that the
 bases can be read at the output. The port allocator keeps a
-bitmap of ports in use and a pool of up to four free ports for each address, refilled from the
+bitmap of ports in use and a pool of up to eight free ports for each address, refilled from the
 bitmap. A port is marked in use while it is in the pool, held by a lookup or bound.
 
 * Every upstream lookup that may insert takes a port from the pool of its address when it is

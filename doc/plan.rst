@@ -46,10 +46,10 @@ Unit             Function
 ``us_parse``     Input register, checks, key and config tag, kept bytes of the upstream header
 ``ds_parse``     Input register, checks, public address match, kept bytes of the downstream header
 ``cfg_regs``     Register table, in-band writes and reads, refusal rules, counters
-``dist``         Hashes, issue of up to two requests per cycle, per-pipe request queues, moves
+``dist``         Hashes, issue of up to three requests per cycle, per-pipe request queues, moves
 ``port_alloc``   Bitmap of ports in use (fakeram7_128x64), summary register, per-address pools
 ``rev_map``      Public address and port to pipe, way and row (two fakeram7_256x256)
-``us_rob``       Reorder buffer of upstream results, twelve headers
+``us_rob``       Reorder buffer of upstream results, thirteen headers
 ``ds_rob``       Reorder buffer of downstream results, eight headers
 ``us_rebuild``   Upstream header rewrite and checksums
 ``ds_rebuild``   Downstream header restore, checksums and IPv6 fields
@@ -410,7 +410,6 @@ failing test, and is listed here with it.
   FLUSH the register still held the last op's row in the first clear cycle, so bitmap row 0 took it:
   the top bench's ``pool`` run, which now binds all 1,024 ports of address 0 after a FLUSH, handed
   out 960 and never ports 0 to 63. It hands out all 1,024 with the fix.
-
 * ``cfg_regs`` and ``acamar_nat``: the distributor, the move sequencer and the in-service set of
   the queues, age reports and downstream reorder buffer each take a copy of the mode, loaded with
   the control register and kept in synthesis. After the tree of run top-21 the mode register,
@@ -419,8 +418,34 @@ failing test, and is listed here with it.
   sequencer at x 450 um and back), the upstream hold's gates, the move slots and the queues' head
   registers. The copies always hold the mode's value, so nothing changes at the ports.
 
+* ``rev_map`` and ``req_queue``: the gates of the age-report head, and of the queue head and its
+  key, open on supersets of their loads taken from registers (``back_valid | age_push`` and
+  ``!head_valid | req_valid``), and each register keeps its value unless its exact load holds.
+  After the tree of run top-22 the engine's pop reached the age-report gates at -138.1 ps at SS and
+  the pipes' ``req_ready`` the queue head gates at -114.8 ps (placement estimate). These late
+  signals now reach data pins only. The same was tried on the punt output register, whose gate
+  ``punt_ready`` reached at -104.4 ps, and was not adopted: a stuck-open mutant of its superset
+  changes nothing at the ports, and took the top's mutants from 26 to 25 of 30, under the bar.
+
+* ``distributor`` and ``acamar_nat``: a second lookup goes to its pipe in the same cycle as an
+  upstream lookup to another pipe, so each request queue takes its command from a select of its
+  own. A lookup that arrives while the lookup register still waits is held in a second register
+  behind it. Every public address has a pool of eight ports, and the upstream hold and reorder
+  buffer take thirteen headers. The top bench's ``modes`` run held 528.9 Mpps upstream in
+  ``DRAIN`` and 528.4 in ``FILL`` on its default seed, and 525.5 to 529.7 and 528.4 to 530.2 on
+  seeds 1 to 10, against 530 (finding R6). In traces of its held windows no move was under way,
+  since the flows had moved before, and every probe missed and needed a second lookup. Over seeds
+  1 to 10 the input lost 161 cycles in ``DRAIN`` and 60 in ``FILL``. Of these, 112 were lost while
+  a lookup waited for an empty pool, with three or four lookups of its address in flight. Another
+  80 were lost while the hold was full, because a probe and its second lookup take 18 cycles
+  against the 24 that twelve headers cover. The last 29 were lost while a lookup that had left its
+  first cycle to a second lookup on its own pipe found that queue full behind a stalled pipe. The
+  same run now holds 530.2 Mpps in both modes on its default seed, and at least 530.0 on seeds 1 to
+  30. Alone, the change takes the synthesized top from 65,153 to 68,890 cells.
+
 The ``ds_rebuild``, ``ds_parse`` and ``punt_mux`` items and the bitmap clear were first placed in run
-top-21, and the mode copies in run top-22.
+top-21, the mode copies in run top-22, and the gate supersets above (with the punt register's) in
+run top-23. The issue and pool change for finding R6 is not yet placed.
 
 The outlines are derived from the placed area at the freeze, standard cells, taps and macros over
 the core, with the pipes counted by their footprint at the top. Core and die differ by the 0.54 um

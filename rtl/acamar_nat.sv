@@ -269,7 +269,7 @@ module acamar_nat
   // register tells it whether it took the offer.
   logic [3:0]   offer;
   logic [3:0]   offer_read;
-  command_t     bus_command;
+  command_t     bus_command [4];
   logic [183:0] bus_key [4];
   logic [1:0]   read_way;
   logic [7:0]   read_index;
@@ -296,7 +296,7 @@ module acamar_nat
       .test_enable    (test_enable),
       .offer          (offer[p]),
       .offer_read     (offer_read[p]),
-      .command        (bus_command),
+      .command        (bus_command[p]),
       .key            (bus_key[p]),
       .read_way       (read_way),
       .read_index     (read_index),
@@ -365,7 +365,11 @@ module acamar_nat
   logic        bitmap_clearing;
   logic        bitmap_idle;
 
-  port_alloc u_port_alloc (
+  // Eight ports a pool, because in DRAIN and FILL a lookup holds its port through the probe and
+  // the second lookup, and up to five lookups of one address are then in flight.
+  port_alloc #(
+    .POOL (8)
+  ) u_port_alloc (
     .clk         (clk),
     .rst_n       (rst_sync_n),
     .test_enable (test_enable),
@@ -466,6 +470,8 @@ module acamar_nat
   );
 
   // UPSTREAM REORDER BUFFER
+  // It takes thirteen headers, as does the hold. A header whose probe misses takes 18 cycles from
+  // input to output, and a burst of new bindings waits on the reverse map's engine.
   logic       alloc_ready;
   logic [3:0] alloc_index;
   logic       alloc_valid;
@@ -475,7 +481,7 @@ module acamar_nat
   logic       us_quiet;
 
   us_rob #(
-    .DEPTH (12)
+    .DEPTH (13)
   ) u_us_rob (
     .clk             (clk),
     .rst_n           (rst_sync_n),
@@ -813,7 +819,7 @@ module acamar_nat
   );
 
   us_rebuild #(
-    .DEPTH (12)
+    .DEPTH (13)
   ) u_us_rebuild (
     .clk             (clk),
     .rst_sync_n      (rst_sync_n),

@@ -73,8 +73,8 @@ module distributor
   input  logic [3:0]   req_ready,
   output logic [3:0]   offer,
   output logic [3:0]   offer_read,
-  output command_t     bus_command,
-  output logic [183:0] bus_key [4],   // one copy for each queue
+  output command_t     bus_command [4],   // one for each queue
+  output logic [183:0] bus_key [4],       // one copy for each queue
 
   // FLUSH AND START-UP
   input  logic         cfg_flush,
@@ -117,7 +117,7 @@ module distributor
 
   // LOOKUP REGISTER
   // The key is taken with its hash and its route, so that every issue decision starts from
-  // registers. A mode change never meets a lookup in this register, because the header path
+  // registers. A mode change never meets a lookup in these registers, because the header path
   // applies a configuration word only with no upstream header in flight.
   logic         lk_valid;
   logic [183:0] lk_key;
@@ -133,8 +133,18 @@ module distributor
   logic [1:0]   us_pipe;
   logic         us_probe;
   logic         us_displaced;
+  logic         lk_free;          // the lookup register loads at this edge
+  logic         next_valid;
+  logic [183:0] next_key;
+  logic [7:0]   next_row;
+  logic [2:0]   next_addr;
+  logic [1:0]   next_pipe;
+  logic         next_probe;
+  logic         next_displaced;
+  logic         next_clk;
 
-  assign us_lk_ready = !lk_valid || lk_taken;
+  assign lk_free     = !lk_valid || lk_taken;
+  assign us_lk_ready = !next_valid;
   assign hash        = fold_key(us_lk_key);
   assign home        = hash[1:0];
 
@@ -163,25 +173,47 @@ module distributor
 
   clock_gate u_lk_gate (
     .clk         (clk),
-    .enable      (us_lk_ready),
+    .enable      (lk_free),
     .test_enable (test_enable),
     .gated_clk   (lk_clk)
   );
 
   always_ff @(posedge lk_clk) begin
-    lk_key       <= us_lk_key;
-    lk_row       <= hash[9:2];
-    lk_addr      <= fold_tunnel(us_lk_key[183:56]);
-    us_pipe      <= route_pipe;
-    us_probe     <= route_probe;
-    us_displaced <= route_displaced;
+    lk_key       <= next_valid ? next_key : us_lk_key;
+    lk_row       <= next_valid ? next_row : hash[9:2];
+    lk_addr      <= next_valid ? next_addr : fold_tunnel(us_lk_key[183:56]);
+    us_pipe      <= next_valid ? next_pipe : route_pipe;
+    us_probe     <= next_valid ? next_probe : route_probe;
+    us_displaced <= next_valid ? next_displaced : route_displaced;
+  end
+
+  // NEXT LOOKUP
+  // A lookup that arrives while the register still holds the one before waits here, so that the
+  // register may hold a lookup for a third cycle without closing the header input. The register
+  // loads whenever it is empty, and its fields count only through next_valid.
+  clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (!next_valid),
+    .test_enable (test_enable),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next_key       <= us_lk_key;
+    next_row       <= hash[9:2];
+    next_addr      <= fold_tunnel(us_lk_key[183:56]);
+    next_pipe      <= route_pipe;
+    next_probe     <= route_probe;
+    next_displaced <= route_displaced;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lk_valid <= 1'b0;
+      lk_valid   <= 1'b0;
+      next_valid <= 1'b0;
     end else begin
-      lk_valid <= (lk_valid && !lk_taken) || (us_lk_valid && us_lk_ready);
+      lk_valid   <= !lk_free || next_valid || us_lk_valid;
+      next_valid <= !lk_free && (next_valid || us_lk_valid);
     end
   end
 
@@ -198,24 +230,26 @@ module distributor
   // the bus, so the claim cannot hold it for ever.
   //
   // The header path offers a lookup at most every second cycle, so a lookup may wait one cycle
-  // without slowing the input. In its first cycle it leaves the bus to a waiting second lookup,
-  // and in its second it takes the bus first.
-  logic lk_aged;      // the lookup waits for its second cycle
+  // without slowing the input, and a second cycle while the next lookup waits behind it. A second
+  // lookup on another pipe goes beside it. In its first cycle it leaves the bus to a second lookup
+  // that waits on its own pipe, and once it has waited it takes the bus first.
+  logic lk_aged;      // the lookup has waited a cycle
   logic retry_first;  // a second lookup takes the bus from a new lookup
   logic retry_want;   // a second lookup can take the bus
+  logic side_want;    // a second lookup can go beside the upstream lookup
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lk_aged <= 1'b0;
     end else begin
-      lk_aged <= lk_valid && !lk_taken;
+      lk_aged <= !lk_free || next_valid;
     end
   end
 
   assign us_slot     = pool_head[10*lk_addr +: 10];
   assign us_take     = pool_ready[lk_addr];
   assign us_wait     = !us_take && pool_coming[lk_addr];
-  assign retry_first = !lk_aged && retry_want;
+  assign retry_first = !lk_aged && retry_want && !side_want;
   assign lk_claim    = lk_valid && enable && alloc_ready && us_credit && !retry_first;
 
   assign wait_valid = lk_valid && enable && us_wait;
@@ -471,14 +505,15 @@ module distributor
   end
 
   // ISSUE
-  // Up to two requests a cycle, to different pipes: a downstream READ, and one request that
-  // carries a key. The key bus goes to an upstream lookup in its second cycle first, then a
-  // second lookup, then a new upstream lookup, then a move, chosen from registers alone. An
-  // upstream lookup wins its pipe over a READ, because the downstream path has queues to absorb
-  // the wait and the upstream input does not, and a READ wins its pipe over the others. A
-  // request register takes an offer whenever its spare is free, which is a flop, so the source
-  // knows at once that it is done. A READ goes only to a queue that holds no other READ. A second
-  // lookup whose pipe the READ takes gives way to the next one, so that the bus cycle is not lost.
+  // Up to three requests a cycle, to different pipes: a downstream READ, one request on the key
+  // bus, and a second lookup beside an upstream lookup on the bus. The key bus goes to an upstream
+  // lookup that has waited first, then a second lookup, then a new upstream lookup, then a move,
+  // chosen from registers alone. An upstream lookup wins its pipe over a READ, because the
+  // downstream path has queues to absorb the wait and the upstream input does not, and a READ wins
+  // its pipe over the others. A request register takes an offer whenever its spare is free, which
+  // is a flop, so the source knows at once that it is done. A READ goes only to a queue that holds
+  // no other READ. A second lookup whose pipe the READ takes gives way to the next one, so that the
+  // bus cycle is not lost.
   logic       read_go;
   logic       read_ahead;   // a READ waits, and its queue holds no other READ
   logic       bus_open;
@@ -486,6 +521,7 @@ module distributor
   logic       bus_lk;
   logic       bus_retry;
   logic       bus_move;
+  logic       bus_side;     // a second lookup goes beside the upstream lookup
 
   assign read_ahead = read_valid && queue_open[read_pipe];
 
@@ -495,6 +531,9 @@ module distributor
   logic [ENTRIES-1:0] select_if [5];
   logic [4:0]         want_if;
   logic [1:0]         pipe_if [5];
+  logic [ENTRIES-1:0] side_if [5];   // beside the upstream lookup, also off its pipe
+  logic [4:0]         side_want_if;
+  logic [1:0]         side_pipe_if [5];
   logic [2:0]         excluded;
   logic [1:0]         retry_pipe;
 
@@ -517,14 +556,35 @@ module distributor
     end
   end
 
+  // A second lookup off the upstream lookup's pipe is taken first whenever one waits, whether
+  // it goes beside the lookup or alone, so that the choice does not wait for the lookup's claim.
+  always_comb begin
+    for (int x = 0; x < 5; x++) begin
+      logic earlier;
+      earlier         = 1'b0;
+      side_pipe_if[x] = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        side_if[x][e] = retry_ready[e] && !(x < 4 && entry_pipe[e] == 2'(x)) && entry_pipe[e] != us_pipe
+                        && !earlier;
+        if (side_if[x][e]) begin
+          side_pipe_if[x] = entry_pipe[e];
+        end
+        earlier = earlier || side_if[x][e];
+      end
+      side_want_if[x] = earlier;
+    end
+  end
+
   assign excluded     = read_ahead ? {1'b0, read_pipe} : 3'd4;
-  assign retry_select = select_if[excluded];
   assign retry_want   = want_if[excluded];
-  assign retry_pipe   = pipe_if[excluded];
+  assign side_want    = side_want_if[excluded];
+  assign retry_select = side_want ? side_if[excluded] : select_if[excluded];
+  assign retry_pipe   = side_want ? side_pipe_if[excluded] : pipe_if[excluded];
 
   assign bus_lk    = lk_claim;
   assign bus_retry = !lk_claim && retry_want;
   assign bus_move  = !lk_claim && !retry_want && move_valid;
+  assign bus_side  = lk_claim && side_want;
 
   always_comb begin
     bus_pipe = move_pipe;
@@ -545,7 +605,7 @@ module distributor
       retry_taken = retry_taken || (retry_select[e] && queue_vacant[entry_pipe[e]]
                                     && !(read_go && read_pipe == entry_pipe[e]));
     end
-    retry_taken = retry_taken && bus_retry;
+    retry_taken = retry_taken && (bus_retry || bus_side);
   end
 
   assign lk_taken   = bus_lk && !us_wait && queue_vacant[us_pipe];
@@ -555,23 +615,28 @@ module distributor
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       offer[p]      = (bus_open && bus_pipe == 2'(p)) || (read_go && read_pipe == 2'(p))
-                      || (flush_send && in_service[p]);
+                      || (bus_side && retry_pipe == 2'(p)) || (flush_send && in_service[p]);
       offer_read[p] = read_go && read_pipe == 2'(p);
     end
   end
 
   // KEY BUS
-  // Each queue has its own key select, from its own copy of the entry states, so that the select
-  // of one queue is placed beside it and loads no register of the others. A queue takes a second
-  // lookup only from the first entry that waits on its pipe, since the READ rule excludes pipes,
-  // not entries, so its select needs no term of the READ. The copies are kept, since synthesis
-  // would otherwise merge them.
+  // Each queue has its own key and command select, from its own copy of the entry states, so that
+  // the select of one queue is placed beside it and loads no register of the others. A queue takes
+  // a second lookup only from the first entry that waits on its pipe, since the READ rule excludes
+  // pipes, not entries, so its select needs no term of the READ. The copies are kept, since
+  // synthesis would otherwise merge them. While the upstream lookup claims the bus, every other
+  // queue is offered the second lookup's command.
+  command_t retry_command;
+  command_t lead_command;   // the key bus word
+
   for (genvar q = 0; q < 4; q++) begin : g_key
     entry_state_t [ENTRIES-1:0] copy;
     logic [ENTRIES-1:0] waiting;    // second lookups on this pipe
     logic [ENTRIES-1:0] select;
     logic               here;       // a second lookup waits on this pipe
     logic               want;
+    logic               side;       // a second lookup can go beside the upstream lookup
     logic               credit;
     logic               claim;
     logic [183:0]       stored;
@@ -590,17 +655,20 @@ module distributor
       logic found;
       here  = 1'b0;
       want  = 1'b0;
+      side  = 1'b0;
       found = 1'b0;
       for (int e = 0; e < ENTRIES; e++) begin
         select[e] = waiting[e] && !here;
         here      = here || select[e];
         want      = want || (copy[e] == ENTRY_RETRY && !(read_ahead && read_pipe == entry_pipe[e]));
+        side      = side || (copy[e] == ENTRY_RETRY && !(read_ahead && read_pipe == entry_pipe[e])
+                             && entry_pipe[e] != us_pipe);
         found     = found || copy[e] == ENTRY_FREE;
       end
       credit = !us_probe || found;
     end
 
-    assign claim = lk_valid && enable && alloc_ready && credit && !(!lk_aged && want);
+    assign claim = lk_valid && enable && alloc_ready && credit && !(!lk_aged && want && !side);
 
     always_comb begin
       stored = '0;
@@ -611,11 +679,11 @@ module distributor
       end
     end
 
-    assign bus_key[q] = claim ? lk_key : stored;
+    assign bus_key[q]     = claim && us_pipe == 2'(q) ? lk_key : stored;
+    assign bus_command[q] = claim && us_pipe != 2'(q) ? retry_command : lead_command;
   end
 
   always_comb begin
-    command_t retry_command;
     retry_command           = '0;
     retry_command.op        = OP_LOOKUP;
     retry_command.refresh   = 1'b1;
@@ -630,23 +698,23 @@ module distributor
       end
     end
 
-    bus_command = move_command;
+    lead_command = move_command;
     if (flush_send) begin
-      bus_command     = '0;
-      bus_command.op  = OP_FLUSH;
-      bus_command.tag = TAG_FLUSH;
+      lead_command     = '0;
+      lead_command.op  = OP_FLUSH;
+      lead_command.tag = TAG_FLUSH;
     end else if (bus_lk) begin
-      bus_command           = '0;
-      bus_command.op        = OP_LOOKUP;
-      bus_command.insert    = us_take && !us_probe;
-      bus_command.refresh   = !us_probe;
-      bus_command.displaced = us_displaced;
-      bus_command.tag       = {1'b0, us_probe, alloc_index};
-      bus_command.index     = lk_row;
-      bus_command.pub_addr  = lk_addr;
-      bus_command.slot      = us_slot;
+      lead_command           = '0;
+      lead_command.op        = OP_LOOKUP;
+      lead_command.insert    = us_take && !us_probe;
+      lead_command.refresh   = !us_probe;
+      lead_command.displaced = us_displaced;
+      lead_command.tag       = {1'b0, us_probe, alloc_index};
+      lead_command.index     = lk_row;
+      lead_command.pub_addr  = lk_addr;
+      lead_command.slot      = us_slot;
     end else if (bus_retry) begin
-      bus_command = retry_command;
+      lead_command = retry_command;
     end
   end
 

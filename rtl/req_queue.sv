@@ -204,16 +204,23 @@ module req_queue
     .gated_clk   (spare_key_clk)
   );
 
+  // The head's gates open while the head is empty or offered, a superset of head_free, and the
+  // head keeps its value unless it empties. The pipe's req_ready reached head_free's gate enables
+  // at -114.8 ps at SS after the tree of run top-22, and now reaches their data pins only.
+  logic head_open;
+
+  assign head_open = !head_valid || req_valid;
+
   clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (head_free),
+    .enable      (head_open),
     .test_enable (test_enable),
     .gated_clk   (head_clk)
   );
 
   clock_gate u_head_key_gate (
     .clk         (clk),
-    .enable      (head_free),
+    .enable      (head_open),
     .test_enable (test_enable),
     .gated_clk   (head_key_clk)
   );
@@ -232,11 +239,15 @@ module req_queue
   logic [183:0] head_key_n;
 
   always_ff @(posedge head_clk) begin
-    head_word_n <= ~(spare_valid ? spare_word : incoming);
+    if (head_free) begin
+      head_word_n <= ~(spare_valid ? spare_word : incoming);
+    end
   end
 
   always_ff @(posedge head_key_clk) begin
-    head_key_n <= ~(spare_valid ? spare_key : key);
+    if (head_free) begin
+      head_key_n <= ~(spare_valid ? spare_key : key);
+    end
   end
 
   assign head_word = ~head_word_n;

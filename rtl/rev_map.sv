@@ -84,7 +84,10 @@ module rev_map
 
     assign report    = {age_report[p].pub_addr, age_report[p].slot, age_report[p].way, age_report[p].index};
     assign head_take = !age_valid[p] || age_pop[p];
-    assign head_load = head_take && (back_valid[p] || age_push[p]);
+    // The head's gate opens whenever a report is there to load, and the register keeps its value
+    // while the head is neither free nor popped. The engine's pop comes late (-138.1 ps at SS on
+    // this enable after the tree of run top-22), so it reaches only the data pins.
+    assign head_load = back_valid[p] || age_push[p];
     // The back register takes every report, since a push never meets a full pair that is not
     // popped (see the assertion below). So its enable does not wait for the engine's pop.
     assign back_load = age_push[p];
@@ -114,7 +117,9 @@ module rev_map
     );
 
     always_ff @(posedge head_clk) begin
-      head_value <= back_valid[p] ? back_value : report;
+      if (head_take) begin
+        head_value <= back_valid[p] ? back_value : report;
+      end
     end
 
     always_ff @(posedge back_clk) begin

@@ -1384,7 +1384,7 @@ module acamar_nat_tb;
   // two cycles. A word not taken stays offered, so a rate below the offer shows as a growing
   // backlog. Words are counted at the input, where latency does not enter the count. Over the same
   // window shifted by the mean latency, the upstream words that leave may fall short of those
-  // taken by at most the twelve headers that the hold keeps.
+  // taken by at most the thirteen headers that the hold keeps.
   task automatic measure_held(input string name, input int window);
     longint start, stop, us_backlog, ds_backlog, left;
     longint latency_sum;
@@ -1431,7 +1431,7 @@ module acamar_nat_tb;
     shift = us_latencies.size() != 0 ? int'((latency_sum + us_latencies.size() / 2) / us_latencies.size()) : 0;
     left = 0;
     foreach (us_leave_times[i]) if (us_leave_times[i] >= start + shift && us_leave_times[i] < stop + shift) left++;
-    if (left < us_words - 12)
+    if (left < us_words - 13)
       fail($sformatf("%s window: %0d upstream words taken, %0d left in the window shifted by %0d cycles", name,
                      us_words, left, shift));
     held = window_rate(us_words, stop - start);
@@ -2917,25 +2917,29 @@ module acamar_nat_tb;
   endtask
 
   // A second move of one flow starts while the first is held open, and its MOVE_IN is kept off
-  // the key bus for about 50 cycles by a stream of headers that each need a second lookup. The
+  // the key bus for about 70 cycles by a stream of headers that each need a second lookup. The
   // new entry of the first move is old by then (the epoch has wrapped since it was stamped), so
   // the sweep reports it, and the second MOVE_IN puts the binding back into the same way. The
   // waiting report must free nothing.
-  // The sweep position can't be seen at the ports, so the row is the one that the sweep of pipe 2
-  // reaches in that window, about 24 cycles from either end, on this run's timeline. If the
-  // timeline moves, the case fails rather than passes: a visit before the second move starts
-  // frees the port with the first move's end, and a visit after its MOVE_IN leaves CNT_AGE still.
+  // The sweep reaches the new entry at a time that the ports don't show, so a marker binding is
+  // placed in pipe 2 three rows ahead of it. An age limit between the two ages makes the marker
+  // alone old, and its report, seen in CNT_AGE, tells where the sweep is. The second header goes
+  // in at once, about 48 cycles before the sweep reaches the new entry. If the timing moves, the
+  // case fails rather than passes: a visit before the second move starts frees the port with the
+  // first move's end, and a visit after its MOVE_IN leaves CNT_AGE still.
   task automatic stale_report_second_move();
-    int epoch, stamp, row, flow;
+    int epoch, stamp, marked, moved, row, flow, marker, limit;
     int others [$];
-    logic [63:0] reports;
+    logic [63:0] reports, value;
+    longint start;
     power_up_reset();
     configure();
     clocks(30);
     ctrl(4'h2, 1'b0);
     hold_epoch(255, stamp);
-    row = 242;
+    row = fresh_row();
     flow = slot_flow(-1, 4 * row + 2);
+    marker = slot_flow(-1, 4 * ((row + 253) % 256) + 2);
     send(flow);
     wait_quiet();
     ctrl(4'h3, 1'b0);
@@ -2944,7 +2948,12 @@ module acamar_nat_tb;
       send(others[$]);
     end
     wait_quiet();
-    run_epoch(64, 255, epoch);
+
+    // the marker is stamped between the old entry and the new one
+    run_epoch(32, 255, marked);
+    send(marker);
+    wait_quiet();
+    run_epoch(32, 255, moved);
 
     step("stale report: first move held open by downstream headers that read the old pointer");
     ds_hold_out = 1'b1;
@@ -2952,9 +2961,19 @@ module acamar_nat_tb;
     clocks(80);
     send(flow);
     clocks(200);
-    cfg_read(REG_CNT_AGE, reports);
-    run_epoch(256 - ((epoch - stamp) & 255) + 2, 255, epoch);
+    run_epoch(256 - ((moved - stamp) & 255) + 2, 255, epoch);
     if (((epoch - stamp) & 255) > 20) fail($sformatf("bench: epoch %0d too far past the wrap", epoch));
+
+    step("stale report: the marker ages out ahead of the new entry");
+    limit = (((epoch - moved) & 255) + ((epoch - marked) & 255)) / 2;
+    cfg_read(REG_CNT_AGE, reports);
+    cfg(8'd1, REG_AGE, {32'd0, 8'(limit), 24'hFF_FFFF});
+    start = cycle;
+    value = reports;
+    while (value == reports && cycle - start < 4 * 256 * WAYS + 500) cfg_read(REG_CNT_AGE, value);
+    if (value != reports + 64'd1) fail($sformatf("stale report: marker reports %0d, want 1", value - reports));
+    kill_flow(marker);
+    reports = value;
 
     // the limit makes only the new entry old, and the second header goes right behind it
     step("stale report: second move waits behind second lookups while the sweep reports the new entry");
