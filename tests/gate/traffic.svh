@@ -291,7 +291,13 @@
       $display("key %0d: home %0d row %0d", first + n, hash[1:0], hash[9:2]);
       send_upstream(upstream_header(16'(first + n), tunnel, inner, port, proto));
     end
+    // The first burst after power-on waits for the pools to fill, so the
+    // downstream headers follow only once the burst has left or 400 cycles
+    // have passed.
     repeat (40) @(posedge clk);
+    for (int waited = 40; bound - start < 8 && waited < 400; waited++) begin
+      @(posedge clk);
+    end
     for (int n = start; n < bound; n++) begin
       send_downstream(downstream_header(16'(first + 100 + n - start), bound_port[n], bound_proto[n],
                                         n == start ? 16'd3000 : 16'd60));
