@@ -1158,13 +1158,15 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # top-19 and missed it by 49 ps at SS on the routes, where its column's clock
 # arrives later than the tree estimated (design review R25). With 60 ps more
 # for those inputs, run top-21 met it there, and the header streams' input
-# registers missed by 23 ps instead. Hold is repaired against a copy of the
+# registers missed by 23 ps instead, the first flops of the chains behind
+# scan_in by 18 ps. Hold is repaired against a copy of the
 # constraints in which each section's minimum input delay is lowered by its
 # margin, and the real constraints are read again after it. Setup keeps the
 # real budget, since only the minimum delays change.
 set input_hold_margins {
   "HEADER STREAMS" 45
   "THROUGH BUS"    60
+  "SCAN"           30
 }
 set stream [open $::env(SDC_FUNC)]
 set lines [split [read $stream] \n]
@@ -1176,7 +1178,7 @@ foreach line $lines {
   if {[regexp {^# (.+)$} $line -> title] && [dict exists $input_hold_margins $title]} {
     set section $title
   }
-  if {$section ne "" && [regexp {^(set_input_delay \{\*\}\$outside -min) 0 (\$inputs)$} $line -> head tail]} {
+  if {$section ne "" && [regexp {^(set_input_delay \{\*\}\$outside -min) 0 (\$inputs|\[get_ports \$inputs\])$} $line -> head tail]} {
     set line "$head -[dict get $input_hold_margins $section] $tail"
     lappend lowered $section
     set section ""
