@@ -329,6 +329,36 @@ row says otherwise. Overflow and DRC count are n/a before routing.
      - n/a
      - 525.1 x 469.3 um, 48.7%
      - 16eff4a, pipe of run pipe-10
+   * - top-21
+     - acamar_nat
+     - route, eco, final (after the tree -145.2 ps, TNS -33,366 ps, hold +12.3 ps at SS and +8.2 ps at FF, 5,331 hold buffers; routed and extracted -130.5 ps, TNS -20,247 ps, hold -23.1 ps at SS and -22.9 ps at FF; after the ECO stage -130.4 ps, TNS -13,482 ps, hold -20.8 ps and -19.6 ps)
+     - -87.7 ps (-87.7 ps with long wires split)
+     - -10,907 ps
+     - +23.7 ps
+     - none at global route
+     - 2 (M3 spacing), 0 antenna
+     - 525.1 x 469.3 um, 48.7%
+     - c8ff433 with the flow of 5d981b4, pipe of run pipe-10, route on 12 threads
+   * - top-22
+     - acamar_nat
+     - place, tree (after the tree -138.1 ps, TNS -20,963 ps, hold +13.4 ps at SS and +8.6 ps at FF, 7,868 hold buffers)
+     - -48.3 ps
+     - -751 ps
+     - +25.4 ps
+     - n/a
+     - n/a
+     - 525.1 x 469.3 um, 48.7%
+     - 9226be3 with the hold margins of 270a13a, pipe of run pipe-10
+   * - top-23
+     - acamar_nat
+     - place, tree (after the tree -62.0 ps, TNS -21,567 ps, hold +22.9 ps at SS and +9.2 ps at FF, 7,639 hold buffers)
+     - -37.9 ps
+     - -579 ps
+     - +24.6 ps
+     - n/a
+     - n/a
+     - 525.1 x 469.3 um, 48.8%
+     - run top-22 with the gate supersets of 5d40e24 and the punt output register's superset (not committed), pipe of run pipe-10
 
 Synthesis of the same runs:
 
@@ -434,6 +464,9 @@ Records
   enables taken from registers, the tree's slew bound, and the buffer chains of setup repair.
 - ``acamar_nat_route_6.rst``: run top-19 routed, the router's convergence on the spread spine, and
   the timing classes on the routes.
+- ``acamar_nat_route_7.rst``: run top-21 routed with input hold margins, the gated clamp enable and
+  the slew repair of the gate copies' test enables, and the mode register as the start of the
+  setup misses; runs top-22 and top-23 to the tree on the mode copies and the gate supersets.
 
 The RTL changed between the top runs, so their timing is not a comparison of the outline alone.
 
@@ -458,5 +491,5 @@ signoff's routing check listed for run top-11. ``bind_pipe_place_10.png``, ``aca
 (``runs/tile_map.py``) from the placements of runs top-14 to top-16. ``acamar_nat_cts_18.png`` was
 drawn by ``flow/write_def.tcl`` and ``flow/picture.py`` from the tree database of run top-18, and
 ``acamar_nat_density_19.png`` and ``acamar_nat_usage_19.png`` by ``make top-maps`` from the placement of
-run top-19. ``acamar_nat_route_19.png`` was drawn by ``flow/write_def.tcl`` and ``flow/picture.py``
-from the routed database of run top-19.
+run top-19. ``acamar_nat_route_19.png`` and ``acamar_nat_route_21.png`` were drawn by ``flow/write_def.tcl``
+and ``flow/picture.py`` from the routed databases of runs top-19 and top-21.
