@@ -22,6 +22,10 @@ MEMORY_CHANNEL := 20
 PIN_MARGIN := 4
 SCAN_CHAINS := clk:32-39 ref_clk:40
 floorplan: private FLOORPLAN_INPUTS += flow/scan_mux.py
+# Output stages fixed beside their pins (run top-26): off, see the floorplan script.
+FIXED_OUTPUT_STAGES := 0
+export FIXED_OUTPUT_STAGES
+floorplan: private FLOORPLAN_INPUTS += 'FIXED_OUTPUT_STAGES=$(FIXED_OUTPUT_STAGES)'
 SUPPLY_PIN_LAYER := M9
 EXTRA_LEFS := $(BUILD)/bind_pipe/bind_pipe.lef
 EXTRA_LIBS := $(BUILD)/bind_pipe/bind_pipe.lib

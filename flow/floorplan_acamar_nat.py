@@ -282,6 +282,151 @@ for stage, share in THRU_COLUMNS.items():
     print(f"through bus: {len(flops)} flops of {stage} fixed at x {column_x / 1000:.3f} um, "
           f"at most {worst / 1000:.3f} um from their pins' height")
 
+# OUTPUT STAGES
+# Each output stream's ready arrives at its pin late in the period (520 ps for
+# the punt stream, 380 ps for the header and fragment streams) and steers that
+# stream's output register, its skid and the clock gates of both. Placed by
+# timing, these registers stood up to 290 um from their pins: on run top-23
+# punt_ready reached the punt registers through 357 ps of buffers, and on the
+# tree of run top-24 ds_out_ready reached the downstream output gate through
+# 420 ps of them (-71.9 ps), and 53 punt and 30 downstream data outputs missed
+# their budgets. The stages' flops are fixed beside their pins instead: the
+# punt stage in the spine under the north channel's mouth, each flop as near
+# its pin's x as a site is free, and the header and fragment stages in a column
+# at the east edge, each flop in the row nearest its pin's y. An output register
+# flop takes the place of the pin that it drives; a skid flop, that of the
+# output flop that it feeds; a flop that reaches neither, that of its stream's
+# ready pin. This is the floorplan of run top-26, which missed by 101.4 ps
+# after the tree against -71.9 ps without it (run top-24), so it is off unless
+# FIXED_OUTPUT_STAGES is 1.
+OUTPUT_STAGES = [
+    # (unit, flop names, pin prefixes of the stream, ready pin, edge, expected flops)
+    ("u_punt_mux", r"punt_data|punt_last|punt_valid|port_upstream|skid_word|skid_valid", ("punt_",), "punt_ready", "north", 262),
+    ("u_ds_rebuild", r"out_word|out_hop_limit|out_aftr|skid_word|ds_out_valid|out_skid_valid", ("ds_out_",), "ds_out_ready", "east", None),
+    ("u_us_rebuild", r"out_word|skid_word|us_out_valid|out_skid_valid", ("us_out_",), "us_out_ready", "east", None),
+    ("u_frag_plan", r"frag_data|frag_valid|skid_word|skid_valid", ("frag_",), "frag_ready", "east", 130),
+]
+EAST_GAP = microns(3)  # between the east column and the core's edge
+TRACE_DEPTH = 3       # cells between a flop and the pin or flop that it reaches
+
+
+def output_terms(inst):
+    return [term for term in inst.getITerms() if term.isOutputSignal() and term.getNet()]
+
+
+def trace(flop, stage, prefixes):
+    # The pin of the stream, or else a flop of the stage, that the flop's output
+    # reaches first through at most TRACE_DEPTH cells. Scan inputs are not followed.
+    frontier = [flop]
+    seen = {flop.getName()}
+    for _ in range(TRACE_DEPTH + 1):
+        reached = []
+        for inst in frontier:
+            for term in output_terms(inst):
+                net = term.getNet()
+                for bterm in net.getBTerms():
+                    if bterm.getName().startswith(prefixes):
+                        return bterm, None
+                for sink in net.getITerms():
+                    other = sink.getInst()
+                    if sink.isOutputSignal() or other.getName() in seen or other.getMaster().isBlock():
+                        continue
+                    if sink.getMTerm().getName() in ("SI", "SE"):
+                        continue
+                    seen.add(other.getName())
+                    if other.getName() in stage and other is not flop:
+                        return None, other
+                    if not scan.is_scan_flop(other) and not other.getMaster().isSequential():
+                        reached.append(other)
+        frontier = reached
+    return None, None
+
+
+def pin_centre(bterm):
+    box = bterm.getBBox()
+    return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+
+
+# The punt stage stands in the spine's top rows under the channel mouth, below
+# the rows that the clamps of pipe 2 take, within MOUTH_REACH of the mouth. In
+# the channel itself (run top-25, an earlier form of this section) its
+# registers hung on a leaf 115 um from the nearest tap of the tree and were
+# clocked 100 ps after the registers' mean.
+MOUTH_REACH = microns(40)
+MOUTH_ROWS_SKIPPED = 8  # the clamps search 4 rows beside the pins
+mouth_first = (mouth_low - MOUTH_REACH - core.xMin()) // site_width
+mouth_last = (mouth_high + MOUTH_REACH - core.xMin()) // site_width
+mouth_levels = sorted((y for y in levels if y + row_height <= spine_high - halo), reverse=True)[MOUTH_ROWS_SKIPPED:]
+east_site = (core.xMax() - EAST_GAP - core.xMin()) // site_width
+
+
+def fix_under_mouth(flop, target_x):
+    width = flop.getMaster().getWidth() // site_width
+    target = min(max((target_x - core.xMin()) // site_width, mouth_first), mouth_last - width)
+    for y in mouth_levels:
+        orient, mask = masks[y]
+        first = next((target + step * sign for step in range(mouth_last - mouth_first) for sign in (1, -1)
+                      if mouth_first <= target + step * sign <= mouth_last - width
+                      and is_free(mask, target + step * sign, width)), None)
+        if first is not None:
+            taken(mask, first, width)
+            layout.place_macro(flop, core.xMin() + first * site_width, y, orient)
+            return
+    raise SystemExit(f"no free site under the north channel's mouth for {flop.getName()}")
+
+
+def fix_at_east(flop, target_y):
+    width = flop.getMaster().getWidth() // site_width
+    nearest = sorted((y for y in levels if spine_low <= y < spine_high), key=lambda y: abs(y + row_height // 2 - target_y))[:40]
+    for y in nearest:
+        orient, mask = masks[y]
+        first = next((east_site - width - step for step in range(200) if is_free(mask, east_site - width - step, width)), None)
+        if first is not None:
+            taken(mask, first, width)
+            layout.place_macro(flop, core.xMin() + first * site_width, y, orient)
+            return abs(y + row_height // 2 - target_y), core.xMax() - core.xMin() - first * site_width
+    raise SystemExit(f"no free site in the east column for {flop.getName()}")
+
+
+if env.get("FIXED_OUTPUT_STAGES") == "1":
+    for unit, names, prefixes, ready_name, edge, expected in OUTPUT_STAGES:
+        pattern = re.compile(rf"{re.escape(unit)}\.({names})(\[\d+\])*\$.*")
+        stage = {inst.getName(): inst for inst in block.getInsts() if pattern.fullmatch(inst.getName().replace("\\", ""))}
+        if not stage or (expected is not None and len(stage) != expected):
+            raise SystemExit(f"{unit}: expected {expected or 'some'} flops in its output stage, found {len(stage)}")
+        ready = block.findBTerm(ready_name)
+        if ready is None:
+            raise SystemExit(f"no port {ready_name}")
+        targets = {}
+        feeds = {}
+        for name, flop in stage.items():
+            bterm, other = trace(flop, stage, prefixes)
+            if bterm is not None:
+                targets[name] = pin_centre(bterm)
+            elif other is not None:
+                feeds[name] = other.getName()
+        for name in stage:
+            if name not in targets:
+                targets[name] = targets.get(feeds.get(name), pin_centre(ready))
+        # Output flops first, so that they take the sites nearest the pins.
+        order = sorted(stage, key=lambda name: (name in feeds, targets[name][0] if edge == "north" else targets[name][1], name))
+        worst = 0
+        columns = 0
+        for name in order:
+            if edge == "north":
+                fix_under_mouth(stage[name], targets[name][0])
+            else:
+                off, depth = fix_at_east(stage[name], targets[name][1])
+                worst = max(worst, off)
+                columns = max(columns, depth)
+        if edge == "north":
+            rows_used = {stage[name].getLocation()[1] for name in stage}
+            print(f"output stage {unit}: {len(stage)} flops ({len(feeds)} behind others) fixed under the north channel's mouth, "
+                  f"in {len(rows_used)} rows from {(spine_high - max(rows_used)) / 1000:.3f} to {(spine_high - min(rows_used)) / 1000:.3f} um below the spine's top")
+        else:
+            print(f"output stage {unit}: {len(stage)} flops ({len(feeds)} behind others) fixed at the east edge, "
+                  f"at most {worst / 1000:.3f} um from their targets' height and {columns / 1000:.3f} um from the edge")
+
 # CLAMPS
 # Each clamp AND2 of pipes 2 and 3 is fixed in the first rows outside the
 # pipe's keep-out, under the output pin it serves. A buffer that repair put on
