@@ -4,9 +4,9 @@ Integration
 ``acamar_nat`` is the DS-Lite binding engine of one 300 Gb/s slice, and the chip places eight
 identical copies of it. Each copy is a hard block of 525.1 x 469.3 um (runs top-16 and top-17) that
 holds four copies of the pipe partition ``bind_pipe`` and 35 SRAM macros, on two rails, VDD and the
-switchable VDD_PIPE. The top level is not signed off. Its last run to GDS (run top-11) was made on
-an earlier outline (525.1 x 505.2 um) and RTL, and the items that stand open at hand-off are listed
-at the end of this note.
+switchable VDD_PIPE. The top level is not signed off. Its release run, run top-24 (commit
+7dfdd35, release 1.0), went to GDS on the current outline and RTL, and the items that stand open at
+hand-off are listed at the end of this note.
 
 Outline and pins
 ----------------
@@ -24,7 +24,7 @@ channel. Each pin is one rectangle of the layer's wire width (24 nm on M4 and M5
 M7), 0.2 um deep from the die edge. The span is that of the pin centres along the edge (y on the
 west and east edges, x on the north and south edges) in the block's own coordinates.
 
-The table below is generated from the tree database of run top-22 by ``openroad -python
+The table below is generated from the final database of run top-24 by ``openroad -python
 flow/integration_tables.py <top database> <pipe database>``, which also writes the chain table of
 the Test section. The pins are fixed at the floorplan stage, and later stages do not move them.
 
@@ -100,11 +100,12 @@ age tick enters ``clk`` through a toggle synchronizer and the divider setting is
 ``ref_clk``.
 
 Because the budgets count from the block's own clock arrival, the chip must allow for the insertion
-delay of ``clk`` inside the block. The last recorded figures are those of the hand-built tree on
-the placement of run top-14 (tree study r2). There the registers' mean is 550.8 ps at SS and
-340.4 ps at FF, and every port register lies within 41.1 ps of it at SS and 26.0 ps at FF, inside
-the 47 ps of finding R8. Run top-17 is the first full run with that tree, and its figures are not
-recorded yet.
+delay of ``clk`` inside the block. On the tree of run top-24 (the release run) the registers' mean
+is 498.5 ps at SS and 304.4 ps at FF, and the 2,664 port registers lie from -26.0 to +23.5 ps
+around it at SS and from -16.6 to +13.1 ps at FF, inside the 47 ps of finding R8 (the flow's tree
+report). The pipes' clock pins are driven so that the pipe's own insertion (192.9 ps at SS,
+114.8 ps at FF) ends at that mean. Sign-off's port skew and clock figures for the routed block are
+given with the pending items below.
 
 Resets
 ------
@@ -167,11 +168,10 @@ R10), taken from 16 copies of the clamp register, which resets to on.
 The four-state clamp simulation drives the outputs of pipes 2 and 3 unknown with the clamps on and
 compares every output in every cycle with a run in which they are zero. ``make gate-clamp`` runs it
 on the RTL, and ``make gate-clamp-top`` on the top's netlist (``GATE_TOP_DB``) with pipes 0 and 1 as
-RTL. It passes on the RTL. On the tree database of run top-19 it matches the reference in every
-phase except one: while ``scan_en`` is high with ``test_mode`` low, the 16 copies of the clamp
-register are scan flops that shift their chain, so the clamps open and pipe 2 reaches
-``scan_out[23]`` at the first shift edge. Until that is fixed, ``scan_en`` must stay low while
-VDD_PIPE is off. ``make gate-power`` runs the power-down and power-up order below once on the RTL,
+RTL. It passes on the RTL and on the final database of run top-24. The 16 copies of the clamp
+register are scan flops whose scan enable is ``scan_en`` AND ``test_mode`` (finding R10), so
+``scan_en`` alone does not open the clamps; on the tree database of run top-19, before that gate,
+pipe 2 reached ``scan_out[23]`` at the first shift edge with ``test_mode`` low. ``make gate-power`` runs the power-down and power-up order below once on the RTL,
 with the lost rail as unknown outputs and unknown state, and checks that no output goes unknown and
 that every flow keeps its public port. STATUS bit 0 shows synchronized power good but not the 16
 cycles of settling, so the host waits 16 cycles after it reads 1, or repeats a release answered
@@ -230,8 +230,8 @@ IR drop
 
 The limit is 3% static drop on each rail at 1.25 times peak, which is 2.4% at peak, shared as 1.8%
 for the top and 0.6% for the pipe. The drops below are signoff's at peak. The top's were measured
-on run top-11, on the earlier outline and bump map, and the release run will give them on the
-final databases. The pipe's were measured on run pipe-10, with the feed points over ``u_pipe2``,
+on run top-11, on the earlier outline and bump map. The IR check of the release run (run top-24)
+had not reported when this note was written, and the project's own IR step was not run on it. The pipe's were measured on run pipe-10, with the feed points over ``u_pipe2``,
 so they hold for the pipes on either rail.
 
 ========== ============================= ============================ ============= ===========
@@ -261,7 +261,7 @@ stitched in placement order after the top's global placement (``SCAN_CHAINS`` in
 ``flow/acamar_nat.mk`` and ``flow/bind_pipe.mk``). No chain crosses between VDD and VDD_PIPE.
 
 The table is generated by ``flow/integration_tables.py``, which traces each chain through its
-buffers on the tree database of run top-17 and, inside the pipes, on the final database of run
+buffers on the final database of run top-24 and, inside the pipes, on the final database of run
 pipe-10.
 
 ======== ======= ======= ======== ======================================================
@@ -271,20 +271,20 @@ Chains   Logic   Clock   Rail     Flops in each chain
 8 to 15  u_pipe1 clk     VDD      248, 248, 249, 248, 248, 249, 248, 249
 16 to 23 u_pipe2 clk     VDD_PIPE 248, 248, 249, 248, 248, 249, 248, 249
 24 to 31 u_pipe3 clk     VDD_PIPE 248, 248, 249, 248, 248, 249, 248, 249
-32 to 39 top     clk     VDD      2,186, 2,186, 2,186, 2,186, 2,186, 2,186, 2,186, 2,187
+32 to 39 top     clk     VDD      2,278, 2,279, 2,278, 2,279, 2,278, 2,279, 2,278, 2,279
 40       top     ref_clk VDD      54
 ======== ======= ======= ======== ======================================================
 
-The top's chains set the shift length, so a full load takes 2,187 shift cycles (10.9 us at 5 ns).
+The top's chains set the shift length, so a full load takes 2,279 shift cycles (11.4 us at 5 ns).
 The six flops of the three reset synchronizers (``u_rst_sync``, ``u_ref_rst_sync`` and
 ``u_ref_rst_clk_sync``) keep their asynchronous reset behind an AO22 scan mux and are on chains of
 their own clock: four on chains 32 to 39 and two on chain 40.
 
 Because ``test_mode`` opens the clamps, the chains of pipes 2 and 3 shift only with VDD_PIPE up.
 With the rail off, ``scan_out[16]`` to ``scan_out[31]`` carry the outputs of unpowered pipes and
-must be masked. The gate-level shift through all 41 chains (``make gate-scan``) passed on the final
-database of run top-21, whose six synchronizer flops were not yet on the chains, and on the
-floorplan and global databases of a trial run with them. It has not been run on run top-22.
+must be masked. The gate-level shift through all 41 top chains and the 8 chains of the pipe
+(``make gate-scan``) passes on the final databases of runs top-24 and pipe-10, with the six
+synchronizer flops on their chains.
 
 Views
 -----
@@ -360,23 +360,24 @@ the quantity that the view holds is measured on the database for each transition
 margin against the clock pin for an input, and the delay from the launching edge for an output, at the
 SDC's load of 5 fF. Each is measured without the derates, as the views are written, and with them, as
 sign-off times the block. The table gives the largest difference, the view's value less the
-database's, in ps, without the derates and then with them. These figures come from a hand-off run
-on the final databases of runs top-11 and pipe-6 (the earlier outlines), not from a signed-off run.
+database's, in ps, without the derates and then with them. These figures come from ``make handoff``
+on the final databases of ``make signoff``'s build of release 1.0 (runs top-24 and pipe-10), whose
+top is not signed off.
 
 ========== ================ ================ ======================== =========================
 Corner     Setup            Hold             Clock to output, latest  Clock to output, earliest
 ========== ================ ================ ======================== =========================
-SS         0.0 / -45.4      0.0 / -30.9      +12.8 / -38.3            +35.4 / +65.4
-TT         0.0 / -38.9      0.0 / -24.2      +9.0 / -31.2             +24.7 / +47.6
-FF         0.0 / -33.9      0.0 / -20.7      +7.5 / -27.0             +18.5 / +37.5
+SS         0.0 / -44.2      0.0 / -33.0      +12.3 / -32.3            +43.7 / +70.0
+TT         0.0 / -32.3      0.0 / -25.2      +8.5 / -24.9             +29.0 / +48.6
+FF         0.0 / -26.5      0.0 / -19.8      +6.6 / -21.7             +20.6 / +36.4
 ========== ================ ================ ======================== =========================
 
 Without derates, the setup and hold values equal the database's to 0.1 ps, and the latest
-clock-to-output lies up to 12.8 ps above it. Against sign-off's derated timing, the views are up to
-45.4 ps optimistic on setup and 30.9 ps on hold at SS. The earliest clock-to-output at FF comes 37.5
-ps before the view's value, which a hold check at the chip must leave as margin. In that run no port
-arc rested on an SRAM view: every SRAM sits behind the port registers of both levels, and the only
-top ports whose cone reaches a pipe port are the 64 scan ports of the pipes' chains.
+clock-to-output lies up to 12.3 ps above it. Against sign-off's derated timing, the views are up to
+44.2 ps optimistic on setup and 33.0 ps on hold at SS. The earliest clock-to-output at FF comes 36.4
+ps before the view's value, which a hold check at the chip must leave as margin. No port arc rests
+on an SRAM view: every SRAM sits behind the port registers of both levels, and the only top ports
+whose cone reaches a pipe port are the 64 scan ports of the pipes' chains (``lib/estimates.txt``).
 
 Estimates
 ---------
@@ -388,18 +389,17 @@ Estimates
 * The top is timed on the pipe's Liberty views, which are written from the pipe's final database
   with its extracted parasitics (run pipe-10 at present) and contain the same SRAM estimate. Until
   the pipe is routed, the top runs on its placed abstract and its tree views. Run top-11 was placed
-  and routed on the abstract and timed on the routed views of run pipe-6. CI's early runs have only
-  the pipe's slow view, which then stands for all three corners.
+  and routed on the abstract and timed on the routed views of run pipe-6; run top-24 was built and
+  timed on the routed views of run pipe-10. CI's early runs have only the pipe's slow view, which
+  then stands for all three corners.
 * The macro powers of the IR analysis are the fixed figures of the power plan (2.0 mW per 256x128,
   3.5 mW per 256x256 and 0.8 mW per 128x64 at full rate), not measured.
-* The top's timing on the current RTL and outline comes from placed and tree databases (runs
-  top-16 and top-17). None of them has been routed.
 
 Open items at hand-off
 ----------------------
 
-These rows stand in ``signoff/pending``. The top's rows come from the databases of run top-11, the
-last top run to GDS, and none has been measured again since.
+These rows stand in ``signoff/pending``. The top's rows come from the recorded signoff run of
+release 1.0 (run top-24) where its checks had reported, and from run top-11 where they had not.
 
 .. list-table::
    :header-rows: 1
@@ -408,44 +408,29 @@ last top run to GDS, and none has been measured again since.
    * - Item
      - Figure and cause
    * - ``acamar_nat:slack``
-     - Setup in func at SS -374.6 ps (800 of 35,206 endpoints), worst at the clock-gate enable of
-       a copy of ``u_ds_rebuild.u_out_gate``, whose gates were clocked about 310 ps ahead of the
-       registers that launch their enables. TT -103.2 ps, FF met. Output setup at SS -73.3 ps on
-       ``scan_out[23]`` in func. Hold -21.8 ps at SS, -15.8 ps at TT and -23.7 ps at FF, all on the
-       port registers ``u_us_parse.word`` behind ``us_in_data``.
-   * - ``acamar_nat:clocks``
-     - Port skew 75.2 ps at SS against 47.2 ps (64 of 2,692 port registers over), 59.0 ps at TT
-       and 53.7 ps at FF (finding R8). Clock slew at TT 162.4 ps against 60 ps on 11 of 16,467
-       clock pins, not traced.
+     - Setup in func and half at SS -59.7 ps (71 of 39,294 endpoints, -0.86 ns in all): the
+       clock-gate enables of the downstream output register behind ``ds_out_ready`` (-59.7 ps), the
+       queues' head keys and the distributor's key copies behind the mode copies (-33.6 and
+       -31.6 ps), the distributor's lookup gate (-22.9 ps) and the punt output gate behind
+       ``punt_ready`` (-13.8 ps). Output setup -3.9 ps on two punt outputs. TT, FF and shift meet
+       setup, and hold is met in every mode and corner.
    * - ``acamar_nat:electrical``
-     - 564 pins over the 320 ps slew limit at SS (worst 2.055 ns), 535 at TT and 565 at FF, not
-       traced.
+     - One pin over the 320 ps slew limit in every mode and corner: the input of the root buffer of
+       ``ref_clk`` (428.6 ps at SS), at the end of about 340 um of unbuffered wire from its pin.
    * - ``acamar_nat:routing``
-     - 8,894 violations in signoff's routing check, among them 4,044 shorts, 86% on M2 and M3 and
-       90% around and west of the spine SRAMs. No signal net open. The router stopped after two
-       passes with 10,205 violations.
-   * - ``acamar_nat:drc``
-     - 16 of 19 rule items fail on 541 of 2,703 windows (M4.S.2 228, M5.S.2 20, M4.AUX.3 18,
-       M6.S.2 12, M4.S.1 10), all in the cell cluster west of the spine SRAMs where the router left
-       its violations.
-   * - ``acamar_nat:lvs``
-     - 329 shorts, VDD to VSS and between signal nets, where the router left its 10,205
-       violations. The GDS was streamed again with the via renaming of the final stage, and the
-       pipe cell matches its library.
-   * - ``acamar_nat:macros``
-     - The top was placed and routed on the pipe's placed abstract and timed on its routed views.
-       The 12 differences are obstruction boxes whose top edge stands at 114.597 um in the abstract
-       and at 114.605 um in the routed LEF.
-   * - ``acamar_nat:rtl``
-     - 6,694 of 16,388 register next states and 26 of 1,632 SRAM inputs differ from the RTL while
-       equivalence of the final netlist with synthesis passes. 85 RTL registers and 61 netlist
-       registers have no partner, which points at the bit names of unpacked arrays of packed types
-       in the synthesis netlist. Not traced further.
+     - Sign-off's routing check of run top-24 had not reported when this note was written. The
+       router left 3 violations after 40 passes (M3 spacing to VSS at the through bus's first
+       column) and no antenna violation. The row still gives run top-11's 8,894 violations.
+   * - ``acamar_nat:clocks``
+     - Sign-off's clock check of run top-24 had not reported when this note was written. The flow's
+       tree report puts the port registers within -26.0 to +23.5 ps of the mean at SS and -16.6 to
+       +13.1 ps at FF, inside 47 ps. The row still gives run top-11's port skew of 75.2 ps and its
+       clock slew of 162.4 ps at TT.
    * - ``flat_timing``
-     - Flat timing of the final databases of runs pipe-8 and top-11 fails on port paths (func at SS
-       -649.6 ps setup and -525.9 ps hold, at FF -302.2 ps and -350.7 ps, shift at SS -490.7 ps
-       hold). Between registers, func at SS reads -111.1 ps setup and -7.9 ps hold, and FF
-       -3.8 ps hold, all in the top's own logic.
+     - Flat timing of the final databases of runs pipe-10 and top-24 agrees with sign-off on the
+       setup miss (-59.7 ps on inputs, -3.9 ps on outputs, -33.6 ps between top registers), meets
+       setup across the hierarchy and hold everywhere, and fails in shift, where the kit's clock-gate
+       views leave 15,622 top and 7,684 pipe register pins with one clock edge.
    * - ``early/acamar_nat:sdc:derate/func``, ``half``, ``shift``
      - The pipe's typical and fast views are not built in the early runs, so its slow view stands
        for all three corners, where it reads as typical-only.

@@ -302,7 +302,16 @@ was kept out of them. Fixing each queue's head and reply registers under its pip
 worst setup slack at placement from -19.4 ps to -207.6 ps, since the issue point's state then waits
 on replies from four pipe edges. Neither is used.
 
-The figures of each scheme are in the run record of run top-15. The per-tile cell density and the
+Fixing each output stream's output register, skid and valid flops beside the stream's pins was
+tried on the RTL of run top-24, since its ready inputs reach the output gates late. In the north
+channel (run top-25) the punt stage's flops were clocked 100 ps after the registers' mean, because
+the channel lies outside the spine that the H-tree covers, and the port registers spread to
++57.1 ps. With the punt stage under the channel mouth and the header and fragment stages in a
+column at the east edge (run top-26), the long wire moved from the ready inputs to the output
+registers' data inputs and the tree missed by 101.4 ps (TNS -65.7 ns, against -71.9 ps and -9.5 ns
+on run top-24). Neither is used.
+
+The figures of each scheme are in the run records of runs top-15 and top-24 to top-26. The per-tile cell density and the
 global route's use of each tile are drawn by ``make top-maps``.
 
 RTL freeze and outlines
@@ -445,7 +454,8 @@ failing test, and is listed here with it.
 
 The ``ds_rebuild``, ``ds_parse`` and ``punt_mux`` items and the bitmap clear were first placed in run
 top-21, the mode copies in run top-22, and the gate supersets above (with the punt register's) in
-run top-23. The issue and pool change for finding R6 is not yet placed.
+run top-23. The issue and pool change for finding R6 was first placed in run top-24, with every item
+above, and that run met setup within 36.9 ps after its ECO stage (hold met).
 
 The outlines are derived from the placed area at the freeze, standard cells, taps and macros over
 the core, with the pipes counted by their footprint at the top. Core and die differ by the 0.54 um

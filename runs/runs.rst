@@ -359,6 +359,36 @@ row says otherwise. Overflow and DRC count are n/a before routing.
      - n/a
      - 525.1 x 469.3 um, 48.8%
      - run top-22 with the gate supersets of 5d40e24 and the punt output register's superset (not committed), pipe of run pipe-10
+   * - top-24
+     - acamar_nat
+     - route, eco, final, whole signoff (after the tree -71.9 ps, TNS -9,505 ps, hold +24.6 ps at SS and +9.2 ps at FF, 8,041 hold buffers; routed and extracted -83.0 ps, TNS -5,904 ps, hold +17.4 ps at SS and -0.5 ps at FF; after the ECO stage -36.9 ps, TNS -789 ps, hold +23.2 ps and +7.9 ps)
+     - -16.3 ps
+     - -448 ps
+     - +18.8 ps
+     - none at global route
+     - 3 (M3 spacing), 0 antenna
+     - 525.1 x 469.3 um, 49.0%
+     - 7dfdd35 (release 1.0), pipe of run pipe-10, route on 12 threads
+   * - top-25
+     - acamar_nat
+     - place, tree (after the tree -160.3 ps, TNS -5,775 ps, hold +22.5 ps at SS and +8.5 ps at FF, 7,939 hold buffers; port registers to +57.1 ps from the mean)
+     - -18.3 ps
+     - -255 ps
+     - +24.5 ps
+     - n/a
+     - n/a
+     - 525.1 x 469.3 um, 49.0%
+     - 7dfdd35 with the punt output stage fixed in the north channel (an earlier form of the floorplan's output-stage section, not kept), pipe of run pipe-10
+   * - top-26
+     - acamar_nat
+     - place, tree (after the tree -101.4 ps, TNS -65,677 ps, hold +22.6 ps at SS and +8.7 ps at FF, 7,657 hold buffers)
+     - -74.5 ps
+     - -29,616 ps
+     - +19.8 ps
+     - n/a
+     - n/a
+     - 525.1 x 469.3 um, 49.0%
+     - 7dfdd35 with every output stage fixed beside its pins (the floorplan script's FIXED_OUTPUT_STAGES = 1, committed later and off by default), pipe of run pipe-10
 
 Synthesis of the same runs:
 
@@ -467,6 +497,9 @@ Records
 - ``acamar_nat_route_7.rst``: run top-21 routed with input hold margins, the gated clamp enable and
   the slew repair of the gate copies' test enables, and the mode register as the start of the
   setup misses; runs top-22 and top-23 to the tree on the mode copies and the gate supersets.
+- ``acamar_nat_route_8.rst``: run top-24, the release run, routed to -36.9 ps after the ECO stage
+  with hold met, and its whole signoff runs; runs top-25 and top-26 to the tree with output stages
+  fixed beside their pins (not adopted).
 
 The RTL changed between the top runs, so their timing is not a comparison of the outline alone.
 
@@ -492,4 +525,5 @@ signoff's routing check listed for run top-11. ``bind_pipe_place_10.png``, ``aca
 drawn by ``flow/write_def.tcl`` and ``flow/picture.py`` from the tree database of run top-18, and
 ``acamar_nat_density_19.png`` and ``acamar_nat_usage_19.png`` by ``make top-maps`` from the placement of
 run top-19. ``acamar_nat_route_19.png`` and ``acamar_nat_route_21.png`` were drawn by ``flow/write_def.tcl``
-and ``flow/picture.py`` from the routed databases of runs top-19 and top-21.
+and ``flow/picture.py`` from the routed databases of runs top-19 and top-21, and ``acamar_nat_route_24.png``
+by the same two scripts from that of run top-24.

@@ -6,25 +6,43 @@ downstream IPv4 headers at 530 Mpps each way, and plans tunnel fragments. It is 
 1.06 GHz (SS, 0.63 V, 100 C) as a top level `acamar_nat` that places four copies of the hardened
 partition `bind_pipe`, with 35 SRAM macros. Pipes 2 and 3 sit on the switchable rail VDD_PIPE.
 
-![Top level routed (run top-21)](runs/img/acamar_nat_route_21.png)
+![Top level routed (run top-24, release 1.0)](runs/img/acamar_nat_route_24.png)
+
+**Release 1.0 is commit 7dfdd35.** Its figures come from `make signoff`'s build of that commit in a
+fresh clone (runs pipe-10 and top-24): the pipe's stages were up to date by their stamps, the top
+was built from synthesis with `make top-final`, and the three steps of `make signoff` were run in
+that clone (`signoff-pipe` beside the top's flow, then `signoff-top` and `own-final`), with
+`make handoff` after them. The pipe's recorded figures are in `runs/signoff.csv`; the top's run
+writes its figures there when it ends, which it had not when this was committed. The run record is
+`runs/acamar_nat_route_8.rst`.
 
 The partition `bind_pipe` is signed off at its 54% outline (die 194.9 x 128.0 um): its whole
-`signoff` run on run pipe-10, built by `make` from an empty folder, ends SIGNOFF PASS (setup +10.7 ps
-at SS, hold +5.7 ps at FF, no slew or clock slew miss, static IR 0.25%, routing, DRC and LVS clean).
-The top level `acamar_nat` is not signed off. Its last run to GDS, run top-21 (the RTL of commit
-c8ff433 with the flow of commit 5d981b4), routed with no global-route overflow and 2 router
-violations after 40 passes, and misses setup by 130.4 ps at SS after the ECO stage (the mode
-register's paths into the distributor) and hold by 20.8 ps at SS on the upstream input registers.
-A whole signoff run of run top-21's final database was made in this session. The checks that
-reported pass: size, design, structure, equivalence, bench, coverage, placement, gate-level
-simulation, mutants, crossings, and the rtl comparison (whose pending row is gone). Its timing
-reports give setup -130.4 ps at SS in `func` and `half` (met at TT and FF, and in `shift`) and
-hold -17.6 ps at SS, -11.5 ps at TT and -14.4 ps at FF on input paths. The routing, DRC, LVS, IR,
-clock and electrical checks of that run had not reported when this was written, so their pending
-rows still give the figures of run top-11.
-Runs top-22 and top-23 carry the later RTL and flow to their trees (the mode copies, the scanned
-reset synchronizers, the header inputs' hold margin, and gate enables from registers), and the issue
-and pool change that meets finding R6 on the bench is not yet placed. The RTL changes since the
+recorded `signoff` run ends SIGNOFF PASS (setup +10.7 ps at SS, hold +5.7 ps at FF, routing, DRC,
+LVS and static IR clean, 27 checks passed).
+
+The top level `acamar_nat` is not signed off. Run top-24 routed with no global-route overflow,
+3 router violations after 40 passes and no antenna violation. After the ECO stage the flow reads
+setup -36.9 ps at SS (TNS -0.79 ns) with hold met at SS and FF. Its whole recorded signoff run
+(`make signoff-top`), as far as it had reported when this was committed: size, design, structure, equivalence, bench, coverage, the rtl
+comparison, gate-level simulation, placement, mutants, crossings, power, grid, parasitics and
+corners pass; DRC (on the 499 of 2,491 windows that the deck draws) and LVS find nothing, and macros
+pass, but the three checks report FAIL only because their pending rows of run top-11 were still
+listed (the rows are now removed); setup misses by 59.7 ps at SS in `func` and `half` (71 of 39,294
+endpoints, -0.86 ns in all, on clock-gate enables behind `ds_out_ready` and the distributor's
+second-lookup choice, and on the mode copies' paths to the queues and key copies) and by 3.9 ps on
+two punt outputs, while TT, FF and `shift` meet setup and every mode and corner meets hold (+23.2 ps
+at SS, +15.3 ps at TT, +7.9 ps at FF); one pin is over the slew limit, the input of `ref_clk`'s root
+buffer (428.6 ps at SS against 320). The routing, IR and clock checks of that run had
+not reported when this was committed (the run was still in its timing audit, on one thread), so
+their pending rows still give run top-11's figures and the table's IR row the earlier runs'.
+The own checks of `make own-final` on the same databases pass (scan shift through all 41 top and 8
+pipe chains, the clamp simulation on the RTL and on the top's netlist, the power sequence, the
+resets, utilization and SLVT share, the UPF) except flat timing, which agrees with sign-off on the
+setup miss (-59.7 ps on inputs, -3.9 ps on outputs, -33.6 ps between top registers), meets hold,
+and fails in `shift` on the kit's clock-gate views; its own IR step was stopped to keep memory for
+the signoff run and has not been run on run top-24.
+
+Each open item stands in `signoff/pending` with its figure and cause. The RTL changes since the
 freeze are listed in the plan (RTL freeze and outlines) with their reasons. The table gives the
 state of each target with the run or check that measured it (runs are recorded in `runs/`).
 
@@ -33,22 +51,22 @@ state of each target with the run or check that measured it (runs are recorded i
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | clk at SS, pipe | 0.943 ns | +13.3 ps after the tree, -13.7 ps routed, +10.7 ps after the ECO stage (signoff, extracted); hold +5.7 ps at FF (met) | run pipe-10 |
-| clk at SS, top | 0.943 ns | not met: run top-21, -130.5 ps routed and extracted, -130.4 ps after the ECO stage (TNS -13.5 ns) on the mode register's paths, hold -20.8 ps at SS and -19.6 ps at FF on input registers, 2 router violations, no antenna; signoff's timing of its final database: -130.4 ps at SS, met at TT and FF. Run top-23 (mode copies and gate enables from registers) reached its tree at -62.0 ps | runs top-21, top-23 |
-| Port skew at SS and FF (finding R8) | 47 ps | -24.5 to +23.0 ps at SS, -15.9 to +13.1 ps at FF around the mean on the top port paths after the tree of run top-21 (-19.4 to +19.4 and -13.2 to +10.5 ps on run top-23); not yet read on the routes | runs top-21, top-23 |
+| clk at SS, top | 0.943 ns | not met: run top-24, -83.0 ps routed and extracted, -36.9 ps after the ECO stage in the flow (TNS -0.79 ns); signoff: -59.7 ps at SS in `func` and `half` (71 endpoints, -0.86 ns) and -3.9 ps on two punt outputs, met at TT and FF and in `shift`; hold met in every mode at SS (+23.2 ps), TT (+15.3 ps) and FF (+7.9 ps) | run top-24, `make signoff-top` |
+| Port skew at SS and FF (finding R8) | 47 ps | -26.0 to +23.5 ps at SS, -16.6 to +13.1 ps at FF around the mean on the 2,664 top port registers after the tree of run top-24 (the flow's tree report); signoff's clock check on the routes: see the status above | run top-24 |
 | Upstream rate, all pipes | 530 Mpps | 530.5 | top bench, `test=workload` |
 | Downstream rate, all pipes | 530 Mpps | 530.2 | top bench, `test=workload` |
 | Rates in half capacity | 265 Mpps | 265.2 up, 265.2 down | top bench, `test=half` |
 | Upstream rate held in DRAIN and FILL (finding R6) | 530 Mpps | held (input acceptances in 4,000 cycles with the source offering 530): 530.2 and 530.2 on the default seed, at least 530.0 on seeds 1 to 30 in both modes, with a second lookup beside each upstream lookup, a second lookup register and pools of eight ports (528.9 and 528.4 before, 525.5 to 529.7 and 528.4 to 530.2 over seeds 1 to 10); not yet placed | top bench, `test=modes` |
 | Lookup latency | 8 cycles | 4 | pipe bench, `test=workload` |
-| Cells, pipe / top | 12,500 / 56,000 planned, ceiling twice that | 12,181 / 65,153 synthesized (run top-21), 65,496 with the mode copies (run top-22); the R6 change alone took a synthesis of the top from 65,153 to 68,890 | signoff run of pipe-10, synthesis of runs top-21 and top-22 |
-| Utilization, pipe / top | 54% / 48% | 54.5% / 49.3% final (within the check's 2 points) | runs pipe-10, top-21, `make power-area` |
-| Die area, pipe / top | 24,990 / 265,600 um2 | 24,947 / 246,406 | runs pipe-10, top-16 |
-| SLVT share, pipe / top | 32% | 16.8% / 10.2% final | runs pipe-10, top-21, `make power-area` |
+| Cells, pipe / top | 12,500 / 56,000 planned, ceiling twice that | 12,181 / 70,931 synthesized (the top with the R6 change and the superset gates' hold muxes); signoff's size check passes | runs pipe-10, top-24 |
+| Utilization, pipe / top | 54% / 48% | 54.5% / 49.7% final (within the check's 2 points) | runs pipe-10, top-24, `make power-area` |
+| Die area, pipe / top | 24,990 / 265,600 um2 | 24,947 / 246,406 (194.9 x 128.0 and 525.1 x 469.3 um) | runs pipe-10, top-24 |
+| SLVT share, pipe / top | 32% | 16.8% / 12.3% final | runs pipe-10, top-24, `make power-area` |
 | Coverage, lines and branches | 90% | pipe 100% / 100%, top 99.55% / 99.08% | `signoff run --only coverage` |
 | Mutants killed, top / pipe | signoff's bar | 27 of 30 (control 19 of 20) / 30 of 30 (control 90%); the top's survivors are listed below | `signoff run --only mutants` |
 | Static IR, both levels added, at 1.25 x peak | 3% | signoff at peak, top plus pipe: 1.86% on VSS (1.64 on run top-11 + 0.22 on run pipe-10), 1.61% on VDD (1.36 + 0.25), VDD_PIPE 1.40% at the top (the top's figures on the earlier outline); own estimate at 1.25 x peak 2.34% on VSS (placed, run top-6) | runs top-11, pipe-10, `make power-ir` |
-| Clamp and reset four-state simulations | no unknown output | RTL: pass, and the power-down and power-up order passes end to end; top netlist: passes on the final database of run top-21, where every flop of `u_pipe_power` shifts only with `test_mode` high (it failed on run top-19 while `scan_en` was high with `test_mode` low, design review R10), and its damaged copy with the clamps off fails | `make gate-clamp gate-power gate-reset`, `make gate-clamp-top` |
-| Scan shift through every chain | all chains | 8 pipe chains and 41 top chains pass on the final databases of runs pipe-10 and top-21 (the six synchronizer flops joined the chains from run top-22 on, and shift on the floorplan and global databases of a trial run) | `make gate-scan-pipe`, `make gate-scan` |
+| Clamp and reset four-state simulations | no unknown output | RTL: pass, and the power-down and power-up order passes end to end; top netlist: passes on the final database of run top-24, where every flop of `u_pipe_power` shifts only with `test_mode` high (design review R10), and its damaged copy with the clamps off fails | `make own-final` of release 1.0, `make gate-clamp-top` |
+| Scan shift through every chain | all chains | 8 pipe chains and 41 top chains (the six synchronizer flops on their chains) pass on the final databases of runs pipe-10 and top-24 | `make own-final` of release 1.0 (`gate-scan`) |
 
 The three surviving top mutants were traced by simulating each one against the unchanged RTL with
 every top output printed whenever it changes. None changes a port value that the interface
@@ -101,9 +119,9 @@ The six flops of the three reset synchronizers (`u_rst_sync`, `u_ref_rst_sync`,
 puts an AO22 scan mux ahead of each and links it into a chain of its own clock (first built in run
 top-22).
 
-Figures at the top and every timing figure rest on typical-only SRAM views with a 10% derate, and the
-top's on the pipe's placed and tree views, so they are estimates. The IR figures of the table are the
-project's own OpenROAD estimate on placed databases with the bump map as sources, not signoff's.
+Every timing figure that passes an SRAM rests on typical-only SRAM views with a 10% derate, and is
+an estimate. The top of run top-24 was built and timed on the pipe's routed views of run pipe-10.
+The IR row gives signoff's figures at peak and the project's own estimate, each with the run that made it.
 
 ## Layout
 
@@ -145,7 +163,8 @@ Yosys (with read_slang), Verilator, KLayout and the ASAP7 platform of OpenROAD-f
 at both levels, the pipe's flow through global placement with its constraint, macro, supply,
 floorplan and scan checks (and the check's bad inputs), `signoff run --early` on the pipe's placed
 database and the top's netlist, the pipe's scan shift, and the clamp and reset simulations with their
-damaged inputs. Open items stand in `signoff/pending`. `make signoff` has not yet been run whole
-from an empty folder: the top's last whole signoff run is that of run top-21 above, made on a
-build of the flow's stages outside `build/`, and not recorded. The detailed route runs to 40
-passes (ROUTE_PASSES), and on run top-21 it left 2 violations.
+damaged inputs. Open items stand in `signoff/pending`. `make signoff` of release 1.0 was run as its
+three steps in a fresh clone of commit 7dfdd35 whose `build/` was the project's build folder, where
+the pipe's stages were up to date by their stamps (see the status above). The detailed route runs
+to 40 passes (ROUTE_PASSES), and on run top-24 it left 3 violations (M3 spacing to VSS in the
+through bus's first column).
