@@ -406,6 +406,40 @@ lappend stage_notes [format "H-tree              %8d buffers to %d taps of at mo
 # The slow clock has a few dozen registers in one corner, so the tree builder
 # takes it alone.
 clock_tree_synthesis -clk_nets ref_clk -root_buf $::env(CTS_BUFFER) -buf_list $::env(CTS_BUFFER) -sink_clustering_enable
+
+# The tree builder puts the root buffer beside the registers, and on run top-24
+# the port drove about 340 um of wire to it, 428.6 ps of slew at SS on the root's
+# input. The port now drives a leg of buffers, one at least every tree_span,
+# that ends at the root.
+set ref_net [$block findNet ref_clk]
+set ref_loads [$ref_net getITerms]
+if {[llength $ref_loads] == 0} {
+  error "ref_clk drives nothing after its tree was built"
+}
+set ref_xy [driver_xy $ref_net]
+set root_xy [centre_of $ref_loads]
+set root_xy [list [expr {[lindex $root_xy 0] / double($units)}] [expr {[lindex $root_xy 1] / double($units)}]]
+# The tree builder marks its buffers dont_touch; the mark is lifted for the move
+# and set again.
+set ref_kept {}
+foreach iterm $ref_loads {
+  set inst [$iterm getInst]
+  if {[$inst isDoNotTouch]} {
+    lappend ref_kept $inst
+    $inst setDoNotTouch 0
+  }
+  $iterm disconnect
+}
+set tree_count 0
+set ref_leg [add_leg ref_clk_leg [list $ref_xy [list [lindex $ref_xy 0] [lindex $root_xy 1]] $root_xy] $ref_net]
+foreach iterm $ref_loads {
+  $iterm connect $ref_leg
+}
+foreach inst $ref_kept {
+  $inst setDoNotTouch 1
+}
+lappend stage_notes [format "ref_clk leg         %8d buffers (%s) from (%.1f, %.1f) to the root at (%.1f, %.1f) um" \
+  $tree_count $tree_buffer {*}$ref_xy {*}$root_xy]
 set_propagated_clock [all_clocks]
 
 set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)

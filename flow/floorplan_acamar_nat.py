@@ -296,13 +296,14 @@ for stage, share in THRU_COLUMNS.items():
 # at the east edge, each flop in the row nearest its pin's y. An output register
 # flop takes the place of the pin that it drives; a skid flop, that of the
 # output flop that it feeds; a flop that reaches neither, that of its stream's
-# ready pin. This is the floorplan of run top-26, which missed by 101.4 ps
+# ready pin. The downstream stage is now two entries read in turn, whose names
+# the pattern gives. This is the floorplan of run top-26, which missed by 101.4 ps
 # after the tree against -71.9 ps without it (run top-24), so it is off unless
 # FIXED_OUTPUT_STAGES is 1.
 OUTPUT_STAGES = [
     # (unit, flop names, pin prefixes of the stream, ready pin, edge, expected flops)
     ("u_punt_mux", r"punt_data|punt_last|punt_valid|port_upstream|skid_word|skid_valid", ("punt_",), "punt_ready", "north", 262),
-    ("u_ds_rebuild", r"out_word|out_hop_limit|out_aftr|skid_word|ds_out_valid|out_skid_valid", ("ds_out_",), "ds_out_ready", "east", None),
+    ("u_ds_rebuild", r"entry_word|entry_hop_limit|entry_aftr|entry_valid|read_pointer|ds_out_valid", ("ds_out_",), "ds_out_ready", "east", None),
     ("u_us_rebuild", r"out_word|skid_word|us_out_valid|out_skid_valid", ("us_out_",), "us_out_ready", "east", None),
     ("u_frag_plan", r"frag_data|frag_valid|skid_word|skid_valid", ("frag_",), "frag_ready", "east", 130),
 ]

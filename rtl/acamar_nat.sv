@@ -87,15 +87,23 @@ module acamar_nat
   logic [12:0]  cfg_frag_unit;
   logic [7:0]   cfg_hop_limit;
   logic [1:0]   cfg_mode_dist;
-  logic [1:0]   cfg_mode_move;
-  logic [1:0]   cfg_mode_pipes;
-  logic [3:0]   in_service;
+  logic         cfg_upper_move;
+  logic [1:0]   cfg_upper_queue;
+  logic         cfg_upper_age;
+  logic         cfg_upper_rob;
+  logic [3:0]   in_service_queue;
+  logic [3:0]   in_service_age;
+  logic [3:0]   in_service_rob;
   logic [3:0]   in_service_dist;
   logic [3:0]   in_service_move;
 
-  assign in_service      = cfg_mode_pipes == MODE_HALF ? 4'b0011 : 4'b1111;
-  assign in_service_dist = cfg_mode_dist == MODE_HALF ? 4'b0011 : 4'b1111;
-  assign in_service_move = cfg_mode_move == MODE_HALF ? 4'b0011 : 4'b1111;
+  // Pipes 0 and 1 are always in service; pipes 2 and 3 in every mode but HALF. Each group of
+  // users reads its own copy of that bit.
+  assign in_service_queue = {cfg_upper_queue, 2'b11};
+  assign in_service_age   = {{2{cfg_upper_age}}, 2'b11};
+  assign in_service_rob   = {{2{cfg_upper_rob}}, 2'b11};
+  assign in_service_dist  = cfg_mode_dist == MODE_HALF ? 4'b0011 : 4'b1111;
+  assign in_service_move  = {{2{cfg_upper_move}}, 2'b11};
 
   // POWER AND EPOCH
   logic        pwr_good_sync;
@@ -300,7 +308,7 @@ module acamar_nat
       .key            (bus_key[p]),
       .read_way       (read_way),
       .read_index     (read_index),
-      .pace           (in_service[p] && !flush_busy),
+      .pace           (in_service_queue[p] && !flush_busy),
       .throttle       (throttle[p]),
       .vacant         (queue_vacant[p]),
       .empty          (queue_empty[p]),
@@ -424,7 +432,7 @@ module acamar_nat
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      age_push[p] = pipe_reply_valid[p] && pipe_reply[p].kind == KIND_AGE_OUT && in_service[p] && !flush_busy;
+      age_push[p] = pipe_reply_valid[p] && pipe_reply[p].kind == KIND_AGE_OUT && in_service_age[p] && !flush_busy;
       move_insert[p] = pipe_reply_valid[p] && pipe_reply[p].kind == KIND_RESULT && pipe_reply[p].tag == TAG_MOVE_IN
                        && pipe_reply[p].inserted;
     end
@@ -532,7 +540,7 @@ module acamar_nat
     .rst_n           (rst_sync_n),
     .test_enable     (test_enable),
     .enable          (enable),
-    .in_service      (in_service),
+    .in_service      (in_service_rob),
     .ds_lk_valid     (ds_lk_valid),
     .ds_lk_ready     (ds_lk_ready),
     .ds_lk_addr      (ds_lk_addr),
@@ -942,8 +950,10 @@ module acamar_nat
     .reply_addr           (reply_addr),
     .reply_data           (reply_data),
     .cfg_mode_dist        (cfg_mode_dist),
-    .cfg_mode_move        (cfg_mode_move),
-    .cfg_mode_pipes       (cfg_mode_pipes),
+    .cfg_upper_move       (cfg_upper_move),
+    .cfg_upper_queue      (cfg_upper_queue),
+    .cfg_upper_age        (cfg_upper_age),
+    .cfg_upper_rob        (cfg_upper_rob),
     .cfg_pace_half        (cfg_pace_half),
     .cfg_clamp            (cfg_clamp),
     .cfg_flush            (cfg_flush),

@@ -21,8 +21,10 @@ module cfg_regs (
   output logic [63:0]  reply_data,
 
   output logic [1:0]   cfg_mode_dist,   // copy for the distributor
-  output logic [1:0]   cfg_mode_move,   // copy for the move sequencer
-  output logic [1:0]   cfg_mode_pipes,  // copy for the queues, age reports and reorder buffer
+  output logic         cfg_upper_move,  // pipes 2 and 3 in service: copy for the move sequencer
+  output logic [1:0]   cfg_upper_queue, // copies for the queues of pipes 2 and 3
+  output logic         cfg_upper_age,   // copy for the age reports
+  output logic         cfg_upper_rob,   // copy for the downstream reorder buffer
   output logic         cfg_pace_half,
   output logic         cfg_clamp,
   output logic         cfg_flush,
@@ -241,21 +243,34 @@ module cfg_regs (
   // The mode's users stand 150 to 290 um east of the control register, and the mode reached the
   // distributor's entry states through the move sequencer in about 300 ps of wire (run top-21).
   // Each group of users takes a copy loaded with the control register, so every copy always holds
-  // the same value. The copies are kept, since synthesis would otherwise merge them.
+  // the same value as the mode. All but the distributor use the mode only as whether pipes 2
+  // and 3 are in service (every mode but HALF), so their copies hold that bit alone, and each
+  // queue of those pipes has its own, which the placer can put beside it (run top-24 lost 100 to
+  // 150 ps of wire from one shared copy). The copies are kept, since synthesis would otherwise
+  // merge them.
   logic [1:0] mode_dist;
-  logic [1:0] mode_move;
-  logic [1:0] mode_pipes;
+  logic       upper_move;
+  logic [1:0] upper_queue;
+  logic       upper_age;
+  logic       upper_rob;
+  logic       new_upper;
+
+  assign new_upper = new_mode != MODE_HALF;
 
   (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      mode_dist  <= MODE_HALF;
-      mode_move  <= MODE_HALF;
-      mode_pipes <= MODE_HALF;
+      mode_dist   <= MODE_HALF;
+      upper_move  <= 1'b0;
+      upper_queue <= 2'b00;
+      upper_age   <= 1'b0;
+      upper_rob   <= 1'b0;
     end else if (write_ok && at_ctrl) begin
-      mode_dist  <= new_mode;
-      mode_move  <= new_mode;
-      mode_pipes <= new_mode;
+      mode_dist   <= new_mode;
+      upper_move  <= new_upper;
+      upper_queue <= {2{new_upper}};
+      upper_age   <= new_upper;
+      upper_rob   <= new_upper;
     end
   end
 
@@ -415,8 +430,10 @@ module cfg_regs (
   // first cycle in HALF.
   assign cfg_pace_half = (write_ok && at_ctrl) ? (new_mode == MODE_HALF) : (mode == MODE_HALF);
   assign cfg_mode_dist  = mode_dist;
-  assign cfg_mode_move  = mode_move;
-  assign cfg_mode_pipes = mode_pipes;
+  assign cfg_upper_move  = upper_move;
+  assign cfg_upper_queue = upper_queue;
+  assign cfg_upper_age   = upper_age;
+  assign cfg_upper_rob   = upper_rob;
   assign cfg_clamp     = clamp;
   assign cfg_aftr      = {aftr_high, aftr_low};
   assign cfg_mtu       = mtu;

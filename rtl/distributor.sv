@@ -171,20 +171,27 @@ module distributor
     endcase
   end
 
+  // The register's gate opens whenever a lookup waits to enter it, which is taken from flops
+  // and the header path's valid, and the register keeps its lookup by its own select while
+  // lk_free is low. lk_free comes late from the bus choice, so it reaches the registers' data
+  // inputs, not a clock gate's enable ahead of them. With the gate closed the register is
+  // empty in the next cycle, so a missed load holds nothing that counts.
   clock_gate u_lk_gate (
     .clk         (clk),
-    .enable      (lk_free),
+    .enable      (next_valid || us_lk_valid),
     .test_enable (test_enable),
     .gated_clk   (lk_clk)
   );
 
   always_ff @(posedge lk_clk) begin
-    lk_key       <= next_valid ? next_key : us_lk_key;
-    lk_row       <= next_valid ? next_row : hash[9:2];
-    lk_addr      <= next_valid ? next_addr : fold_tunnel(us_lk_key[183:56]);
-    us_pipe      <= next_valid ? next_pipe : route_pipe;
-    us_probe     <= next_valid ? next_probe : route_probe;
-    us_displaced <= next_valid ? next_displaced : route_displaced;
+    if (lk_free) begin
+      lk_key       <= next_valid ? next_key : us_lk_key;
+      lk_row       <= next_valid ? next_row : hash[9:2];
+      lk_addr      <= next_valid ? next_addr : fold_tunnel(us_lk_key[183:56]);
+      us_pipe      <= next_valid ? next_pipe : route_pipe;
+      us_probe     <= next_valid ? next_probe : route_probe;
+      us_displaced <= next_valid ? next_displaced : route_displaced;
+    end
   end
 
   // NEXT LOOKUP

@@ -285,13 +285,14 @@ module ds_rebuild
 
   assign fragments = head.need_frag ? head_quotient + {5'd0, head_inexact} : 6'd0;
 
-  // OUTPUT REGISTER AND SKID
-  // The decision sees only whether the skid is empty, which is a flop, so ds_out_ready steers
-  // nothing but these two registers. A word goes straight to the output register when that is
-  // free, and otherwise waits in the skid. Version and IHL, MF and the fragment offset are
-  // constants after the checks, the protocol is kept as its UDP bit, and the TOS and the total
-  // length are held once. The AFTR address and the hop limit are taken from the configuration
-  // as the word enters the output register.
+  // OUTPUT STAGE
+  // Two entries, written in turn and read in turn. The decision sees only whether an entry is
+  // free, which is taken from flops, and a word is written into the free entry without regard
+  // to ds_out_ready, so that ds_out_ready steers nothing but the read side's flops: the read
+  // pointer, the two valid flags, ds_out_valid and ds_sent. The port shows the entry under the
+  // read pointer. Version and IHL, MF and the fragment offset are constants after the checks,
+  // the protocol is kept as its UDP bit, and the TOS and the total length are held once. The
+  // AFTR address and the hop limit are taken from the configuration as the word is written.
   typedef struct packed {
     logic [15:0]  id;
     logic [7:0]   tos;
@@ -311,16 +312,18 @@ module ds_rebuild
     logic [5:0]   fragments;
   } out_word_t;
 
-  out_word_t  word;
-  out_word_t  skid_word;
-  out_word_t  out_word;
-  logic       out_skid_valid;
-  logic       port_free;
-  logic       skid_open;
-  logic       port_open;
-  logic       out_skid_clk;
-  logic       out_clk;
-  logic [7:0] out_hop_limit;
+  out_word_t    word;
+  out_word_t    entry_word [2];
+  logic [7:0]   entry_hop_limit [2];
+  logic [127:0] entry_aftr [2];
+  logic [1:0]   entry_valid;
+  logic [1:0]   entry_open;
+  logic [1:0]   entry_clk;
+  logic         write_pointer;
+  logic         read_pointer;
+  logic         port_take;
+  out_word_t    out_word;
+  logic [7:0]   out_hop_limit;
   logic [127:0] out_aftr;
 
   assign word.id           = head.id;
@@ -340,38 +343,32 @@ module ds_rebuild
   assign word.l4_delta     = ones_add(l4_terms[31:16], l4_terms[15:0]);
   assign word.fragments    = fragments;
 
-  assign out_free  = ~out_skid_valid;
-  assign port_free = ~ds_out_valid | ds_out_ready;
+  assign out_free  = ~(entry_valid[0] & entry_valid[1]);
+  assign port_take = ds_out_valid & ds_out_ready;
 
-  // Both gates open on a superset of their loads, taken from registers. The exact enables reach
-  // back through the fragment plan, and each gate is clocked well ahead of the registers that
-  // launch them. An extra load takes a word that no valid cycle shows.
-  assign skid_open = head_valid & ~out_skid_valid;
-  assign port_open = port_free & (out_skid_valid | head_valid);
+  // Each entry's gate opens on a superset of its writes, taken from flops: a word waits and the
+  // write pointer is on the entry, which is then free. An extra write takes a word that no valid
+  // cycle shows.
+  for (genvar k = 0; k < 2; k++) begin : g_entry
+    assign entry_open[k] = head_valid & (write_pointer == 1'(k)) & ~entry_valid[k];
 
-  clock_gate u_out_skid_gate (
-    .clk         (clk),
-    .enable      (skid_open),
-    .test_enable (scan_en),
-    .gated_clk   (out_skid_clk)
-  );
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_open[k]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[k])
+    );
 
-  always_ff @(posedge out_skid_clk) begin
-    skid_word <= word;
+    always_ff @(posedge entry_clk[k]) begin
+      entry_word[k]      <= word;
+      entry_hop_limit[k] <= cfg_hop_limit;
+      entry_aftr[k]      <= cfg_aftr;
+    end
   end
 
-  clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (port_open),
-    .test_enable (scan_en),
-    .gated_clk   (out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    out_word      <= out_skid_valid ? skid_word : word;
-    out_hop_limit <= cfg_hop_limit;
-    out_aftr      <= cfg_aftr;
-  end
+  assign out_word      = read_pointer ? entry_word[1] : entry_word[0];
+  assign out_hop_limit = read_pointer ? entry_hop_limit[1] : entry_hop_limit[0];
+  assign out_aftr      = read_pointer ? entry_aftr[1] : entry_aftr[0];
 
   assign ds_out_data = {out_word.tos, out_word.flow_label, out_word.total_length, out_hop_limit, out_aftr,
                         out_word.tunnel, 8'h45, out_word.tos, out_word.total_length, out_word.ident,
@@ -382,15 +379,28 @@ module ds_rebuild
 
   // The count of sent headers follows the handshake one cycle late, so that ds_out_ready
   // reaches only flops at the port.
+  logic [1:0] entry_valid_next;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      entry_valid_next[k] = (entry_valid[k] & ~(port_take & (read_pointer == 1'(k))))
+                            | (out_load & (write_pointer == 1'(k)));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      ds_out_valid   <= 1'b0;
-      out_skid_valid <= 1'b0;
-      ds_sent        <= 1'b0;
+      entry_valid   <= 2'b00;
+      write_pointer <= 1'b0;
+      read_pointer  <= 1'b0;
+      ds_out_valid  <= 1'b0;
+      ds_sent       <= 1'b0;
     end else begin
-      ds_out_valid   <= out_skid_valid | out_load | (ds_out_valid & ~ds_out_ready);
-      out_skid_valid <= ~port_free & (out_skid_valid | out_load);
-      ds_sent        <= ds_out_valid & ds_out_ready;
+      entry_valid   <= entry_valid_next;
+      write_pointer <= write_pointer ^ out_load;
+      read_pointer  <= read_pointer ^ port_take;
+      ds_out_valid  <= entry_valid_next[0] | entry_valid_next[1];
+      ds_sent       <= port_take;
     end
   end
 
