@@ -313,9 +313,10 @@ module ds_rebuild
   } out_word_t;
 
   out_word_t    word;
-  out_word_t    entry_word [2];
-  logic [7:0]   entry_hop_limit [2];
-  logic [127:0] entry_aftr [2];
+  // Packed, so that synthesis keeps them as registers, not a memory.
+  out_word_t [1:0]          entry_word;
+  logic [1:0][7:0]          entry_hop_limit;
+  logic [1:0][127:0]        entry_aftr;
   logic [1:0]   entry_valid;
   logic [1:0]   entry_open;
   logic [1:0]   entry_clk;
