@@ -14,6 +14,23 @@ foreach copy {u_pipe0 u_pipe1 u_pipe2 u_pipe3} {
 # The constraints as the top alone read them, with its own port reference.
 read_sdc $::env(REFERENCE_SDC)
 
+# SHIFT THROUGH THE CLOCK GATES
+# With its SE pin held at 1, the kit's clock gate view passes only the falling
+# edge, and every rising-edge register behind it goes untimed (15,622 top and
+# 7,684 pipe clock pins on run top-24). In shift every gate passes the clock,
+# so the gates' SE pins are held at 0 here instead: the clock then reaches the
+# registers through the same CLK to GCLK arc, and the gate's enable is checked
+# as in func, which asks more than shift needs. The count of clock pins that
+# see one edge below shows whether this served.
+if {$::env(MODE) eq "shift"} {
+  set gate_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"]
+  if {[llength $gate_enables] == 0} {
+    error "flat: no clock gate SE pin found in shift"
+  }
+  set_case_analysis 0 $gate_enables
+  puts "flat shift gates [llength $gate_enables]"
+}
+
 # A placed database has no clock tree, so its clocks stay ideal.
 set source [string trim [read [open [file rootname $::env(TOP_SPEF)].source]]]
 if {$source eq "extracted"} {

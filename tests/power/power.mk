@@ -34,6 +34,24 @@ power-ir-own:
 	@$(POWER_MAKE) POWER_LEVEL=acamar_nat IR_SOURCES=power/acamar_nat_bumps.toml IR_NETS="VDD VDD_PIPE VSS" \
 	  PIPE_MW=$$(awk '$$1 == "total_mw" {print $$2}' $(POWER_OUT)/bind_pipe.ir) power-ir-level
 
+# IR MAPS
+# The worst drop in each tile, from the voltage files of signoff's IR check
+# of a whole run of each level (SIGNOFF_OUT/LEVEL/ir), in percent of its
+# 0.7 V: the pipe in 5 um tiles against its 0.6% share of the limit, the top
+# in 10 um tiles against its 1.8%. At the top VDD_PIPE reaches only the two
+# pipes' pins; the pipe's own maps are those of its cells on either rail.
+IR_MAP_DIR := $(POWER_OUT)/ir_maps
+IR_MAPS := bind_pipe:VDD:power:5:0.6 bind_pipe:VSS:ground:5:0.6 acamar_nat:VDD:power:10:1.8 acamar_nat:VSS:ground:10:1.8
+
+.PHONY: ir-maps
+ir-maps:
+	@mkdir -p $(IR_MAP_DIR)
+	@set -e; for entry in $(IR_MAPS); do \
+	  set -- $$(echo $$entry | tr : ' '); \
+	  $(PYTHON) runs/ir_tiles.py $(SIGNOFF_OUT)/$$1/ir/$$2.voltage.csv 0.7 $$3 $$4 $(IR_MAP_DIR)/$$1_$$2.csv; \
+	  $(PYTHON) runs/tile_map.py $(IR_MAP_DIR)/$$1_$$2.csv $$5 $(IR_MAP_DIR)/$$1_$$2.png; \
+	done
+
 # UPF
 power-upf:
 	INPUT_DB=$(BUILD)/bind_pipe/$(POWER_STAGE).odb UPF=upf/bind_pipe.upf DOMAINS="PD_PIPE=." \
