@@ -146,16 +146,16 @@ module punt_mux (
   // OUTPUT REGISTER AND SKID
   // A beat goes straight to the output register when that is free, and otherwise waits in the
   // skid, so punt_ready steers only these registers. A start can only happen outside a message,
-  // so the word is chosen by busy. The skid's gate opens whenever the skid is empty. The output
-  // register is clocked every cycle and keeps its word by its own select while the port holds
-  // it, so that punt_ready reaches the registers' data inputs at the port, not a clock gate's
-  // enable ahead of them. A word taken without a load is never marked valid.
+  // so the word is chosen by busy. Both gates open on registers and the port's ready alone, on a
+  // superset of their loads: the skid whenever it is empty, the output register whenever its
+  // word has gone. A word taken without a load is never marked valid.
   logic         out_load;
   logic [129:0] word_next;      // {upstream, last, data}
   logic [129:0] skid_word;
   logic         port_free;
   logic         port_upstream;  // the beat in the output register is upstream
   logic         skid_clk;
+  logic         out_clk;
 
   assign out_load  = start | beat_load;
   assign word_next = busy ? {source == SOURCE_US, beat == 2'd3, word_beat}
@@ -173,10 +173,15 @@ module punt_mux (
     skid_word <= word_next;
   end
 
-  always_ff @(posedge clk) begin
-    if (port_free) begin
-      {port_upstream, punt_last, punt_data} <= skid_valid ? skid_word : word_next;
-    end
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (port_free),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    {port_upstream, punt_last, punt_data} <= skid_valid ? skid_word : word_next;
   end
 
   always_ff @(posedge clk) begin
