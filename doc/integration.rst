@@ -229,26 +229,37 @@ IR drop
 ~~~~~~~
 
 The limit is 3% static drop on each rail at 1.25 times peak, which is 2.4% at peak, shared as 1.8%
-for the top and 0.6% for the pipe. The drops below are signoff's at peak. The top's were measured
-on run top-11, on the earlier outline and bump map. The IR check of the release run (run top-24)
-had not reported when this note was written, and the project's own IR step was not run on it. The pipe's were measured on run pipe-10, with the feed points over ``u_pipe2``,
-so they hold for the pipes on either rail.
+for the top and 0.6% for the pipe. The figures below are signoff's IR check at peak, at 0.7 V, on
+the final databases of the release run (top-24, the check run alone on them) and of run pipe-10,
+with the bumps above as sources and each pipe as a load of 48.6 mW, its total in signoff's power
+check of run pipe-10. The SRAMs are loaded by signoff's power of their typical-only views, so the
+top's figures are estimates in that part. The pipe's feed points lie over ``u_pipe2``, so its
+figures hold for the pipes on either rail.
 
-========== ============================= ============================ ============= ===========
-Rail       Power                         Top level (run top-11)       Pipe level    Both levels
-                                                                      (run pipe-10)
-========== ============================= ============================ ============= ===========
-VDD        Not yet measured on the final 1.36%, 9.54 mV at            0.25%         1.61%
-           databases                     ``u_pipe0``
-VDD_PIPE   Not yet measured on the final 1.40%, 9.79 mV at            0.25%         1.65%
-           databases                     ``u_pipe3``
-VSS        Not yet measured on the final 1.64%, 11.5 mV at            0.22%         1.86%
-           databases                     ``u_pipe1``
-========== ============================= ============================ ============= ===========
+========== ========== =============================== ============= ============= ============
+Rail       Power at   Top level (run top-24)          Pipe level    Both levels   Limit at
+           peak                                       (run pipe-10)               peak
+========== ========== =============================== ============= ============= ============
+VDD        162.7 mW   1.48%, 10.3 mV at ``u_pipe1``   0.25%         1.73%         2.4%
+VDD_PIPE   97.1 mW    1.83%, 12.8 mV at ``u_pipe3``   0.25%         2.08%         2.4%
+VSS        259.8 mW   1.95%, 13.7 mV at ``u_pipe2``   0.22%         2.17%         2.4%
+========== ========== =============================== ============= ============= ============
 
-Signoff gives 48.6 mW for one pipe (run pipe-10), and its record does not say where the pipe's
-worst drop lies. The project's own estimate at 1.25 times peak was 2.34% on VSS (placed, run
-top-6).
+Both levels added hold the limit on every rail, but the top misses its own share of 1.8% on
+VDD_PIPE and VSS, so signoff's IR check of the top fails (listed in signoff/pending). Run top-11,
+on the earlier outline and bump map, read 1.40% and 1.64% there. The worst points are the centres
+of the east pipes, where the analysis draws each pipe's whole current, and only four VDD_PIPE bumps
+stand over each east pipe (the requirements allow VDD_PIPE bumps there alone). VDD's 162.7 mW are
+the two west pipes (97.1 mW), the SRAMs (16.9 mW) and the standard cells (48.7 mW).
+
+The maps show the worst drop in each tile from signoff's voltage files (``make ir-maps``), white at
+0 and dark blue up to the level's share, red at or over it. The pipes are points at the top, since
+the analysis gives each a single voltage.
+
+.. image:: ../runs/img/ir_acamar_nat_VSS_24.png
+.. image:: ../runs/img/ir_acamar_nat_VDD_24.png
+.. image:: ../runs/img/ir_bind_pipe_VDD_10.png
+.. image:: ../runs/img/ir_bind_pipe_VSS_10.png
 
 Test
 ----

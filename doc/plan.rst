@@ -452,10 +452,35 @@ failing test, and is listed here with it.
   same run now holds 530.2 Mpps in both modes on its default seed, and at least 530.0 on seeds 1 to
   30. Alone, the change takes the synthesized top from 65,153 to 68,890 cells.
 
+* ``ds_rebuild``, ``distributor``, ``cfg_regs`` and ``acamar_nat``: ``ds_out_ready`` and the lookup
+  register's load reach data pins, not clock-gate enables, and the mode copies are split by user.
+  Signoff's timing of run top-24 (func at SS) missed by 59.7 ps on the downstream output gate's
+  enable, 416 ps of buffers from ``ds_out_ready`` to gate copies that were clocked 120 ps ahead of
+  the registers' mean; by 22.9 ps on the lookup gate's enable ``lk_free``, 20 levels from the entry
+  states; and by 33.6 and 31.6 ps from the shared copies ``mode_pipes`` and ``mode_move``, each with
+  50 to 100 ps of wire ahead of its first gate. Now the downstream output stage is two entries,
+  written in turn into the free one from flops alone and read in turn at the port, so that
+  ``ds_out_ready`` reaches only the read pointer, the two valid flags, ``ds_out_valid`` and
+  ``ds_sent``. The port shows the entry under the read pointer, with the same cycle behaviour as
+  the output register and skid before. The AFTR address and hop limit are taken as a word is
+  written into its entry, not as it enters the output register. The lookup register keeps its
+  lookup by ``lk_free`` as a select, and its gate opens whenever a lookup waits to enter it
+  (``next_valid || us_lk_valid``). With the gate closed the register is empty in the next cycle.
+  The mode copies for the queues of pipes 2 and 3, the age reports, the reorder buffer and the move
+  sequencer each hold only whether pipes 2 and 3 are in service, one kept flop each. Top bench,
+  coverage and mutants pass, and the bench's rates are unchanged. On the tree of run top-27 the
+  downstream output stage read -37.4 ps (the gate -83.7 ps on run top-24's tree), the lookup gate
+  met (-76.7 ps) and the queues' head keys -30.9 ps (-45.9 ps). The same was tried on the punt
+  output register, clocked every cycle with ``punt_ready`` as its select, and was not kept: run
+  top-27's tree missed by 101.3 ps on 128 of its data inputs, since ``punt_ready`` reaches them
+  through about 200 ps of wire, against -39.2 ps on the punt outputs with the gate.
+
 The ``ds_rebuild``, ``ds_parse`` and ``punt_mux`` items and the bitmap clear were first placed in run
 top-21, the mode copies in run top-22, and the gate supersets above (with the punt register's) in
 run top-23. The issue and pool change for finding R6 was first placed in run top-24, with every item
-above, and that run met setup within 36.9 ps after its ECO stage (hold met).
+above, and that run met setup within 36.9 ps after its ECO stage (hold met). The two-entry
+downstream output stage, the lookup register's select and the split mode copies were first placed in
+run top-27, and run top-28 met setup within 14.5 ps after its ECO stage.
 
 The outlines are derived from the placed area at the freeze, standard cells, taps and macros over
 the core, with the pipes counted by their footprint at the top. Core and die differ by the 0.54 um

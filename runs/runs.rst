@@ -389,6 +389,26 @@ row says otherwise. Overflow and DRC count are n/a before routing.
      - n/a
      - 525.1 x 469.3 um, 49.0%
      - 7dfdd35 with every output stage fixed beside its pins (the floorplan script's FIXED_OUTPUT_STAGES = 1, committed later and off by default), pipe of run pipe-10
+   * - top-27
+     - acamar_nat
+     - place, tree (after the tree -93.4 ps, TNS -16,923 ps, hold +23.4 ps at SS and +9.4 ps at FF, 7,942 hold buffers; port registers -35.4 to +17.7 ps at SS from the mean); its route was stopped in the first pass to free memory for run top-28
+     - -132.1 ps
+     - -3,685 ps
+     - +18.0 ps
+     - n/a
+     - n/a
+     - 525.1 x 469.3 um, 49.1%
+     - f1112b9 (the two-entry downstream output stage, the lookup register's select, the split mode copies, the ref_clk leg, and the punt output register clocked every cycle), pipe of run pipe-10
+   * - top-28
+     - acamar_nat
+     - route, eco, final, signoff by check groups (after the tree -32.3 ps, TNS -1,156 ps, hold +22.5 ps at SS and +8.8 ps at FF, 8,031 hold buffers; routed and extracted -43.2 ps, TNS -1,115 ps, hold +15.4 ps at SS and -10.4 ps at FF; after the ECO stage -14.5 ps, TNS -198 ps, hold +18.9 ps and -5.1 ps, 55 slew pins)
+     - -63.4 ps
+     - -345 ps
+     - +21.1 ps
+     - none at global route
+     - 4 (M3 spacing), 0 antenna
+     - 525.1 x 469.3 um, 49.7%
+     - 4c3362e (run top-27's RTL with the punt output register on its gate), pipe of run pipe-10, route on 12 threads
 
 Synthesis of the same runs:
 
@@ -500,6 +520,9 @@ Records
 - ``acamar_nat_route_8.rst``: run top-24, the release run, routed to -36.9 ps after the ECO stage
   with hold met, and its whole signoff runs; runs top-25 and top-26 to the tree with output stages
   fixed beside their pins (not adopted).
+- ``acamar_nat_route_9.rst``: runs top-27 (to the tree) and top-28 (routed), with the late readies
+  and the lookup register's load on data pins and the mode copies split by user; the IR, routing
+  and clock checks of run top-24 run alone; flat timing in ``shift``.
 
 The RTL changed between the top runs, so their timing is not a comparison of the outline alone.
 
@@ -526,4 +549,6 @@ drawn by ``flow/write_def.tcl`` and ``flow/picture.py`` from the tree database o
 ``acamar_nat_density_19.png`` and ``acamar_nat_usage_19.png`` by ``make top-maps`` from the placement of
 run top-19. ``acamar_nat_route_19.png`` and ``acamar_nat_route_21.png`` were drawn by ``flow/write_def.tcl``
 and ``flow/picture.py`` from the routed databases of runs top-19 and top-21, and ``acamar_nat_route_24.png``
-by the same two scripts from that of run top-24.
+by the same two scripts from that of run top-24, and ``acamar_nat_route_28.png`` from that of run
+top-28. ``ir_*.png`` were drawn by ``make ir-maps`` (``runs/ir_tiles.py`` into ``runs/tile_map.py``)
+from the voltage files of signoff's IR checks of runs top-24 and pipe-10.

@@ -20,27 +20,36 @@ The partition `bind_pipe` is signed off at its 54% outline (die 194.9 x 128.0 um
 recorded `signoff` run ends SIGNOFF PASS (setup +10.7 ps at SS, hold +5.7 ps at FF, routing, DRC,
 LVS and static IR clean, 27 checks passed).
 
-The top level `acamar_nat` is not signed off. Run top-24 routed with no global-route overflow,
-3 router violations after 40 passes and no antenna violation. After the ECO stage the flow reads
-setup -36.9 ps at SS (TNS -0.79 ns) with hold met at SS and FF. Its whole recorded signoff run
-(`make signoff-top`), as far as it had reported when this was committed: size, design, structure, equivalence, bench, coverage, the rtl
-comparison, gate-level simulation, placement, mutants, crossings, power, grid, parasitics and
-corners pass; DRC (on the 499 of 2,491 windows that the deck draws) and LVS find nothing, and macros
-pass, but the three checks report FAIL only because their pending rows of run top-11 were still
-listed (the rows are now removed); setup misses by 59.7 ps at SS in `func` and `half` (71 of 39,294
-endpoints, -0.86 ns in all, on clock-gate enables behind `ds_out_ready` and the distributor's
-second-lookup choice, and on the mode copies' paths to the queues and key copies) and by 3.9 ps on
-two punt outputs, while TT, FF and `shift` meet setup and every mode and corner meets hold (+23.2 ps
-at SS, +15.3 ps at TT, +7.9 ps at FF); one pin is over the slew limit, the input of `ref_clk`'s root
-buffer (428.6 ps at SS against 320). The routing, IR and clock checks of that run had
-not reported when this was committed (the run was still in its timing audit, on one thread), so
-their pending rows still give run top-11's figures and the table's IR row the earlier runs'.
-The own checks of `make own-final` on the same databases pass (scan shift through all 41 top and 8
-pipe chains, the clamp simulation on the RTL and on the top's netlist, the power sequence, the
-resets, utilization and SLVT share, the UPF) except flat timing, which agrees with sign-off on the
-setup miss (-59.7 ps on inputs, -3.9 ps on outputs, -33.6 ps between top registers), meets hold,
-and fails in `shift` on the kit's clock-gate views; its own IR step was stopped to keep memory for
-the signoff run and has not been run on run top-24.
+The top level `acamar_nat` is not signed off. Release 1.0's run top-24 routed with 3 router
+violations, and after the ECO stage the flow read setup -36.9 ps at SS with hold met. Its whole
+recorded signoff run (`make signoff-top`) was stopped by the session's end in its timing audit, after
+size, design, structure, equivalence, bench, coverage, the rtl comparison, gate-level simulation,
+placement, mutants, crossings, power, grid, parasitics and corners had passed, DRC (on the 499 of
+2,491 windows that the deck draws) and LVS had found nothing, setup had missed by 59.7 ps at SS in
+`func` and `half` (71 endpoints) and the root of `ref_clk`'s tree had one pin over the slew limit.
+Its routing and IR checks were run alone afterwards: routing finds the router's 3 M3 spacing
+violations, and IR misses the top's 1.8% share on VSS (1.95%) and VDD_PIPE (1.83%), while both
+levels added stay within the 2.4% at peak that the requirements' 3% at 1.25 times peak allows. Its
+clock check was stopped twice for memory and has not reported.
+
+The latest closure run, top-28 (commit 4c3362e, record `runs/acamar_nat_route_9.rst`), takes
+`ds_out_ready` and the lookup register's load off clock-gate enables, splits the mode copies by
+user and buffers `ref_clk`'s port. It was not a `make signoff` run: its checks were run by group
+on its final database. After the ECO stage the flow reads setup -14.5 ps at SS (TNS -0.20 ns), and
+signoff's timing reads -18.5 ps at SS in `func` and `half` (28 endpoints, -0.18 ns: two punt outputs, the
+queues' head keys behind the pipes' `req_ready`, the punt output gate), met at TT and FF and in
+`shift`. Hold is met at SS and TT and misses by 5.1 ps at FF on two address inputs of the port
+allocator's bitmap SRAM. 56 pins are over the slew limit, all loads of one 71-load select net of
+the reverse map that the ECO stage could not size, and none is on `ref_clk`. Its clock check had not reported when this was committed. Its IR
+check gives the same figures as run top-24 on the east pipes (VSS 1.95%, VDD_PIPE 1.83%).
+Size, structure, equivalence, the rtl comparison, crossings, gate-level simulation, placement, grid,
+power and macros pass on it, and design, bench, coverage and mutants pass on its RTL. The router left
+4 M3 spacing violations at the same place as before; signoff's routing, DRC, LVS and constraint
+checks were not run on it. The own checks pass on its final databases (scan shift through every
+chain, the clamp simulations on the RTL and the top's netlist, the power sequence, the resets,
+utilization 49.7% and SLVT 11.8%, the UPF) except flat timing, which agrees with signoff (-18.5 ps
+on outputs at SS, -5.1 ps hold at FF on the bitmap SRAM's address) and now times `shift` through the
+clock gates.
 
 Each open item stands in `signoff/pending` with its figure and cause. The RTL changes since the
 freeze are listed in the plan (RTL freeze and outlines) with their reasons. The table gives the
@@ -51,22 +60,31 @@ state of each target with the run or check that measured it (runs are recorded i
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | clk at SS, pipe | 0.943 ns | +13.3 ps after the tree, -13.7 ps routed, +10.7 ps after the ECO stage (signoff, extracted); hold +5.7 ps at FF (met) | run pipe-10 |
-| clk at SS, top | 0.943 ns | not met: run top-24, -83.0 ps routed and extracted, -36.9 ps after the ECO stage in the flow (TNS -0.79 ns); signoff: -59.7 ps at SS in `func` and `half` (71 endpoints, -0.86 ns) and -3.9 ps on two punt outputs, met at TT and FF and in `shift`; hold met in every mode at SS (+23.2 ps), TT (+15.3 ps) and FF (+7.9 ps) | run top-24, `make signoff-top` |
-| Port skew at SS and FF (finding R8) | 47 ps | -26.0 to +23.5 ps at SS, -16.6 to +13.1 ps at FF around the mean on the 2,664 top port registers after the tree of run top-24 (the flow's tree report); signoff's clock check on the routes: see the status above | run top-24 |
+| clk at SS, top | 0.943 ns | not met: run top-28, -43.2 ps routed and extracted, -14.5 ps after the ECO stage in the flow (TNS -0.20 ns); signoff -18.5 ps at SS in `func` and `half` (28 endpoints, -0.18 ns), met at TT and FF and in `shift`; hold met at SS (+10.2 ps) and TT (+12.1 ps), -5.1 ps at FF on two SRAM address pins. Release 1.0 (run top-24): signoff -59.7 ps at SS (71 endpoints), hold met | runs top-24 (`make signoff-top`), top-28 (signoff by check group) |
+| Port skew at SS and FF (finding R8) | 47 ps | -27.0 to +21.2 ps at SS, -16.9 to +13.8 ps at FF around the mean on the 3,154 top port registers after the tree of run top-28 (run top-24: -26.0 to +23.5 and -16.6 to +13.1 ps), the flow's tree report; signoff's clock check: see the status above | runs top-24, top-28 |
 | Upstream rate, all pipes | 530 Mpps | 530.5 | top bench, `test=workload` |
 | Downstream rate, all pipes | 530 Mpps | 530.2 | top bench, `test=workload` |
 | Rates in half capacity | 265 Mpps | 265.2 up, 265.2 down | top bench, `test=half` |
 | Upstream rate held in DRAIN and FILL (finding R6) | 530 Mpps | held (input acceptances in 4,000 cycles with the source offering 530): 530.2 and 530.2 on the default seed, at least 530.0 on seeds 1 to 30 in both modes, with a second lookup beside each upstream lookup, a second lookup register and pools of eight ports (528.9 and 528.4 before, 525.5 to 529.7 and 528.4 to 530.2 over seeds 1 to 10); not yet placed | top bench, `test=modes` |
 | Lookup latency | 8 cycles | 4 | pipe bench, `test=workload` |
-| Cells, pipe / top | 12,500 / 56,000 planned, ceiling twice that | 12,181 / 70,931 synthesized (the top with the R6 change and the superset gates' hold muxes); signoff's size check passes | runs pipe-10, top-24 |
-| Utilization, pipe / top | 54% / 48% | 54.5% / 49.7% final (within the check's 2 points) | runs pipe-10, top-24, `make power-area` |
+| Cells, pipe / top | 12,500 / 56,000 planned, ceiling twice that | 12,181 / 71,199 synthesized (70,931 on run top-24; the top with the R6 change and the superset gates' hold muxes); signoff's size check passes | runs pipe-10, top-24, top-28 |
+| Utilization, pipe / top | 54% / 48% | 54.5% / 49.7% final (within the check's 2 points; 49.7% on runs top-24 and top-28) | runs pipe-10, top-24, top-28, `make power-area` |
 | Die area, pipe / top | 24,990 / 265,600 um2 | 24,947 / 246,406 (194.9 x 128.0 and 525.1 x 469.3 um) | runs pipe-10, top-24 |
-| SLVT share, pipe / top | 32% | 16.8% / 12.3% final | runs pipe-10, top-24, `make power-area` |
+| SLVT share, pipe / top | 32% | 16.8% / 11.8% final (12.3% on run top-24) | runs pipe-10, top-28, `make power-area` |
 | Coverage, lines and branches | 90% | pipe 100% / 100%, top 99.55% / 99.08% | `signoff run --only coverage` |
-| Mutants killed, top / pipe | signoff's bar | 27 of 30 (control 19 of 20) / 30 of 30 (control 90%); the top's survivors are listed below | `signoff run --only mutants` |
-| Static IR, both levels added, at 1.25 x peak | 3% | signoff at peak, top plus pipe: 1.86% on VSS (1.64 on run top-11 + 0.22 on run pipe-10), 1.61% on VDD (1.36 + 0.25), VDD_PIPE 1.40% at the top (the top's figures on the earlier outline); own estimate at 1.25 x peak 2.34% on VSS (placed, run top-6) | runs top-11, pipe-10, `make power-ir` |
+| Mutants killed, top / pipe | signoff's bar | 27 of 30 (control 19 of 20) on commit 4c3362e and on release 1.0 / 30 of 30 (control 90%); the top's survivors are listed below | `signoff run --only mutants` |
+| Static IR, both levels added, at 1.25 x peak | 3% (2.4% at peak; top 1.8%, pipe 0.6%) | signoff at peak, top plus pipe: 2.17% on VSS (1.95 on run top-24 + 0.22 on run pipe-10), 1.73% on VDD (1.48 + 0.25), 2.08% on VDD_PIPE (1.83 + 0.25), the same on run top-28 but VDD 1.62% at the top; the top misses its 1.8% share on VSS and VDD_PIPE (signoff's IR check fails, pending row `acamar_nat:ir`); own step: pipe 0.28% at peak on VDD (0.36% at 1.25 x peak; final, run pipe-10), the top's own step stopped for memory on run top-24 and not run on run top-28 | runs top-24, top-28, pipe-10, signoff `--only ir`, `make power-ir` |
 | Clamp and reset four-state simulations | no unknown output | RTL: pass, and the power-down and power-up order passes end to end; top netlist: passes on the final database of run top-24, where every flop of `u_pipe_power` shifts only with `test_mode` high (design review R10), and its damaged copy with the clamps off fails | `make own-final` of release 1.0, `make gate-clamp-top` |
 | Scan shift through every chain | all chains | 8 pipe chains and 41 top chains (the six synchronizer flops on their chains) pass on the final databases of runs pipe-10 and top-24 | `make own-final` of release 1.0 (`gate-scan`) |
+
+The draw follows the RTL. On commit e8ce755 (run top-27) it also held `move_seq.sv:378`
+(`in_answer[1]` stuck at 1 where slot 5 of the move sequencer takes its `MOVE_IN` answer's way and
+inserted bit), 26 of 30 in all. That mutant takes the answer's fields in every cycle of
+`SLOT_WAIT_IN` once the slot is answered on pipe 1, not only in the cycle of its own answer. The
+slot leaves `SLOT_WAIT_IN` in that cycle, in which both forms take the same fields, and the fields
+are read only in `SLOT_MAP`, so no test can catch it. This rests on reading the RTL: signoff did
+not try the survivors for equivalence (its prover cannot model the design's memories), and the
+mutant was not simulated.
 
 The three surviving top mutants were traced by simulating each one against the unchanged RTL with
 every top output printed whenever it changes. None changes a port value that the interface
