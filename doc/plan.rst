@@ -235,6 +235,13 @@ Grid
 The pipe has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The top has M7 straps
 and M8 and M9 on both rails. Bumps stand on a 50 um grid, with VDD_PIPE bumps only over pipes 2 and 3.
 
+The top's M7 pairs (VDD and VSS) are 10.8 um apart over the spine and 4.32 um over the pipes. M8 and
+M9 carry 1.8 um straps in pairs 6.0 um apart over the whole die, which is as close as the deck's 1 um
+spacing between long edges allows with 0.2 um to spare. Each pipe draws 48.6 mW through a footprint
+of 195 x 128 um, and nearly all of the top's drop is that current spreading from the bumps through
+M8 and M9. With the pipes and SRAMs as the only loads, the drop at the east pipes' centres was
+13.7 mV (1.95%) with the pairs 8 um apart, as on run top-28, and 9.9 mV (1.41%) with them 5.6 um apart.
+
 Static drop is linear in current, so 3% at 1.25 times peak is 2.4% at peak. The pipe gets 0.6% and
 the top 1.8% of the supply, measured at the peak workload: all pipes up, 10% new bindings, the through
 bus at 50% toggle, with 2.0 mW per 256x128 macro, 3.5 mW per 256x256 and 0.8 mW per 128x64.
@@ -285,6 +292,9 @@ spine from its data flow as follows:
   stage is a column of 513 flops, the first at a third of the core's width and the second at two
   thirds, with every bit in the row nearest its pin. Each bit then runs straight east in three hops
   of about 175 um, clear of the spine SRAMs, and the bus takes no tracks in the rest of the spine.
+  Each column is centred between two of the spine's M7 strap pairs. Under a pair, the via stacks
+  down to the rails took M3 beside the flops' pins, and the router left 3 to 4 spacing violations
+  in the first column on every run from top-21 to top-28.
 * The clamps of pipes 2 and 3 are fixed in the rows under the pins they serve (see Power).
 * Every other cell is placed by timing and wire length at a target density of 0.20, which is near
   the spine's real use with room for the repair buffers. On the netlist of run top-14 this puts the

@@ -27,6 +27,13 @@ FIXED_OUTPUT_STAGES := 0
 export FIXED_OUTPUT_STAGES
 floorplan: private FLOORPLAN_INPUTS += 'FIXED_OUTPUT_STAGES=$(FIXED_OUTPUT_STAGES)'
 SUPPLY_PIN_LAYER := M9
+# The spine's M7 strap pairs, which the floorplan keeps the through bus's
+# columns clear of.
+SPINE_STRAP_PITCH := 10.8
+SPINE_STRAP_OFFSET := 2.0
+export SPINE_STRAP_PITCH SPINE_STRAP_OFFSET
+floorplan: private FLOORPLAN_INPUTS += 'SPINE_STRAP_PITCH=$(SPINE_STRAP_PITCH)' 'SPINE_STRAP_OFFSET=$(SPINE_STRAP_OFFSET)'
+pdn: private PDN_INPUTS += 'SPINE_STRAP_PITCH=$(SPINE_STRAP_PITCH)' 'SPINE_STRAP_OFFSET=$(SPINE_STRAP_OFFSET)'
 EXTRA_LEFS := $(BUILD)/bind_pipe/bind_pipe.lef
 EXTRA_LIBS := $(BUILD)/bind_pipe/bind_pipe.lib
 EXTRA_TT_LIBS := $(BUILD)/bind_pipe/bind_pipe_TT.lib

@@ -1222,6 +1222,17 @@ foreach line $lines {
 if {[lsort $lowered] ne [lsort [dict keys $input_hold_margins]]} {
   error "lowered the minimum input delays of {$lowered} in $::env(SDC_FUNC), expected {[dict keys $input_hold_margins]}"
 }
+
+# The bitmap SRAM's address met hold here and missed it by 5.1 ps at FF on
+# run top-28's routes, where the ECO stage's threshold swaps did not reach it.
+# The SRAMs' clock pins get 20 ps more hold uncertainty in the copy.
+set sram_hold_margin 20
+set hold_uncertainty [lsearch -inline -regexp $copy {^set_clock_uncertainty -hold \d+ \[all_clocks\]$}]
+if {$hold_uncertainty eq ""} {
+  error "no hold uncertainty for all clocks in $::env(SDC_FUNC)"
+}
+set sram_uncertainty [expr {[lindex $hold_uncertainty 2] + $sram_hold_margin}]
+lappend copy "set_clock_uncertainty -hold $sram_uncertainty \[get_pins {[lmap pin [clock_pins_of $::env(MACRO_NAMES)] {get_full_name $pin}]}\]"
 set hold_sdc $::env(LEVEL_DIR)/cts_hold.sdc
 set stream [open $hold_sdc w]
 puts -nonewline $stream [join $copy \n]

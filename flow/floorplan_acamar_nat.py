@@ -237,6 +237,19 @@ def row_masks():
 # 175 um and the columns keep clear of the spine memories.
 THRU_COLUMNS = {"stage_a": 1 / 3, "stage_b": 2 / 3}
 
+# A column under one of the spine's M7 strap pairs (VDD and VSS, 0.96 um
+# apart) meets the pair's via stacks on M3 beside every flop's pins, and the
+# router left 3 to 4 spacing violations there on every run from top-21 to
+# top-28. Each column is therefore centred between two pairs.
+STRAP_PITCH = microns(float(env["SPINE_STRAP_PITCH"]))
+STRAP_OFFSET = microns(float(env["SPINE_STRAP_OFFSET"]))
+PAIR_MIDDLE = microns(0.48)
+
+
+def between_straps(x):
+    first = core.xMin() + STRAP_OFFSET + PAIR_MIDDLE + STRAP_PITCH // 2
+    return first + round((x - first) / STRAP_PITCH) * STRAP_PITCH
+
 
 def thru_flops(stage, port_prefix):
     found = []
@@ -256,9 +269,10 @@ def thru_flops(stage, port_prefix):
 masks = row_masks()
 levels = sorted(masks)
 for stage, share in THRU_COLUMNS.items():
-    column_site = int(core_sites * share)
-    column_x = core.xMin() + column_site * site_width
     flops = thru_flops(stage, "thru_in_" if stage == "stage_a" else "thru_out_")
+    flop_width = max(flop.getMaster().getWidth() for _, flop in flops)
+    column_site = (between_straps(core.xMin() + int(core_sites * share) * site_width) - flop_width // 2 - core.xMin()) // site_width
+    column_x = core.xMin() + column_site * site_width
     low, high = flops[0][0] - 10 * row_height, flops[-1][0] + 10 * row_height
     for memory in maps + bitmaps:
         box = memory.getBBox()

@@ -15,16 +15,22 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_PIPE
 # bumps. M8 and M9 are thin in ASAP7 (about 0.4 ohm a square), and with 1.6 um
 # straps 20 um apart the top alone dropped 3.7% of VDD_PIPE from its five bumps
 # a pipe. Straps of 1.8 um, 8 um apart, with M7 at 4.32 um over the pipes, gave
-# 0.9%. M7 stays at 10.8 um over the spine, whose buses need that layer.
+# 0.9% on that outline, and on the final outline 1.95% of VSS at the east
+# pipes' centres (run top-28, against the top's share of 1.8%). Nearly all of
+# it is the pipes' own current spreading through M8 and M9: with the pipes and
+# SRAMs as the only loads the same grid read 13.7 mV there, and 9.9 mV with
+# the M8 and M9 pairs 5.6 um apart. The pairs are 6.0 um apart, which keeps
+# the deck's 1 um spacing between long M8 or M9 edges with 0.2 um to spare.
+# M7 stays at 10.8 um over the spine, whose buses need that layer.
 # The pdngen via arrays break the deck's cut spacing on V6 and V8 unless they
 # are given a cut pitch (0.078 and 0.114 um), in the macro grids too. The
 # straps stay under 1.805 um, above which M8 wants two cuts from each side.
 define_pdn_grid -name core -voltage_domains CORE -pins $::env(SUPPLY_PIN_LAYER)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.416 -pitch 10.8 -offset 2.0 -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 2.2 -pitch 8.0 -offset 5.0 -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 2.2 -pitch 8.0 -offset 5.0 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.416 -pitch $::env(SPINE_STRAP_PITCH) -offset $::env(SPINE_STRAP_OFFSET) -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 5.0 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 5.0 -nets {VDD VSS}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
@@ -43,8 +49,8 @@ add_pdn_connect -grid pipes_vdd -layers {M7 M8}
 define_pdn_grid -name pipes_switched -macro -instances {u_pipe2 u_pipe3} -voltage_domains CORE \
   -halo [lrepeat 4 $::env(MACRO_HALO)]
 add_pdn_stripe -grid pipes_switched -layer M7 -width 0.544 -spacing 0.416 -pitch 4.32 -offset 2.0 -nets {VDD_PIPE VSS}
-add_pdn_stripe -grid pipes_switched -layer M8 -width 1.8 -spacing 2.2 -pitch 8.0 -offset 5.0 -nets {VDD_PIPE VSS}
-add_pdn_stripe -grid pipes_switched -layer M9 -width 1.8 -spacing 2.2 -pitch 8.0 -offset 5.0 -nets {VDD_PIPE VSS}
+add_pdn_stripe -grid pipes_switched -layer M8 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 5.0 -nets {VDD_PIPE VSS}
+add_pdn_stripe -grid pipes_switched -layer M9 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 5.0 -nets {VDD_PIPE VSS}
 add_pdn_connect -grid pipes_switched -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid pipes_switched -layers {M7 M8}
 add_pdn_connect -grid pipes_switched -layers {M8 M9} -cut_pitch 0.114

@@ -76,6 +76,21 @@ if {$::env(REPAIR_ON_ROUTES)} {
   # at global route, for 858 buffers against 523.
   repair_on_routes route_congestion_repair_2.rpt
   note_slack "after repair on global routes"
+} else {
+  # Without timing repair here, slew was last repaired on the tree's placement
+  # estimate. On run top-28's routes one reverse-map select net (70 loads
+  # over 44 um, 28 fF of wire) reached 356 ps at its loads against 320, which
+  # the ECO stage cannot mend by swaps. Slew alone is repaired on the global
+  # routes, with twice the pipe's margin, since the top keeps half of M2 and
+  # M3 back and its long nets detour more.
+  repair_design -slew_margin 20
+  set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
+  global_route -start_incremental
+  detailed_placement -max_displacement {100 100}
+  global_route -end_incremental -congestion_report_file $::env(LEVEL_DIR)/route_congestion_repair.rpt
+  global_connect
+  estimate_parasitics -global_routing
+  note_slack "after slew repair on global routes"
 }
 
 # ANTENNAS
