@@ -82,8 +82,13 @@ if {$::env(REPAIR_ON_ROUTES)} {
   # over 44 um, 28 fF of wire) reached 356 ps at its loads against 320, which
   # the ECO stage cannot mend by swaps. Slew alone is repaired on the global
   # routes, with twice the pipe's margin, since the top keeps half of M2 and
-  # M3 back and its long nets detour more.
+  # M3 back and its long nets detour more. The case analysis on the test
+  # inputs is lifted for it, as in the tree stage: on run top-29 the test
+  # enable of 55 gate copies in u_us_parse (348 um of wire) reached 497 ps at
+  # SS on the routes, and was left unrepaired here.
+  unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design -slew_margin 20
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
   set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
   global_route -start_incremental
   detailed_placement -max_displacement {100 100}

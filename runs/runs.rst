@@ -409,6 +409,16 @@ row says otherwise. Overflow and DRC count are n/a before routing.
      - 4 (M3 spacing), 0 antenna
      - 525.1 x 469.3 um, 49.7%
      - 4c3362e (run top-27's RTL with the punt output register on its gate), pipe of run pipe-10, route on 12 threads
+   * - top-29
+     - acamar_nat
+     - route, eco, final, signoff by check groups (after the tree -46.4 ps, TNS -1,067 ps, hold +23.0 ps at SS and +8.7 ps at FF, 8,755 hold buffers; slew repaired on the global routes, 27 buffers; routed and extracted -42.3 ps, TNS -1,482 ps, hold +18.7 ps at SS and +0.3 ps at FF; after the ECO stage -29.3 ps, TNS -247 ps, hold +22.4 ps and +8.0 ps, 24 slew pins)
+     - -77.4 ps
+     - -464 ps
+     - +19.1 ps
+     - none at global route
+     - 2 (M3 spacing), 0 antenna
+     - 525.1 x 469.3 um, 49.8%
+     - 77ee4c7 (M8 and M9 pairs 6.0 um apart, through bus columns between strap pairs, slew repair on global routes, SRAM hold margin), pipe of run pipe-10, route on 12 threads
 
 Synthesis of the same runs:
 
@@ -523,6 +533,9 @@ Records
 - ``acamar_nat_route_9.rst``: runs top-27 (to the tree) and top-28 (routed), with the late readies
   and the lookup register's load on data pins and the mode copies split by user; the IR, routing
   and clock checks of run top-24 run alone; flat timing in ``shift``.
+- ``acamar_nat_route_10.rst``: run top-29 routed, with the top's denser M8 and M9 grid from a study
+  of the drop at the pipes, the through bus columns between strap pairs, slew repair on the global
+  routes and the SRAMs' hold margin; signoff's clock check of run top-28.
 
 The RTL changed between the top runs, so their timing is not a comparison of the outline alone.
 
@@ -549,6 +562,7 @@ drawn by ``flow/write_def.tcl`` and ``flow/picture.py`` from the tree database o
 ``acamar_nat_density_19.png`` and ``acamar_nat_usage_19.png`` by ``make top-maps`` from the placement of
 run top-19. ``acamar_nat_route_19.png`` and ``acamar_nat_route_21.png`` were drawn by ``flow/write_def.tcl``
 and ``flow/picture.py`` from the routed databases of runs top-19 and top-21, and ``acamar_nat_route_24.png``
-by the same two scripts from that of run top-24, and ``acamar_nat_route_28.png`` from that of run
-top-28. ``ir_*.png`` were drawn by ``make ir-maps`` (``runs/ir_tiles.py`` into ``runs/tile_map.py``)
-from the voltage files of signoff's IR checks of runs top-24 and pipe-10.
+by the same two scripts from that of run top-24, and ``acamar_nat_route_28.png`` and
+``acamar_nat_route_29.png`` from those of runs top-28 and top-29. ``ir_*.png`` were drawn by ``make ir-maps`` (``runs/ir_tiles.py`` into ``runs/tile_map.py``)
+from the voltage files of signoff's IR checks of runs top-24 and pipe-10, and
+``ir_acamar_nat_VDD_29.png`` and ``ir_acamar_nat_VSS_29.png`` from those of run top-29.

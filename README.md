@@ -32,24 +32,25 @@ violations, and IR misses the top's 1.8% share on VSS (1.95%) and VDD_PIPE (1.83
 levels added stay within the 2.4% at peak that the requirements' 3% at 1.25 times peak allows. Its
 clock check was stopped twice for memory and has not reported.
 
-The latest closure run, top-28 (commit 4c3362e, record `runs/acamar_nat_route_9.rst`), takes
-`ds_out_ready` and the lookup register's load off clock-gate enables, splits the mode copies by
-user and buffers `ref_clk`'s port. It was not a `make signoff` run: its checks were run by group
-on its final database. After the ECO stage the flow reads setup -14.5 ps at SS (TNS -0.20 ns), and
-signoff's timing reads -18.5 ps at SS in `func` and `half` (28 endpoints, -0.18 ns: two punt outputs, the
-queues' head keys behind the pipes' `req_ready`, the punt output gate), met at TT and FF and in
-`shift`. Hold is met at SS and TT and misses by 5.1 ps at FF on two address inputs of the port
-allocator's bitmap SRAM. 56 pins are over the slew limit, all loads of one 71-load select net of
-the reverse map that the ECO stage could not size, and none is on `ref_clk`. Its clock check had not reported when this was committed. Its IR
-check gives the same figures as run top-24 on the east pipes (VSS 1.95%, VDD_PIPE 1.83%).
-Size, structure, equivalence, the rtl comparison, crossings, gate-level simulation, placement, grid,
-power and macros pass on it, and design, bench, coverage and mutants pass on its RTL. The router left
-4 M3 spacing violations at the same place as before; signoff's routing, DRC, LVS and constraint
-checks were not run on it. The own checks pass on its final databases (scan shift through every
-chain, the clamp simulations on the RTL and the top's netlist, the power sequence, the resets,
-utilization 49.7% and SLVT 11.8%, the UPF) except flat timing, which agrees with signoff (-18.5 ps
-on outputs at SS, -5.1 ps hold at FF on the bitmap SRAM's address) and now times `shift` through the
-clock gates.
+The latest closure run, top-29 (commit 77ee4c7, record `runs/acamar_nat_route_10.rst`), is run
+top-28's RTL with the M8 and M9 pairs 6.0 um apart over the whole die, the through bus columns
+centred between the spine's M7 strap pairs, slew repaired on the top's global routes and 20 ps more
+hold margin at the SRAMs' clock pins. It was not a `make signoff` run: its checks were run by group
+on its final database. Signoff's IR check passes on it (VDD 1.53%, VDD_PIPE 1.39%, VSS 1.53% against
+the top's 1.8%), as do placement, grid, power and macros. Signoff's timing sessions read setup
+-19.7 ps at SS in `func` and `half` (24 endpoints, -0.19 ns: the distributor's key copies, the punt
+output gate behind `punt_ready`, five punt outputs), met at TT and FF and in `shift`, and hold met
+at every corner (+8.0 ps at FF); 24 test-enable pins of the upstream parser's gate copies are over
+the slew limit. The router left 2 M3 spacing violations beside spine strap pairs (none at the
+through bus), and DRC finds one V1 spacing marker. The timing group's audit, the clock, routing,
+LVS and constraint checks and the own checks had not reported on it when this was committed.
+
+Run top-28 (commit 4c3362e, record `runs/acamar_nat_route_9.rst`) read -18.5 ps at SS in signoff,
+hold -5.1 ps at FF on the bitmap SRAM's address, and 55 slew pins on one reverse-map net. Signoff's
+clock check, run alone on it, passes port skew in every mode and corner (38.5 ps at SS against
+47.15 ps, finding R8) and fails clock slew at TT on 40 of 18,421 clock pins (85.9 ps against 60 ps),
+behind gate copies that drive up to 24 registers; an own OpenSTA session at TT finds 12 such pins
+on run top-29 (64.1 ps).
 
 Each open item stands in `signoff/pending` with its figure and cause. The RTL changes since the
 freeze are listed in the plan (RTL freeze and outlines) with their reasons. The table gives the
@@ -60,8 +61,8 @@ state of each target with the run or check that measured it (runs are recorded i
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | clk at SS, pipe | 0.943 ns | +13.3 ps after the tree, -13.7 ps routed, +10.7 ps after the ECO stage (signoff, extracted); hold +5.7 ps at FF (met) | run pipe-10 |
-| clk at SS, top | 0.943 ns | not met: run top-28, -43.2 ps routed and extracted, -14.5 ps after the ECO stage in the flow (TNS -0.20 ns); signoff -18.5 ps at SS in `func` and `half` (28 endpoints, -0.18 ns), met at TT and FF and in `shift`; hold met at SS (+10.2 ps) and TT (+12.1 ps), -5.1 ps at FF on two SRAM address pins. Release 1.0 (run top-24): signoff -59.7 ps at SS (71 endpoints), hold met | runs top-24 (`make signoff-top`), top-28 (signoff by check group) |
-| Port skew at SS and FF (finding R8) | 47 ps | -27.0 to +21.2 ps at SS, -16.9 to +13.8 ps at FF around the mean on the 3,154 top port registers after the tree of run top-28 (run top-24: -26.0 to +23.5 and -16.6 to +13.1 ps), the flow's tree report; signoff's clock check: see the status above | runs top-24, top-28 |
+| clk at SS, top | 0.943 ns | not met: run top-29, -42.3 ps routed and extracted, -29.3 ps after the ECO stage in the flow (TNS -0.25 ns); signoff's timing sessions -19.7 ps at SS in `func` and `half` (24 endpoints, -0.19 ns), met at TT and FF and in `shift`; hold met at SS (+22.4 ps), TT (+15.1 ps) and FF (+8.0 ps). Run top-28: signoff -18.5 ps at SS, hold -5.1 ps at FF. Release 1.0 (run top-24): signoff -59.7 ps at SS (71 endpoints), hold met | runs top-24 (`make signoff-top`), top-28 and top-29 (signoff by check group) |
+| Port skew at SS and FF (finding R8) | 47 ps | signoff's clock check on run top-28: 38.5 ps at SS, 29.5 ps at TT, 24.4 ps at FF (0 of 3,147 port registers over, every mode); the flow's tree report of run top-29: -24.2 to +23.2 ps at SS around the mean | runs top-28, top-29 |
 | Upstream rate, all pipes | 530 Mpps | 530.5 | top bench, `test=workload` |
 | Downstream rate, all pipes | 530 Mpps | 530.2 | top bench, `test=workload` |
 | Rates in half capacity | 265 Mpps | 265.2 up, 265.2 down | top bench, `test=half` |
@@ -73,7 +74,7 @@ state of each target with the run or check that measured it (runs are recorded i
 | SLVT share, pipe / top | 32% | 16.8% / 11.8% final (12.3% on run top-24) | runs pipe-10, top-28, `make power-area` |
 | Coverage, lines and branches | 90% | pipe 100% / 100%, top 99.55% / 99.08% | `signoff run --only coverage` |
 | Mutants killed, top / pipe | signoff's bar | 27 of 30 (control 19 of 20) on commit 4c3362e and on release 1.0 / 30 of 30 (control 90%); the top's survivors are listed below | `signoff run --only mutants` |
-| Static IR, both levels added, at 1.25 x peak | 3% (2.4% at peak; top 1.8%, pipe 0.6%) | signoff at peak, top plus pipe: 2.17% on VSS (1.95 on run top-24 + 0.22 on run pipe-10), 1.73% on VDD (1.48 + 0.25), 2.08% on VDD_PIPE (1.83 + 0.25), the same on run top-28 but VDD 1.62% at the top; the top misses its 1.8% share on VSS and VDD_PIPE (signoff's IR check fails, pending row `acamar_nat:ir`); own step: pipe 0.28% at peak on VDD (0.36% at 1.25 x peak; final, run pipe-10), the top's own step stopped for memory on run top-24 and not run on run top-28 | runs top-24, top-28, pipe-10, signoff `--only ir`, `make power-ir` |
+| Static IR, both levels added, at 1.25 x peak | 3% (2.4% at peak; top 1.8%, pipe 0.6%) | signoff at peak on run top-29: top VDD 1.53%, VDD_PIPE 1.39%, VSS 1.53% (the top's IR check passes); with run pipe-10 (0.25% VDD, 0.22% VSS) 1.78%, 1.64% and 1.75% at peak; release 1.0 (run top-24): VSS 1.95% and VDD_PIPE 1.83% at the top, over its 1.8% share (2.17% and 2.08% with the pipe); own step: pipe 0.28% at peak on VDD (0.36% at 1.25 x peak; final, run pipe-10), the top's own step stopped for memory on run top-24 and not run on runs top-28 and top-29 | runs top-24, top-29, pipe-10, signoff `--only ir`, `make power-ir` |
 | Clamp and reset four-state simulations | no unknown output | RTL: pass, and the power-down and power-up order passes end to end; top netlist: passes on the final database of run top-24, where every flop of `u_pipe_power` shifts only with `test_mode` high (design review R10), and its damaged copy with the clamps off fails | `make own-final` of release 1.0, `make gate-clamp-top` |
 | Scan shift through every chain | all chains | 8 pipe chains and 41 top chains (the six synchronizer flops on their chains) pass on the final databases of runs pipe-10 and top-24 | `make own-final` of release 1.0 (`gate-scan`) |
 
