@@ -122,30 +122,47 @@ The worst drop per 10 um tile is drawn in ``img/ir_acamar_nat_VDD_29.png`` and
 add to 1.78% on VDD, 1.64% on VDD_PIPE and 1.75% on VSS at peak, within the 2.4% that the
 requirements' 3% at 1.25 times peak allows.
 
-The timing group (slack, clocks, electrical, corners, parasitics) had not ended when this record was
-written. Its STA sessions had written their reports, read here before the check's audit:
+The timing group (slack, clocks, electrical, corners, parasitics) reported all but its clock check
+(3,306 s)::
 
-    mode   corner  setup ps   hold ps   slew pins over 320 ps
-    func   SS        -19.7     +22.4    24 (worst 490.5 ps)
-    func   TT        +71.3     +15.1    24
-    func   FF       +116.6      +8.0    24 (worst 497.0 ps)
-    half   SS        -19.7     +22.4    24
-    shift  SS       +726.0     +22.4    24
+    PASS  parasitics, corners
+    OPEN  slack        func and half SS: 19 of 39,591 register endpoints by -0.17 ns, worst -19.7 ps
+                       (punt_ready to u_punt_mux.u_out_gate.u_cell_copy7/ENA); outputs 5 of 1,463 by
+                       -0.016 ns, worst punt_data[92] -4.4 ps; TT, FF and shift met; hold met in every
+                       mode and corner
+    OPEN  electrical   24 pins over the 320 ps slew limit in every mode and corner (worst 490.5 ps at
+                       SS, 497.0 ps at FF), all test enables of u_us_parse's word gate copies;
+                       capacitance met
 
-At SS in ``func``, 24 endpoints miss by -0.19 ns in all::
+Its STA sessions' reports give the rest of the figures::
 
-    u_dist.g_key[].copy, waiting         10    -19.7 ps   from the distributor's stored entries
-    u_punt_mux.u_out_gate copies (ENA)    7    -19.3 ps   from punt_ready
+    mode   corner  setup ps   hold ps
+    func   SS        -19.7     +22.4
+    func   TT        +71.3     +15.1
+    func   FF       +116.6      +8.0
+    half   SS        -19.7     +22.4
+    shift  SS       +726.0     +22.4
+
+At SS in ``func`` the 24 endpoints that miss, by their start::
+
+    from punt_ready                       8    -19.7 ps   7 output gate copies (ENA), skid_valid
+    from u_dist.g_entry[].stored_old     11    -19.3 ps   u_dist.g_key[] waiting and copy, state
     punt_data outputs                     5     -4.4 ps
-    u_dist.state, u_punt_mux.skid_valid   2     -8.1 ps
 
 The queues' head keys behind the pipes' ``req_ready`` (-13.1 ps on run top-28) no longer miss, and
-hold at FF is met. Capacitance and fanout are met. The slew misses are the test enables of
+hold at FF is met. Capacitance is met, and neither Liberty nor the SDC limits fanout. The slew misses are the test enables of
 ``u_us_parse``'s word gate copies described above. The logic group (size, equivalence, the rtl
 comparison, structure, crossings, gate-level simulation, and design, bench, coverage and mutants on
 the RTL) was stopped to free memory for the others; run top-29's synthesized netlist is the same
-file as run top-28's (same SHA-256), on which that group passed. LVS and the constraint checks (sdc,
-constrained, exceptions) were not run on run top-29, and no own check was run on its databases.
+file as run top-28's (same MD5 sum), on which that group passed. Signoff's clock check, routing
+check (run again alone), LVS and the constraint checks (sdc, constrained, exceptions) had not
+reported when this record was written.
+
+Own checks on the final databases of runs pipe-10 and top-29: the scan shift through all 41 top
+chains and 8 pipe chains (732 s), the clamp simulation on the top's netlist (1,763 cycles, 468
+clamp cells, outputs equal to the reference run), the area, channel and SLVT check (utilization
+49.8%, SLVT 12.1% of 97,861 cells) and the UPF check pass. Flat timing had not ended when this
+record was written, and the own IR step was not run.
 
 Open after this run
 -------------------

@@ -37,13 +37,13 @@ top-28's RTL with the M8 and M9 pairs 6.0 um apart over the whole die, the throu
 centred between the spine's M7 strap pairs, slew repaired on the top's global routes and 20 ps more
 hold margin at the SRAMs' clock pins. It was not a `make signoff` run: its checks were run by group
 on its final database. Signoff's IR check passes on it (VDD 1.53%, VDD_PIPE 1.39%, VSS 1.53% against
-the top's 1.8%), as do placement, grid, power and macros. Signoff's timing sessions read setup
--19.7 ps at SS in `func` and `half` (24 endpoints, -0.19 ns: the distributor's key copies, the punt
-output gate behind `punt_ready`, five punt outputs), met at TT and FF and in `shift`, and hold met
-at every corner (+8.0 ps at FF); 24 test-enable pins of the upstream parser's gate copies are over
-the slew limit. The router left 2 M3 spacing violations beside spine strap pairs (none at the
-through bus), and DRC finds one V1 spacing marker. The timing group's audit, the clock, routing,
-LVS and constraint checks and the own checks had not reported on it when this was committed.
+the top's 1.8%), as do placement, grid, power, macros, parasitics and corners. Signoff's timing
+reads setup -19.7 ps at SS in `func` and `half` (24 endpoints, -0.19 ns: the punt output gate behind
+`punt_ready`, the distributor's key copies, five punt outputs), met at TT and FF and in `shift`, and
+hold met in every mode and corner (+8.0 ps at FF); 24 test-enable pins of the upstream parser's gate
+copies are over the slew limit. The router left 2 M3 spacing violations beside spine strap pairs (none at the
+through bus), and DRC finds one V1 spacing marker. The clock, routing, LVS and constraint checks had not
+reported on it when this was committed. The own checks pass on its final databases (scan shift through every chain, the clamp simulation on the top's netlist, utilization 49.8% and SLVT 12.1%, the UPF); flat timing had not ended.
 
 Run top-28 (commit 4c3362e, record `runs/acamar_nat_route_9.rst`) read -18.5 ps at SS in signoff,
 hold -5.1 ps at FF on the bitmap SRAM's address, and 55 slew pins on one reverse-map net. Signoff's
@@ -61,7 +61,7 @@ state of each target with the run or check that measured it (runs are recorded i
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | clk at SS, pipe | 0.943 ns | +13.3 ps after the tree, -13.7 ps routed, +10.7 ps after the ECO stage (signoff, extracted); hold +5.7 ps at FF (met) | run pipe-10 |
-| clk at SS, top | 0.943 ns | not met: run top-29, -42.3 ps routed and extracted, -29.3 ps after the ECO stage in the flow (TNS -0.25 ns); signoff's timing sessions -19.7 ps at SS in `func` and `half` (24 endpoints, -0.19 ns), met at TT and FF and in `shift`; hold met at SS (+22.4 ps), TT (+15.1 ps) and FF (+8.0 ps). Run top-28: signoff -18.5 ps at SS, hold -5.1 ps at FF. Release 1.0 (run top-24): signoff -59.7 ps at SS (71 endpoints), hold met | runs top-24 (`make signoff-top`), top-28 and top-29 (signoff by check group) |
+| clk at SS, top | 0.943 ns | not met: run top-29, -42.3 ps routed and extracted, -29.3 ps after the ECO stage in the flow (TNS -0.25 ns); signoff -19.7 ps at SS in `func` and `half` (24 endpoints, -0.19 ns), met at TT and FF and in `shift`; hold met at SS (+22.4 ps), TT (+15.1 ps) and FF (+8.0 ps). Run top-28: signoff -18.5 ps at SS, hold -5.1 ps at FF. Release 1.0 (run top-24): signoff -59.7 ps at SS (71 endpoints), hold met | runs top-24 (`make signoff-top`), top-28 and top-29 (signoff by check group) |
 | Port skew at SS and FF (finding R8) | 47 ps | signoff's clock check on run top-28: 38.5 ps at SS, 29.5 ps at TT, 24.4 ps at FF (0 of 3,147 port registers over, every mode); the flow's tree report of run top-29: -24.2 to +23.2 ps at SS around the mean | runs top-28, top-29 |
 | Upstream rate, all pipes | 530 Mpps | 530.5 | top bench, `test=workload` |
 | Downstream rate, all pipes | 530 Mpps | 530.2 | top bench, `test=workload` |
@@ -69,14 +69,14 @@ state of each target with the run or check that measured it (runs are recorded i
 | Upstream rate held in DRAIN and FILL (finding R6) | 530 Mpps | held (input acceptances in 4,000 cycles with the source offering 530): 530.2 and 530.2 on the default seed, at least 530.0 on seeds 1 to 30 in both modes, with a second lookup beside each upstream lookup, a second lookup register and pools of eight ports (528.9 and 528.4 before, 525.5 to 529.7 and 528.4 to 530.2 over seeds 1 to 10); not yet placed | top bench, `test=modes` |
 | Lookup latency | 8 cycles | 4 | pipe bench, `test=workload` |
 | Cells, pipe / top | 12,500 / 56,000 planned, ceiling twice that | 12,181 / 71,199 synthesized (70,931 on run top-24; the top with the R6 change and the superset gates' hold muxes); signoff's size check passes | runs pipe-10, top-24, top-28 |
-| Utilization, pipe / top | 54% / 48% | 54.5% / 49.7% final (within the check's 2 points; 49.7% on runs top-24 and top-28) | runs pipe-10, top-24, top-28, `make power-area` |
+| Utilization, pipe / top | 54% / 48% | 54.5% / 49.8% final (within the check's 2 points; 49.7% on runs top-24 and top-28, 49.8% on run top-29) | runs pipe-10, top-24, top-28, top-29, `make power-area` |
 | Die area, pipe / top | 24,990 / 265,600 um2 | 24,947 / 246,406 (194.9 x 128.0 and 525.1 x 469.3 um) | runs pipe-10, top-24 |
-| SLVT share, pipe / top | 32% | 16.8% / 11.8% final (12.3% on run top-24) | runs pipe-10, top-28, `make power-area` |
+| SLVT share, pipe / top | 32% | 16.8% / 12.1% final on run top-29 (11.8% on run top-28, 12.3% on run top-24) | runs pipe-10, top-28, top-29, `make power-area` |
 | Coverage, lines and branches | 90% | pipe 100% / 100%, top 99.55% / 99.08% | `signoff run --only coverage` |
 | Mutants killed, top / pipe | signoff's bar | 27 of 30 (control 19 of 20) on commit 4c3362e and on release 1.0 / 30 of 30 (control 90%); the top's survivors are listed below | `signoff run --only mutants` |
 | Static IR, both levels added, at 1.25 x peak | 3% (2.4% at peak; top 1.8%, pipe 0.6%) | signoff at peak on run top-29: top VDD 1.53%, VDD_PIPE 1.39%, VSS 1.53% (the top's IR check passes); with run pipe-10 (0.25% VDD, 0.22% VSS) 1.78%, 1.64% and 1.75% at peak; release 1.0 (run top-24): VSS 1.95% and VDD_PIPE 1.83% at the top, over its 1.8% share (2.17% and 2.08% with the pipe); own step: pipe 0.28% at peak on VDD (0.36% at 1.25 x peak; final, run pipe-10), the top's own step stopped for memory on run top-24 and not run on runs top-28 and top-29 | runs top-24, top-29, pipe-10, signoff `--only ir`, `make power-ir` |
-| Clamp and reset four-state simulations | no unknown output | RTL: pass, and the power-down and power-up order passes end to end; top netlist: passes on the final database of run top-24, where every flop of `u_pipe_power` shifts only with `test_mode` high (design review R10), and its damaged copy with the clamps off fails | `make own-final` of release 1.0, `make gate-clamp-top` |
-| Scan shift through every chain | all chains | 8 pipe chains and 41 top chains (the six synchronizer flops on their chains) pass on the final databases of runs pipe-10 and top-24 | `make own-final` of release 1.0 (`gate-scan`) |
+| Clamp and reset four-state simulations | no unknown output | RTL: pass, and the power-down and power-up order passes end to end; top netlist: passes on the final databases of runs top-24 and top-29, where every flop of `u_pipe_power` shifts only with `test_mode` high (design review R10), and its damaged copy with the clamps off fails | `make own-final` of release 1.0, `make gate-clamp-top` |
+| Scan shift through every chain | all chains | 8 pipe chains and 41 top chains (the six synchronizer flops on their chains) pass on the final databases of runs pipe-10 and top-24, and of runs pipe-10 and top-29 | `make own-final` of release 1.0 (`gate-scan`), `make gate-scan` on run top-29 |
 
 The draw follows the RTL. On commit e8ce755 (run top-27) it also held `move_seq.sv:378`
 (`in_answer[1]` stuck at 1 where slot 5 of the move sequencer takes its `MOVE_IN` answer's way and
