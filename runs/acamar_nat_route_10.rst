@@ -113,8 +113,9 @@ a worktree of commit 77ee4c7 (``--only``, each group with its own ``--out``)::
     FAIL  drc          one V1.S.2 marker (corner-to-corner V1 spacing) at (212.22, 196.93) um, where
                        a V1 of the clock leaf net clock_tree_wesenw_leaf6_net stands; the deck ran on
                        499 of the die's 2,491 windows
-    OPEN  routing      a first run lost one of its tile sessions to the kernel for memory, so its
-                       rules item could not run; run again alone
+    OPEN  routing      the router's 2 M3 spacing violations (run alone, 3,569 s; a first run beside
+                       the other groups lost a tile session to the kernel for memory); no open or
+                       short
 
 The worst drop per 10 um tile is drawn in ``img/ir_acamar_nat_VDD_29.png`` and
 ``img/ir_acamar_nat_VSS_29.png`` (``make ir-maps`` on these voltage files), and the routed top in
@@ -154,15 +155,19 @@ hold at FF is met. Capacitance is met, and neither Liberty nor the SDC limits fa
 ``u_us_parse``'s word gate copies described above. The logic group (size, equivalence, the rtl
 comparison, structure, crossings, gate-level simulation, and design, bench, coverage and mutants on
 the RTL) was stopped to free memory for the others; run top-29's synthesized netlist is the same
-file as run top-28's (same MD5 sum), on which that group passed. Signoff's clock check, routing
-check (run again alone), LVS and the constraint checks (sdc, constrained, exceptions) had not
-reported when this record was written.
+file as run top-28's (same MD5 sum), on which that group passed. Signoff's clock check, LVS and
+the constraint checks (sdc, constrained, exceptions) had not reported when this record was written.
 
 Own checks on the final databases of runs pipe-10 and top-29: the scan shift through all 41 top
 chains and 8 pipe chains (732 s), the clamp simulation on the top's netlist (1,763 cycles, 468
 clamp cells, outputs equal to the reference run), the area, channel and SLVT check (utilization
-49.8%, SLVT 12.1% of 97,861 cells) and the UPF check pass. Flat timing had not ended when this
-record was written, and the own IR step was not run.
+49.8%, SLVT 12.1% of 97,861 cells) and the UPF check pass. Flat timing fails with signoff's
+misses and meets the rest (the own IR step was not run)::
+
+    mode   corner  input    output   top      top-pipe  pipe-top  pipe     (setup, ps)
+    func   SS      -19.7    -4.4     -19.3    +23.0     +8.4      +10.7
+    func   FF      +120.9   +116.6   +320.2   +436.9    +342.3    +321.4
+    hold at FF: inputs +31.2, outputs +39.4, top +8.0 ps; shift met at SS and FF
 
 Open after this run
 -------------------

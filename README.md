@@ -42,8 +42,8 @@ reads setup -19.7 ps at SS in `func` and `half` (24 endpoints, -0.19 ns: the pun
 `punt_ready`, the distributor's key copies, five punt outputs), met at TT and FF and in `shift`, and
 hold met in every mode and corner (+8.0 ps at FF); 24 test-enable pins of the upstream parser's gate
 copies are over the slew limit. The router left 2 M3 spacing violations beside spine strap pairs (none at the
-through bus), and DRC finds one V1 spacing marker. The clock, routing, LVS and constraint checks had not
-reported on it when this was committed. The own checks pass on its final databases (scan shift through every chain, the clamp simulation on the top's netlist, utilization 49.8% and SLVT 12.1%, the UPF); flat timing had not ended.
+through bus), and DRC finds one V1 spacing marker. Signoff's routing check finds those 2 violations and no open or short. The clock, LVS and
+constraint checks had not reported on it when this was committed. The own checks pass on its final databases (scan shift through every chain, the clamp simulation on the top's netlist, utilization 49.8% and SLVT 12.1%, the UPF) except flat timing, which reads signoff's setup misses (-19.7 ps at SS) and meets hold.
 
 Run top-28 (commit 4c3362e, record `runs/acamar_nat_route_9.rst`) read -18.5 ps at SS in signoff,
 hold -5.1 ps at FF on the bitmap SRAM's address, and 55 slew pins on one reverse-map net. Signoff's
