@@ -194,10 +194,15 @@ reason = "age tick toggle from ref_clk into clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_age_tick.reload_toggle"]
-reason = "divider reload toggle from clk into ref_clk"
+from = ["u_age_tick.request"]
+reason = "divider reload request from clk into ref_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_age_tick.acknowledge"]
+reason = "divider reload acknowledge from ref_clk into clk"
 
 [[crossing]]
 scheme = "qualified"
 from = ["*age_div"]
-reason = "divider setting, taken in ref_clk only on a reload that follows the reload toggle's synchronizer"
+reason = "divider setting, taken in ref_clk only on a rising edge of the reload request's synchronizer, and held in clk while the request or its acknowledge is high"

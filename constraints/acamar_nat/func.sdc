@@ -83,8 +83,9 @@ set_max_delay $period -from $asynchronous -ignore_clock_latency
 set_false_path -hold -from $asynchronous
 
 # CLOCK CROSSINGS
-# ref_clk and clk have no phase relation. The age tick toggle enters clk through a synchronizer and the
-# divider setting is quasi-static in ref_clk, so both directions are bounded to one clk period.
+# ref_clk and clk have no phase relation. The age tick toggle and the divider's acknowledge enter clk
+# through synchronizers, and the divider's request enters ref_clk through one while its setting is held,
+# so both directions are bounded to one clk period.
 set_max_delay $period -from [get_clocks ref_clk] -to [get_clocks clk] -ignore_clock_latency
 set_max_delay $period -from [get_clocks clk] -to [get_clocks ref_clk] -ignore_clock_latency
 set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks clk]
