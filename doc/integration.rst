@@ -96,8 +96,8 @@ In func and half, chains 0 to 39 thus have 282.9 ps outside the block and chain 
 carry nothing in those modes but are still timed. ``rst_n``, ``ref_rst_n`` and ``pipe_pwr_good``
 are asynchronous. Each is held to 943 ps from its pin in every mode, without clock latency and
 without a hold check. The two crossings between the clocks are bounded in the same way, because the
-age tick enters ``clk`` through a toggle synchronizer and the divider setting is quasi-static in
-``ref_clk``.
+age tick and the divider's acknowledge enter ``clk`` through synchronizers, and the divider setting
+is held in ``clk`` while ``ref_clk`` takes it after its request's synchronizer.
 
 Because the budgets count from the block's own clock arrival, the chip must allow for the insertion
 delay of ``clk`` inside the block. On the tree of run top-24 (the release run) the registers' mean

@@ -517,8 +517,17 @@ Both            Each has its own minimum length. Released in either order.
 
 The age tick divider counts ``ref_clk`` cycles and flips a toggle every ``AGE`` divider cycles. The
 toggle crosses into ``clk`` through a two-stage synchronizer, and each change advances ``epoch`` by
-one (mod 256). The divider setting crosses from ``clk`` to ``ref_clk`` as a quasi-static value, and a
-write restarts the count.
+one (mod 256). The divider setting crosses from ``clk`` to ``ref_clk`` with a four-phase request and
+acknowledge, each through a two-stage synchronizer, and the ``ref_clk`` side takes it and restarts
+the count only on a request. A write made while a request is open is sent after the acknowledgement,
+and only the newest setting is sent.
+
+The count restarts with a new ``AGE`` setting between 2 and 4 ``ref_clk`` cycles after the ``clk``
+cycle that follows the write when no request is open, and at most 12 ``ref_clk`` plus 8 ``clk``
+cycles after the write (about 490 ns) when writes come back to back. The first tick at the new
+setting follows one divider period later. After ``rst_n`` the ``epoch`` stays 0 and ignores the tick
+until the reset setting has been acknowledged, at most 12 ``ref_clk`` plus 5 ``clk`` cycles after
+the release, so no tick of the old divider is counted.
 
 Pipes 2 and 3 have a reset of their own, held while ``rst_n`` is held, while synchronized
 ``pipe_pwr_good`` is low or has been high for less than 16 cycles, and while the clamps are on. The
