@@ -145,9 +145,13 @@ Domain           Supply             Contents                                    
 
 The UPF (``upf/acamar_nat.upf``) gives both rails 0.7 V when on and allows two states, full and
 half, so VDD_PIPE is not raised while VDD is off. The four pipe copies load the same pipe UPF, and
-the top joins their supply pins to the rail of their domain. The isolation strategy describes the
-clamps that the RTL already contains, so no isolation cell is inserted. All outputs of the block
-are on VDD, and the chip needs no isolation of its own for this block.
+the top joins their supply pins to the rail of their domain. The isolation strategies describe the
+clamps that the RTL already contains, so no isolation cell is inserted. There is one for each copy
+of the clamp register, which lists the pipe outputs of that copy's gates and names its output
+``clamp_pass[k]`` as the isolation signal, with low sense (copies 0 to 7 on pipe 2, 8 to 15 on
+pipe 3). ``make power-upf`` traces the B input of every clamp through buffers and inverters to the
+signal of its strategy. All outputs of the block are on VDD, and the chip needs no isolation of its
+own for this block.
 
 Clamps
 ~~~~~~

@@ -222,7 +222,9 @@ clamp register copies and the reset of pipes 2 and 3) take ``scan_en`` AND ``tes
 scan enable, from one AND2 that the floorplan script adds, so ``scan_en`` alone never shifts them
 and a raised ``scan_en`` in functional operation leaves every clamp as it was. The clamps close on the third edge after power good falls (two synchronizer
 stages and the clamp register), so the regulator must keep VDD_PIPE up for four cycles after it lowers
-``pipe_pwr_good``. The UPF describes both domains with the clamps as the isolation of the VDD_PIPE outputs.
+``pipe_pwr_good``. The UPF describes both domains with the clamps as the isolation of the VDD_PIPE outputs,
+in one strategy for each clamp register copy, whose isolation signal is that copy's ``clamp_pass[k]``
+(low sense).
 
 Power-down runs ``DRAIN``, ``HALF``, clamp request, then the regulator turns VDD_PIPE off. Power-up
 runs VDD_PIPE on, synchronized power good, the clamp release (refused until power good has been high

@@ -170,8 +170,8 @@ handoff-gds:
 	    --macro $(PIPE)=$(PIPE_GDS)=$(EXTRA_LEFS) --empty $(MACRO_NAMES) --out $(GDS_OUT))
 
 # POWER INTENT
-# The committed UPF is handed over as it stands. Its isolation strategy
-# describes the clamps of the RTL, which power-upf holds to the final netlist.
+# The committed UPF is handed over as it stands. Its isolation strategies
+# describe the clamps of the RTL, which power-upf holds to the final netlist.
 UPF_FILES := $(HANDOFF_DIR)/upf/acamar_nat.upf $(HANDOFF_DIR)/upf/bind_pipe.upf
 
 handoff-upf:

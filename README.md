@@ -43,7 +43,7 @@ reads setup -19.7 ps at SS in `func` and `half` (24 endpoints, -0.19 ns: the pun
 hold met in every mode and corner (+8.0 ps at FF); 24 test-enable pins of the upstream parser's gate
 copies are over the slew limit. The router left 2 M3 spacing violations beside spine strap pairs (none at the
 through bus), and DRC finds one V1 spacing marker. Signoff's routing check finds those 2 violations and no open or short. The clock, LVS and
-constraint checks had not reported on it when this was committed. The own checks pass on its final databases (scan shift through every chain, the clamp simulation on the top's netlist, utilization 49.8% and SLVT 12.1%, the UPF) except flat timing, which reads signoff's setup misses (-19.7 ps at SS) and meets hold.
+constraint checks had not reported on it when this was committed. The own checks pass on its final databases (scan shift through every chain, the clamp simulation on the top's netlist, utilization 49.8% and SLVT 12.1%, the UPF check of that commit, which did not trace the clamp enables) except flat timing, which reads signoff's setup misses (-19.7 ps at SS) and meets hold.
 
 Run top-28 (commit 4c3362e, record `runs/acamar_nat_route_9.rst`) read -18.5 ps at SS in signoff,
 hold -5.1 ps at FF on the bitmap SRAM's address, and 55 slew pins on one reverse-map net. Signoff's
