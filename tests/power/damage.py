@@ -31,9 +31,24 @@ elif kind == "slvt":
 elif kind == "extra-load":
     # A buffer on VDD hangs on one output of pipe 2 beside its clamp.
     net = block.findInst("u_pipe2").findITerm("rsp_valid").getNet()
+    net.setDoNotTouch(False)
     buffer = odb.dbInst_create(block, db.findMaster("BUFx2_ASAP7_75t_R"), "damage_buffer")
     buffer.findITerm("A").connect(net)
     print(f"damage: buffer added on {net.getName()}")
+elif kind == "inverted-enable":
+    # An inverter on VDD stands between one clamp of pipe 2 and its copy of the clamp register.
+    gate = block.findInst("u_clamp2.g_bit\\[0\\].u_and")
+    pin = gate.findITerm("B")
+    net = pin.getNet()
+    gate.setDoNotTouch(False)
+    net.setDoNotTouch(False)
+    inverted = odb.dbNet_create(block, "damage_enable")
+    inverter = odb.dbInst_create(block, db.findMaster("INVx1_ASAP7_75t_R"), "damage_inverter")
+    inverter.findITerm("A").connect(net)
+    inverter.findITerm("Y").connect(inverted)
+    pin.disconnect()
+    pin.connect(inverted)
+    print(f"damage: {gate.getName()}/B inverted from {net.getName()}")
 else:
     sys.exit(f"damage: unknown kind {kind}")
 

@@ -13,8 +13,9 @@ SIGNOFF_OUT ?= build/signoff
 comma := ,
 TOP_DOMAINS := PD_VDD=.;PD_VDD_PIPE=u_pipe2$(comma)u_pipe3
 TOP_CLAMPS := u_pipe2=u_clamp2;u_pipe3=u_clamp3
+TOP_UPF_CHECK := DOMAINS="$(TOP_DOMAINS)" CLAMPS="$(TOP_CLAMPS)" $(POWER_TCL) tests/power/upf_load.tcl
 
-.PHONY: power-area power-ir power-ir-own power-upf power-bumps power-bumps-check power-test
+.PHONY: power-area power-ir power-ir-own power-upf power-bumps power-bumps-check power-test power-test-upf
 
 power-area:
 	$(POWER_PYTHON) tests/power/area_targets.py bind_pipe $(BUILD)/bind_pipe/$(POWER_STAGE).odb
@@ -56,9 +57,7 @@ ir-maps:
 power-upf:
 	INPUT_DB=$(BUILD)/bind_pipe/$(POWER_STAGE).odb UPF=upf/bind_pipe.upf DOMAINS="PD_PIPE=." \
 	  $(POWER_TCL) tests/power/upf_load.tcl
-	INPUT_DB=$(BUILD)/acamar_nat/$(POWER_STAGE).odb UPF=upf/acamar_nat.upf \
-	  DOMAINS="$(TOP_DOMAINS)" CLAMPS="$(TOP_CLAMPS)" \
-	  $(POWER_TCL) tests/power/upf_load.tcl
+	INPUT_DB=$(BUILD)/acamar_nat/$(POWER_STAGE).odb UPF=upf/acamar_nat.upf $(TOP_UPF_CHECK)
 
 # BUMPS
 # Writes the bump map of the top and the pipe's feed points from the top's
@@ -98,13 +97,23 @@ power-test:
 	  > $(TEST_DIR)/report.json
 	$(call expect_failure,ir-no-figure,$(PYTHON) tests/power/ir_split.py --signoff-top $(TEST_DIR)/report.json \
 	  --signoff-pipe $(TEST_DIR)/report.json --own-top $(POWER_OUT)/acamar_nat.ir --own-pipe $(POWER_OUT)/bind_pipe.ir,no ir_drop_pct)
+	@$(POWER_MAKE) power-test-upf
+
+# The UPF tests need only the top's grid.
+power-test-upf:
+	@mkdir -p $(TEST_DIR)
 	@sed 's/u_pipe3/u_pipe4/g' upf/acamar_nat.upf > $(TEST_DIR)/renamed.upf
 	$(call expect_failure,upf-renamed,INPUT_DB=$(BUILD)/acamar_nat/pdn.odb UPF=$(TEST_DIR)/renamed.upf \
 	  DOMAINS="$(TOP_DOMAINS)" $(POWER_TCL) tests/power/upf_load.tcl,FAIL domain PD_VDD_PIPE)
 	@$(POWER_PYTHON) tests/power/damage.py extra-load $(BUILD)/acamar_nat/pdn.odb $(TEST_DIR)/load.odb > /dev/null
 	$(call expect_failure,upf-bypass,INPUT_DB=$(TEST_DIR)/load.odb UPF=upf/acamar_nat.upf \
-	  DOMAINS="$(TOP_DOMAINS)" CLAMPS="$(TOP_CLAMPS)" \
-	  $(POWER_TCL) tests/power/upf_load.tcl,FAIL u_pipe2/rsp_valid drives 2 cells)
+	  $(TOP_UPF_CHECK),FAIL u_pipe2/rsp_valid drives 2 cells)
+	@sed 's/{clamp_pass\[3\]}/{clamp_pass[4]}/' upf/acamar_nat.upf > $(TEST_DIR)/signal.upf
+	$(call expect_failure,upf-signal,INPUT_DB=$(BUILD)/acamar_nat/pdn.odb UPF=$(TEST_DIR)/signal.upf \
+	  $(TOP_UPF_CHECK),FAIL [0-9]* clamps of iso_pass3 do not take clamp_pass\[4\])
+	@$(POWER_PYTHON) tests/power/damage.py inverted-enable $(BUILD)/acamar_nat/pdn.odb $(TEST_DIR)/inverted.odb > /dev/null
+	$(call expect_failure,upf-sense,INPUT_DB=$(TEST_DIR)/inverted.odb UPF=upf/acamar_nat.upf \
+	  $(TOP_UPF_CHECK),FAIL 1 clamps of iso_pass0 .* the wrong sense)
 
 # ONE LEVEL'S OWN IR RUN
 ifdef POWER_LEVEL
