@@ -171,7 +171,9 @@ on the RTL, and ``make gate-clamp-top`` on the top's netlist (``GATE_TOP_DB``) w
 RTL. It passes on the RTL and on the final database of run top-24. The 16 copies of the clamp
 register are scan flops whose scan enable is ``scan_en`` AND ``test_mode`` (finding R10), so
 ``scan_en`` alone does not open the clamps; on the tree database of run top-19, before that gate,
-pipe 2 reached ``scan_out[23]`` at the first shift edge with ``test_mode`` low. ``make gate-power`` runs the power-down and power-up order below once on the RTL,
+pipe 2 reached ``scan_out[23]`` at the first shift edge with ``test_mode`` low. Raised alone,
+``scan_en`` still opens every clock gate and shifts every other flop, so other state may be lost and
+``scan_en`` must be low outside shift. ``make gate-power`` runs the power-down and power-up order below once on the RTL,
 with the lost rail as unknown outputs and unknown state, and checks that no output goes unknown and
 that every flow keeps its public port. STATUS bit 0 shows synchronized power good but not the 16
 cycles of settling, so the host waits 16 cycles after it reads 1, or repeats a release answered
@@ -200,8 +202,9 @@ To turn it on:
    3 wait until those pipes have cleared.
 5. When the displaced counts of pipes 0 and 1 read zero, the host writes mode ``FULL``.
 
-A flush (``CTRL`` bit 3) ends either transition at once, at the cost of the remaining bindings. In
-half-capacity operation the block carries 265.2 Mpps each way (top bench, ``test=half``).
+A flush (``CTRL`` bit 3) ends either transition, at the cost of the remaining bindings, once
+``STATUS`` bit 3 reads 0. In half-capacity operation the block carries 265.2 Mpps each way (top
+bench, ``test=half``).
 
 Grid and bumps
 ~~~~~~~~~~~~~~

@@ -58,7 +58,7 @@ Bits          Field         Use
 220           ``refresh``   ``LOOKUP``, ``MOVE_IN``: a hit refreshes the age stamp
 219           ``displaced`` Value of the displaced flag of an inserted entry
 218:213       ``tag``       Returned unchanged on the response
-212:211       ``way``       ``READ``, ``MOVE_OUT``
+212:211       ``way``       ``READ``, ``MOVE_OUT``, must be below ``WAYS``
 210:203       ``index``     Row of every way; every op
 202:200       ``pub_addr``  Public address index of an inserted entry
 199:184       ``pub_port``  Public port of an inserted entry
@@ -78,6 +78,7 @@ Response word
 Bits          Field         Content
 ============= ============= =============================================================
 224:223       ``kind``      0 ``RESULT`` (``LOOKUP``, ``MOVE_IN``), 1 ``READ``, 2 ``AGE_OUT``, 3 ``ACK``
+                            (``MOVE_OUT``, ``FLUSH``, op codes 5 to 7)
 222:217       ``tag``       Request tag (zero for ``AGE_OUT``)
 216           ``hit``       The key was found (``RESULT``), the entry matched (``MOVE_OUT``)
 215           ``inserted``  A new entry was written (``RESULT``)
@@ -93,8 +94,9 @@ Bits          Field         Content
 Entry fields in a response are those of the entry after the op: for a hit, the stored binding
 (with the refreshed stamp); for an insert, the new binding; for ``READ``, the entry as stored, valid
 or not; for ``MOVE_OUT``, the binding removed, with ``valid`` low; for ``AGE_OUT``, the binding
-that expired, with ``valid`` low. ``READ`` responses have ``hit`` low. A
-response that concerns no entry carries the request's index and key, and its ``way`` and other entry
+that expired, with ``valid`` low. ``inserted`` is high only in a ``RESULT`` that inserts, and
+``hit`` only in a ``RESULT`` hit and in the ``ACK`` of a matching ``MOVE_OUT``. A response that
+concerns no entry carries the request's index and key, and its ``way`` and other entry
 fields are zero. These are a ``RESULT`` with ``hit`` and ``inserted`` both low (a miss without
 insert, or a full row), a ``MOVE_OUT`` that matched nothing, the ``ACK`` of ``FLUSH`` and the
 ``ACK`` of a reserved op code.
@@ -293,14 +295,16 @@ Bits       Field             Use
 159:0      (payload)         Ignored
 ========== ================= ===================================================================
 
-A downstream header is punted for reasons 2, 3, 4 and 6 as upstream, and:
+A downstream header is punted for reasons 2, 3, 4 and 6 as upstream, for reasons 11 and 12
+(Fragments), and for the reasons below. Downstream too, the lowest matching reason is given.
 
 ====== =============================================================================
 Reason Condition
 ====== =============================================================================
 9      Destination address is none of the 8 public addresses, or the destination port
        is outside that address's 1,024 ports (port base to port base + 1023). Where
-       several addresses match, the lowest index is taken
+       several match, the lowest index whose address and port range both match is
+       taken. Indexes with one address must have disjoint port ranges
 10     No binding: the reverse-map entry is not valid, points into a pipe out of service,
        or the pipe's entry does not match in valid bit, public address, port and
        protocol (finding R13)
@@ -365,13 +369,14 @@ A message is a descriptor beat, followed for a punted header by the four 128-bit
 word (most significant first). A downstream word is sent with its ignored bits (495:352 and 159:0)
 as zero, since they are not kept. An upstream header punted with reason 7, after its lookup, is sent
 as the descriptor beat alone, because the block keeps only the bytes that the output rebuilds. The
-packet buffer still holds the packet under its ``id``. ``punt_last`` marks the final beat. The beats of one message are
-contiguous. Messages from upstream punts, downstream punts and configuration replies interleave in a
-free order, and each source keeps its own order.
+packet buffer still holds the packet under its ``id``. ``punt_last`` marks the final beat. The beats
+of one message are contiguous, with no idle cycle between them. Messages from upstream punts,
+downstream punts and configuration replies interleave in a free order, and each source keeps its own
+order.
 
 Descriptor beat: bits 127:126 source (0 configuration reply, 1 upstream, 2 downstream), 125:120
-reason (0 for a reply), 119:104 ``id``, 103:88 register address, 87:24 register data, 23:0 message
-sequence number (counts every message since reset).
+reason (0 for a reply), 119:104 ``id``, 103:88 register address, 87:24 register data (both zero
+except in a reply), 23:0 message sequence number (counts every message from 0 after reset).
 
 Configuration
 ~~~~~~~~~~~~~
@@ -381,8 +386,9 @@ the word took effect. A word to an unknown address, or a refused write, gets a r
 (reason 0 otherwise) and changes nothing.
 
 A configuration word takes effect once every upstream header accepted before it has left the block,
-and before any upstream header accepted after it is looked up. Downstream headers in flight may see
-either value.
+and before any upstream header accepted after it is checked or looked up. Downstream headers in
+flight may see the old or the new value of each of the MTU, the hop limit, the AFTR address and the
+public addresses.
 
 =========== ============ ====== ===================================================================
 Address     Name         Access Fields (reset value)
@@ -393,29 +399,32 @@ Address     Name         Access Fields (reset value)
 0x01        ``AFTR_HI``  RW     AFTR IPv6 address bits 127:64 (0)
 0x02        ``AFTR_LO``  RW     AFTR IPv6 address bits 63:0 (0)
 0x08 + *a*  ``PUB`` *a*  RW     Public address *a* (*a* = 0 to 7): 47:16 IPv4 address, 15:0 port
-                                base (0)
+                                base, at most 64,512 (0)
 0x10        ``TUNNEL``   RW     15:0 tunnel MTU in bytes (1500), 23:16 hop limit (64)
 0x11        ``AGE``      RW     23:0 age tick divider in ``ref_clk`` cycles (12,500,000, a tick
-                                every 0.5 s), 31:24 age limit in ticks (120)
+                                every 0.5 s), 0 acts as 1, 31:24 age limit in ticks (120)
 0x12        ``STATUS``   RO     0 synchronized power good, 1 clamps on, 2 pipes 2 and 3 out of
                                 reset, 3 ``FLUSH`` in progress, 11:4 ``epoch``
 0x20 + *p*  ``PIPE`` *p* RO     Pipe *p* (0 to 3): 10:0 valid entries, 26:16 displaced entries
 0x30        ``CNT_US``   RO     Upstream headers sent, 31:0, wraps
 0x31        ``CNT_DS``   RO     Downstream headers sent
 0x32        ``CNT_PUNT`` RO     Punted headers
-0x33        ``CNT_INS``  RO     Bindings inserted
+0x33        ``CNT_INS``  RO     Bindings inserted, by lookups and by ``MOVE_IN``
 0x34        ``CNT_AGE``  RO     Age-out reports taken
 =========== ============ ====== ===================================================================
 
 Writes to read-only registers are refused. Bits beyond a register's fields read as zero and are
 ignored on write. The ``PIPE`` counts are kept by the top from the pipes' responses: an insert or
 ``MOVE_IN`` insert adds one, an ``AGE_OUT`` report or a ``MOVE_OUT`` hit takes one away, and a
-``FLUSH`` or a pipe reset sets both counts of that pipe to zero.
+``FLUSH`` or a pipe reset sets both counts of that pipe to zero. The flush is in progress (``STATUS``
+bit 3) from its reply until every pipe in service has answered its ``FLUSH`` and finished clearing.
+A pipe's ``PIPE`` counts are cleared only at that answer, so until then a step that needs them to
+be zero is refused.
 
 Refused ``CTRL`` writes (reply reason 1, register unchanged):
 
-* A mode step other than ``FULL`` to ``DRAIN``, ``DRAIN`` to ``HALF``, ``HALF`` to ``FILL``, ``FILL``
-  to ``FULL``, or a write of the current mode.
+* A mode step other than ``FULL`` to ``DRAIN``, ``DRAIN`` to ``HALF``, ``HALF`` to ``FILL`` or
+  ``FILL`` to ``FULL``.
 * ``DRAIN`` to ``HALF`` while pipe 2 or 3 has a valid entry. ``FILL`` to ``FULL`` while pipe 0 or 1
   has a displaced entry.
 * ``HALF`` to ``FILL`` while the clamps are on.
@@ -424,6 +433,9 @@ Refused ``CTRL`` writes (reply reason 1, register unchanged):
 * A write that changes the mode and the clamp together, or a write that changes neither and
   does not flush.
 * A mode step while a move is in progress.
+
+The step's conditions are checked before a flush in the same write, and a refused write does not
+flush.
 
 Capacity modes
 ~~~~~~~~~~~~~~
@@ -507,7 +519,9 @@ Reset           Behaviour
                 registers take their reset values, the ``epoch`` becomes 0, and every pipe is reset.
                 After release the top clears the reverse map and the bitmap, and the pipes clear
                 themselves. ``us_in_ready`` and ``ds_in_ready`` stay low until both have finished,
-                at most 300 cycles after release. Outputs carry no word during this time.
+                at most 300 cycles after release. Outputs carry no word during this time. The
+                output valids fall at the first ``clk`` edge after the assertion, and a word
+                offered at that edge moves if its ready is high.
 ``ref_rst_n``   Asserted asynchronously, released through a two-stage synchronizer on ``ref_clk``.
                 Minimum length 4 ``ref_clk`` cycles. Restarts the age tick divider. The ``epoch``
                 keeps its value: toggles of the tick synchronizer are ignored while either reset is

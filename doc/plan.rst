@@ -220,7 +220,8 @@ the pipe's pins. The clamp enable is (clamp request OR NOT synchronized power go
 test (finding R10). The 24 flops of ``u_pipe_power`` (power-good synchronizer, settle count,
 clamp register copies and the reset of pipes 2 and 3) take ``scan_en`` AND ``test_mode`` as their
 scan enable, from one AND2 that the floorplan script adds, so ``scan_en`` alone never shifts them
-and a raised ``scan_en`` in functional operation leaves every clamp as it was. The clamps close on the third edge after power good falls (two synchronizer
+and a raised ``scan_en`` in functional operation leaves every clamp as it was. Other state may then
+be lost, so ``scan_en`` must be low outside shift. The clamps close on the third edge after power good falls (two synchronizer
 stages and the clamp register), so the regulator must keep VDD_PIPE up for four cycles after it lowers
 ``pipe_pwr_good``. The UPF describes both domains with the clamps as the isolation of the VDD_PIPE outputs.
 
