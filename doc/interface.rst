@@ -534,6 +534,11 @@ toggle crosses into ``clk`` through a two-stage synchronizer, and each change ad
 one (mod 256). The divider setting crosses from ``clk`` to ``ref_clk`` as a quasi-static value, and a
 write restarts the count.
 
+With no traffic, a full sweep pass of a pipe in service takes at most 4,096 cycles plus 7 cycles for
+each expired binding that the pipe reports, while no other pipe reports. The top holds the sweep
+with no-ops from the report's arrival until the reverse map takes it, and reports of other pipes
+taken meanwhile lengthen the pass further.
+
 Pipes 2 and 3 have a reset of their own, held while ``rst_n`` is held, while synchronized
 ``pipe_pwr_good`` is low or has been high for less than 16 cycles, and while the clamps are on. The
 clamp enable is (clamp request OR NOT synchronized power good) AND NOT ``test_mode`` (finding R10).
