@@ -258,8 +258,8 @@ Reason Condition
 4      IPv4 fragment (MF set or fragment offset not zero)
 5      IPv6 payload length differs from the IPv4 total length
 6      TTL is 0 or 1
-7      No binding and none can be made: the row is full in the pipe, or the public address
-       has no free port
+7      No binding and none can be made: the row is full in the pipe, the public address
+       has no free port, or the pipe has lost its power
 ====== =============================================================================
 
 Otherwise the key is looked up, and inserted if new, and the header leaves on ``us_out_`` with the
@@ -301,9 +301,9 @@ Reason Condition
 9      Destination address is none of the 8 public addresses, or the destination port
        is outside that address's 1,024 ports (port base to port base + 1023). Where
        several addresses match, the lowest index is taken
-10     No binding: the reverse-map entry is not valid, points into a pipe out of service,
-       or the pipe's entry does not match in valid bit, public address, port and
-       protocol (finding R13)
+10     No binding: the reverse-map entry is not valid, points into a pipe out of service
+       or without power, or the pipe's entry does not match in valid bit, public address,
+       port and protocol (finding R13)
 ====== =============================================================================
 
 Otherwise the binding's inner source address and port replace the destination address and port,
@@ -466,6 +466,14 @@ translated throughout the move.
 
 In ``HALF``, pipes 2 and 3 are out of service. A reverse-map pointer into a pipe out of service
 counts as no binding, and age-out reports from it are not taken.
+
+Outside ``HALF``, a fall of ``pipe_pwr_good`` resets pipes 2 and 3, which lose their bindings, and
+their ``PIPE`` counts read zero. Until the pipes leave reset, the top answers each request for them,
+in flight or new, as a pipe without the entry would: the header is punted with reason 7 or 10 (a
+probe in ``DRAIN`` misses, so its header is bound in pipe *p* - 2), and a move to or from them ends.
+Once the rail is back, requests for them wait until they have cleared. The ports of the lost
+bindings stay marked in use until a flush, which the host sends when it can spare the other
+bindings, for example after the step from ``DRAIN`` to ``HALF`` that the zero counts allow.
 
 Public ports
 ~~~~~~~~~~~~

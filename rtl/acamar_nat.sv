@@ -51,6 +51,7 @@ module acamar_nat
   logic pipe23_rst_n;
   logic [3:0] pipe_rst_n;        // as seen by the top's own logic
   logic [3:0] pipe_pin_rst_n;    // at the pipe pins
+  logic [3:0] pipe_lost;         // clamped or in reset: the request register answers for the pipe
   logic test_enable;
 
   reset_sync u_rst_sync (
@@ -162,6 +163,25 @@ module acamar_nat
     end
 
     assign pipe_pin_rst_n[p] = copy;
+
+    // The same cycles as the clamp copies and the reset at the pins, from their own inputs, so
+    // that it is a flop beside the request register.
+    if (p < 2) begin : g_kept
+      assign pipe_lost[p] = 1'b0;
+    end else begin : g_switched
+      logic lost;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (!rst_sync_n) begin
+          lost <= 1'b1;
+        end else begin
+          lost <= cfg_clamp || !pwr_good_sync || !pipe23_release;
+        end
+      end
+
+      assign pipe_lost[p] = lost;
+    end
   end
 
   assign pipe_rst_n = {pipe23_rst_n, pipe23_rst_n, pipe01_rst_n, pipe01_rst_n};
@@ -300,8 +320,8 @@ module acamar_nat
     req_queue u_queue (
       .clk            (clk),
       .rst_n          (rst_sync_n),
-      .pipe_rst_n     (pipe_rst_n[p]),
       .test_enable    (test_enable),
+      .lost           (pipe_lost[p]),
       .offer          (offer[p]),
       .offer_read     (offer_read[p]),
       .command        (bus_command[p]),
@@ -707,7 +727,7 @@ module acamar_nat
     .queue_open          (queue_open),
     .queue_vacant        (queue_vacant),
     .queue_busy          (queue_busy),
-    .req_ready           (req_ready),
+    .req_ready           (req_ready | pipe_lost),
     .offer               (offer),
     .offer_read          (offer_read),
     .bus_command         (bus_command),

@@ -5,8 +5,8 @@ module req_queue
 (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         pipe_rst_n,
   input  logic         test_enable,
+  input  logic         lost,            // the pipe is clamped or in reset, so it takes and answers nothing
 
   // OFFERS FROM THE ISSUE POINT
   input  logic         offer,
@@ -48,6 +48,7 @@ module req_queue
   logic         report_seen;
   logic         throttle_seen;
   logic         hold;
+  logic         ready;
   logic         accept;
   logic         dequeue;
   logic         taken;
@@ -101,12 +102,16 @@ module req_queue
   // order and their answers come back in order. While it waits in the head, a no-op goes out in
   // its place when the sweep is held. A queue holds one READ at a time, so an acceptance by the
   // pipe of the READ before is always that READ.
+  //
+  // A lost pipe takes every request at once, and the record of requests in flight answers it. So
+  // nothing waits for a pipe without power, and READs still leave in order.
+  assign ready       = req_ready || lost;
   assign blocked     = head_read && waiting;
   assign req_valid   = head_valid && (!blocked || hold);
   assign req_data    = {blocked ? OP_NOOP : head_word.op, head_word.insert, head_word.refresh,
                         head_word.displaced, blocked ? TAG_NOOP : head_word.tag, head_word.way,
                         head_word.index, head_word.pub_addr, 6'd0, head_word.slot, head_key};
-  assign accept      = req_valid && req_ready;
+  assign accept      = req_valid && ready;
   assign dequeue     = accept && !blocked;
   assign accept_read = dequeue && head_read;
 
@@ -127,7 +132,7 @@ module req_queue
   assign refill     = spare_valid || taken || (pace && (throttle || idle_history[1:0] != 2'd0));
   assign fill_empty = spare_valid || taken || pace;
   assign head_free  = !head_valid || dequeue;
-  assign head_load  = (!head_valid && fill_empty) || (presenting && req_ready && refill);
+  assign head_load  = (!head_valid && fill_empty) || (presenting && ready && refill);
 
   always_comb begin
     incoming = command;
@@ -255,53 +260,78 @@ module req_queue
 
   // REQUESTS IN FLIGHT
   // The pipe answers every request exactly four edges after it accepts it, so the kind of each
-  // response slot is known ahead. A pipe reset drops the requests in flight without responses.
-  // No-ops are left out of the busy flag.
+  // response slot is known ahead. A request that meets a lost pipe in any cycle up to its answer
+  // is answered here in its own slot, as a miss, an empty READ or an ACK without a hit, because
+  // the pipe reset drops it. Answers then keep their order. No-ops are left out of the busy flag.
   logic [3:0] flight;
   logic [3:0] flight_read;
+  logic [3:0] flight_lost;
+  logic [5:0] flight_tag [4];
   logic       head_real;
   logic       spare_real;
+  logic       stand_in;     // the answer of this slot is made here
 
   assign head_real  = head_word.op != OP_NOOP;
   assign spare_real = spare_word.op != OP_NOOP;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !pipe_rst_n) begin
+    if (!rst_n) begin
       flight      <= 4'd0;
       flight_read <= 4'd0;
+      flight_lost <= 4'd0;
     end else begin
       flight      <= {flight[2:0], dequeue && head_real};
       flight_read <= {flight_read[2:0], accept_read};
+      flight_lost <= {flight_lost[2:0] | {3{lost}}, lost};
     end
   end
 
+  always_ff @(posedge clk) begin
+    flight_tag[0] <= head_word.tag;
+    for (int i = 1; i < 4; i++) begin
+      flight_tag[i] <= flight_tag[i-1];
+    end
+  end
+
+  assign stand_in    = flight[3] && (flight_lost[3] || lost);
   assign expect_read = flight_read[3];
   assign busy        = (head_valid && head_real) || (spare_valid && spare_real) || flight != 4'd0;
 
   // READ CHECK
   // Made here beside the pipe pins and registered, so that the check never crosses the spine.
   always_ff @(posedge clk) begin
-    read_match <= expect_read && rsp_data.valid && rsp_data.pub_addr == expected[20:18]
+    read_match <= expect_read && !stand_in && rsp_data.valid && rsp_data.pub_addr == expected[20:18]
                   && rsp_data.pub_port == {6'd0, expected[17:8]} && rsp_data.key[7:0] == expected[7:0];
   end
 
   // RESPONSE REGISTER
-  logic reply_clk;
+  logic   reply_clk;
+  reply_t answer;
+
+  always_comb begin
+    answer = {rsp_data.kind, rsp_data.tag, rsp_data.hit, rsp_data.inserted, rsp_data.way, rsp_data.index,
+              rsp_data.valid, rsp_data.displaced, rsp_data.pub_addr, rsp_data.pub_port[9:0]};
+    if (stand_in) begin
+      answer      = '0;
+      answer.tag  = flight_tag[3];
+      answer.kind = expect_read ? KIND_READ
+                  : move_out_tag(flight_tag[3]) || flight_tag[3] == TAG_FLUSH ? KIND_ACK : KIND_RESULT;
+    end
+  end
 
   clock_gate u_reply_gate (
     .clk         (clk),
-    .enable      (rsp_valid),
+    .enable      (rsp_valid || stand_in),
     .test_enable (test_enable),
     .gated_clk   (reply_clk)
   );
 
   always_ff @(posedge clk) begin
-    reply_valid <= rst_n && rsp_valid;
+    reply_valid <= rst_n && (rsp_valid || stand_in);
   end
 
   always_ff @(posedge reply_clk) begin
-    reply <= {rsp_data.kind, rsp_data.tag, rsp_data.hit, rsp_data.inserted, rsp_data.way, rsp_data.index,
-              rsp_data.valid, rsp_data.displaced, rsp_data.pub_addr, rsp_data.pub_port[9:0]};
+    reply <= answer;
   end
 
 endmodule

@@ -120,10 +120,6 @@ idle pipe sweeps an entry every four cycles, and the second lookups hold the `MO
 
 These weaknesses of the bench and the design were found by probes and are not yet closed:
 
-- With upstream traffic in `DRAIN`, a loss of VDD_PIPE for 200 cycles with requests in flight to
-  pipes 2 and 3 stopped the block: no progress for 5,000 cycles after the rail returned. The
-  interface document gives no outcome for a lost rail outside `HALF`. This was seen in a scratch
-  copy of the bench, not in a bench run.
 - The `modes` run's older figure is taken from the output times of the words counted in a window
   of 1,000 cycles, so the difference in latency between the first and the last of them (10 to 25
   cycles) enters it at about 0.5 Mpps a cycle. The run now also paces both sources at one offer
