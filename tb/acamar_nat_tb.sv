@@ -2997,12 +2997,13 @@ module acamar_nat_tb;
 
   // A move in DRAIN is held open by downstream headers that read the old pointer, and the rail
   // of its old home is lost. The pipe reset empties pipes 2 and 3, so only the move refuses HALF.
-  // The READs and the MOVE_OUT wait for pipe 2 to come back cleared, and find nothing there.
+  // The top answers the READs and the MOVE_OUT for pipe 2 while the rail is down, so the move ends
+  // and HALF is taken before the rail returns.
   task automatic rail_lost_move();
     int epoch, flow;
     int lost [$];
     logic [63:0] inserted;
-    longint punted, translated, early;
+    longint punted, translated;
     // between edges, so that the monitor never samples rst_n low with the ready of the cycle before
     @(negedge clk);
     power_up_reset();
@@ -3026,8 +3027,6 @@ module acamar_nat_tb;
     clocks(200);
     wait_us_quiet();
 
-    // The rail drops with nothing in flight to pipes 2 and 3, since a request that a pipe has
-    // taken is dropped by its reset without a response.
     step("rail lost: pipes 2 and 3 reset under the move, and HALF is still refused");
     set_pg(1'b0);
     for (int f = 0; f < flows; f++)
@@ -3041,28 +3040,27 @@ module acamar_nat_tb;
     check_pipes("rail lost: pipes 2 and 3 reset");
     ctrl(4'h2, 1'b1);
 
-    step("rail lost: the held headers go on, and their READs wait for pipe 2");
+    step("rail lost: the held headers go on, the top answers their READs, and the move ends");
     punted = count_punt;
     translated = ds_out_count;
     ds_hold_out = 1'b0;
-    clocks(300);
-    ctrl(4'h2, 1'b1);
-    read_expect(REG_CTRL, 64'h1, "rail lost");
-
-    step("rail back: the pipes clear, the move ends, and HALF is taken");
-    early = ds_out_count - translated;
-    set_pg(1'b1);
     wait_quiet();
     moves_open = 0;
-    step($sformatf("rail back: %0d held headers translated while the rail was down, %0d after, %0d punted", early,
-                   ds_out_count - translated - early, count_punt - punted));
+    step($sformatf("rail lost: %0d held headers translated, %0d punted", ds_out_count - translated,
+                   count_punt - punted));
+    ctrl(4'h2, 1'b0);
+
+    step("rail back: the pipes clear in HALF, and the lost flows have no binding");
+    set_pg(1'b1);
+    poll_register(REG_STATUS, 64'h4, 64'h4, 200, "rail back: pipes 2 and 3 out of reset");
+    clocks(CLEAR_LIMIT);
+    wait_quiet();
     cfg(8'd0, REG_STATUS, '0, 64'h7);
     check_pipes("rail back");
     foreach (lost[i]) if (i < 8)
       ds_source.push_back(downstream_to(pub[flow_addr[lost[i]]][47:16], pub[flow_addr[lost[i]]][15:0] +
                                         16'(flow_port[lost[i]]), flow_key[lost[i]][7:0], 16'd60, 1'b0));
     wait_quiet();
-    ctrl(4'h2, 1'b0);
 
     // CNT_INS counts the MOVE_IN inserts too, so it is read around each step
     step("rail back: the moved binding is found once, translates, and moves home through FILL");

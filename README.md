@@ -106,8 +106,8 @@ SLOT_SEND_OUT` stuck at 0 in the search for moves to drop). That search drops a 
 old home has left service, and a pipe leaves service only with a mode step to `HALF`, which is
 refused while a move is in progress. So the branch is not reached from the ports, and the bench's
 `ownership` run, whose last phase now drops `pipe_pwr_good` of the old home under a held move in
-`DRAIN`, passes with and without the mutant. The phase checks that the move ends after the rail
-returns, that `HALF` is refused until then, and that no binding is lost or doubled. It also kills a
+`DRAIN`, passes with and without the mutant. The phase checks that the move ends while the rail
+is down, that `HALF` is refused until then, and that no binding is lost or doubled. It also kills a
 mutant of `pipe_count.sv:29` that the bench missed before.
 
 The `ownership` run's stale-report case failed on some seeds (7, 9, 11, 22, 26, 29 and 35 of 1 to
