@@ -163,6 +163,8 @@ R10), taken from 16 copies of the clamp register, which resets to on.
 * The clamp release is refused until synchronized power good has been high for 16 cycles.
 * Pipes 2 and 3 are held in reset while the clamps are on, and while synchronized power good is low
   or has been high for less than 16 cycles.
+* Meanwhile the top answers every request for those pipes itself, so a loss outside ``HALF`` costs
+  their bindings but stops no traffic (Interface, Capacity modes).
 * ``test_mode`` opens the clamps.
 
 The four-state clamp simulation drives the outputs of pipes 2 and 3 unknown with the clamps on and
