@@ -106,8 +106,8 @@ SLOT_SEND_OUT` stuck at 0 in the search for moves to drop). That search drops a 
 old home has left service, and a pipe leaves service only with a mode step to `HALF`, which is
 refused while a move is in progress. So the branch is not reached from the ports, and the bench's
 `ownership` run, whose last phase now drops `pipe_pwr_good` of the old home under a held move in
-`DRAIN`, passes with and without the mutant. The phase checks that the move ends after the rail
-returns, that `HALF` is refused until then, and that no binding is lost or doubled. It also kills a
+`DRAIN`, passes with and without the mutant. The phase checks that the move ends while the rail
+is down, that `HALF` is refused until then, and that no binding is lost or doubled. It also kills a
 mutant of `pipe_count.sv:29` that the bench missed before.
 
 The `ownership` run's stale-report case failed on some seeds (7, 9, 11, 22, 26, 29 and 35 of 1 to
@@ -120,10 +120,6 @@ idle pipe sweeps an entry every four cycles, and the second lookups hold the `MO
 
 These weaknesses of the bench and the design were found by probes and are not yet closed:
 
-- With upstream traffic in `DRAIN`, a loss of VDD_PIPE for 200 cycles with requests in flight to
-  pipes 2 and 3 stopped the block: no progress for 5,000 cycles after the rail returned. The
-  interface document gives no outcome for a lost rail outside `HALF`. This was seen in a scratch
-  copy of the bench, not in a bench run.
 - The `modes` run's older figure is taken from the output times of the words counted in a window
   of 1,000 cycles, so the difference in latency between the first and the last of them (10 to 25
   cycles) enters it at about 0.5 Mpps a cycle. The run now also paces both sources at one offer
