@@ -61,7 +61,9 @@
       "+test=pool",
       "+test=random +seed=1",
       "+test=moves",
-      "+test=ownership"
+      "+test=ownership",
+      "+test=age,pwrloss",
+      "+test=rate +seed=1"
     ]
   },
   "spec": ["doc/plan.rst", "doc/interface.rst"],

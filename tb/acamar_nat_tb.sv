@@ -251,6 +251,23 @@ module acamar_nat_tb;
   logic [128:0] held_punt_data;
   int           held_serial;
 
+  // outcomes matched by packet id: every upstream header accepted while the watch is on must leave
+  // once, on us_out or the punt stream, within OUTCOME_LIMIT cycles
+  localparam int OUTCOME_LIMIT = 2000;
+  bit           outcome_watch = 1'b0;
+  longint       outcome_open [logic [15:0]];
+  bit           outcome_late_id [logic [15:0]];
+  int           outcome_late = 0;
+
+  // upstream headers of flows homed in pipe either_home or above, which a lost VDD_PIPE may leave
+  // translated under any free port or punted with any reason
+  int           either_home = 4;
+  int           us_either_flow [logic [15:0]];
+  logic [511:0] us_either_word [logic [15:0]];
+
+  // configuration replies whose reason and data the test checks itself
+  bit           reply_free [int];
+
   // FAILURES
 
   function automatic void fail(input string message);
@@ -307,6 +324,11 @@ module acamar_nat_tb;
     ds_either_id.delete();
     ds_either_word.delete();
     ds_either_input.delete();
+    outcome_open.delete();
+    outcome_late_id.delete();
+    either_home = 4;
+    us_either_flow.delete();
+    us_either_word.delete();
     moves_open = 0;
     punt_beat = 0;
     live_list.delete();
@@ -688,8 +710,14 @@ module acamar_nat_tb;
       config_accept(item);
       return;
     end
-    reason = upstream_reason(item.word, aftr);
+    if (outcome_watch) outcome_open[item.word[511:496]] = cycle;
     f = item.flow;
+    if (f >= 0 && home_pipe(flow_key[f]) >= either_home) begin
+      us_either_flow[item.word[511:496]] = f;
+      us_either_word[item.word[511:496]] = item.word;
+      return;
+    end
+    reason = upstream_reason(item.word, aftr);
     if (reason == 0 && f < 0) fail("bench: translatable header without a flow");
     is_new = 1'b0;
     if (reason == 0 && f >= 0) begin
@@ -812,6 +840,10 @@ module acamar_nat_tb;
     us_expect_t due;
     logic [223:0] want;
     int f;
+    if (us_either_flow.exists(us_out_data[15:0])) begin
+      check_either_out();
+      return;
+    end
     if (us_expect.size() == 0) begin
       if (!flex_pending) begin
         fail($sformatf("us_out word with no upstream header due: %h", us_out_data));
@@ -891,6 +923,11 @@ module acamar_nat_tb;
     data = descriptor[87:24];
     reply_data[due.serial] = data;
     reply_reason[due.serial] = descriptor[125:120];
+    if (reply_free.exists(due.serial)) begin
+      reply_free.delete(due.serial);
+      if (descriptor[119:104] !== due.id) fail($sformatf("reply to %h: id %h, want %h", due.address, descriptor[119:104], due.id));
+      return;
+    end
     if (descriptor[119:104] !== due.id || descriptor[103:88] !== due.address ||
         descriptor[125:120] !== due.reason || (data & due.mask) !== (due.data & due.mask))
       fail($sformatf("reply to %h: got id %h address %h reason %0d data %h, want id %h address %h reason %0d data %h mask %h",
@@ -933,10 +970,20 @@ module acamar_nat_tb;
     return 1'b0;
   endfunction
 
-  function automatic void check_punt_message();
+  function automatic void check_punt_message(input bit whole = 1'b1);
     punt_expect_t due;
     logic [1:0] source;
+    logic [15:0] id;
     source = punt_descriptor[127:126];
+    id = punt_descriptor[119:104];
+    if (source == 2'd1 && us_either_flow.exists(id)) begin
+      if (whole && punt_word !== us_either_word[id])
+        fail($sformatf("upstream punt id %h reason %0d: word %h, want %h", id, punt_descriptor[125:120], punt_word,
+                       us_either_word[id]));
+      us_either_flow.delete(id);
+      us_either_word.delete(id);
+      return;
+    end
     if (source == 2'd1 && punt_descriptor[125:120] == 6'd7 && punted_instead(punt_descriptor[119:104])) return;
     if (source == 2'd1) begin
       if (us_punt_expect.size() == 0) begin
@@ -1003,7 +1050,10 @@ module acamar_nat_tb;
           // a reason 7 punt comes after the lookup, when only the rebuilt bytes are left
           if (punt_data[127:126] == 2'd1 && punt_data[125:120] == 6'd7) begin
             if (!punt_last) fail("reason 7 punt longer than its descriptor");
-            check_punt_message();
+            check_punt_message(1'b0);
+          end
+          else if (punt_data[127:126] == 2'd1 && punt_last && us_either_flow.exists(punt_data[119:104])) begin
+            check_punt_message(1'b0);
           end
           else begin
             if (punt_last) fail("punted header ends at its descriptor");
@@ -1030,7 +1080,8 @@ module acamar_nat_tb;
   function automatic bit work_pending();
     return us_source.size() != 0 || ds_source.size() != 0 || us_expect.size() != 0 || ds_expect.size() != 0 ||
            us_punt_expect.size() != 0 || ds_punt_expect.size() != 0 || frag_expect.size() != 0 ||
-           reply_expect.size() != 0 || flex_pending || punt_beat != 0 || ds_either_word.size() != 0;
+           reply_expect.size() != 0 || flex_pending || punt_beat != 0 || ds_either_word.size() != 0 ||
+           us_either_flow.size() != 0;
   endfunction
 
   function automatic void upstream_left(input logic [15:0] id);
@@ -1038,6 +1089,63 @@ module acamar_nat_tb;
     if (!us_accepted_at.exists(id)) return;
     us_latencies.push_back(int'(cycle - us_accepted_at[id]));
     us_accepted_at.delete(id);
+  endfunction
+
+  // OUTCOMES BY PACKET ID
+
+  function automatic void outcome_seen(input logic [15:0] id, input string where);
+    if (outcome_late_id.exists(id)) outcome_late_id.delete(id);
+    else if (!outcome_open.exists(id)) fail($sformatf("upstream header %h leaves on %s with no outcome due", id, where));
+    else outcome_open.delete(id);
+  endfunction
+
+  function automatic void outcomes_due();
+    logic [15:0] late [$];
+    foreach (outcome_open[id]) if (cycle - outcome_open[id] > OUTCOME_LIMIT) late.push_back(id);
+    foreach (late[i]) begin
+      outcome_late++;
+      if (outcome_late <= 4)
+        fail($sformatf("upstream header %h accepted at cycle %0d has no outcome after %0d cycles", late[i],
+                       outcome_open[late[i]], OUTCOME_LIMIT));
+      outcome_late_id[late[i]] = 1'b1;
+      outcome_open.delete(late[i]);
+    end
+  endfunction
+
+  // a header whose binding may have been lost leaves under a port of its own address
+  function automatic void check_either_out();
+    logic [15:0] id;
+    logic [223:0] want;
+    int f, a, port, owner;
+    id = us_out_data[15:0];
+    f = us_either_flow[id];
+    a = flow_addr[f];
+    port = int'(us_out_data[63:48]) - int'(pub[a][15:0]);
+    if (port < 0 || port > 1023) fail($sformatf("us_out flow %0d: public port %0d outside %0d..%0d", f,
+                                                us_out_data[63:48], pub[a][15:0], int'(pub[a][15:0]) + 1023));
+    else begin
+      owner = port_owner[a][port];
+      if (owner >= 0 && owner != f && flow_state[owner] == LIVE && home_pipe(flow_key[owner]) < either_home)
+        fail($sformatf("R1: flow %0d leaves on the port of flow %0d, address %0d port %0d", f, owner, a, port));
+    end
+    want = upstream_translate(us_either_word[id], pub[a][47:16], us_out_data[63:48]);
+    if (us_out_data !== want)
+      fail($sformatf("us_out flow %0d\n  got  %h\n  want %h\n  from %h", f, us_out_data, want, us_either_word[id]));
+    us_either_flow.delete(id);
+    us_either_word.delete(id);
+  endfunction
+
+  // headers in flight of flows homed in the given pipe or above may now leave either way
+  function automatic void loosen(input int home);
+    either_home = home;
+    for (int i = us_expect.size() - 1; i >= 0; i--) begin
+      if (home_pipe(flow_key[us_expect[i].flow]) < home) continue;
+      us_either_flow[us_expect[i].word[511:496]] = us_expect[i].flow;
+      us_either_word[us_expect[i].word[511:496]] = us_expect[i].word;
+      if (us_expect[i].fresh) count_ins--;
+      count_us--;
+      us_expect.delete(i);
+    end
   endfunction
 
   // CYCLE
@@ -1096,6 +1204,7 @@ module acamar_nat_tb;
       end
       if (us_out_valid && us_out_ready) begin
         if (tracking) upstream_left(us_out_data[15:0]);
+        if (outcome_watch) outcome_seen(us_out_data[15:0], "us_out");
         check_us_out();
         us_out_count++;
         if (timing_words) us_times.push_back(cycle);
@@ -1114,6 +1223,7 @@ module acamar_nat_tb;
       end
       if (punt_valid && punt_ready) begin
         if (tracking && punt_beat == 0 && punt_data[127:126] == 2'd1) upstream_left(punt_data[119:104]);
+        if (outcome_watch && punt_beat == 0 && punt_data[127:126] == 2'd1) outcome_seen(punt_data[119:104], "the punt stream");
         punt_beat_in();
         punt_count++;
         last_progress = cycle;
@@ -1144,6 +1254,7 @@ module acamar_nat_tb;
       fail("no progress for 5000 cycles");
       last_progress = cycle;
     end
+    if (outcome_watch && cycle % 16 == 0) outcomes_due();
     if (cycle > cycle_limit) begin
       fail($sformatf("watchdog: %0d cycles", cycle));
       $display("BENCH FAIL");
@@ -1155,7 +1266,7 @@ module acamar_nat_tb;
       us_offered++;
       ds_offered++;
     end
-    if (!us_in_valid || us_moved) begin
+    if (!us_in_valid || us_moved || us_source.size() == 0) begin
       if (us_source.size() != 0 && !chance(us_idle_pct) && (!paced || us_offered > us_taken)) begin
         us_in_valid <= 1'b1;
         us_in_data <= us_source[0].word;
@@ -1165,7 +1276,7 @@ module acamar_nat_tb;
         us_in_data <= random512();
       end
     end
-    if (!ds_in_valid || ds_moved) begin
+    if (!ds_in_valid || ds_moved || ds_source.size() == 0) begin
       if (ds_source.size() != 0 && !chance(ds_idle_pct) && (!paced || ds_offered > ds_taken)) begin
         ds_in_valid <= 1'b1;
         ds_in_data <= ds_source[0];
@@ -2572,13 +2683,17 @@ module acamar_nat_tb;
     end
   endtask
 
-  task automatic refresh_all();
-    collect_live();
-    foreach (live_set[i]) begin
-      send(live_set[i]);
+  task automatic send_all(ref int chosen [$]);
+    foreach (chosen[i]) begin
+      send(chosen[i]);
       while (us_source.size() > 8) @(posedge clk);
     end
     wait_quiet();
+  endtask
+
+  task automatic refresh_all();
+    collect_live();
+    send_all(live_set);
   endtask
 
   // The divider at its largest value stops the epoch. A tick already on its way may still land,
@@ -3156,6 +3271,333 @@ module acamar_nat_tb;
     check_pipes("random end");
   endtask
 
+  // AGE SETTING
+
+  // bound from an AGE write until the tick follows its setting
+  localparam real AGE_FOLLOW_NS = 12 * 40.0 + 100 * 0.943;
+
+  // ticks in 30 ref_clk cycles, counted from AGE_FOLLOW_NS after the given time
+  task automatic ticks_after(input realtime since, output int ticks);
+    int first, last;
+    if ($realtime < since + AGE_FOLLOW_NS) #(since + AGE_FOLLOW_NS - $realtime);
+    read_epoch(first);
+    ref_clocks(30);
+    read_epoch(last);
+    ticks = (last - first) & 255;
+  endtask
+
+  // three AGE writes, the third a given number of idle clk cycles after the second
+  task automatic age_writes(input logic [23:0] first, input logic [23:0] second, input int gap);
+    int ticks;
+    cfg(8'd1, REG_AGE, {32'd0, 8'd250, first});
+    #(AGE_FOLLOW_NS);
+    void'(cfg_push(8'd1, REG_AGE, {32'd0, 8'd250, second}, '1));
+    if (gap > 0) begin
+      while (us_source.size() != 0) @(posedge clk);
+      clocks(gap);
+    end
+    void'(cfg_push(8'd1, REG_AGE, {32'd0, 8'd250, 24'd2}, '1));
+    while (us_source.size() != 0) @(posedge clk);
+    ticks_after($realtime, ticks);
+    if (ticks < 14 || ticks > 16)
+      fail($sformatf("age: dividers %0h, %0h, then 2 after %0d cycles: %0d ticks in 30 ref_clk cycles, want 15",
+                     first, second, gap, ticks));
+  endtask
+
+  task automatic test_age();
+    int gaps [10] = '{0, 1, 2, 4, 8, 12, 20, 28, 35, 40};
+    int offsets [3] = '{5, 20, 35};
+    int epoch;
+    string seen;
+    bit moved;
+    power_up_reset();
+
+    step("age: a third AGE write close behind the second");
+    foreach (gaps[i]) begin
+      age_writes(24'hFF_FFFF, 24'd7, gaps[i]);
+      age_writes(24'd7, 24'hFF_FFFF, gaps[i]);
+    end
+
+    // Two writes before each reset leave the request toggle where the release puts it.
+    step("age: rst_n alone restores the reset divider, and the epoch stays at 0");
+    foreach (offsets[i]) begin
+      cfg(8'd1, REG_AGE, {32'd0, 8'd250, 24'hFF_FFFF});
+      #(AGE_FOLLOW_NS);
+      cfg(8'd1, REG_AGE, {32'd0, 8'd250, 24'd1});
+      #(AGE_FOLLOW_NS);
+      clocks(500);
+      reset_at(offsets[i], 1'b1, 1'b0, 1'b0);
+      wait_ready();
+      read_expect(REG_AGE, 64'h78BEBC20, "age: after rst_n");
+      seen = "";
+      moved = 1'b0;
+      for (int k = 0; k < 10; k++) begin
+        read_epoch(epoch);
+        seen = {seen, $sformatf(" %0d", epoch)};
+        if (epoch != 0) moved = 1'b1;
+        clocks(400);
+      end
+      if (moved)
+        fail($sformatf("age: rst_n %0d clk cycles after a ref_clk edge, epoch every 400 cycles reads%s, want 0",
+                       offsets[i], seen));
+    end
+  endtask
+
+  // LOST VDD_PIPE
+
+  // flows homed in pipes 0 to 3 in turn, one to a pair of slots that share a row in HALF and DRAIN
+  function automatic void spread_flows(input int count, ref int chosen [$]);
+    int slot;
+    for (int i = 0; i < count; i++) begin
+      slot = -1;
+      for (int attempt = 0; attempt < 4000 && slot < 0; attempt++) begin
+        slot = 4 * int'($urandom_range(255, 0)) + i % 4;
+        if (slot_use[slot] + slot_use[slot ^ 2] != 0) slot = -1;
+      end
+      if (slot < 0) begin
+        fail("bench: no free pair of slots");
+        slot = i % 4;
+      end
+      chosen.push_back(slot_flow(int'($urandom_range(6, 0)), slot));
+    end
+  endfunction
+
+  // Waits until every accepted word has left. A block that does not settle is reported and reset,
+  // and the words still offered are withdrawn under the reset.
+  task automatic settle(input int limit, input string what);
+    longint start;
+    int still;
+    start = cycle;
+    still = 0;
+    while (still < 20 && cycle - start < limit) begin
+      @(posedge clk);
+      still = work_pending() || us_in_valid || ds_in_valid ? 0 : still + 1;
+    end
+    if (outcome_late > 4) fail($sformatf("%s: %0d upstream headers in all had no outcome after %0d cycles", what,
+                                         outcome_late, OUTCOME_LIMIT));
+    outcome_late = 0;
+    if (still >= 20) return;
+    fail($sformatf("%s: not settled after %0d cycles, %0d upstream headers offered, %0d accepted without an outcome",
+                   what, limit, us_source.size(), outcome_open.size() + outcome_late_id.size()));
+    assert_rst();
+    us_source.delete();
+    ds_source.delete();
+    clocks(8);
+    release_rst();
+    wait_ready();
+  endtask
+
+  // pipes 0 and 1 serve alone: one header every four cycles, HALF's rate each way
+  task automatic near_traffic(ref int near [$], input int n, input string what);
+    longint taken, sent;
+    int offered;
+    taken = us_taken;
+    sent = us_out_count;
+    offered = 0;
+    for (int c = 0; c < n; c++) begin
+      @(posedge clk);
+      if (c % 4 == 0) begin
+        send(near[$urandom_range(near.size() - 1, 0)]);
+        offered++;
+      end
+    end
+    step($sformatf("%s: %0d headers offered, %0d taken, %0d sent", what, offered, us_taken - taken, us_out_count - sent));
+    if (us_taken - taken < offered - 8)
+      fail($sformatf("%s: %0d headers of pipes 0 and 1 offered in %0d cycles, %0d taken, %0d sent", what, offered, n,
+                     us_taken - taken, us_out_count - sent));
+  endtask
+
+  // VDD_PIPE lost in DRAIN with lookups in flight to pipes 2 and 3
+  task automatic pwrloss_drain();
+    int group [$];
+    int near [$];
+    half_rule = 1'b0;
+    power_up_reset();
+    outcome_watch = 1'b1;
+    bring_up(FULL);
+    ready_pct = 100;
+    spread_flows(200, group);
+    send_all(group);
+    foreach (group[i]) if (home_pipe(flow_key[group[i]]) < 2) near.push_back(group[i]);
+    ctrl(4'h1, 1'b0);
+
+    step("pwrloss DRAIN: power good falls under upstream traffic of every home");
+    for (int i = 0; i < 150; i++) send(group[$urandom_range(group.size() - 1, 0)]);
+    clocks(100);
+    set_pg(1'b0);
+    loosen(2);
+    repeat (200) begin
+      @(posedge clk);
+      while (us_source.size() < 4) send(group[$urandom_range(group.size() - 1, 0)]);
+    end
+    set_pg(1'b1);
+    clocks(100);
+
+    step("pwrloss DRAIN: flows homed in pipes 0 and 1 alone");
+    near_traffic(near, 5000, "pwrloss DRAIN");
+    settle(OUTCOME_LIMIT + 500, "pwrloss DRAIN");
+  endtask
+
+  // VDD_PIPE lost around the CTRL write of FILL, with the clamps released
+  task automatic pwrloss_fill(input int after);
+    int group [$];
+    int near [$];
+    int serial;
+    half_rule = 1'b1;
+    power_up_reset();
+    outcome_watch = 1'b1;
+    configure();
+    ready_pct = 100;
+    spread_flows(100, group);
+    send_all(group);
+    foreach (group[i]) if (home_pipe(flow_key[group[i]]) < 2) near.push_back(group[i]);
+    ctrl(4'h2, 1'b0);
+    poll_register(REG_STATUS, 64'h4, 64'h4, 2000, "pwrloss FILL: pipes 2 and 3 out of reset");
+    clocks(300);
+
+    // The step is let in or refused by the synchronized power good when the write takes effect,
+    // a few cycles after the word is taken, so the fall is placed around that point.
+    step($sformatf("pwrloss FILL: power good falls %0d cycles after the CTRL write is offered", after));
+    @(negedge clk);
+    serial = cfg_push(8'd1, REG_CTRL, 64'h3, '1);
+    repeat (after + 1) @(posedge clk);
+    set_pg(1'b0);
+    reply_free[serial] = 1'b1;
+    loosen(2);
+    for (int c = 0; c < 5000; c++) begin
+      @(posedge clk);
+      if (c % 4 == 0) send(group[$urandom_range(group.size() - 1, 0)]);
+    end
+    set_pg(1'b1);
+    settle(OUTCOME_LIMIT + 500, $sformatf("pwrloss FILL, power good falling %0d cycles after the CTRL write", after));
+    if (reply_data.exists(serial)) begin
+      if (reply_data[serial][2:0] != (reply_reason[serial] == 6'd0 ? 3'd3 : 3'd2))
+        fail($sformatf("pwrloss FILL: CTRL reply reason %0d with CTRL %h", reply_reason[serial], reply_data[serial]));
+      step($sformatf("pwrloss FILL: the step to FILL answered with reason %0d", reply_reason[serial]));
+    end
+  endtask
+
+  task automatic test_pwrloss();
+    pwrloss_drain();
+    for (int after = 0; after <= 4; after++) pwrloss_fill(after);
+    outcome_watch = 1'b0;
+  endtask
+
+  // HELD RATE IN DRAIN AND FILL
+
+  // once every flow is dead, the table starts again from its first entry
+  function automatic void forget_flows();
+    for (int f = 0; f < flows; f++) if (flow_state[f] != DEAD) fail($sformatf("bench: live flow %0d forgotten", f));
+    flows = 0;
+    live_list.delete();
+    known_list.delete();
+  endfunction
+
+  // A new flow in a row with a free way in whichever pipe takes it. Once none is left, any slot:
+  // the row is then full and the header is punted with reason 7.
+  function automatic int roomy_flow();
+    int slot;
+    for (int attempt = 0; attempt < 400; attempt++) begin
+      slot = int'($urandom_range(1023, 0));
+      if (slot_use[slot] + (mode == FULL ? 0 : slot_use[slot ^ 2]) < WAYS) break;
+    end
+    return slot_flow(int'($urandom_range(6, 0)), slot);
+  endfunction
+
+  task automatic flush_all();
+    wait_quiet();
+    ctrl(4'(8 + mode), 1'b0);
+    wait_quiet(300);
+    forget_flows();
+  endtask
+
+  task automatic bind_keys(ref logic [183:0] keys [$], ref int base [$]);
+    base.delete();
+    foreach (keys[i]) base.push_back(add_flow(keys[i]));
+    send_all(base);
+  endtask
+
+  // both inputs valid in every cycle; accepted words counted in 4,000-cycle windows after 1,000 cycles
+  task automatic rate_windows(ref int base [$], input string name);
+    int us_count [$], ds_count [$];
+    longint us_mark, ds_mark;
+    int us_min, ds_min, idle;
+    int f;
+    string us_list, ds_list;
+    idle = 0;
+    for (int c = 0; c <= 37000; c++) begin
+      @(posedge clk);
+      if (c > 1000 && (!us_in_valid || !ds_in_valid)) idle++;
+      if (c >= 1000 && c % 4000 == 1000) begin
+        if (c > 1000) begin
+          us_count.push_back(int'(us_taken - us_mark));
+          ds_count.push_back(int'(ds_taken - ds_mark));
+        end
+        us_mark = us_taken;
+        ds_mark = ds_taken;
+      end
+      while (us_source.size() < 4) begin
+        f = chance(10) ? roomy_flow() : base[$urandom_range(base.size() - 1, 0)];
+        us_push(upstream_word(f, 0), f);
+      end
+      while (ds_source.size() < 4) begin
+        f = pick_known();
+        if (f < 0) break;
+        ds_source.push_back(downstream_word(f, 0, 1'(chance(50))));
+      end
+    end
+    if (idle != 0) fail($sformatf("bench: rate %s: an input idle in %0d cycles", name, idle));
+    us_min = 4000;
+    ds_min = 4000;
+    us_list = "";
+    ds_list = "";
+    foreach (us_count[i]) begin
+      if (us_count[i] < us_min) us_min = us_count[i];
+      if (ds_count[i] < ds_min) ds_min = ds_count[i];
+      us_list = {us_list, $sformatf(" %0d", us_count[i])};
+      ds_list = {ds_list, $sformatf(" %0d", ds_count[i])};
+    end
+    $display("rate %s windows: upstream%s, downstream%s", name, us_list, ds_list);
+    $display("FIGURE %s_upstream_window_min %0d", name, us_min);
+    $display("FIGURE %s_downstream_window_min %0d", name, ds_min);
+    if (us_min < 2000 || ds_min < 2000)
+      fail($sformatf("rate %s: worst 4,000-cycle window takes %0d upstream and %0d downstream headers, want 2,000 each",
+                     name, us_min, ds_min));
+    settle(OUTCOME_LIMIT + 500, {"rate ", name});
+  endtask
+
+  task automatic test_rate();
+    int base [$];
+    logic [183:0] keys [$];
+    half_rule = 1'b0;
+    power_up_reset();
+    outcome_watch = 1'b1;
+    bring_up(FULL);
+    ready_pct = 100;
+    us_idle_pct = 0;
+    ds_idle_pct = 0;
+    spread_flows(400, base);
+    foreach (base[i]) keys.push_back(flow_key[base[i]]);
+    send_all(base);
+    flush_all();
+    bind_keys(keys, base);
+    rate_windows(base, "full");
+
+    flush_all();
+    bind_keys(keys, base);
+    flush_all();
+    bind_keys(keys, base);
+    ctrl(4'h1, 1'b0);
+    rate_windows(base, "drain");
+
+    flush_all();
+    ctrl(4'h2, 1'b0);
+    bind_keys(keys, base);
+    ctrl(4'h3, 1'b0);
+    rate_windows(base, "fill");
+    outcome_watch = 1'b0;
+  endtask
+
   // MAIN
 
   function automatic void self_check_reference();
@@ -3205,6 +3647,26 @@ module acamar_nat_tb;
     end
   endfunction
 
+  task automatic run_test(input string name);
+    case (name)
+      "workload": begin cycle_limit = cycle + 60000; test_workload(); end
+      "half":     begin cycle_limit = cycle + 60000; test_half(); end
+      "modes":    begin cycle_limit = cycle + 200000; test_modes(); end
+      "resets":   begin cycle_limit = cycle + 300000; test_resets(); end
+      "config":   begin cycle_limit = cycle + 200000; test_config(); end
+      "punts":    begin cycle_limit = cycle + 100000; test_punts(); end
+      "pool":     begin cycle_limit = cycle + 200000; test_pool(); end
+      "random":   begin cycle_limit = cycle + 200000; test_random(); end
+      "moves":    begin cycle_limit = cycle + 200000; test_moves(); end
+      "ownership": begin cycle_limit = cycle + 200000; test_ownership(); end
+      "age":      begin cycle_limit = cycle + 100000; test_age(); end
+      "pwrloss":  begin cycle_limit = cycle + 120000; test_pwrloss(); end
+      "rate":     begin cycle_limit = cycle + 300000; test_rate(); end
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+    wait_quiet();
+  endtask
+
   initial begin
     for (int a = 0; a < 8; a++) for (int p = 0; p < 1024; p++) port_owner[a][p] = -1;
     for (int s = 0; s < 1024; s++) slot_use[s] = 0;
@@ -3212,19 +3674,18 @@ module acamar_nat_tb;
     #0.05;
     void'($urandom(seed));
     self_check_reference();
-    case (test)
-      "workload": begin cycle_limit = 60000; test_workload(); end
-      "half":     begin cycle_limit = 60000; test_half(); end
-      "modes":    begin cycle_limit = 200000; test_modes(); end
-      "resets":   begin cycle_limit = 300000; test_resets(); end
-      "config":   begin cycle_limit = 200000; test_config(); end
-      "punts":    begin cycle_limit = 100000; test_punts(); end
-      "pool":     begin cycle_limit = 200000; test_pool(); end
-      "random":   begin cycle_limit = 200000; test_random(); end
-      "moves":    begin cycle_limit = 200000; test_moves(); end
-      "ownership": begin cycle_limit = 200000; test_ownership(); end
-      default: fail($sformatf("unknown test %s", test));
-    endcase
+    // a comma-separated list runs its tests one after the other
+    begin
+      string rest;
+      int comma;
+      rest = test;
+      while (rest.len() != 0) begin
+        comma = rest.len();
+        for (int i = rest.len() - 1; i >= 0; i--) if (rest.getc(i) == ",") comma = i;
+        run_test(rest.substr(0, comma - 1));
+        rest = comma < rest.len() ? rest.substr(comma + 1, rest.len() - 1) : "";
+      end
+    end
     wait_quiet();
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
