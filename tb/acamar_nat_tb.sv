@@ -3271,7 +3271,7 @@ module acamar_nat_tb;
 
   // AGE SETTING
 
-  // bound from an AGE write until the tick follows its setting
+  // 12 ref_clk plus 8 clk cycles from the write, and up to 92 clk cycles for the word to reach it
   localparam real AGE_FOLLOW_NS = 12 * 40.0 + 100 * 0.943;
 
   // ticks in 30 ref_clk cycles, counted from AGE_FOLLOW_NS after the given time
