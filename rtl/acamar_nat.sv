@@ -875,7 +875,11 @@ module acamar_nat
     .count_free_next (count_free_next)
   );
 
-  ds_rebuild u_ds_rebuild (
+  // Twelve headers, so that a run of READs to one pipe, each waiting behind a second lookup, a
+  // move or the pipe's pending writes, does not stop the input.
+  ds_rebuild #(
+    .DEPTH (12)
+  ) u_ds_rebuild (
     .clk           (clk),
     .rst_sync_n    (rst_sync_n),
     .scan_en       (scan_en),
