@@ -287,7 +287,7 @@ module acamar_nat
   logic [3:0]   queue_open;
   logic [1:0]   last_read_pipe;
   logic         last_read_open;
-  logic [3:0]   read_accepted;
+  logic [3:0]   read_cleared;
   logic [3:0]   expect_read;
   logic [3:0]   read_match;
   logic [20:0]  expected_read;
@@ -297,7 +297,9 @@ module acamar_nat
   logic         flush_busy;
 
   for (genvar p = 0; p < 4; p++) begin : g_queue
-    req_queue u_queue (
+    req_queue #(
+      .PIPE (2'(p))
+    ) u_queue (
       .clk            (clk),
       .rst_n          (rst_sync_n),
       .pipe_rst_n     (pipe_rst_n[p]),
@@ -315,8 +317,8 @@ module acamar_nat
       .open           (queue_open[p]),
       .last_read_pipe (last_read_pipe),
       .last_read_open (last_read_open),
-      .read_accepted  (read_accepted),
-      .accept_read    (read_accepted[p]),
+      .read_cleared   (read_cleared),
+      .clear_read     (read_cleared[p]),
       .req_valid      (queue_valid[p]),
       .req_ready      (req_ready[p]),
       .req_data       (queue_data[p]),
@@ -582,7 +584,7 @@ module acamar_nat
       last_read_open <= 1'b0;
     end else if (read_grant) begin
       last_read_open <= 1'b1;
-    end else if (read_accepted[last_read_pipe]) begin
+    end else if (read_cleared[last_read_pipe]) begin
       last_read_open <= 1'b0;
     end
   end

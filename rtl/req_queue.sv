@@ -2,7 +2,9 @@
 module req_queue
   import pipe_pkg::*;
   import nat_pkg::*;
-(
+#(
+  parameter logic [1:0] PIPE = 2'd0
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         pipe_rst_n,
@@ -19,13 +21,13 @@ module req_queue
   input  logic         throttle,        // an age-out report waits in the top
   output logic         vacant,          // an offer is taken at this edge
   output logic         empty,
-  output logic         open,            // holds no READ, so a READ may be offered
+  output logic         open,            // a READ may be offered
 
   // READ ORDER
   input  logic [1:0]   last_read_pipe,
   input  logic         last_read_open,  // the READ issued last is not yet accepted
-  input  logic [3:0]   read_accepted,   // a READ was accepted by pipe p at this edge
-  output logic         accept_read,
+  input  logic [3:0]   read_cleared,    // pipe p accepted the last READ of its queue at this edge
+  output logic         clear_read,
 
   // PIPE
   output logic         req_valid,
@@ -69,7 +71,8 @@ module req_queue
   command_t     spare_word;
   logic [183:0] spare_key;
   logic         holds_read;     // a READ is in the head or the spare
-  logic         waiting;        // that READ waits for the READ issued before it
+  logic         waiting;        // the first READ waits for the READ issued before it
+  logic         accept_read;
   logic [1:0]   previous;
   logic         blocked;
 
@@ -99,8 +102,10 @@ module req_queue
   // PRESENTATION
   // A READ waits until the READ issued before it is accepted, so that READs reach the pipes in
   // order and their answers come back in order. While it waits in the head, a no-op goes out in
-  // its place when the sweep is held. A queue holds one READ at a time, so an acceptance by the
-  // pipe of the READ before is always that READ.
+  // its place when the sweep is held. A queue holds two READs at most, and a second one only
+  // behind a first in the head that is the READ issued last and waits for nothing. The second
+  // so needs no wait of its own, and the READ before a waiting one is always the last of its
+  // queue.
   assign blocked     = head_read && waiting;
   assign req_valid   = head_valid && (!blocked || hold);
   assign req_data    = {blocked ? OP_NOOP : head_word.op, head_word.insert, head_word.refresh,
@@ -109,6 +114,7 @@ module req_queue
   assign accept      = req_valid && req_ready;
   assign dequeue     = accept && !blocked;
   assign accept_read = dequeue && head_read;
+  assign clear_read  = accept_read && !(spare_valid && spare_read);
 
   // LOADING
   // A filler no-op is loaded only into an emptying head, when nothing else comes and the next
@@ -121,7 +127,8 @@ module req_queue
 
   assign vacant     = !spare_valid;
   assign empty      = !head_valid;
-  assign open       = !holds_read;
+  assign open       = !holds_read || (head_read && !waiting && !spare_valid && last_read_open
+                                        && last_read_pipe == PIPE);
   assign taken      = offer && vacant;
   assign presenting = head_valid && !blocked;
   assign refill     = spare_valid || taken || (pace && (throttle || idle_history[1:0] != 2'd0));
@@ -159,19 +166,19 @@ module req_queue
       end
       if (taken && offer_read) begin
         holds_read <= 1'b1;
-      end else if (accept_read) begin
+      end else if (clear_read) begin
         holds_read <= 1'b0;
       end
-      if (taken && offer_read) begin
-        waiting <= last_read_open && !read_accepted[last_read_pipe];
-      end else if (read_accepted[previous]) begin
+      if (taken && offer_read && !holds_read) begin
+        waiting <= last_read_open && !read_cleared[last_read_pipe];
+      end else if (read_cleared[previous]) begin
         waiting <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (taken && offer_read) begin
+    if (taken && offer_read && !holds_read) begin
       previous <= last_read_pipe;
     end
   end
