@@ -222,17 +222,27 @@ module us_rob
   end
 
   // INSERT AND GIVE-BACK PICKERS
-  // The lowest entry of each kind, as a one-hot select.
+  // The lowest entry of each kind, as a one-hot select, except that the head's insert and the
+  // give-back of the entry at the tail go first. The head cannot retire before its insert has
+  // started, and the tail cannot be allocated again before its port is given back. Taken by
+  // index alone, younger entries below them in the ring could hold them for several map ops.
   logic [DEPTH-1:0] insert_first;
   logic [DEPTH-1:0] give_first;
   logic [11:0]      insert_result;
   logic [2:0]       insert_addr;
   logic [9:0]       insert_slot;
   logic [DEPTH-1:0] give_offer;
+  logic [DEPTH-1:0] tail_select;
+  logic [DEPTH-1:0] head_select;   // one-hot, oldest entry
+  logic             head_waits;
+  logic             tail_gives;
 
-  assign insert_first = insert & ~(insert - DEPTH'(1));
+  assign tail_select  = DEPTH'(1) << tail;
+  assign head_waits   = (head_select & insert) != '0;
+  assign tail_gives   = (tail_select & give_offer) != '0;
+  assign insert_first = head_waits ? head_select : insert & ~(insert - DEPTH'(1));
   assign give_offer   = give & ~give_taken_last;
-  assign give_first   = give_offer & ~(give_offer - DEPTH'(1));
+  assign give_first   = tail_gives ? tail_select : give_offer & ~(give_offer - DEPTH'(1));
 
   always_comb begin
     insert_result = '0;
@@ -278,7 +288,6 @@ module us_rob
   // only once every earlier upstream header has left. The head pointer is one-hot, which keeps
   // the select fanout low.
   logic             head_ready;
-  logic [DEPTH-1:0] head_select;
   logic             head_done;
   logic             head_insert;
   logic             head_ok;
