@@ -515,78 +515,60 @@ module distributor
   // Up to three requests a cycle, to different pipes: a downstream READ, one request on the key
   // bus, and a second lookup beside an upstream lookup on the bus. The key bus goes to an upstream
   // lookup that has waited first, then a second lookup, then a new upstream lookup, then a move,
-  // chosen from registers alone. An upstream lookup wins its pipe over a READ, because the
-  // downstream path has queues to absorb the wait and the upstream input does not, and a READ wins
-  // its pipe over the others. A request register takes an offer whenever its spare is free, which
-  // is a flop, so the source knows at once that it is done. A READ goes only to a queue that holds
-  // no other READ. A second lookup whose pipe the READ takes gives way to the next one, so that the
-  // bus cycle is not lost.
+  // chosen from registers alone. Upstream lookups and second lookups win their pipes over a READ,
+  // because the upstream input has no queue to absorb a wait, while a request register holds two
+  // READs and so lets the downstream path make up a lost cycle. A READ wins its pipe over a move.
+  // A request register takes an offer whenever its spare is free, which is a flop, so the source
+  // knows at once that it is done.
   logic       read_go;
-  logic       read_ahead;   // a READ waits, and its queue holds no other READ
+  logic       read_ahead;   // a READ waits, and its queue can take it
   logic       bus_open;
   logic [1:0] bus_pipe;
   logic       bus_lk;
   logic       bus_retry;
   logic       bus_move;
   logic       bus_side;     // a second lookup goes beside the upstream lookup
+  logic [1:0] retry_pipe;
+  logic [ENTRIES-1:0] side_select;   // beside the upstream lookup, so off its pipe
+  logic [ENTRIES-1:0] alone_select;
+  logic [1:0]         side_pipe;
+  logic [1:0]         alone_pipe;
 
   assign read_ahead = read_valid && queue_open[read_pipe];
-
-  // The READ takes at most one pipe from the second lookups. Their choice is made from the
-  // registers for each pipe that it can take and for none, and the READ picks one of the five
-  // at the end, because it comes late from the downstream reorder buffer.
-  logic [ENTRIES-1:0] select_if [5];
-  logic [4:0]         want_if;
-  logic [1:0]         pipe_if [5];
-  logic [ENTRIES-1:0] side_if [5];   // beside the upstream lookup, also off its pipe
-  logic [4:0]         side_want_if;
-  logic [1:0]         side_pipe_if [5];
-  logic [2:0]         excluded;
-  logic [1:0]         retry_pipe;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       entry_pipe[e] = entry_old[e] ^ 2'd2;
-    end
-    for (int x = 0; x < 5; x++) begin
-      logic earlier;
-      earlier    = 1'b0;
-      pipe_if[x] = '0;
-      for (int e = 0; e < ENTRIES; e++) begin
-        select_if[x][e] = retry_ready[e] && !(x < 4 && entry_pipe[e] == 2'(x)) && !earlier;
-        if (select_if[x][e]) begin
-          pipe_if[x] = entry_pipe[e];
-        end
-        earlier = earlier || select_if[x][e];
-      end
-      want_if[x] = earlier;
     end
   end
 
   // A second lookup off the upstream lookup's pipe is taken first whenever one waits, whether
   // it goes beside the lookup or alone, so that the choice does not wait for the lookup's claim.
   always_comb begin
-    for (int x = 0; x < 5; x++) begin
-      logic earlier;
-      earlier         = 1'b0;
-      side_pipe_if[x] = '0;
-      for (int e = 0; e < ENTRIES; e++) begin
-        side_if[x][e] = retry_ready[e] && !(x < 4 && entry_pipe[e] == 2'(x)) && entry_pipe[e] != us_pipe
-                        && !earlier;
-        if (side_if[x][e]) begin
-          side_pipe_if[x] = entry_pipe[e];
-        end
-        earlier = earlier || side_if[x][e];
+    logic earlier;
+    logic earlier_side;
+    earlier      = 1'b0;
+    earlier_side = 1'b0;
+    alone_pipe   = '0;
+    side_pipe    = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      alone_select[e] = retry_ready[e] && !earlier;
+      side_select[e]  = retry_ready[e] && entry_pipe[e] != us_pipe && !earlier_side;
+      if (alone_select[e]) begin
+        alone_pipe = entry_pipe[e];
       end
-      side_want_if[x] = earlier;
+      if (side_select[e]) begin
+        side_pipe = entry_pipe[e];
+      end
+      earlier      = earlier || alone_select[e];
+      earlier_side = earlier_side || side_select[e];
     end
+    retry_want = earlier;
+    side_want  = earlier_side;
   end
 
-  assign excluded     = read_ahead ? {1'b0, read_pipe} : 3'd4;
-  assign retry_want   = want_if[excluded];
-  assign side_want    = side_want_if[excluded];
-  assign retry_select = side_want ? side_if[excluded] : select_if[excluded];
-  assign retry_pipe   = side_want ? side_pipe_if[excluded] : pipe_if[excluded];
+  assign retry_select = side_want ? side_select : alone_select;
+  assign retry_pipe   = side_want ? side_pipe : alone_pipe;
 
   assign bus_lk    = lk_claim;
   assign bus_retry = !lk_claim && retry_want;
@@ -602,15 +584,15 @@ module distributor
     end
   end
 
-  assign read_go    = read_ahead && !(bus_lk && us_pipe == read_pipe);
+  assign read_go    = read_ahead && !(bus_lk && us_pipe == read_pipe)
+                      && !((bus_retry || bus_side) && retry_pipe == read_pipe);
   assign bus_open   = (bus_lk ? !us_wait : bus_retry || bus_move) && !(read_go && read_pipe == bus_pipe);
 
   // Written per source, so that each takes the short way from the register states.
   always_comb begin
     retry_taken = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
-      retry_taken = retry_taken || (retry_select[e] && queue_vacant[entry_pipe[e]]
-                                    && !(read_go && read_pipe == entry_pipe[e]));
+      retry_taken = retry_taken || (retry_select[e] && queue_vacant[entry_pipe[e]]);
     end
     retry_taken = retry_taken && (bus_retry || bus_side);
   end
@@ -630,9 +612,9 @@ module distributor
   // KEY BUS
   // Each queue has its own key and command select, from its own copy of the entry states, so that
   // the select of one queue is placed beside it and loads no register of the others. A queue takes
-  // a second lookup only from the first entry that waits on its pipe, since the READ rule excludes
-  // pipes, not entries, so its select needs no term of the READ. The copies are kept, since
-  // synthesis would otherwise merge them. While the upstream lookup claims the bus, every other
+  // a second lookup only from the first entry that waits on its pipe, which is the one chosen
+  // whenever the choice falls on that pipe. The copies are kept, since synthesis would otherwise
+  // merge them. While the upstream lookup claims the bus, every other
   // queue is offered the second lookup's command.
   command_t retry_command;
   command_t lead_command;   // the key bus word
@@ -667,9 +649,8 @@ module distributor
       for (int e = 0; e < ENTRIES; e++) begin
         select[e] = waiting[e] && !here;
         here      = here || select[e];
-        want      = want || (copy[e] == ENTRY_RETRY && !(read_ahead && read_pipe == entry_pipe[e]));
-        side      = side || (copy[e] == ENTRY_RETRY && !(read_ahead && read_pipe == entry_pipe[e])
-                             && entry_pipe[e] != us_pipe);
+        want      = want || copy[e] == ENTRY_RETRY;
+        side      = side || (copy[e] == ENTRY_RETRY && entry_pipe[e] != us_pipe);
         found     = found || copy[e] == ENTRY_FREE;
       end
       credit = !us_probe || found;
