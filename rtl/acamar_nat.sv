@@ -480,8 +480,9 @@ module acamar_nat
   );
 
   // UPSTREAM REORDER BUFFER
-  // It takes thirteen headers, as does the hold. A header whose probe misses takes 18 cycles from
-  // input to output, and a burst of new bindings waits on the reverse map's engine.
+  // It takes sixteen headers, as does the hold, the most that the four-bit reorder index can name.
+  // A header is held for half its latency in cycles. A probe that misses, its second lookup and a
+  // wait for the map engine's insert reach 29 cycles in DRAIN and FILL, so the entries cover 32.
   logic       alloc_ready;
   logic [3:0] alloc_index;
   logic       alloc_valid;
@@ -491,7 +492,7 @@ module acamar_nat
   logic       us_quiet;
 
   us_rob #(
-    .DEPTH (13)
+    .DEPTH (16)
   ) u_us_rob (
     .clk             (clk),
     .rst_n           (rst_sync_n),
@@ -829,7 +830,7 @@ module acamar_nat
   );
 
   us_rebuild #(
-    .DEPTH (13)
+    .DEPTH (16)
   ) u_us_rebuild (
     .clk             (clk),
     .rst_sync_n      (rst_sync_n),
@@ -877,10 +878,11 @@ module acamar_nat
     .count_free_next (count_free_next)
   );
 
-  // Twelve headers, so that a run of READs to one pipe, each waiting behind a second lookup, a
-  // move or the pipe's pending writes, does not stop the input.
+  // Sixteen headers. At the input rate the headers in flight take one entry for every two cycles
+  // of latency, ten at most in DRAIN. The other six absorb READ cycles lost to lookups on the same
+  // pipe until the request registers, which take two READs each, make them up.
   ds_rebuild #(
-    .DEPTH (12)
+    .DEPTH (16)
   ) u_ds_rebuild (
     .clk           (clk),
     .rst_sync_n    (rst_sync_n),
