@@ -49,7 +49,7 @@ Unit             Function
 ``dist``         Hashes, issue of up to three requests per cycle, per-pipe request queues, moves
 ``port_alloc``   Bitmap of ports in use (fakeram7_128x64), summary register, per-address pools
 ``rev_map``      Public address and port to pipe, way and row (two fakeram7_256x256)
-``us_rob``       Reorder buffer of upstream results, thirteen headers
+``us_rob``       Reorder buffer of upstream results, sixteen headers
 ``ds_rob``       Reorder buffer of downstream results, eight headers
 ``us_rebuild``   Upstream header rewrite and checksums
 ``ds_rebuild``   Downstream header restore, checksums and IPv6 fields

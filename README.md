@@ -66,9 +66,9 @@ state of each target with the run or check that measured it (runs are recorded i
 | Upstream rate, all pipes | 530 Mpps | 530.5 | top bench, `test=workload` |
 | Downstream rate, all pipes | 530 Mpps | 530.2 | top bench, `test=workload` |
 | Rates in half capacity | 265 Mpps | 265.2 up, 265.2 down | top bench, `test=half` |
-| Upstream rate held in DRAIN and FILL (finding R6) | 2,000 input acceptances in every 4,000 cycles each way (530 Mpps) | not met: with both inputs offered a header every cycle (400 flows bound, flushed and bound again, one new flow in ten upstream, every output ready), the least window of nine over seeds 1 to 4 holds 1,999 upstream and 1,998 downstream acceptances in DRAIN and 1,997 upstream and 2,000 downstream in FILL, and 2,000 each way in FULL (1,997 and 1,994 in DRAIN with a downstream hold of ten headers). With the source offering one header every two cycles, `test=modes` holds 530.2 and 530.2 | top bench, seeds 1 to 4; `test=modes` |
+| Upstream rate held in DRAIN and FILL (finding R6) | 2,000 input acceptances in every 4,000 cycles each way (530 Mpps) | not met: with both inputs offered a header every cycle (400 flows bound, flushed and bound again, one new flow in ten upstream, every output ready), the least window of nine holds 2,000 upstream and 2,000 downstream in DRAIN and in FILL on seeds 1 to 16, except 1,999 upstream in the first DRAIN window of seed 11, where moves started just after the mode write wait in all eight key entries. FULL holds 2,000 each way on every seed. With the source offering one header every two cycles, `test=modes` holds 530.2 and 530.2 | top bench with the rate workload run outside the project's bench, seeds 1 to 16; `test=modes` |
 | Lookup latency | 8 cycles | 4 | pipe bench, `test=workload` |
-| Cells, pipe / top | 12,500 / 56,000 planned, ceiling twice that | 12,181 / 71,199 synthesized (70,931 on run top-24; the top with the R6 change and the superset gates' hold muxes); signoff's size check passes | runs pipe-10, top-24, top-28 |
+| Cells, pipe / top | 12,500 / 56,000 planned, ceiling twice that | 12,181 / 75,136 synthesized (71,199 before the R6 rate change of request registers, pickers and sixteen-header holds; 70,931 on run top-24); signoff's size check not run on 75,136 | runs pipe-10, top-24, top-28 |
 | Utilization, pipe / top | 54% / 48% | 54.5% / 49.8% final (within the check's 2 points; 49.7% on runs top-24 and top-28, 49.8% on run top-29) | runs pipe-10, top-24, top-28, top-29, `make power-area` |
 | Die area, pipe / top | 24,990 / 265,600 um2 | 24,947 / 246,406 (194.9 x 128.0 and 525.1 x 469.3 um) | runs pipe-10, top-24 |
 | SLVT share, pipe / top | 32% | 16.8% / 12.1% final on run top-29 (11.8% on run top-28, 12.3% on run top-24) | runs pipe-10, top-28, top-29, `make power-area` |
