@@ -307,7 +307,7 @@ module acamar_nat
   logic [3:0]   queue_open;
   logic [1:0]   last_read_pipe;
   logic         last_read_open;
-  logic [3:0]   read_accepted;
+  logic [3:0]   read_cleared;
   logic [3:0]   expect_read;
   logic [3:0]   read_match;
   logic [20:0]  expected_read;
@@ -317,7 +317,9 @@ module acamar_nat
   logic         flush_busy;
 
   for (genvar p = 0; p < 4; p++) begin : g_queue
-    req_queue u_queue (
+    req_queue #(
+      .PIPE (2'(p))
+    ) u_queue (
       .clk            (clk),
       .rst_n          (rst_sync_n),
       .test_enable    (test_enable),
@@ -335,8 +337,8 @@ module acamar_nat
       .open           (queue_open[p]),
       .last_read_pipe (last_read_pipe),
       .last_read_open (last_read_open),
-      .read_accepted  (read_accepted),
-      .accept_read    (read_accepted[p]),
+      .read_cleared   (read_cleared),
+      .clear_read     (read_cleared[p]),
       .req_valid      (queue_valid[p]),
       .req_ready      (req_ready[p]),
       .req_data       (queue_data[p]),
@@ -498,8 +500,9 @@ module acamar_nat
   );
 
   // UPSTREAM REORDER BUFFER
-  // It takes thirteen headers, as does the hold. A header whose probe misses takes 18 cycles from
-  // input to output, and a burst of new bindings waits on the reverse map's engine.
+  // It takes sixteen headers, as does the hold, the most that the four-bit reorder index can name.
+  // A header is held for half its latency in cycles. A probe that misses, its second lookup and a
+  // wait for the map engine's insert reach 29 cycles in DRAIN and FILL, so the entries cover 32.
   logic       alloc_ready;
   logic [3:0] alloc_index;
   logic       alloc_valid;
@@ -509,7 +512,7 @@ module acamar_nat
   logic       us_quiet;
 
   us_rob #(
-    .DEPTH (13)
+    .DEPTH (16)
   ) u_us_rob (
     .clk             (clk),
     .rst_n           (rst_sync_n),
@@ -602,7 +605,7 @@ module acamar_nat
       last_read_open <= 1'b0;
     end else if (read_grant) begin
       last_read_open <= 1'b1;
-    end else if (read_accepted[last_read_pipe]) begin
+    end else if (read_cleared[last_read_pipe]) begin
       last_read_open <= 1'b0;
     end
   end
@@ -847,7 +850,7 @@ module acamar_nat
   );
 
   us_rebuild #(
-    .DEPTH (13)
+    .DEPTH (16)
   ) u_us_rebuild (
     .clk             (clk),
     .rst_sync_n      (rst_sync_n),
@@ -895,7 +898,12 @@ module acamar_nat
     .count_free_next (count_free_next)
   );
 
-  ds_rebuild u_ds_rebuild (
+  // Sixteen headers. At the input rate the headers in flight take one entry for every two cycles
+  // of latency, ten at most in DRAIN. The other six absorb READ cycles lost to lookups on the same
+  // pipe until the request registers, which take two READs each, make them up.
+  ds_rebuild #(
+    .DEPTH (16)
+  ) u_ds_rebuild (
     .clk           (clk),
     .rst_sync_n    (rst_sync_n),
     .scan_en       (scan_en),
