@@ -488,12 +488,31 @@ failing test, and is listed here with it.
   top-27's tree missed by 101.3 ps on 128 of its data inputs, since ``punt_ready`` reaches them
   through about 200 ps of wire, against -39.2 ps on the punt outputs with the gate.
 
+* ``age_tick``: the ``AGE`` divider setting crosses into ``ref_clk`` in a four-phase request and
+  acknowledge, and after ``rst_n`` the ``epoch`` counts no tick until the reset setting has been
+  acknowledged. The toggle it replaces had no acknowledge, so two writes within one ``ref_clk``
+  period cancelled, and the release of ``rst_n`` could cancel the reload of the reset setting.
+
+* ``req_queue`` and ``acamar_nat``: the request register of a pipe that is clamped or in reset
+  takes every request at once and answers each request in flight in its own slot, as a miss, an
+  empty ``READ`` or an ``ACK`` without a hit. Before, a pipe reset dropped its requests in flight,
+  and the reorder buffers and moves waited for them until ``rst_n``.
+
+* ``req_queue``, ``distributor``, ``us_rob``, ``ds_rebuild`` and ``acamar_nat``: with both inputs
+  offered every cycle in ``DRAIN`` and ``FILL``, a request register takes a second ``READ`` behind
+  one that is presenting, second lookups win their pipe over a ``READ``, the upstream reorder buffer
+  inserts its head and gives back its tail's port first, and sixteen headers are held each way.
+  The parsers take at most one header every two cycles and never two in a row, so any stall loses
+  its slot (finding R6). The top bench's ``rate`` run holds 2,000 acceptances in every 4,000 cycles
+  each way on 21 of seeds 1 to 24, and the synthesized top grows from 71,199 to 75,300 cells.
+
 The ``ds_rebuild``, ``ds_parse`` and ``punt_mux`` items and the bitmap clear were first placed in run
 top-21, the mode copies in run top-22, and the gate supersets above (with the punt register's) in
 run top-23. The issue and pool change for finding R6 was first placed in run top-24, with every item
 above, and that run met setup within 36.9 ps after its ECO stage (hold met). The two-entry
 downstream output stage, the lookup register's select and the split mode copies were first placed in
-run top-27, and run top-28 met setup within 14.5 ps after its ECO stage.
+run top-27, and run top-28 met setup within 14.5 ps after its ECO stage. The ``age_tick``,
+``req_queue`` and R6 items above were first placed in run top-31.
 
 The outlines are derived from the placed area at the freeze, standard cells, taps and macros over
 the core, with the pipes counted by their footprint at the top. Core and die differ by the 0.54 um

@@ -66,33 +66,26 @@ state of each target with the run or check that measured it (runs are recorded i
 | Upstream rate, all pipes | 530 Mpps | 530.5 | top bench, `test=workload` |
 | Downstream rate, all pipes | 530 Mpps | 530.2 | top bench, `test=workload` |
 | Rates in half capacity | 265 Mpps | 265.2 up, 265.2 down | top bench, `test=half` |
-| Upstream rate held in DRAIN and FILL (finding R6) | 2,000 input acceptances in every 4,000 cycles each way (530 Mpps) | not met: with both inputs offered a header every cycle (400 flows bound, flushed and bound again, one new flow in ten upstream, every output ready), the least window of nine holds 2,000 upstream and 2,000 downstream in DRAIN and in FILL on seeds 1 to 16, except 1,999 upstream in the first DRAIN window of seed 11, where moves started just after the mode write wait in all eight key entries. FULL holds 2,000 each way on every seed. With the source offering one header every two cycles, `test=modes` holds 530.2 and 530.2 | top bench with the rate workload run outside the project's bench, seeds 1 to 16; `test=modes` |
+| Upstream rate held in DRAIN and FILL (finding R6) | one header each way every two cycles (530 Mpps), as 2,000 input acceptances in every 4,000 cycles | not met: with both inputs offered a header every cycle (400 flows bound, flushed and bound again, one new flow in ten upstream, every output ready), every window of nine holds 2,000 each way in `FULL`, `DRAIN` and `FILL` on 21 of seeds 1 to 24; the first window after the mode write holds 1,999 upstream in `DRAIN` on seed 4, 1,998 on seed 17 and 1,997 in `FILL` on seed 14, where moves started by the write wait in all eight key entries. Downstream holds 2,000 on every seed. With the source offering one header every two cycles, `test=modes` holds 530.2 and 530.2 | top bench, `test=rate` (seed 1 in CI, seeds 1 to 24 on commit 8fa47ab), `test=modes` |
 | Lookup latency | 8 cycles | 4 | pipe bench, `test=workload` |
-| Cells, pipe / top | 12,500 / 56,000 planned, ceiling twice that | 12,181 / 75,136 synthesized (71,199 before the R6 rate change of request registers, pickers and sixteen-header holds; 70,931 on run top-24); signoff's size check not run on 75,136 | runs pipe-10, top-24, top-28 |
+| Cells, pipe / top | 12,500 / 56,000 planned, ceiling twice that | 12,181 / 75,300 synthesized (71,199 on run top-29, before the R6 rate change of request registers, reorder picks and sixteen-header holds; 70,931 on run top-24) | runs pipe-10, top-24, top-29, top-31 |
 | Utilization, pipe / top | 54% / 48% | 54.5% / 49.8% final (within the check's 2 points; 49.7% on runs top-24 and top-28, 49.8% on run top-29) | runs pipe-10, top-24, top-28, top-29, `make power-area` |
 | Die area, pipe / top | 24,990 / 265,600 um2 | 24,947 / 246,406 (194.9 x 128.0 and 525.1 x 469.3 um) | runs pipe-10, top-24 |
 | SLVT share, pipe / top | 32% | 16.8% / 12.1% final on run top-29 (11.8% on run top-28, 12.3% on run top-24) | runs pipe-10, top-28, top-29, `make power-area` |
 | Coverage, lines and branches | 90% | pipe 100% / 100%, top 99.55% / 99.08% | `signoff run --only coverage` |
-| Mutants killed, top / pipe | signoff's bar | 27 of 30 (control 19 of 20) on commit 4c3362e and on release 1.0 / 30 of 30 (control 90%); the top's survivors are listed below | `signoff run --only mutants` |
+| Mutants killed, top / pipe | signoff's bar | 28 of 30 with one proved equivalent (control 19 of 20) on commit 8fa47ab / 30 of 30 (control 90%); the top's survivors are listed below | `signoff run --only mutants` |
 | Static IR, both levels added, at 1.25 x peak | 3% (2.4% at peak; top 1.8%, pipe 0.6%) | signoff at peak on run top-29: top VDD 1.53%, VDD_PIPE 1.39%, VSS 1.53% (the top's IR check passes); with run pipe-10 (0.25% VDD, 0.22% VSS) 1.78%, 1.64% and 1.75% at peak; release 1.0 (run top-24): VSS 1.95% and VDD_PIPE 1.83% at the top, over its 1.8% share (2.17% and 2.08% with the pipe); own step: pipe 0.28% at peak on VDD (0.36% at 1.25 x peak; final, run pipe-10), the top's own step stopped for memory on run top-24 and not run on runs top-28 and top-29 | runs top-24, top-29, pipe-10, signoff `--only ir`, `make power-ir` |
 | Clamp and reset four-state simulations | no unknown output | RTL: pass, and the power-down and power-up order passes end to end; top netlist: passes on the final databases of runs top-24 and top-29, where every flop of `u_pipe_power` shifts only with `test_mode` high (design review R10), and its damaged copy with the clamps off fails | `make own-final` of release 1.0, `make gate-clamp-top` |
 | Scan shift through every chain | all chains | 8 pipe chains and 41 top chains (the six synchronizer flops on their chains) pass on the final databases of runs pipe-10 and top-24, and of runs pipe-10 and top-29 | `make own-final` of release 1.0 (`gate-scan`), `make gate-scan` on run top-29 |
 
-The draw follows the RTL. On commit e8ce755 (run top-27) it also held `move_seq.sv:378`
-(`in_answer[1]` stuck at 1 where slot 5 of the move sequencer takes its `MOVE_IN` answer's way and
-inserted bit), 26 of 30 in all. That mutant takes the answer's fields in every cycle of
-`SLOT_WAIT_IN` once the slot is answered on pipe 1, not only in the cycle of its own answer. The
-slot leaves `SLOT_WAIT_IN` in that cycle, in which both forms take the same fields, and the fields
-are read only in `SLOT_MAP`, so no test can catch it. This rests on reading the RTL: signoff did
-not try the survivors for equivalence (its prover cannot model the design's memories), and the
-mutant was not simulated.
+The draw follows the RTL. On commit 8fa47ab it holds `move_seq.sv:378` (`in_answer[1]` stuck at 1
+where slot 5 of the move sequencer takes its `MOVE_IN` answer's way and inserted bit), which signoff
+proved equivalent, and `port_alloc.sv:374` (row choice after a refill), which `test=rate` catches.
 
-The three surviving top mutants were traced by simulating each one against the unchanged RTL with
-every top output printed whenever it changes. None changes a port value that the interface
+The two surviving top mutants were traced by simulating each one against the RTL of commit 4c3362e
+with every top output printed whenever it changes. Neither changes a port value that the interface
 document defines, so no test was added for them:
 
-- `port_alloc.sv:374` (row choice after a refill) changes which free public port is handed out and
-  how long a refill takes. The interface document lets any free port be taken.
 - `pipe_power.sv:68` (one clamp copy of pipe 3 held open) leaves response bits 21:0 of pipe 3
   unclamped, while its valid bit stays clamped. The one difference seen was in `ds_out_data`
   while `ds_out_valid` was low, after a power-good loss with a lookup in flight.
