@@ -419,6 +419,26 @@ row says otherwise. Overflow and DRC count are n/a before routing.
      - 2 (M3 spacing), 0 antenna
      - 525.1 x 469.3 um, 49.8%
      - 77ee4c7 (M8 and M9 pairs 6.0 um apart, through bus columns between strap pairs, slew repair on global routes, SRAM hold margin), pipe of run pipe-10, route on 12 threads
+   * - top-30
+     - acamar_nat
+     - place; stopped in the tree stage when the R6 change was merged
+     - -57.3 ps
+     - -8,334 ps
+     - +23.2 ps
+     - n/a
+     - n/a
+     - 525.1 x 469.3 um, 49.1% placed
+     - 2eb5f4b (age tick handshake, lost pipes answered, per-copy UPF strategies), 70,863 cells synthesized
+   * - top-31
+     - acamar_nat
+     - route, eco, final, signoff by check groups (after the tree -201.9 ps, TNS -17,245 ps, hold +20.6 ps at SS and +8.5 ps at FF, 9,449 hold buffers; slew repaired on the global routes, 18 buffers; routed and extracted -272.4 ps, TNS -11,826 ps, hold +17.0 ps at SS and -1.4 ps at FF; after the ECO stage -225.0 ps, TNS -4,125 ps, hold +22.6 ps and +7.9 ps, 4 slew pins)
+     - -104.5 ps
+     - -4,329 ps
+     - +12.0 ps
+     - none at global route
+     - 0 after 20 passes, 0 antenna
+     - 525.1 x 469.3 um, 50.2%
+     - 8fa47ab (age tick handshake, lost pipes answered, R6 under inputs offered every cycle), 75,300 cells synthesized, pipe of run pipe-10 built again, route on 12 threads
 
 Synthesis of the same runs:
 
@@ -533,6 +553,8 @@ Records
 - ``acamar_nat_route_9.rst``: runs top-27 (to the tree) and top-28 (routed), with the late readies
   and the lookup register's load on data pins and the mode copies split by user; the IR, routing
   and clock checks of run top-24 run alone; flat timing in ``shift``.
+- ``acamar_nat_route_11.rst``: run top-31 routed, the first layout of the age tick handshake, the
+  answers for lost pipes and the R6 change under inputs offered every cycle, with its checks by group.
 - ``acamar_nat_route_10.rst``: run top-29 routed, with the top's denser M8 and M9 grid from a study
   of the drop at the pipes, the through bus columns between strap pairs, slew repair on the global
   routes and the SRAMs' hold margin; signoff's clock check of run top-28.
@@ -566,3 +588,5 @@ by the same two scripts from that of run top-24, and ``acamar_nat_route_28.png``
 ``acamar_nat_route_29.png`` from those of runs top-28 and top-29. ``ir_*.png`` were drawn by ``make ir-maps`` (``runs/ir_tiles.py`` into ``runs/tile_map.py``)
 from the voltage files of signoff's IR checks of runs top-24 and pipe-10, and
 ``ir_acamar_nat_VDD_29.png`` and ``ir_acamar_nat_VSS_29.png`` from those of run top-29.
+``acamar_nat_route_31.png`` was drawn by ``flow/write_def.tcl`` and ``flow/picture.py`` from the final
+database of run top-31.
