@@ -88,9 +88,19 @@ gate-level simulation::
                        table, against 9.73 mV of VDD_PIPE at u_pipe2 on run top-29), so the figures
                        are not a result; the cause was not traced
 
-The timing group's STA sessions (slack, electrical, parasitics, corners and the constraint checks)
-had written their reports but the group had not printed its verdict when this record was written.
-From those reports::
+The timing group (slack, electrical, parasitics, corners, and the constraint checks sdc,
+constrained and exceptions) reported these after 3,497 s::
+
+    PASS  parasitics, corners
+    OPEN  slack        func and half: SS -192.6 ps on 90 register endpoints (-3.58 ns), punt_ready
+                       to u_punt_mux.u_out_gate.u_cell_copy4/ENA; outputs 3 of 1,463 by -0.54 ns,
+                       worst punt_data[124] -226.7 ps; TT -93.9 and -144.3 ps, FF -37.9 and -97.2 ps
+                       (registers and outputs); shift met; hold met in every mode and corner
+    OPEN  electrical   4 pins over the 320 ps slew limit in every mode and corner, the punt wires
+                       (wire48662/A 569.7 ps at SS); capacitance met
+
+The constraint checks had not printed their verdicts when this record was written. The STA
+sessions' reports give::
 
     mode   corner  setup ps   hold ps
     func   SS       -226.7     +22.6
@@ -99,15 +109,12 @@ From those reports::
     half   SS       -226.7     +22.6
     shift  SS       +709.8     +22.6
 
-At SS in ``func``, 90 of 44,587 register endpoints miss (-3.58 ns), besides the punt outputs::
+At SS in ``func``, 90 of 44,539 register endpoints miss (-3.58 ns), besides the punt outputs::
 
     from punt_ready                     10   -192.6 ps   8 output gate copies, skid_valid, punt_valid
     u_dist key copies, state, waiting   55   -105.4 ps
     u_rev_map SRAM addresses            11    -31.9 ps
     queue heads, pools and others       14    -22.4 ps
-
-Four pins miss the 320 ps slew limit at SS and FF, all on the punt wires (``wire48662/A`` 569.7 ps).
-Capacitance is met.
 
 The routing check (about an hour alone at 13 GB on run top-29) and the clock check (2.75 hours on
 run top-28) were not run on run top-31.

@@ -40,7 +40,7 @@ run: its checks were run by group on its final database. The router ended with n
 hold is met in the flow's report after the ECO stage (+22.6 ps at SS, +7.9 ps at FF), but setup
 misses by 225.0 ps at SS (TNS -4.1 ns), led by the punt stream's outputs and `punt_ready` to the punt
 output gate over about 300 um of wire, and the utilization is 50.2%, over the 48% target's 2 points.
-Signoff's timing sessions read setup -226.7 ps at SS in `func` and `half` (the punt outputs; 90 register endpoints by -3.6 ns, the punt output gate, the distributor's key copies and waiting flags at -105 ps, the reverse map's SRAM addresses at -32 ps), -144.3 ps at TT and -97.2 ps at FF, hold met in every mode and corner (+7.9 ps at FF), and 4 slew pins on the punt wires. Signoff's size, structure, equivalence, rtl comparison, crossings, placement, grid,
+Signoff's timing sessions read setup -226.7 ps at SS in `func` and `half` (the punt outputs; 90 register endpoints by -3.6 ns, the punt output gate, the distributor's key copies and waiting flags at -105 ps, the reverse map's SRAM addresses at -32 ps), -144.3 ps at TT and -97.2 ps at FF, hold met in every mode and corner (+7.9 ps at FF), and 4 slew pins on the punt wires (the slack and electrical checks open, parasitics and corners pass, the constraint checks had not reported). Signoff's size, structure, equivalence, rtl comparison, crossings, placement, grid,
 gate-level simulation, DRC (no marker on its 499 windows), LVS, power and macros checks pass on it. Its IR check passes (VDD 1.42%, VSS 1.19%), but the four pipes drew no power in its analysis (0 mW each, VDD_PIPE 0 mV, against 9.73 mV at `u_pipe2` on run top-29), so these figures are not a result. The cause was not traced. The own checks pass on its final databases (scan shift
 through all 41 top and 8 pipe chains, the clamp simulation on the top's netlist, and the UPF check,
 which now traces every clamp's enable to its strategy's isolation signal) except the area check
