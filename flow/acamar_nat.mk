@@ -8,13 +8,13 @@ SDC_FUNC ?= constraints/acamar_nat/func.sdc
 # The outline is wider than tall, as the requirements ask, and 524 um wide as
 # in the plan. Two pipes and the 12 um channel take 401.9 um of that, so each
 # pipe stands about 61 um in from the west or east edge, and the port
-# registers run in those columns beside the pipes. The pipes' footprints
-# (4 x 194.9 x 128.0 um) take 99,790 um2, and the spine memories, cells and
-# taps of the placed netlist about 17,900 um2. At 48% that needs
-# 117,690 / 0.48 = 245,200 um2, or 245,200 / 524 = 468 um of height, which
-# leaves a spine of 212 um between the north and south pipes.
+# registers run in those columns beside the pipes. The final database of run
+# top-31 holds 123,100 um2 of pipe footprints, memories, cells and taps
+# (50.2% of a 468 um core). At 48% that needs 256,500 um2, or 489 um of
+# height, and 488 um leaves a spine of 232 um between the north and south
+# pipes.
 CORE_WIDTH := 524
-CORE_HEIGHT := 468
+CORE_HEIGHT := 488
 UTILIZATION_PCT := 48
 PIPE := bind_pipe
 PIPE_CHANNEL := 12
@@ -22,8 +22,8 @@ MEMORY_CHANNEL := 20
 PIN_MARGIN := 4
 SCAN_CHAINS := clk:32-39 ref_clk:40
 floorplan: private FLOORPLAN_INPUTS += flow/scan_mux.py
-# Output stages fixed beside their pins (run top-26): off, see the floorplan script.
-FIXED_OUTPUT_STAGES := 0
+# Output stages fixed beside their pins, see the floorplan script.
+FIXED_OUTPUT_STAGES := u_punt_mux
 export FIXED_OUTPUT_STAGES
 floorplan: private FLOORPLAN_INPUTS += 'FIXED_OUTPUT_STAGES=$(FIXED_OUTPUT_STAGES)'
 SUPPLY_PIN_LAYER := M9

@@ -299,21 +299,17 @@ for stage, share in THRU_COLUMNS.items():
 # OUTPUT STAGES
 # Each output stream's ready arrives at its pin late in the period (520 ps for
 # the punt stream, 380 ps for the header and fragment streams) and steers that
-# stream's output register, its skid and the clock gates of both. Placed by
-# timing, these registers stood up to 290 um from their pins: on run top-23
-# punt_ready reached the punt registers through 357 ps of buffers, and on the
-# tree of run top-24 ds_out_ready reached the downstream output gate through
-# 420 ps of them (-71.9 ps), and 53 punt and 30 downstream data outputs missed
-# their budgets. The stages' flops are fixed beside their pins instead: the
-# punt stage in the spine under the north channel's mouth, each flop as near
-# its pin's x as a site is free, and the header and fragment stages in a column
-# at the east edge, each flop in the row nearest its pin's y. An output register
-# flop takes the place of the pin that it drives; a skid flop, that of the
-# output flop that it feeds; a flop that reaches neither, that of its stream's
-# ready pin. The downstream stage is now two entries read in turn, whose names
-# the pattern gives. This is the floorplan of run top-26, which missed by 101.4 ps
-# after the tree against -71.9 ps without it (run top-24), so it is off unless
-# FIXED_OUTPUT_STAGES is 1.
+# stream's output register, its skid and the clock gates of both. A stage named
+# in FIXED_OUTPUT_STAGES has these flops fixed beside its pins: the punt stage
+# in the spine under the north channel's mouth, each flop as near its pin's x
+# as a site is free, and the header and fragment stages in a column at the east
+# edge, each flop in the row nearest its pin's y. An output register flop takes
+# the place of the pin that it drives; a skid flop, that of the output flop
+# that it feeds; a flop that reaches neither, that of its stream's ready pin.
+# Fixing every stage (run top-26) stretched the downstream rebuilder's deep
+# data paths to the east column. The punt stage alone is fixed, because placed
+# by timing it followed its 512-bit sources to the west and stood 300 um of
+# wire from its pins (run top-31, -225 ps on punt_ready and punt_data).
 OUTPUT_STAGES = [
     # (unit, flop names, pin prefixes of the stream, ready pin, edge, expected flops)
     ("u_punt_mux", r"punt_data|punt_last|punt_valid|port_upstream|skid_word|skid_valid", ("punt_",), "punt_ready", "north", 262),
@@ -403,8 +399,9 @@ def fix_at_east(flop, target_y):
     raise SystemExit(f"no free site in the east column for {flop.getName()}")
 
 
-if env.get("FIXED_OUTPUT_STAGES") == "1":
-    for unit, names, prefixes, ready_name, edge, expected in OUTPUT_STAGES:
+fixed_stages = env.get("FIXED_OUTPUT_STAGES", "").split()
+for unit, names, prefixes, ready_name, edge, expected in OUTPUT_STAGES:
+    if unit in fixed_stages:
         pattern = re.compile(rf"{re.escape(unit)}\.({names})(\[\d+\])*\$.*")
         stage = {inst.getName(): inst for inst in block.getInsts() if pattern.fullmatch(inst.getName().replace("\\", ""))}
         if not stage or (expected is not None and len(stage) != expected):
