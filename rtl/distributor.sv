@@ -513,9 +513,9 @@ module distributor
 
   // ISSUE
   // Up to three requests a cycle, to different pipes: a downstream READ, one request on the key
-  // bus, and a second lookup beside an upstream lookup on the bus. The key bus goes to an upstream
-  // lookup that has waited first, then a second lookup, then a new upstream lookup, then a move,
-  // chosen from registers alone. Upstream lookups and second lookups win their pipes over a READ,
+  // bus, and a second lookup or else a move beside an upstream lookup on the bus. The key bus goes
+  // to an upstream lookup that has waited first, then a second lookup, then a new upstream lookup,
+  // then a move, chosen from registers alone. Upstream lookups and second lookups win their pipes over a READ,
   // because the upstream input has no queue to absorb a wait, while a request register holds two
   // READs and so lets the downstream path make up a lost cycle. A READ wins its pipe over a move.
   // A request register takes an offer whenever its spare is free, which is a flop, so the source
@@ -528,6 +528,7 @@ module distributor
   logic       bus_retry;
   logic       bus_move;
   logic       bus_side;     // a second lookup goes beside the upstream lookup
+  logic       move_side;    // a move goes beside the upstream lookup
   logic [1:0] retry_pipe;
   logic [ENTRIES-1:0] side_select;   // beside the upstream lookup, so off its pipe
   logic [ENTRIES-1:0] alone_select;
@@ -574,6 +575,7 @@ module distributor
   assign bus_retry = !lk_claim && retry_want;
   assign bus_move  = !lk_claim && !retry_want && move_valid;
   assign bus_side  = lk_claim && side_want;
+  assign move_side = lk_claim && !side_want && move_valid && move_pipe != us_pipe;
 
   always_comb begin
     bus_pipe = move_pipe;
@@ -598,13 +600,14 @@ module distributor
   end
 
   assign lk_taken   = bus_lk && !us_wait && queue_vacant[us_pipe];
-  assign move_grant = bus_move && queue_vacant[move_pipe] && !(read_go && read_pipe == move_pipe);
+  assign move_grant = (bus_move || move_side) && queue_vacant[move_pipe] && !(read_go && read_pipe == move_pipe);
   assign read_grant = read_go && queue_vacant[read_pipe];
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       offer[p]      = (bus_open && bus_pipe == 2'(p)) || (read_go && read_pipe == 2'(p))
-                      || (bus_side && retry_pipe == 2'(p)) || (flush_send && in_service[p]);
+                      || (bus_side && retry_pipe == 2'(p)) || (move_side && move_pipe == 2'(p))
+                      || (flush_send && in_service[p]);
       offer_read[p] = read_go && read_pipe == 2'(p);
     end
   end
@@ -614,8 +617,9 @@ module distributor
   // the select of one queue is placed beside it and loads no register of the others. A queue takes
   // a second lookup only from the first entry that waits on its pipe, which is the one chosen
   // whenever the choice falls on that pipe. The copies are kept, since synthesis would otherwise
-  // merge them. While the upstream lookup claims the bus, every other
-  // queue is offered the second lookup's command.
+  // merge them. While the upstream lookup claims the bus, every other queue is offered the second
+  // lookup's command, or the move's when no second lookup waits off the lookup's pipe. The move's
+  // key is then the one that every other queue selects.
   command_t retry_command;
   command_t lead_command;   // the key bus word
 
@@ -668,7 +672,8 @@ module distributor
     end
 
     assign bus_key[q]     = claim && us_pipe == 2'(q) ? lk_key : stored;
-    assign bus_command[q] = claim && us_pipe != 2'(q) ? retry_command : lead_command;
+    assign bus_command[q] = !claim || us_pipe == 2'(q) ? lead_command
+                            : side ? retry_command : move_command;
   end
 
   always_comb begin
