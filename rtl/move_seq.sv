@@ -66,9 +66,10 @@ module move_seq
   // pointer, and MOVE_OUT. MOVE_INs go out in start order, and each new home answers its own in
   // order, so an answer belongs to the oldest move still waiting on that pipe. The maps are
   // written in start order, so that the MOVE_OUT of a second move of one key never comes before
-  // the map write of the first. A slot stays busy until its MOVE_OUT is answered, and keeps age-out
-  // reports of its port waiting until then. Its MOVE_OUT carries the slot number in the tag, so
-  // several may be unanswered at once.
+  // the map write of the first. The reverse map ends each write before it takes the next, so a
+  // write is offered while the one before it is still being written. A slot stays busy until its
+  // MOVE_OUT is answered, and keeps age-out reports of its port waiting until then. Its MOVE_OUT
+  // carries the slot number in the tag, so several may be unanswered at once.
   typedef enum logic [2:0] {
     SLOT_FREE,
     SLOT_SEND_IN,
@@ -171,7 +172,7 @@ module move_seq
         map_found = 1'b1;
         map_slot  = s;
       end
-      if (state[s] inside {SLOT_SEND_IN, SLOT_WAIT_IN, SLOT_MAP, SLOT_WAIT_MAP}) begin
+      if (state[s] inside {SLOT_SEND_IN, SLOT_WAIT_IN, SLOT_MAP}) begin
         map_blocked = 1'b1;
       end
       if (state[s] == SLOT_WAIT_IN && !pipe_seen[new_pipe]) begin
