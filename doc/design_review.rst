@@ -47,7 +47,9 @@ First review
      - In ``DRAIN`` and ``FILL`` half the upstream keys need a second lookup, and one issue slot gives 353 Mpps
      - Up to two requests per cycle to different pipes. The reorder buffers take one response from each pipe per cycle.
        A new lookup yields the key bus for one cycle only to a second lookup on its own pipe, and a
-       second lookup to another pipe goes beside it. Eight move slots answer their ``MOVE_OUT`` each
+       second lookup to another pipe goes beside it, or else a move to another pipe. A ``MOVE_OUT``
+       wins its pipe over a READ, and a move's map write is offered while the one before it is
+       being written. Eight move slots answer their ``MOVE_OUT`` each
        on its own tag, a second lookup register stands behind the first, and pools hold eight ports.
        Upstream and second lookups win their pipe over a READ, a request register takes a second
        READ behind one that is presenting, the reorder buffer inserts its head and gives back its
@@ -256,8 +258,8 @@ they had changed, against the requirements and the plan alone, before their firs
      - In ``DRAIN`` with 10% new bindings the key bus must carry about 0.975 grants a cycle (lookups
        0.5, probes 0.25 of which about 90% hit and cost two moves), so any lost grant costs rate, and
        issue order alone cannot reach 530 Mpps
-     - A second lookup to another pipe now goes in the same cycle as an upstream lookup (finding R6).
-       Moves keep the single path, since giving them the second one did not change the held rate
+     - A second lookup to another pipe, or else a move to another pipe, goes in the same cycle as an
+       upstream lookup (finding R6)
      - Top bench ``modes``: held upstream rate in ``DRAIN`` and ``FILL``
    * - R32
      - minor

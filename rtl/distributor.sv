@@ -515,9 +515,10 @@ module distributor
   // Up to three requests a cycle, to different pipes: a downstream READ, one request on the key
   // bus, and a second lookup or else a move beside an upstream lookup on the bus. The key bus goes
   // to an upstream lookup that has waited first, then a second lookup, then a new upstream lookup,
-  // then a move, chosen from registers alone. Upstream lookups and second lookups win their pipes over a READ,
-  // because the upstream input has no queue to absorb a wait, while a request register holds two
-  // READs and so lets the downstream path make up a lost cycle. A READ wins its pipe over a move.
+  // then a move, chosen from registers alone. Upstream lookups, second lookups and MOVE_OUTs win
+  // their pipes over a READ, because the upstream input has no queue to absorb a wait and a
+  // MOVE_OUT frees a key entry that upstream probes need, while a request register holds two READs
+  // and so lets the downstream path make up a lost cycle. A READ wins its pipe over a MOVE_IN.
   // A request register takes an offer whenever its spare is free, which is a flop, so the source
   // knows at once that it is done.
   logic       read_go;
@@ -529,6 +530,7 @@ module distributor
   logic       bus_move;
   logic       bus_side;     // a second lookup goes beside the upstream lookup
   logic       move_side;    // a move goes beside the upstream lookup
+  logic       move_out;
   logic [1:0] retry_pipe;
   logic [ENTRIES-1:0] side_select;   // beside the upstream lookup, so off its pipe
   logic [ENTRIES-1:0] alone_select;
@@ -536,6 +538,7 @@ module distributor
   logic [1:0]         alone_pipe;
 
   assign read_ahead = read_valid && queue_open[read_pipe];
+  assign move_out   = move_command.op == OP_MOVE_OUT;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -587,7 +590,8 @@ module distributor
   end
 
   assign read_go    = read_ahead && !(bus_lk && us_pipe == read_pipe)
-                      && !((bus_retry || bus_side) && retry_pipe == read_pipe);
+                      && !((bus_retry || bus_side) && retry_pipe == read_pipe)
+                      && !((bus_move || move_side) && move_out && move_pipe == read_pipe);
   assign bus_open   = (bus_lk ? !us_wait : bus_retry || bus_move) && !(read_go && read_pipe == bus_pipe);
 
   // Written per source, so that each takes the short way from the register states.
