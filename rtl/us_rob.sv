@@ -222,27 +222,30 @@ module us_rob
   end
 
   // INSERT AND GIVE-BACK PICKERS
-  // The lowest entry of each kind, as a one-hot select, except that the head's insert and the
-  // give-back of the entry at the tail go first. The head cannot retire before its insert has
-  // started, and the tail cannot be allocated again before its port is given back. Taken by
-  // index alone, younger entries below them in the ring could hold them for several map ops.
+  // The lowest entry with an insert, as a one-hot select, except that the head's insert goes
+  // first, because the head cannot retire before its insert has started. Give-backs go oldest
+  // first, from the tail round the ring, because the tail cannot be allocated again before its
+  // port is given back. Taken by index alone, a give-back to an address whose pool and FIFO are
+  // full was passed over by younger ones until its entry came round to the tail, and then held
+  // the allocation for as long as that address stayed full.
   logic [DEPTH-1:0] insert_first;
   logic [DEPTH-1:0] give_first;
   logic [11:0]      insert_result;
   logic [2:0]       insert_addr;
   logic [9:0]       insert_slot;
   logic [DEPTH-1:0] give_offer;
+  logic [DEPTH-1:0] give_older;    // at or above the tail, so allocated before the rest
   logic [DEPTH-1:0] tail_select;
   logic [DEPTH-1:0] head_select;   // one-hot, oldest entry
   logic             head_waits;
-  logic             tail_gives;
 
   assign tail_select  = DEPTH'(1) << tail;
   assign head_waits   = (head_select & insert) != '0;
-  assign tail_gives   = (tail_select & give_offer) != '0;
   assign insert_first = head_waits ? head_select : insert & ~(insert - DEPTH'(1));
   assign give_offer   = give & ~give_taken_last;
-  assign give_first   = tail_gives ? tail_select : give_offer & ~(give_offer - DEPTH'(1));
+  assign give_older   = give_offer & ~(tail_select - DEPTH'(1));
+  assign give_first   = give_older != '0 ? give_older & ~(give_older - DEPTH'(1))
+                                         : give_offer & ~(give_offer - DEPTH'(1));
 
   always_comb begin
     insert_result = '0;
