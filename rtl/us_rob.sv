@@ -225,9 +225,9 @@ module us_rob
   // The lowest entry with an insert, as a one-hot select, except that the head's insert goes
   // first, because the head cannot retire before its insert has started. Give-backs go oldest
   // first, from the tail round the ring, because the tail cannot be allocated again before its
-  // port is given back. Taken by index alone, a give-back to an address whose pool and FIFO are
-  // full was passed over by younger ones until its entry came round to the tail, and then held
-  // the allocation for as long as that address stayed full.
+  // port is given back, and a give-back to an address whose pool and FIFO are full can wait for
+  // several map ops. The mask of entries at or above the tail is kept in a register, so that the
+  // picker starts from flops.
   logic [DEPTH-1:0] insert_first;
   logic [DEPTH-1:0] give_first;
   logic [11:0]      insert_result;
@@ -235,15 +235,22 @@ module us_rob
   logic [9:0]       insert_slot;
   logic [DEPTH-1:0] give_offer;
   logic [DEPTH-1:0] give_older;    // at or above the tail, so allocated before the rest
-  logic [DEPTH-1:0] tail_select;
+  logic [DEPTH-1:0] tail_above;    // entries at or above the tail
   logic [DEPTH-1:0] head_select;   // one-hot, oldest entry
   logic             head_waits;
 
-  assign tail_select  = DEPTH'(1) << tail;
+  always_ff @(posedge clk) begin
+    if (!rst_n || (alloc_valid && tail == IW'(DEPTH - 1))) begin
+      tail_above <= '1;
+    end else if (alloc_valid) begin
+      tail_above <= tail_above << 1;
+    end
+  end
+
   assign head_waits   = (head_select & insert) != '0;
   assign insert_first = head_waits ? head_select : insert & ~(insert - DEPTH'(1));
   assign give_offer   = give & ~give_taken_last;
-  assign give_older   = give_offer & ~(tail_select - DEPTH'(1));
+  assign give_older   = give_offer & tail_above;
   assign give_first   = give_older != '0 ? give_older & ~(give_older - DEPTH'(1))
                                          : give_offer & ~(give_offer - DEPTH'(1));
 
