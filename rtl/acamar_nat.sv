@@ -621,6 +621,7 @@ module acamar_nat
   logic [1:0] move_pipe;
   command_t   move_command;
   logic       move_grant;
+  logic       move_out_grant;
   logic       move_busy;
   logic       move_ready;
   logic [2:0] move_entry;
@@ -658,6 +659,7 @@ module acamar_nat
     .request_entry   (move_entry),
     .request         (move_command),
     .request_grant   (move_grant),
+    .out_grant       (move_out_grant),
     .map_valid       (move_map_valid),
     .map_location    (move_map_location),
     .map_pointer     (move_map_pointer),
@@ -710,6 +712,7 @@ module acamar_nat
     .move_pipe           (move_pipe),
     .move_command        (move_command),
     .move_grant          (move_grant),
+    .move_out_grant      (move_out_grant),
     .move_entry          (move_entry),
     .move_ready          (move_ready),
     .move_done           (move_done),

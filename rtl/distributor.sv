@@ -48,6 +48,7 @@ module distributor
   input  logic [1:0]   move_pipe,
   input  command_t     move_command,
   output logic         move_grant,
+  output logic         move_out_grant,   // move_grant of a MOVE_OUT, from its short terms alone
   input  logic [EW-1:0] move_entry,
   input  logic         move_ready,
   input  logic [ENTRIES-1:0] move_done,
@@ -606,6 +607,10 @@ module distributor
   assign lk_taken   = bus_lk && !us_wait && queue_vacant[us_pipe];
   assign move_grant = (bus_move || move_side) && queue_vacant[move_pipe] && !(read_go && read_pipe == move_pipe);
   assign read_grant = read_go && queue_vacant[read_pipe];
+
+  // A MOVE_OUT frees its key entry at the grant, so its grant leaves out the READ, which never
+  // takes the pipe of a MOVE_OUT on the bus. The entry states then see no READ choice.
+  assign move_out_grant = move_out && (bus_move || move_side) && queue_vacant[move_pipe];
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin

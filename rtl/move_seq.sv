@@ -33,6 +33,7 @@ module move_seq
   output logic [EW-1:0]      request_entry,
   output command_t           request,
   input  logic               request_grant,
+  input  logic               out_grant,       // request_grant of a MOVE_OUT, with fewer terms
 
   // REVERSE MAP
   output logic               map_valid,
@@ -439,7 +440,7 @@ module move_seq
         finish[entry[s]] = 1'b1;
       end
     end
-    if (out_granted) begin
+    if (request_valid && out_grant) begin
       finish[entry[request_slot]] = 1'b1;
     end
     if (drop_found) begin
