@@ -52,12 +52,10 @@ First review
        being written. Eight move slots answer their ``MOVE_OUT`` each
        on its own tag, a second lookup register stands behind the first, and pools hold eight ports.
        Upstream and second lookups win their pipe over a READ, a request register takes a second
-       READ behind one that is presenting, the reorder buffer inserts its head and gives back its
-       tail's port first, and sixteen headers are held each way. Not met in the first window after
-       a ``DRAIN`` write on one seed in sixteen, where waiting moves take every key entry
+       READ behind one that is presenting, the reorder buffer inserts its head first and gives back
+       ports oldest first, and sixteen headers are held each way
      - Both inputs offered every cycle: 2,000 acceptances each way in every 4,000-cycle window in
-       ``DRAIN`` and ``FILL`` on seeds 1 to 16, except 1,999 upstream in the first ``DRAIN`` window
-       of seed 11. Top bench ``modes``, held rate: 530.2 Mpps
+       ``DRAIN`` and ``FILL`` on seeds 1 to 24. Top bench ``modes``, held rate: 530.2 Mpps
    * - R7
      - serious
      - Full-width queues and 16-entry reorder buffers need about 14,200 flops in the top
