@@ -48,6 +48,7 @@ module distributor
   input  logic [1:0]   move_pipe,
   input  command_t     move_command,
   output logic         move_grant,
+  output logic         move_out_grant,   // move_grant of a MOVE_OUT, from its short terms alone
   input  logic [EW-1:0] move_entry,
   input  logic         move_ready,
   input  logic [ENTRIES-1:0] move_done,
@@ -513,11 +514,12 @@ module distributor
 
   // ISSUE
   // Up to three requests a cycle, to different pipes: a downstream READ, one request on the key
-  // bus, and a second lookup beside an upstream lookup on the bus. The key bus goes to an upstream
-  // lookup that has waited first, then a second lookup, then a new upstream lookup, then a move,
-  // chosen from registers alone. Upstream lookups and second lookups win their pipes over a READ,
-  // because the upstream input has no queue to absorb a wait, while a request register holds two
-  // READs and so lets the downstream path make up a lost cycle. A READ wins its pipe over a move.
+  // bus, and a second lookup or else a move beside an upstream lookup on the bus. The key bus goes
+  // to an upstream lookup that has waited first, then a second lookup, then a new upstream lookup,
+  // then a move, chosen from registers alone. Upstream lookups, second lookups and MOVE_OUTs win
+  // their pipes over a READ, because the upstream input has no queue to absorb a wait and a
+  // MOVE_OUT frees a key entry that upstream probes need, while a request register holds two READs
+  // and so lets the downstream path make up a lost cycle. A READ wins its pipe over a MOVE_IN.
   // A request register takes an offer whenever its spare is free, which is a flop, so the source
   // knows at once that it is done.
   logic       read_go;
@@ -528,6 +530,8 @@ module distributor
   logic       bus_retry;
   logic       bus_move;
   logic       bus_side;     // a second lookup goes beside the upstream lookup
+  logic       move_side;    // a move goes beside the upstream lookup
+  logic       move_out;
   logic [1:0] retry_pipe;
   logic [ENTRIES-1:0] side_select;   // beside the upstream lookup, so off its pipe
   logic [ENTRIES-1:0] alone_select;
@@ -535,6 +539,7 @@ module distributor
   logic [1:0]         alone_pipe;
 
   assign read_ahead = read_valid && queue_open[read_pipe];
+  assign move_out   = move_command.op == OP_MOVE_OUT;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -574,6 +579,7 @@ module distributor
   assign bus_retry = !lk_claim && retry_want;
   assign bus_move  = !lk_claim && !retry_want && move_valid;
   assign bus_side  = lk_claim && side_want;
+  assign move_side = lk_claim && !side_want && move_valid && move_pipe != us_pipe;
 
   always_comb begin
     bus_pipe = move_pipe;
@@ -585,7 +591,8 @@ module distributor
   end
 
   assign read_go    = read_ahead && !(bus_lk && us_pipe == read_pipe)
-                      && !((bus_retry || bus_side) && retry_pipe == read_pipe);
+                      && !((bus_retry || bus_side) && retry_pipe == read_pipe)
+                      && !((bus_move || move_side) && move_out && move_pipe == read_pipe);
   assign bus_open   = (bus_lk ? !us_wait : bus_retry || bus_move) && !(read_go && read_pipe == bus_pipe);
 
   // Written per source, so that each takes the short way from the register states.
@@ -598,13 +605,18 @@ module distributor
   end
 
   assign lk_taken   = bus_lk && !us_wait && queue_vacant[us_pipe];
-  assign move_grant = bus_move && queue_vacant[move_pipe] && !(read_go && read_pipe == move_pipe);
+  assign move_grant = (bus_move || move_side) && queue_vacant[move_pipe] && !(read_go && read_pipe == move_pipe);
   assign read_grant = read_go && queue_vacant[read_pipe];
+
+  // A MOVE_OUT frees its key entry at the grant, so its grant leaves out the READ, which never
+  // takes the pipe of a MOVE_OUT on the bus. The entry states then see no READ choice.
+  assign move_out_grant = move_out && (bus_move || move_side) && queue_vacant[move_pipe];
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       offer[p]      = (bus_open && bus_pipe == 2'(p)) || (read_go && read_pipe == 2'(p))
-                      || (bus_side && retry_pipe == 2'(p)) || (flush_send && in_service[p]);
+                      || (bus_side && retry_pipe == 2'(p)) || (move_side && move_pipe == 2'(p))
+                      || (flush_send && in_service[p]);
       offer_read[p] = read_go && read_pipe == 2'(p);
     end
   end
@@ -614,8 +626,9 @@ module distributor
   // the select of one queue is placed beside it and loads no register of the others. A queue takes
   // a second lookup only from the first entry that waits on its pipe, which is the one chosen
   // whenever the choice falls on that pipe. The copies are kept, since synthesis would otherwise
-  // merge them. While the upstream lookup claims the bus, every other
-  // queue is offered the second lookup's command.
+  // merge them. While the upstream lookup claims the bus, every other queue is offered the second
+  // lookup's command, or the move's when no second lookup waits off the lookup's pipe. The move's
+  // key is then the one that every other queue selects.
   command_t retry_command;
   command_t lead_command;   // the key bus word
 
@@ -668,7 +681,8 @@ module distributor
     end
 
     assign bus_key[q]     = claim && us_pipe == 2'(q) ? lk_key : stored;
-    assign bus_command[q] = claim && us_pipe != 2'(q) ? retry_command : lead_command;
+    assign bus_command[q] = !claim || us_pipe == 2'(q) ? lead_command
+                            : side ? retry_command : move_command;
   end
 
   always_comb begin

@@ -33,6 +33,7 @@ module move_seq
   output logic [EW-1:0]      request_entry,
   output command_t           request,
   input  logic               request_grant,
+  input  logic               out_grant,       // request_grant of a MOVE_OUT, with fewer terms
 
   // REVERSE MAP
   output logic               map_valid,
@@ -66,9 +67,10 @@ module move_seq
   // pointer, and MOVE_OUT. MOVE_INs go out in start order, and each new home answers its own in
   // order, so an answer belongs to the oldest move still waiting on that pipe. The maps are
   // written in start order, so that the MOVE_OUT of a second move of one key never comes before
-  // the map write of the first. A slot stays busy until its MOVE_OUT is answered, and keeps age-out
-  // reports of its port waiting until then. Its MOVE_OUT carries the slot number in the tag, so
-  // several may be unanswered at once.
+  // the map write of the first. The reverse map ends each write before it takes the next, so a
+  // write is offered while the one before it is still being written. A slot stays busy until its
+  // MOVE_OUT is answered, and keeps age-out reports of its port waiting until then. Its MOVE_OUT
+  // carries the slot number in the tag, so several may be unanswered at once.
   typedef enum logic [2:0] {
     SLOT_FREE,
     SLOT_SEND_IN,
@@ -171,7 +173,7 @@ module move_seq
         map_found = 1'b1;
         map_slot  = s;
       end
-      if (state[s] inside {SLOT_SEND_IN, SLOT_WAIT_IN, SLOT_MAP, SLOT_WAIT_MAP}) begin
+      if (state[s] inside {SLOT_SEND_IN, SLOT_WAIT_IN, SLOT_MAP}) begin
         map_blocked = 1'b1;
       end
       if (state[s] == SLOT_WAIT_IN && !pipe_seen[new_pipe]) begin
@@ -438,7 +440,7 @@ module move_seq
         finish[entry[s]] = 1'b1;
       end
     end
-    if (out_granted) begin
+    if (request_valid && out_grant) begin
       finish[entry[request_slot]] = 1'b1;
     end
     if (drop_found) begin
