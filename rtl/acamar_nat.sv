@@ -386,7 +386,7 @@ module acamar_nat
   logic        give_valid;
   logic [2:0]  give_addr;
   logic [9:0]  give_slot;
-  logic        give_ready;
+  logic [7:0]  give_open;
   logic        free_valid;
   logic [2:0]  free_addr;
   logic [9:0]  free_slot;
@@ -416,7 +416,7 @@ module acamar_nat
     .give_valid  (give_valid),
     .give_addr   (give_addr),
     .give_slot   (give_slot),
-    .give_ready  (give_ready),
+    .give_open   (give_open),
     .free_valid  (free_valid),
     .free_addr   (free_addr),
     .free_slot   (free_slot),
@@ -532,7 +532,7 @@ module acamar_nat
     .give_valid      (give_valid),
     .give_addr       (give_addr),
     .give_slot       (give_slot),
-    .give_ready      (give_ready),
+    .give_open       (give_open),
     .us_res_valid    (us_res_valid),
     .us_res_ready    (us_res_ready),
     .us_res_ok       (us_res_ok),

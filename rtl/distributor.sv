@@ -292,7 +292,7 @@ module distributor
   logic          free_found;
   logic [EW-1:0] free_entry;
   logic [ENTRIES-1:0] retry_select;
-  logic          retry_taken;
+  logic [ENTRIES-1:0] retry_taken;
   logic [1:0]    entry_pipe [ENTRIES];
   logic [3:0]    probe_reply;
 
@@ -454,20 +454,35 @@ module distributor
     end
   end
 
+  // Each event belongs to one state, so the late retry_taken only steers the RETRY branch.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       state_next[e] = state[e];
+      case (state[e])
+        ENTRY_FREE: begin
+          if (lk_taken && us_probe && free_entry == EW'(e)) begin
+            state_next[e] = ENTRY_PROBE;
+          end
+        end
+        ENTRY_PROBE: begin
+          if (entry_miss[e]) begin
+            state_next[e] = ENTRY_RETRY;
+          end else if (entry_hit[e]) begin
+            state_next[e] = entry_conflict[e] ? ENTRY_FREE : ENTRY_MOVE;
+          end
+        end
+        ENTRY_RETRY: begin
+          if (retry_taken[e]) begin
+            state_next[e] = ENTRY_FREE;
+          end
+        end
+        default: begin
+          if (move_finish[e] || move_stale[e]) begin
+            state_next[e] = ENTRY_FREE;
+          end
+        end
+      endcase
       if (!rst_n || flush_send) begin
-        state_next[e] = ENTRY_FREE;
-      end else if (lk_taken && us_probe && free_entry == EW'(e)) begin
-        state_next[e] = ENTRY_PROBE;
-      end else if (retry_taken && retry_select[e]) begin
-        state_next[e] = ENTRY_FREE;
-      end else if (entry_miss[e]) begin
-        state_next[e] = ENTRY_RETRY;
-      end else if (entry_hit[e]) begin
-        state_next[e] = entry_conflict[e] ? ENTRY_FREE : ENTRY_MOVE;
-      end else if (move_finish[e] || move_stale[e]) begin
         state_next[e] = ENTRY_FREE;
       end
     end
@@ -588,13 +603,18 @@ module distributor
                       && !((bus_retry || bus_side) && retry_pipe == read_pipe);
   assign bus_open   = (bus_lk ? !us_wait : bus_retry || bus_move) && !(read_go && read_pipe == bus_pipe);
 
-  // Written per source, so that each takes the short way from the register states.
+  // Per entry, since the select is one-hot. A second lookup beside the upstream lookup always
+  // has the bus, and one alone has it unless the lookup claims it after waiting, so neither waits
+  // for the claim. The queue's vacancy comes last.
+  logic lk_ahead;   // a waiting lookup takes the bus before a second lookup alone
+
+  assign lk_ahead = lk_valid && enable && alloc_ready && us_credit && lk_aged;
+
   always_comb begin
-    retry_taken = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
-      retry_taken = retry_taken || (retry_select[e] && queue_vacant[entry_pipe[e]]);
+      retry_taken[e] = (side_select[e] || (!side_want && alone_select[e] && !lk_ahead))
+                       && queue_vacant[entry_pipe[e]];
     end
-    retry_taken = retry_taken && (bus_retry || bus_side);
   end
 
   assign lk_taken   = bus_lk && !us_wait && queue_vacant[us_pipe];

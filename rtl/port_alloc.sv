@@ -22,7 +22,7 @@ module port_alloc #(
   input  logic        give_valid,
   input  logic [2:0]  give_addr,
   input  logic [9:0]  give_slot,
-  output logic        give_ready,
+  output logic [7:0]  give_open,      // a give-back of the address is taken now
 
   // PORTS FREED BY AGE-OUT REPORTS
   input  logic        free_valid,
@@ -88,13 +88,13 @@ module port_alloc #(
 
   // GIVE-BACK ROUTE
   // A give-back waits the cycle a refill lands on its address, so a pool takes one port a cycle.
-  // Its outcome for each address is worked out from registers, and give_addr only selects it.
+  // Its outcome for each address is worked out from registers and sent to the reorder buffer,
+  // which selects it by the address of each of its entries, so no ready returns on give_addr.
   logic [2:0] land_addr;
   logic [9:0] land_slot;
   logic [7:0] land_match;
   logic [7:0] pool_room;       // room for a give-back beside the ports still to land
   logic [7:0] pool_open;       // a give-back goes to the pool
-  logic [7:0] give_open;       // a give-back is taken, into the pool or the FIFO
   logic [7:0] fifo_open;       // a give-back goes to the FIFO
   logic [7:0] give_here;
   logic       give_to_fifo;
@@ -113,7 +113,6 @@ module port_alloc #(
     end
   end
 
-  assign give_ready   = give_open[give_addr];
   assign give_to_fifo = give_valid && fifo_open[give_addr];
   assign free_room    = fifo_count[0] != 2'd2;
 

@@ -31,7 +31,7 @@ module us_rob
   output logic         give_valid,
   output logic [2:0]   give_addr,
   output logic [9:0]   give_slot,
-  input  logic         give_ready,
+  input  logic [7:0]   give_open,     // a give-back of the address is taken
 
   // RESULTS TO THE HEADER PATH
   output logic         us_res_valid,
@@ -60,6 +60,7 @@ module us_rob
   logic [11:0]      result [DEPTH];   // {pipe, way, row} of an insert, or the slot of a hit
 
   logic [IW-1:0]    tail;
+  logic [DEPTH-1:0] tail_select;   // one-hot copy of tail
   logic [IW:0]      count;
   logic             retire;
   logic [DEPTH-1:0] give_taken;
@@ -80,15 +81,17 @@ module us_rob
   end
 
   assign alloc_index = 4'(tail);
-  assign alloc_ready = count != (IW+1)'(DEPTH) && !give[tail] && !insert[tail];
+  assign alloc_ready = count != (IW+1)'(DEPTH) && (tail_select & (give | insert)) == '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tail  <= '0;
-      count <= '0;
+      tail        <= '0;
+      tail_select <= DEPTH'(1);
+      count       <= '0;
     end else begin
       if (alloc_valid) begin
-        tail <= next_entry(tail);
+        tail        <= next_entry(tail);
+        tail_select <= {tail_select[DEPTH-2:0], tail_select[DEPTH-1]};
       end
       count <= count + (IW+1)'(alloc_valid) - (IW+1)'(retire);
     end
@@ -137,7 +140,7 @@ module us_rob
         done[e]   <= 1'b0;
         give[e]   <= 1'b0;
         insert[e] <= 1'b0;
-      end else if (alloc_valid && tail == IW'(e)) begin
+      end else if (alloc_valid && tail_select[e]) begin
         done[e]   <= 1'b0;
         give[e]   <= 1'b0;
         insert[e] <= 1'b0;
@@ -169,7 +172,7 @@ module us_rob
 
     clock_gate u_alloc_gate (
       .clk         (clk),
-      .enable      (alloc_valid && tail == IW'(e)),
+      .enable      (alloc_valid && tail_select[e]),
       .test_enable (test_enable),
       .gated_clk   (alloc_clk)
     );
@@ -191,7 +194,7 @@ module us_rob
       if (!rst_n) begin
         base_due <= 1'b0;
       end else begin
-        base_due <= alloc_valid && tail == IW'(e);
+        base_due <= alloc_valid && tail_select[e];
       end
     end
 
@@ -232,12 +235,10 @@ module us_rob
   logic [2:0]       insert_addr;
   logic [9:0]       insert_slot;
   logic [DEPTH-1:0] give_offer;
-  logic [DEPTH-1:0] tail_select;
   logic [DEPTH-1:0] head_select;   // one-hot, oldest entry
   logic             head_waits;
   logic             tail_gives;
 
-  assign tail_select  = DEPTH'(1) << tail;
   assign head_waits   = (head_select & insert) != '0;
   assign tail_gives   = (tail_select & give_offer) != '0;
   assign insert_first = head_waits ? head_select : insert & ~(insert - DEPTH'(1));
@@ -265,7 +266,7 @@ module us_rob
   assign insert_taken    = insert_ready ? insert_first : '0;
 
   // TAKEN FLAGS
-  // Both readies come late, so a take is registered and clears its flag one cycle later. The
+  // Both takes come late, so a take is registered and clears its flag one cycle later. The
   // give-back picker skips the flag meanwhile. The map engine spends three cycles on each op,
   // so it never sees an insert again while its flag clears.
   always_ff @(posedge clk) begin
@@ -279,7 +280,13 @@ module us_rob
   end
 
   assign give_valid = give_offer != '0;
-  assign give_taken = give_valid && give_ready ? give_first : '0;
+  // The allocator's answer is selected by each entry's own address rather than returned on
+  // give_addr, so the take does not wait for a round trip to the allocator.
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      give_taken[e] = give_first[e] && give_open[addr[e]];
+    end
+  end
 
   // RESULTS
   // A new binding leaves only after its map insert has started. The result register drives the
