@@ -295,10 +295,12 @@ module distributor
   logic [ENTRIES-1:0] retry_taken;
   logic [1:0]    entry_pipe [ENTRIES];
   logic [3:0]    probe_reply;
+  logic [3:0]    reply_hit;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       probe_reply[p] = reply_valid[p] && reply[p].kind == KIND_RESULT && probe_tag(reply[p].tag);
+      reply_hit[p]   = reply[p].hit;
     end
   end
 
@@ -358,11 +360,19 @@ module distributor
     logic [9:0] stored_hit_slot;
     logic [1:0] stored_hit_way;
 
+    logic [3:0] answer;   // the response of each lane is this entry's probe
+
+    // Every lane is compared in parallel and the old home only selects the outcome, so the tag
+    // compare does not wait for the lane select.
+    always_comb begin
+      for (int p = 0; p < 4; p++) begin
+        answer[p] = entry_old[e] == 2'(p) && probe_reply[p] && reply[p].tag[3:0] == entry_index[e];
+      end
+    end
+
     assign lane          = entry_old[e];
-    assign entry_hit[e]  = state[e] == ENTRY_PROBE && probe_reply[lane] && reply[lane].tag[3:0] == entry_index[e]
-                           && reply[lane].hit;
-    assign entry_miss[e] = state[e] == ENTRY_PROBE && probe_reply[lane] && reply[lane].tag[3:0] == entry_index[e]
-                           && !reply[lane].hit;
+    assign entry_hit[e]  = state[e] == ENTRY_PROBE && (answer & reply_hit) != 4'd0;
+    assign entry_miss[e] = state[e] == ENTRY_PROBE && (answer & ~reply_hit) != 4'd0;
 
     assign retry_ready[e] = state[e] == ENTRY_RETRY;
 
@@ -557,6 +567,25 @@ module distributor
     end
   end
 
+  // PIPE COMPARE
+  // Whether an entry's pipe differs from the upstream lookup's is registered from the next values
+  // of both, following the loads of their gated registers, so the second-lookup choice starts
+  // from flops. us_pipe counts even with the lookup register empty.
+  logic [ENTRIES-1:0] entry_off;   // entry_pipe differs from us_pipe
+  logic [1:0]         us_pipe_next;
+
+  assign us_pipe_next = lk_free && (next_valid || us_lk_valid) ? (next_valid ? next_pipe : route_pipe) : us_pipe;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (state[e] == ENTRY_FREE && free_entry == EW'(e)) begin
+        entry_off[e] <= (us_pipe ^ 2'd2) != us_pipe_next;
+      end else begin
+        entry_off[e] <= entry_pipe[e] != us_pipe_next;
+      end
+    end
+  end
+
   // A second lookup off the upstream lookup's pipe is taken first whenever one waits, whether
   // it goes beside the lookup or alone, so that the choice does not wait for the lookup's claim.
   always_comb begin
@@ -568,7 +597,7 @@ module distributor
     side_pipe    = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       alone_select[e] = retry_ready[e] && !earlier;
-      side_select[e]  = retry_ready[e] && entry_pipe[e] != us_pipe && !earlier_side;
+      side_select[e]  = retry_ready[e] && entry_off[e] && !earlier_side;
       if (alone_select[e]) begin
         alone_pipe = entry_pipe[e];
       end
@@ -670,7 +699,7 @@ module distributor
         select[e] = waiting[e] && !here;
         here      = here || select[e];
         want      = want || copy[e] == ENTRY_RETRY;
-        side      = side || (copy[e] == ENTRY_RETRY && entry_pipe[e] != us_pipe);
+        side      = side || (copy[e] == ENTRY_RETRY && entry_off[e]);
         found     = found || copy[e] == ENTRY_FREE;
       end
       credit = !us_probe || found;
