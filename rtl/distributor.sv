@@ -410,9 +410,12 @@ module distributor
   // A move that has not started is given up when an age-out report of its port waits, because
   // the report may be stale and meet the moved binding in the same way. The check is taken a
   // cycle early into a register, and in the cycle of the probe hit it looks at the port in the
-  // response.
+  // response. The response's port is shown for the whole PROBE state rather than on the hit
+  // alone, which keeps the hit off the location compare. The check counts only on a hit and in
+  // MOVE, so the cycles in between show nothing that is used.
   for (genvar e = 0; e < ENTRIES; e++) begin : g_location
-    assign entry_location[13*e +: 13] = {entry_addr[e], entry_hit[e] ? reply[entry_old[e]].slot : hit_slot[e]};
+    assign entry_location[13*e +: 13] = {entry_addr[e], state[e] == ENTRY_PROBE ? reply[entry_old[e]].slot
+                                                                                 : hit_slot[e]};
   end
 
   always_ff @(posedge clk) begin
