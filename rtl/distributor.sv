@@ -293,13 +293,15 @@ module distributor
   logic          free_found;
   logic [EW-1:0] free_entry;
   logic [ENTRIES-1:0] retry_select;
-  logic          retry_taken;
+  logic [ENTRIES-1:0] retry_taken;
   logic [1:0]    entry_pipe [ENTRIES];
   logic [3:0]    probe_reply;
+  logic [3:0]    reply_hit;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       probe_reply[p] = reply_valid[p] && reply[p].kind == KIND_RESULT && probe_tag(reply[p].tag);
+      reply_hit[p]   = reply[p].hit;
     end
   end
 
@@ -359,11 +361,19 @@ module distributor
     logic [9:0] stored_hit_slot;
     logic [1:0] stored_hit_way;
 
+    logic [3:0] answer;   // the response of each lane is this entry's probe
+
+    // Every lane is compared in parallel and the old home only selects the outcome, so the tag
+    // compare does not wait for the lane select.
+    always_comb begin
+      for (int p = 0; p < 4; p++) begin
+        answer[p] = entry_old[e] == 2'(p) && probe_reply[p] && reply[p].tag[3:0] == entry_index[e];
+      end
+    end
+
     assign lane          = entry_old[e];
-    assign entry_hit[e]  = state[e] == ENTRY_PROBE && probe_reply[lane] && reply[lane].tag[3:0] == entry_index[e]
-                           && reply[lane].hit;
-    assign entry_miss[e] = state[e] == ENTRY_PROBE && probe_reply[lane] && reply[lane].tag[3:0] == entry_index[e]
-                           && !reply[lane].hit;
+    assign entry_hit[e]  = state[e] == ENTRY_PROBE && (answer & reply_hit) != 4'd0;
+    assign entry_miss[e] = state[e] == ENTRY_PROBE && (answer & ~reply_hit) != 4'd0;
 
     assign retry_ready[e] = state[e] == ENTRY_RETRY;
 
@@ -401,9 +411,12 @@ module distributor
   // A move that has not started is given up when an age-out report of its port waits, because
   // the report may be stale and meet the moved binding in the same way. The check is taken a
   // cycle early into a register, and in the cycle of the probe hit it looks at the port in the
-  // response.
+  // response. The response's port is shown for the whole PROBE state rather than on the hit
+  // alone, which keeps the hit off the location compare. The check counts only on a hit and in
+  // MOVE, so the cycles in between show nothing that is used.
   for (genvar e = 0; e < ENTRIES; e++) begin : g_location
-    assign entry_location[13*e +: 13] = {entry_addr[e], entry_hit[e] ? reply[entry_old[e]].slot : hit_slot[e]};
+    assign entry_location[13*e +: 13] = {entry_addr[e], state[e] == ENTRY_PROBE ? reply[entry_old[e]].slot
+                                                                                 : hit_slot[e]};
   end
 
   always_ff @(posedge clk) begin
@@ -455,20 +468,35 @@ module distributor
     end
   end
 
+  // Each event belongs to one state, so the late retry_taken only steers the RETRY branch.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       state_next[e] = state[e];
+      case (state[e])
+        ENTRY_FREE: begin
+          if (lk_taken && us_probe && free_entry == EW'(e)) begin
+            state_next[e] = ENTRY_PROBE;
+          end
+        end
+        ENTRY_PROBE: begin
+          if (entry_miss[e]) begin
+            state_next[e] = ENTRY_RETRY;
+          end else if (entry_hit[e]) begin
+            state_next[e] = entry_conflict[e] ? ENTRY_FREE : ENTRY_MOVE;
+          end
+        end
+        ENTRY_RETRY: begin
+          if (retry_taken[e]) begin
+            state_next[e] = ENTRY_FREE;
+          end
+        end
+        default: begin
+          if (move_finish[e] || move_stale[e]) begin
+            state_next[e] = ENTRY_FREE;
+          end
+        end
+      endcase
       if (!rst_n || flush_send) begin
-        state_next[e] = ENTRY_FREE;
-      end else if (lk_taken && us_probe && free_entry == EW'(e)) begin
-        state_next[e] = ENTRY_PROBE;
-      end else if (retry_taken && retry_select[e]) begin
-        state_next[e] = ENTRY_FREE;
-      end else if (entry_miss[e]) begin
-        state_next[e] = ENTRY_RETRY;
-      end else if (entry_hit[e]) begin
-        state_next[e] = entry_conflict[e] ? ENTRY_FREE : ENTRY_MOVE;
-      end else if (move_finish[e] || move_stale[e]) begin
         state_next[e] = ENTRY_FREE;
       end
     end
@@ -547,6 +575,25 @@ module distributor
     end
   end
 
+  // PIPE COMPARE
+  // Whether an entry's pipe differs from the upstream lookup's is registered from the next values
+  // of both, following the loads of their gated registers, so the second-lookup choice starts
+  // from flops. us_pipe counts even with the lookup register empty.
+  logic [ENTRIES-1:0] entry_off;   // entry_pipe differs from us_pipe
+  logic [1:0]         us_pipe_next;
+
+  assign us_pipe_next = lk_free && (next_valid || us_lk_valid) ? (next_valid ? next_pipe : route_pipe) : us_pipe;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (state[e] == ENTRY_FREE && free_entry == EW'(e)) begin
+        entry_off[e] <= (us_pipe ^ 2'd2) != us_pipe_next;
+      end else begin
+        entry_off[e] <= entry_pipe[e] != us_pipe_next;
+      end
+    end
+  end
+
   // A second lookup off the upstream lookup's pipe is taken first whenever one waits, whether
   // it goes beside the lookup or alone, so that the choice does not wait for the lookup's claim.
   always_comb begin
@@ -558,7 +605,7 @@ module distributor
     side_pipe    = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       alone_select[e] = retry_ready[e] && !earlier;
-      side_select[e]  = retry_ready[e] && entry_pipe[e] != us_pipe && !earlier_side;
+      side_select[e]  = retry_ready[e] && entry_off[e] && !earlier_side;
       if (alone_select[e]) begin
         alone_pipe = entry_pipe[e];
       end
@@ -595,13 +642,18 @@ module distributor
                       && !((bus_move || move_side) && move_out && move_pipe == read_pipe);
   assign bus_open   = (bus_lk ? !us_wait : bus_retry || bus_move) && !(read_go && read_pipe == bus_pipe);
 
-  // Written per source, so that each takes the short way from the register states.
+  // Per entry, since the select is one-hot. A second lookup beside the upstream lookup always
+  // has the bus, and one alone has it unless the lookup claims it after waiting, so neither waits
+  // for the claim. The queue's vacancy comes last.
+  logic lk_ahead;   // a waiting lookup takes the bus before a second lookup alone
+
+  assign lk_ahead = lk_valid && enable && alloc_ready && us_credit && lk_aged;
+
   always_comb begin
-    retry_taken = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
-      retry_taken = retry_taken || (retry_select[e] && queue_vacant[entry_pipe[e]]);
+      retry_taken[e] = (side_select[e] || (!side_want && alone_select[e] && !lk_ahead))
+                       && queue_vacant[entry_pipe[e]];
     end
-    retry_taken = retry_taken && (bus_retry || bus_side);
   end
 
   assign lk_taken   = bus_lk && !us_wait && queue_vacant[us_pipe];
@@ -663,7 +715,7 @@ module distributor
         select[e] = waiting[e] && !here;
         here      = here || select[e];
         want      = want || copy[e] == ENTRY_RETRY;
-        side      = side || (copy[e] == ENTRY_RETRY && entry_pipe[e] != us_pipe);
+        side      = side || (copy[e] == ENTRY_RETRY && entry_off[e]);
         found     = found || copy[e] == ENTRY_FREE;
       end
       credit = !us_probe || found;
