@@ -267,6 +267,7 @@ module acamar_nat_tb;
 
   // configuration replies whose reason and data the test checks itself
   bit           reply_free [int];
+  longint       cfg_accepted [int];   // acceptance cycle of each configuration word
 
   // FAILURES
 
@@ -697,6 +698,7 @@ module acamar_nat_tb;
     due.epoch_low = item.epoch_low;
     due.epoch_high = item.epoch_high;
     due.serial = item.serial;
+    cfg_accepted[item.serial] = cycle;
     reply_expect.push_back(due);
   endfunction
 
@@ -3031,38 +3033,37 @@ module acamar_nat_tb;
     rail_lost_move();
   endtask
 
-  // A second move of one flow starts while the first is held open, and its MOVE_IN is kept off
-  // the key bus for about 70 cycles by a stream of headers that each need a second lookup. The
-  // new entry of the first move is old by then (the epoch has wrapped since it was stamped), so
-  // the sweep reports it, and the second MOVE_IN puts the binding back into the same way. The
-  // waiting report must free nothing.
-  // The sweep reaches the new entry at a time that the ports don't show, so a marker binding is
-  // placed in pipe 2 three rows ahead of it. An age limit between the two ages makes the marker
-  // alone old, and its report, seen in CNT_AGE, tells where the sweep is. The second header goes
-  // in at once, about 48 cycles before the sweep reaches the new entry. If the timing moves, the
-  // case fails rather than passes: a visit before the second move starts frees the port with the
-  // first move's end, and a visit after its MOVE_IN leaves CNT_AGE still.
+  // A second move of one flow starts while the first is held open. The new entry of the first
+  // move is old by then (the epoch has wrapped since it was stamped), and the sweep must report it
+  // after the second move has started but before the second MOVE_IN puts the binding back into the
+  // same way. With the bus idle the MOVE_IN follows the start within a few cycles, so the header is
+  // timed from the sweep itself. A marker binding in pipe 2, MARKER_ROWS rows ahead of the new entry
+  // in way 0 of its row, ages out alone, and CNT_AGE is read every second cycle until its report
+  // shows. The idle pipe then reaches the new entry after a fixed number of cycles, and the header
+  // goes in STALE_DELAY cycles after the read that saw the report. Every other ordering is told
+  // apart from the ports and fails the case: no report means the MOVE_IN came first, and a lost
+  // PIPE 2 entry means the report came before the second move.
+  localparam int MARKER_ROWS = 8;
+  int stale_delay = 96;
+
   task automatic stale_report_second_move();
-    int epoch, stamp, marked, moved, row, flow, marker, limit;
-    int others [$];
-    logic [63:0] reports, value;
+    int epoch, stamp, marked, moved, row, flow, marker, limit, seen;
+    int reads [$];
+    logic [63:0] reports, pipe2;
     longint start;
+    void'($value$plusargs("stale_delay=%d", stale_delay));
     power_up_reset();
     configure();
     clocks(30);
     ctrl(4'h2, 1'b0);
     hold_epoch(255, stamp);
     row = fresh_row();
+    while (slot_use[4 * ((row + 256 - MARKER_ROWS) % 256) + 2] != 0) row = fresh_row();
     flow = slot_flow(-1, 4 * row + 2);
-    marker = slot_flow(-1, 4 * ((row + 253) % 256) + 2);
+    marker = slot_flow(-1, 4 * ((row + 256 - MARKER_ROWS) % 256) + 2);
     send(flow);
     wait_quiet();
     ctrl(4'h3, 1'b0);
-    for (int i = 0; i < 32; i++) begin
-      others.push_back(slot_flow(-1, 4 * fresh_row() + 3));
-      send(others[$]);
-    end
-    wait_quiet();
 
     // the marker is stamped between the old entry and the new one
     run_epoch(32, 255, marked);
@@ -3082,24 +3083,35 @@ module acamar_nat_tb;
     step("stale report: the marker ages out ahead of the new entry");
     limit = (((epoch - moved) & 255) + ((epoch - marked) & 255)) / 2;
     cfg_read(REG_CNT_AGE, reports);
+    cfg_read(REG_PIPE + 16'd2, pipe2);
     cfg(8'd1, REG_AGE, {32'd0, 8'(limit), 24'hFF_FFFF});
     start = cycle;
-    value = reports;
-    while (value == reports && cycle - start < 4 * 256 * WAYS + 500) cfg_read(REG_CNT_AGE, value);
-    if (value != reports + 64'd1) fail($sformatf("stale report: marker reports %0d, want 1", value - reports));
+    seen = -1;
+    while (seen < 0 && cycle - start < 4 * 256 * WAYS + 500) begin
+      if (cycle % 2 == 0) reads.push_back(cfg_push(8'd0, REG_CNT_AGE, '0, '0));
+      while (seen < 0 && reads.size() != 0 && reply_data.exists(reads[0])) begin
+        if (reply_data[reads[0]] != reports) seen = reads[0];
+        void'(reads.pop_front());
+      end
+      @(posedge clk);
+    end
+    if (seen < 0) fail("stale report: the marker never aged out");
+    else if (reply_data[seen] != reports + 64'd1)
+      fail($sformatf("stale report: marker reports %0d, want 1", reply_data[seen] - reports));
     kill_flow(marker);
-    reports = value;
+    reports = reports + 64'd1;
 
-    // the limit makes only the new entry old, and the second header goes right behind it
-    step("stale report: second move waits behind second lookups while the sweep reports the new entry");
+    step("stale report: second move timed so that the sweep reports the new entry before its MOVE_IN");
     void'(cfg_push(8'd1, REG_AGE, {32'd0, 8'd100, 24'hFF_FFFF}, '1));
+    while (cycle < cfg_accepted[seen] + stale_delay) @(posedge clk);
+    if (us_source.size() != 0 || us_in_valid) fail("bench: upstream input busy when the second header is due");
     send(flow);
-    for (int i = 0; i < 400; i++) send(others[i % others.size()]);
     wait_us_quiet();
     clocks(100);
     ds_hold_out = 1'b0;
     wait_quiet();
     expect_age_count(reports, 1, "stale report");
+    read_expect(REG_PIPE + 16'd2, pipe2 - 64'd1, "stale report: new entry put back by the second MOVE_IN");
     check_pipes("stale report: after the moves");
 
     step("stale report: the binding keeps its port and its translation");
