@@ -178,7 +178,7 @@ with a trace, and each is now a rule of the interface note.
      - serious
      - Two headers of a displaced flow start two moves. The new entry of the first ages out before the second ``MOVE_IN``, which puts the binding back into the same way. The report waits for the second ``MOVE_OUT``, then matches the map and frees the port under the live binding
      - A ``MOVE_IN`` that inserts makes the waiting reports of its port from that pipe dead
-     - Protocol model. Top bench ``ownership``: the second ``MOVE_IN`` held behind a stream of lookups while the sweep reports the new entry
+     - Protocol model. Top bench ``ownership``: the second header is timed from the report of a marker binding eight rows ahead, so that the sweep reports the new entry after the second move starts and before its ``MOVE_IN``; the case fails on any other order, and on a ``MOVE_IN`` that leaves the waiting report live
 
 
 

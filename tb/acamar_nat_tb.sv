@@ -3044,14 +3044,13 @@ module acamar_nat_tb;
   // apart from the ports and fails the case: no report means the MOVE_IN came first, and a lost
   // PIPE 2 entry means the report came before the second move.
   localparam int MARKER_ROWS = 8;
-  int stale_delay = 96;
+  localparam int STALE_DELAY = 116;   // the report order holds from 113 to 120
 
   task automatic stale_report_second_move();
     int epoch, stamp, marked, moved, row, flow, marker, limit, seen;
     int reads [$];
     logic [63:0] reports, pipe2;
     longint start;
-    void'($value$plusargs("stale_delay=%d", stale_delay));
     power_up_reset();
     configure();
     clocks(30);
@@ -3103,7 +3102,7 @@ module acamar_nat_tb;
 
     step("stale report: second move timed so that the sweep reports the new entry before its MOVE_IN");
     void'(cfg_push(8'd1, REG_AGE, {32'd0, 8'd100, 24'hFF_FFFF}, '1));
-    while (cycle < cfg_accepted[seen] + stale_delay) @(posedge clk);
+    while (cycle < cfg_accepted[seen] + STALE_DELAY) @(posedge clk);
     if (us_source.size() != 0 || us_in_valid) fail("bench: upstream input busy when the second header is due");
     send(flow);
     wait_us_quiet();
