@@ -2,7 +2,7 @@ Integration
 ===========
 
 ``acamar_nat`` is the DS-Lite binding engine of one 300 Gb/s slice, and the chip places eight
-identical copies of it. Each copy is a hard block of 525.1 x 469.3 um (runs top-16 and top-17) that
+identical copies of it. Each copy is a hard block of 525.1 x 489.2 um (runs top-32 and top-33) that
 holds four copies of the pipe partition ``bind_pipe`` and 35 SRAM macros, on two rails, VDD and the
 switchable VDD_PIPE. The top level is not signed off. Its release run, run top-24 (commit
 7dfdd35, release 1.0), went to GDS on the current outline and RTL, and the items that stand open at
@@ -13,8 +13,8 @@ Outline and pins
 
 The long side runs east-west. Pipes 0 and 2 stand against the north edge and pipes 1 and 3
 (mirrored, MX) against the south edge, at x 61.3 to 256.3 um in the west and 268.3 to 463.2 um in
-the east (tree database of run top-17), so the channel between them is 12 um wide. The spine
-between the north and south pipes (y 128.5 to 340.7 um) holds the top logic and the three spine
+the east (final database of run top-32), so the channel between them is 12 um wide. The spine
+between the north and south pipes (y 128.5 to 360.7 um) holds the top logic and the three spine
 SRAMs. The block routes signals on M1 to M7. M8 and M9 carry the VDD, VDD_PIPE and VSS straps, and
 the block's supply pins are its M9 straps.
 
@@ -24,20 +24,20 @@ channel. Each pin is one rectangle of the layer's wire width (24 nm on M4 and M5
 M7), 0.2 um deep from the die edge. The span is that of the pin centres along the edge (y on the
 west and east edges, x on the north and south edges) in the block's own coordinates.
 
-The table below is generated from the final database of run top-24 by ``openroad -python
+The table below is generated from the final database of run top-32 by ``openroad -python
 flow/integration_tables.py <top database> <pipe database>``, which also writes the chain table of
 the Test section. The pins are fixed at the floorplan stage, and later stages do not move them.
 
 ===================== ==== ==== ================== ==============
 Ports                 Pins Edge Span (um)          Pins by layer
 ===================== ==== ==== ================== ==============
-Upstream header in    514  W    268.752 to 336.636 M4 257, M6 257
-Downstream header in  514  W    132.636 to 200.528 M4 257, M6 257
-Through bus in        513  W    200.748 to 268.524 M4 257, M6 256
-Upstream header out   226  E    302.544 to 336.592 M4 113, M6 113
-Downstream header out 540  E    142.668 to 224.464 M4 270, M6 270
-Fragment descriptors  66   E    132.684 to 142.416 M4 33, M6 33
-Through bus out       513  E    224.604 to 302.316 M4 257, M6 256
+Upstream header in    514  W    282.064 to 356.560 M4 257, M6 257
+Downstream header in  514  W    132.684 to 207.184 M4 257, M6 257
+Through bus in        513  W    207.420 to 281.820 M4 257, M6 256
+Upstream header out   226  E    319.184 to 356.560 M4 113, M6 113
+Downstream header out 540  E    143.676 to 233.424 M4 270, M6 270
+Fragment descriptors  66   E    132.684 to 143.376 M4 33, M6 33
+Through bus out       513  E    233.628 to 318.924 M4 257, M6 256
 Punt stream           131  N    256.332 to 268.188 M5 66, M7 65
 clk                   1    N    262.096            M7 1
 ref_clk               1    N    262.284            M5 1
@@ -219,18 +219,18 @@ M8 and M9 straps are 1.8 um wide at an 8 um pitch on both rails. VDD_PIPE straps
 pipes 2 and 3, and two M9 bridges across the spine join them into one net. The supply bumps stand
 on a 50 um grid centred on the die, 10 columns by 9 rows, with pads 25 um square. VDD and VSS
 alternate, and over pipes 2 and 3 the power bumps carry VDD_PIPE. The map below was written by
-``power/bumps.py`` from the top's grid of run top-16 (VDD 37, VDD_PIPE 8, VSS 45 bumps). Columns
+``power/bumps.py`` from the top's grid of run top-32 (VDD 37, VDD_PIPE 8, VSS 45 bumps). Columns
 start at x 37.548 um, and D is VDD, P is VDD_PIPE and S is VSS, north row first::
 
-    y  434.630  D S D S D S P S P S
-    y  384.630  S D S D S P S P S D
-    y  334.630  D S D S D S D S D S
-    y  284.630  S D S D S D S D S D
-    y  234.630  D S D S D S D S D S
-    y  184.630  S D S D S D S D S D
-    y  134.630  D S D S D S D S D S
-    y   84.630  S D S D S P S P S D
-    y   34.630  D S D S D S P S P S
+    y  444.620  D S D S D S P S P S
+    y  394.620  S D S D S P S P S D
+    y  344.620  D S D S D S D S D S
+    y  294.620  S D S D S D S D S D
+    y  244.620  D S D S D S D S D S
+    y  194.620  S D S D S D S D S D
+    y  144.620  D S D S D S D S D S
+    y   94.620  S D S D S P S P S D
+    y   44.620  D S D S D S P S P S
 
 The IR analysis feeds each rail at these bumps, so the chip's bumps must stand at the same places.
 
@@ -281,7 +281,7 @@ stitched in placement order after the top's global placement (``SCAN_CHAINS`` in
 ``flow/acamar_nat.mk`` and ``flow/bind_pipe.mk``). No chain crosses between VDD and VDD_PIPE.
 
 The table is generated by ``flow/integration_tables.py``, which traces each chain through its
-buffers on the final database of run top-24 and, inside the pipes, on the final database of run
+buffers on the final database of run top-32 and, inside the pipes, on the final database of run
 pipe-10.
 
 ======== ======= ======= ======== ======================================================
@@ -291,11 +291,11 @@ Chains   Logic   Clock   Rail     Flops in each chain
 8 to 15  u_pipe1 clk     VDD      248, 248, 249, 248, 248, 249, 248, 249
 16 to 23 u_pipe2 clk     VDD_PIPE 248, 248, 249, 248, 248, 249, 248, 249
 24 to 31 u_pipe3 clk     VDD_PIPE 248, 248, 249, 248, 248, 249, 248, 249
-32 to 39 top     clk     VDD      2,278, 2,279, 2,278, 2,279, 2,278, 2,279, 2,278, 2,279
-40       top     ref_clk VDD      54
+32 to 39 top     clk     VDD      2,597, 2,597, 2,597, 2,597, 2,597, 2,597, 2,597, 2,597
+40       top     ref_clk VDD      55
 ======== ======= ======= ======== ======================================================
 
-The top's chains set the shift length, so a full load takes 2,279 shift cycles (11.4 us at 5 ns).
+The top's chains set the shift length, so a full load takes 2,597 shift cycles (13.0 us at 5 ns).
 The six flops of the three reset synchronizers (``u_rst_sync``, ``u_ref_rst_sync`` and
 ``u_ref_rst_clk_sync``) keep their asynchronous reset behind an AO22 scan mux and are on chains of
 their own clock: four on chains 32 to 39 and two on chain 40.

@@ -503,8 +503,25 @@ failing test, and is listed here with it.
   one that is presenting, second lookups win their pipe over a ``READ``, the upstream reorder buffer
   inserts its head and gives back its tail's port first, and sixteen headers are held each way.
   The parsers take at most one header every two cycles and never two in a row, so any stall loses
-  its slot (finding R6). The top bench's ``rate`` run holds 2,000 acceptances in every 4,000 cycles
-  each way on 21 of seeds 1 to 24, and the synthesized top grows from 71,199 to 75,300 cells.
+  its slot (finding R6). The synthesized top grows from 71,199 to 75,300 cells.
+
+* ``distributor``, ``move_seq`` and ``us_rob``: a move goes beside an upstream lookup to another
+  pipe, a ``MOVE_OUT`` wins its pipe over a ``READ`` and frees its key entry at the grant, the move
+  sequencer offers the next map write while one is written, and the upstream reorder buffer gives
+  ports back oldest first from its tail. Before, the moves started by a mode write could hold all
+  eight key entries, and an old give-back could wait behind younger ones while its address's pool
+  and FIFO were full, so the first window after the write lost 1 to 3 acceptances on 3 of seeds 1
+  to 24. The ``rate`` run now holds 2,000 on every seed, and the ``ownership`` run's stale-report
+  case times its second header from the sweep.
+
+* ``distributor``, ``us_rob``, ``port_alloc`` and ``acamar_nat``: each entry's pipe compare with
+  the upstream lookup is a register, the probe tag is compared on every lane at once, the second
+  lookup's take is worked out per entry with the queue's vacancy last, and the allocator sends its
+  registered ``give_open`` for each address instead of a ``give_ready`` chosen by ``give_addr``. The
+  cycle behaviour is unchanged. On the synthesized netlist these paths gain 137 ps and 255 ps, and
+  the synthesized top grows to 76,758 cells with the item above. Run top-32 (the RTL before these
+  two items) missed by 63.8 ps after its ECO stage on the distributor's path, and run top-33 placed
+  at -7.3 ps.
 
 The ``ds_rebuild``, ``ds_parse`` and ``punt_mux`` items and the bitmap clear were first placed in run
 top-21, the mode copies in run top-22, and the gate supersets above (with the punt register's) in
@@ -512,7 +529,8 @@ run top-23. The issue and pool change for finding R6 was first placed in run top
 above, and that run met setup within 36.9 ps after its ECO stage (hold met). The two-entry
 downstream output stage, the lookup register's select and the split mode copies were first placed in
 run top-27, and run top-28 met setup within 14.5 ps after its ECO stage. The ``age_tick``,
-``req_queue`` and R6 items above were first placed in run top-31.
+``req_queue`` and R6 items above were first placed in run top-31, and the two items below in run
+top-33.
 
 The outlines are derived from the placed area at the freeze, standard cells, taps and macros over
 the core, with the pipes counted by their footprint at the top. Core and die differ by the 0.54 um
@@ -524,9 +542,10 @@ Level      Target   Placed area at freeze         Derived core   Core as built  
 bind_pipe  54%      13,233 um2 (run pipe-4)       24,506 um2     193.8 x 126.9 um 194.9 x 128.0 um
                                                                  (24,587 um2,     (24,947 um2)
                                                                  54.5% final)
-acamar_nat 48%      117,690 um2 (run top-9, pipes 245,200 um2    524.0 x 468.2 um 525.1 x 469.3 um
-                    of run pipe-10)                              (245,334 um2,    (246,406 um2)
-                                                                 48.1%)
+acamar_nat 48%      123,100 um2 (run top-31       256,500 um2    524.0 x 488.2 um 525.1 x 489.2 um
+                    final, pipes of run pipe-10)                 (255,804 um2,    (256,898 um2)
+                                                                 48.2% final,
+                                                                 run top-32)
 ========== ======== ============================= ============== ================ =================
 
 Both levels meet their targets. The pipe's core of 24,506 um2 holds the 84 um macro row and a strip
@@ -537,8 +556,10 @@ route-2). Runs route-5 to pipe-9 were therefore built at 49.4% with a strip of 2
 now narrows the way channels to 15.0 um, which still carry each way's vertical wires and compare
 logic, and gives the height to a strip of 42.7 um. It routed clean in eight passes (run pipe-10).
 
-At the top, the pipes' footprints of 4 x 24,947 um2 and the spine's memories, cells and taps of run
-top-9 (17,900 um2) give 117,690 / 0.48 / 524 = 468 um of core height, which leaves a spine of 212 um
+At the top, the outline was first derived from the pipes' footprints of 4 x 24,947 um2 and the
+spine's memories, cells and taps of run top-9 (17,900 um2), which gave a core 468 um tall. The R6
+rate change and its hold buffers took run top-31's final area to 123,100 um2, 50.2% of that core,
+so the height is now 123,100 / 0.48 / 524 = 489 um, taken as 488 um. That leaves a spine of 232 um
 between the north and south pipes and port columns of about 61 um beside the pipes.
 
 Sizes

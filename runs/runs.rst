@@ -439,6 +439,26 @@ row says otherwise. Overflow and DRC count are n/a before routing.
      - 0 after 20 passes, 0 antenna
      - 525.1 x 469.3 um, 50.2%
      - 8fa47ab (age tick handshake, lost pipes answered, R6 under inputs offered every cycle), 75,300 cells synthesized, pipe of run pipe-10 built again, route on 12 threads
+   * - top-32
+     - acamar_nat
+     - route, eco, final (after the tree -51.3 ps, TNS -3,927 ps, hold +24.2 ps at SS and +6.0 ps at FF, 8,689 hold buffers; slew repaired on the global routes, 9 buffers; routed and extracted -84.1 ps, TNS -6,321 ps, hold +12.6 ps at SS and -8.6 ps at FF; after the ECO stage -63.8 ps, TNS -2,497 ps, hold +21.7 ps and -0.5 ps, no slew pin)
+     - -57.8 ps
+     - -1,101 ps
+     - +24.1 ps
+     - none at global route
+     - 1 after 35 passes (M3 spacing), 0 antenna
+     - 525.1 x 489.2 um, 48.2%
+     - 188fe29 (run top-31's RTL; punt output stage fixed under the north channel's mouth, core 488 um tall), 75,300 cells synthesized, pipe of run pipe-10, route on 12 threads
+   * - top-33
+     - acamar_nat
+     - place, tree; route running (after the tree -32.2 ps, TNS -2,059 ps, hold +16.7 ps at SS and +3.3 ps at FF, 8,494 hold buffers)
+     - -7.3 ps
+     - -7 ps
+     - +25.4 ps
+     - n/a
+     - n/a
+     - 525.1 x 489.2 um, 47.5% placed, 48.2% after the tree
+     - 79098c6 (run top-32's floorplan; rate held on every seed, registered pipe compare, per-entry second-lookup take, give_open per address), 76,758 cells synthesized, pipe of run pipe-10
 
 Synthesis of the same runs:
 
@@ -555,6 +575,9 @@ Records
   and clock checks of run top-24 run alone; flat timing in ``shift``.
 - ``acamar_nat_route_11.rst``: run top-31 routed, the first layout of the age tick handshake, the
   answers for lost pipes and the R6 change under inputs offered every cycle, with its checks by group.
+- ``acamar_nat_route_12.rst``: runs top-32 (routed) and top-33, the punt output stage fixed at its
+  pins, the core at 48% of run top-31's area, and the RTL that holds the rate on every seed and
+  shortens the distributor's and reorder buffer's longest paths.
 - ``acamar_nat_route_10.rst``: run top-29 routed, with the top's denser M8 and M9 grid from a study
   of the drop at the pipes, the through bus columns between strap pairs, slew repair on the global
   routes and the SRAMs' hold margin; signoff's clock check of run top-28.
@@ -589,4 +612,5 @@ by the same two scripts from that of run top-24, and ``acamar_nat_route_28.png``
 from the voltage files of signoff's IR checks of runs top-24 and pipe-10, and
 ``ir_acamar_nat_VDD_29.png`` and ``ir_acamar_nat_VSS_29.png`` from those of run top-29.
 ``acamar_nat_route_31.png`` was drawn by ``flow/write_def.tcl`` and ``flow/picture.py`` from the final
-database of run top-31.
+database of run top-31. ``acamar_nat_route_32.png`` was drawn by ``flow/picture.py`` from the final DEF of
+run top-32.

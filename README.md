@@ -32,19 +32,27 @@ violations, and IR misses the top's 1.8% share on VSS (1.95%) and VDD_PIPE (1.83
 levels added stay within the 2.4% at peak that the requirements' 3% at 1.25 times peak allows. Its
 clock check was stopped twice for memory and has not reported.
 
-The current RTL was laid out once, as run top-31 (commit 8fa47ab, record
-`runs/acamar_nat_route_11.rst`): the age tick divider's handshake, the answers that the top gives
-for a pipe without power, and the request registers, reorder picks and sixteen-header holds that
-keep the rate in `DRAIN` and `FILL` with both inputs offered every cycle. It was not a `make signoff`
-run: its checks were run by group on its final database. The router ended with no violation, and
-hold is met in the flow's report after the ECO stage (+22.6 ps at SS, +7.9 ps at FF), but setup
-misses by 225.0 ps at SS (TNS -4.1 ns), led by the punt stream's outputs and `punt_ready` to the punt
-output gate over about 300 um of wire, and the utilization is 50.2%, over the 48% target's 2 points.
-Signoff's timing sessions read setup -226.7 ps at SS in `func` and `half` (the punt outputs; 90 register endpoints by -3.6 ns, the punt output gate, the distributor's key copies and waiting flags at -105 ps, the reverse map's SRAM addresses at -32 ps), -144.3 ps at TT and -97.2 ps at FF, hold met in every mode and corner (+7.9 ps at FF), and 4 slew pins on the punt wires (the slack and electrical checks open, parasitics and corners pass, the constraint checks had not reported). Signoff's size, structure, equivalence, rtl comparison, crossings, placement, grid,
-gate-level simulation, DRC (no marker on its 499 windows), LVS, power and macros checks pass on it. Its IR check passes (VDD 1.42%, VSS 1.19%), but the four pipes drew no power in its analysis (0 mW each, VDD_PIPE 0 mV, against 9.73 mV at `u_pipe2` on run top-29), so these figures are not a result. The cause was not traced. The own checks pass on its final databases (scan shift
-through all 41 top and 8 pipe chains, the clamp simulation on the top's netlist, and the UPF check,
-which now traces every clamp's enable to its strategy's isolation signal) except the area check
-(utilization 50.2%). Its routing, clock and flat timing checks and the own IR step were not run.
+The current RTL is being laid out as run top-33 (record `runs/acamar_nat_route_12.rst`). It adds
+to run top-31's RTL the issue rules and give-back order that hold the rate on every seed of the
+bench's rate run, and registers and per-entry terms that take logic out of the distributor's and
+the upstream reorder buffer's longest paths. The floorplan fixes the punt output stage under the
+north channel's mouth and has a 488 um core at 48%. Run top-33 placed at -7.3 ps and stood at
+-32.2 ps after its tree (hold +16.7 ps at SS, +3.3 ps at FF, utilization 48.2%); its route had not
+ended when this was written, and no signoff check has run on it.
+
+Run top-32 (commit 188fe29) is run top-31's RTL on that floorplan, routed: the punt stream no
+longer misses, the router left one M3 spacing violation after 35 passes, and after the ECO stage
+the flow reads setup -63.8 ps at SS (TNS -2.5 ns) on the distributor's key copies, state and
+waiting flags, which run top-33's RTL shortens, hold +21.7 ps at SS and -0.5 ps at FF on one
+endpoint, and 48.2% utilization (the own area check passes). No signoff check of timing ran on it.
+
+Run top-31 (commit 8fa47ab, record `runs/acamar_nat_route_11.rst`) was the first layout of the age
+tick handshake, the answers for a pipe without power and the R6 request registers. Its checks were
+run by group: size, structure, equivalence, rtl comparison, crossings, placement, grid, gate-level
+simulation, DRC (no marker on its 499 windows), LVS, power and macros pass; signoff's timing read
+-226.7 ps at SS, led by the punt stream over about 300 um of wire, with hold met in every mode and
+corner. Its IR check ran with no power in the four pipes, so it gave no figure. That build folder held
+no signoff run of the pipe, whose power each copy takes at the top.
 
 Run top-29 (commit 77ee4c7, record `runs/acamar_nat_route_10.rst`) is the best-timed routed top, on
 the RTL before those changes. Signoff's IR check passes on it (VDD 1.53%, VDD_PIPE 1.39%, VSS 1.53%
@@ -68,26 +76,29 @@ state of each target with the run or check that measured it (runs are recorded i
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | clk at SS, pipe | 0.943 ns | +13.3 ps after the tree, -13.7 ps routed, +10.7 ps after the ECO stage (signoff, extracted); hold +5.7 ps at FF (met) | run pipe-10 |
-| clk at SS, top | 0.943 ns | not met: run top-31 (the current RTL), -272.4 ps routed and extracted, -225.0 ps after the ECO stage in the flow (TNS -4.1 ns); signoff -226.7 ps at SS in `func` and `half` (punt outputs; 90 register endpoints, -3.6 ns), -144.3 ps at TT, -97.2 ps at FF, hold met in every mode and corner (+7.9 ps at FF). Run top-29 (the RTL before the age tick, lost-pipe and R6 changes): signoff -19.7 ps at SS in `func` and `half` (24 endpoints), hold met (+8.0 ps at FF). Release 1.0 (run top-24): signoff -59.7 ps at SS (71 endpoints), hold met | runs top-24 (`make signoff-top`), top-29 and top-31 (signoff by check group) |
-| Port skew at SS and FF (finding R8) | 47 ps | signoff's clock check on run top-28: 38.5 ps at SS, 29.5 ps at TT, 24.4 ps at FF (0 of 3,147 port registers over, every mode); the flow's tree report of run top-31: -27.0 to +25.2 ps at SS and -18.5 to +14.7 ps at FF around the mean (run top-29: -24.2 to +23.2 ps at SS) | runs top-28, top-29, top-31 |
+| clk at SS, top | 0.943 ns | not met: run top-33 (the current RTL) -7.3 ps placed and -32.2 ps after the tree (TNS -2.1 ns), hold +16.7 ps at SS and +3.3 ps at FF, route running; run top-32 (run top-31's RTL on the current floorplan) -84.1 ps routed and extracted and -63.8 ps after the ECO stage in the flow (TNS -2.5 ns), hold +21.7 ps at SS and -0.5 ps at FF; run top-31 signoff -226.7 ps at SS in `func` and `half`, hold met in every mode and corner. Release 1.0 (run top-24): signoff -59.7 ps at SS (71 endpoints), hold met | runs top-24 (`make signoff-top`), top-31 (signoff by check group), top-32 and top-33 (flow reports) |
+| Port skew at SS and FF (finding R8) | 47 ps | signoff's clock check on run top-28: 38.5 ps at SS, 29.5 ps at TT, 24.4 ps at FF (0 of 3,147 port registers over, every mode); the flow's tree report of run top-33: -31.2 to +24.1 ps at SS and -19.4 to +14.6 ps at FF around the mean (run top-31: -27.0 to +25.2 ps at SS) | runs top-28, top-31, top-33 |
 | Upstream rate, all pipes | 530 Mpps | 530.5 | top bench, `test=workload` |
 | Downstream rate, all pipes | 530 Mpps | 530.2 | top bench, `test=workload` |
 | Rates in half capacity | 265 Mpps | 265.2 up, 265.2 down | top bench, `test=half` |
-| Upstream rate held in DRAIN and FILL (finding R6) | one header each way every two cycles (530 Mpps), as 2,000 input acceptances in every 4,000 cycles | not met: with both inputs offered a header every cycle (400 flows bound, flushed and bound again, one new flow in ten upstream, every output ready), every window of nine holds 2,000 each way in `FULL`, `DRAIN` and `FILL` on 21 of seeds 1 to 24; the first window after the mode write holds 1,999 upstream in `DRAIN` on seed 4, 1,998 on seed 17 and 1,997 in `FILL` on seed 14, where moves started by the write wait in all eight key entries. Downstream holds 2,000 on every seed. With the source offering one header every two cycles, `test=modes` holds 530.2 and 530.2 | top bench, `test=rate` (seed 1 in CI, seeds 1 to 24 on commit 8fa47ab), `test=modes` |
+| Upstream rate held in DRAIN and FILL (finding R6) | one header each way every two cycles (530 Mpps), as 2,000 input acceptances in every 4,000 cycles | met: with both inputs offered a header every cycle (400 flows bound, flushed and bound again, one new flow in ten upstream, every output ready), every window of nine holds 2,000 acceptances each way in `FULL`, `DRAIN` and `FILL` on seeds 1 to 24. With the source offering one header every two cycles, `test=modes` holds 530.2 and 530.2 | top bench, `test=rate` (seed 1 in CI, seeds 1 to 24 on commit b19d583), `test=modes` |
 | Lookup latency | 8 cycles | 4 | pipe bench, `test=workload` |
-| Cells, pipe / top | 12,500 / 56,000 planned, ceiling twice that | 12,181 / 75,300 synthesized (71,199 on run top-29, before the R6 rate change of request registers, reorder picks and sixteen-header holds; 70,931 on run top-24) | runs pipe-10, top-24, top-29, top-31 |
-| Utilization, pipe / top | 54% / 48% | 54.5% / 50.2% final on run top-31, over the check's 2 points (49.8% on run top-29, 49.7% on runs top-24 and top-28) | runs pipe-10, top-24, top-28, top-29, top-31, `make power-area` |
-| Die area, pipe / top | 24,990 / 265,600 um2 | 24,947 / 246,406 (194.9 x 128.0 and 525.1 x 469.3 um) | runs pipe-10, top-24 |
-| SLVT share, pipe / top | 32% | 16.8% / 11.7% final on run top-31 (12.1% on run top-29, 11.8% on run top-28, 12.3% on run top-24) | runs pipe-10, top-28, top-29, top-31, `make power-area` |
+| Cells, pipe / top | 12,500 / 56,000 planned, ceiling twice that | 12,181 / 76,758 synthesized (75,300 on runs top-31 and top-32, before the rate and path changes of run top-33; 70,931 on run top-24) | runs pipe-10, top-24, top-31, top-33 |
+| Utilization, pipe / top | 54% / 48% | 54.5% / 48.2% final on run top-32 on the 488 um core (50.2% on run top-31's 468 um core); run top-33 48.2% after the tree | runs pipe-10, top-31, top-32, top-33, `make power-area` |
+| Die area, pipe / top | 24,990 / 265,600 um2 | 24,947 / 256,898 (194.9 x 128.0 and 525.1 x 489.2 um) | runs pipe-10, top-32 |
+| SLVT share, pipe / top | 32% | 16.8% / 11.5% final on run top-32 (11.7% on run top-31, 12.3% on run top-24) | runs pipe-10, top-24, top-31, top-32, `make power-area` |
 | Coverage, lines and branches | 90% | pipe 100% / 100%, top 99.55% / 99.08% | `signoff run --only coverage` |
-| Mutants killed, top / pipe | signoff's bar | 28 of 30 with one proved equivalent (control 19 of 20) on commit 8fa47ab / 30 of 30 (control 90%); the top's survivors are listed below | `signoff run --only mutants` |
+| Mutants killed, top / pipe | signoff's bar | 27 of 30 with one proved equivalent (control 19 of 20) on commit b19d583 / 30 of 30 (control 90%); the top's survivors are listed below | `signoff run --only mutants` |
 | Static IR, both levels added, at 1.25 x peak | 3% (2.4% at peak; top 1.8%, pipe 0.6%) | run top-31: signoff's IR check ran with no power in the four pipes, so it gives no figure; signoff at peak on run top-29: top VDD 1.53%, VDD_PIPE 1.39%, VSS 1.53% (the top's IR check passes); with run pipe-10 (0.25% VDD, 0.22% VSS) 1.78%, 1.64% and 1.75% at peak; release 1.0 (run top-24): VSS 1.95% and VDD_PIPE 1.83% at the top, over its 1.8% share (2.17% and 2.08% with the pipe); own step: pipe 0.28% at peak on VDD (0.36% at 1.25 x peak; final, run pipe-10), the top's own step stopped for memory on run top-24 and not run on runs top-28 and top-29 | runs top-24, top-29, top-31, pipe-10, signoff `--only ir`, `make power-ir` |
-| Clamp and reset four-state simulations | no unknown output | RTL: pass, and the power-down and power-up order passes end to end; top netlist: passes on the final databases of runs top-24, top-29 and top-31, where every flop of `u_pipe_power` shifts only with `test_mode` high (design review R10), and its damaged copy with the clamps off fails (not run on run top-31) | `make own-final` of release 1.0, `make gate-clamp-top` on runs top-29 and top-31 |
-| Scan shift through every chain | all chains | 8 pipe chains and 41 top chains (the six synchronizer flops on their chains) pass on the final databases of runs pipe-10 and top-24, and of runs pipe-10 with top-29 and with top-31 | `make own-final` of release 1.0 (`gate-scan`), `make gate-scan` on runs top-29 and top-31 |
+| Clamp and reset four-state simulations | no unknown output | RTL: pass, and the power-down and power-up order passes end to end; top netlist: passes on the final databases of runs top-24, top-29 and top-31, where every flop of `u_pipe_power` shifts only with `test_mode` high (design review R10), and its damaged copy with the clamps off fails (not run on run top-31); not run on runs top-32 and top-33 | `make own-final` of release 1.0, `make gate-clamp-top` on runs top-29 and top-31 |
+| Scan shift through every chain | all chains | 8 pipe chains and 41 top chains (the six synchronizer flops on their chains) pass on the final databases of runs pipe-10 and top-24, and of runs pipe-10 with top-29 and with top-31; not run on runs top-32 and top-33 | `make own-final` of release 1.0 (`gate-scan`), `make gate-scan` on runs top-29 and top-31 |
 
-The draw follows the RTL. On commit 8fa47ab it holds `move_seq.sv:378` (`in_answer[1]` stuck at 1
+The draw follows the RTL. On commit b19d583 it holds `move_seq.sv:380` (`in_answer[1]` stuck at 1
 where slot 5 of the move sequencer takes its `MOVE_IN` answer's way and inserted bit), which signoff
-proved equivalent, and `port_alloc.sv:374` (row choice after a refill), which `test=rate` catches.
+proved equivalent, and `port_alloc.sv:373` (the bitmap's next row after a port is freed, inverted),
+which survives. On commit 8fa47ab the rate run caught that mutant (as line 374); with the give-backs
+oldest first the rate holds on seed 1 without it, and no test yet shows the slower refills that it
+causes. It is an open weakness of the bench.
 
 The two surviving top mutants were traced by simulating each one against the RTL of commit 4c3362e
 with every top output printed whenever it changes. Neither changes a port value that the interface
@@ -110,13 +121,14 @@ refused while a move is in progress. So the branch is not reached from the ports
 is down, that `HALF` is refused until then, and that no binding is lost or doubled. It also kills a
 mutant of `pipe_count.sv:29` that the bench missed before.
 
-The `ownership` run's stale-report case failed on some seeds (7, 9, 11, 22, 26, 29 and 35 of 1 to
-40), because it waited for the sweep of pipe 2 at a fixed row, which the sweep reached before the
-age limit was lowered on those timelines, and the second move then refreshed the entry as the
-interface document says it must. The case now takes its moment from the age report of a marker
-binding three rows ahead, and seeds 1 to 40 pass. It still rests on two timings of the build (an
-idle pipe sweeps an entry every four cycles, and the second lookups hold the `MOVE_IN` back about
-70 cycles), and fails rather than passes if either changes.
+The `ownership` run's stale-report case needs the sweep to report a moved flow's new entry after
+the flow's second move has started and before its `MOVE_IN`. The second header is sent 116 cycles
+after the age report of a marker binding eight rows ahead. On commit b19d583 the case passes for
+delays of 113 to 120 cycles on every seed tried, a shorter delay lets the `MOVE_IN` come first
+(no report) and a longer one lets the report come before the move (a downstream punt), and either
+order fails the case. It rests on two timings of the build (an idle pipe sweeps an entry every four
+cycles, and the `MOVE_IN` follows the move's start within a few cycles) and fails rather than
+passes if either changes. A copy of the RTL whose `MOVE_IN` leaves the waiting report live fails it.
 
 These weaknesses of the bench and the design were found by probes and are not yet closed:
 
