@@ -81,7 +81,7 @@ state of each target with the run or check that measured it (runs are recorded i
 | Upstream rate, all pipes | 530 Mpps | 530.5 | top bench, `test=workload` |
 | Downstream rate, all pipes | 530 Mpps | 530.2 | top bench, `test=workload` |
 | Rates in half capacity | 265 Mpps | 265.2 up, 265.2 down | top bench, `test=half` |
-| Upstream rate held in DRAIN and FILL (finding R6) | one header each way every two cycles (530 Mpps), as 2,000 input acceptances in every 4,000 cycles | met: with both inputs offered a header every cycle (400 flows bound, flushed and bound again, one new flow in ten upstream, every output ready), every window of nine holds 2,000 acceptances each way in `FULL`, `DRAIN` and `FILL` on seeds 1 to 24. With the source offering one header every two cycles, `test=modes` holds 530.2 and 530.2 | top bench, `test=rate` (seed 1 in CI, seeds 1 to 24 on commit b19d583), `test=modes` |
+| Upstream rate held in DRAIN and FILL (finding R6) | one header each way every two cycles (530 Mpps), as 2,000 input acceptances in every 4,000 cycles | met: with both inputs offered a header every cycle (400 flows bound, flushed and bound again, one new flow in ten upstream, every output ready), every window of nine holds 2,000 acceptances each way in `FULL`, `DRAIN` and `FILL` on seeds 1 to 24. With the source offering one header every two cycles, `test=modes` holds 530.2 and 530.2 | top bench, `test=rate` (seed 11 in CI, seeds 1 to 24 on commit b19d583), `test=modes` |
 | Lookup latency | 8 cycles | 4 | pipe bench, `test=workload` |
 | Cells, pipe / top | 12,500 / 56,000 planned, ceiling twice that | 12,181 / 76,758 synthesized (75,300 on runs top-31 and top-32, before the rate and path changes of run top-33; 70,931 on run top-24) | runs pipe-10, top-24, top-31, top-33 |
 | Utilization, pipe / top | 54% / 48% | 54.5% / 48.2% final on run top-32 on the 488 um core (50.2% on run top-31's 468 um core); run top-33 48.2% after the tree | runs pipe-10, top-31, top-32, top-33, `make power-area` |
@@ -95,10 +95,11 @@ state of each target with the run or check that measured it (runs are recorded i
 
 The draw follows the RTL. On commit b19d583 it holds `move_seq.sv:380` (`in_answer[1]` stuck at 1
 where slot 5 of the move sequencer takes its `MOVE_IN` answer's way and inserted bit), which signoff
-proved equivalent, and `port_alloc.sv:373` (the bitmap's next row after a port is freed, inverted),
-which survives. On commit 8fa47ab the rate run caught that mutant (as line 374); with the give-backs
-oldest first the rate holds on seed 1 without it, and no test yet shows the slower refills that it
-causes. It is an open weakness of the bench.
+proved equivalent, and `port_alloc.sv:373` (the bitmap's next row after a port is freed), which
+survived the rate run's seed 1: with the give-backs oldest first the rate holds there without that
+row hint. Signoff's mutated build of it, run over seeds 1 to 24 of the rate run, misses on seed 11
+(1,999 upstream in `DRAIN`) and passes the other 23, so the bench's rate run now takes seed 11,
+which the design passes.
 
 The two surviving top mutants were traced by simulating each one against the RTL of commit 4c3362e
 with every top output printed whenever it changes. Neither changes a port value that the interface
