@@ -107,5 +107,3 @@ Open after these runs
   signoff check has run on it.
 - The router's last M3 spacing violation on run top-32, beside a VSS strap's via stack as on run
   top-29.
-- The bench's survivor ``port_alloc.sv:373`` (the bitmap's next row after a free, inverted): the
-  rate run no longer catches it on seed 1.

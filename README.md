@@ -88,7 +88,7 @@ state of each target with the run or check that measured it (runs are recorded i
 | Die area, pipe / top | 24,990 / 265,600 um2 | 24,947 / 256,898 (194.9 x 128.0 and 525.1 x 489.2 um) | runs pipe-10, top-32 |
 | SLVT share, pipe / top | 32% | 16.8% / 11.5% final on run top-32 (11.7% on run top-31, 12.3% on run top-24) | runs pipe-10, top-24, top-31, top-32, `make power-area` |
 | Coverage, lines and branches | 90% | pipe 100% / 100%, top 99.55% / 99.08% | `signoff run --only coverage` |
-| Mutants killed, top / pipe | signoff's bar | 27 of 30 with one proved equivalent (control 19 of 20) on commit b19d583 / 30 of 30 (control 90%); the top's survivors are listed below | `signoff run --only mutants` |
+| Mutants killed, top / pipe | signoff's bar | 28 of 30 with one proved equivalent (control 19 of 20) on commit e81cb5b / 30 of 30 (control 90%); the top's survivors are listed below | `signoff run --only mutants` |
 | Static IR, both levels added, at 1.25 x peak | 3% (2.4% at peak; top 1.8%, pipe 0.6%) | run top-31: signoff's IR check ran with no power in the four pipes, so it gives no figure; signoff at peak on run top-29: top VDD 1.53%, VDD_PIPE 1.39%, VSS 1.53% (the top's IR check passes); with run pipe-10 (0.25% VDD, 0.22% VSS) 1.78%, 1.64% and 1.75% at peak; release 1.0 (run top-24): VSS 1.95% and VDD_PIPE 1.83% at the top, over its 1.8% share (2.17% and 2.08% with the pipe); own step: pipe 0.28% at peak on VDD (0.36% at 1.25 x peak; final, run pipe-10), the top's own step stopped for memory on run top-24 and not run on runs top-28 and top-29 | runs top-24, top-29, top-31, pipe-10, signoff `--only ir`, `make power-ir` |
 | Clamp and reset four-state simulations | no unknown output | RTL: pass, and the power-down and power-up order passes end to end; top netlist: passes on the final databases of runs top-24, top-29 and top-31, where every flop of `u_pipe_power` shifts only with `test_mode` high (design review R10), and its damaged copy with the clamps off fails (not run on run top-31); not run on runs top-32 and top-33 | `make own-final` of release 1.0, `make gate-clamp-top` on runs top-29 and top-31 |
 | Scan shift through every chain | all chains | 8 pipe chains and 41 top chains (the six synchronizer flops on their chains) pass on the final databases of runs pipe-10 and top-24, and of runs pipe-10 with top-29 and with top-31; not run on runs top-32 and top-33 | `make own-final` of release 1.0 (`gate-scan`), `make gate-scan` on runs top-29 and top-31 |
@@ -99,7 +99,7 @@ proved equivalent, and `port_alloc.sv:373` (the bitmap's next row after a port i
 survived the rate run's seed 1: with the give-backs oldest first the rate holds there without that
 row hint. Signoff's mutated build of it, run over seeds 1 to 24 of the rate run, misses on seed 11
 (1,999 upstream in `DRAIN`) and passes the other 23, so the bench's rate run now takes seed 11,
-which the design passes.
+which the design passes. Signoff's mutants check on commit e81cb5b catches it.
 
 The two surviving top mutants were traced by simulating each one against the RTL of commit 4c3362e
 with every top output printed whenever it changes. Neither changes a port value that the interface
