@@ -105,5 +105,5 @@ Open after these runs
 
 - Run top-33's route, ECO and final stages were running when this record was written, and no
   signoff check has run on it.
-- The router's last M3 spacing violation on run top-32, beside a VSS strap's via stack as on run
-  top-29.
+- The router's last violation on run top-32, an M3 spacing between VSS and a signal net at (187.0,
+  277.6) um, whose cause was not traced.
