@@ -56,9 +56,9 @@ After the tree, setup          -201.9 ps (-17.2 ns)  -51.3 ps (-3.93 ns)   -32.2
 After the tree, hold SS / FF   +20.6 / +8.5 ps       +24.2 / +6.0 ps       +16.7 / +3.3 ps
 Hold buffers                   9,449                 8,689                 8,494
 Port registers from the mean   -27.0 to +25.2 ps     -34.6 to +24.3 ps     -31.2 to +24.1 ps
-Global route overflow          0                     0                     running
-Slew repair on global routes   18 buffers            9 buffers             ..
-Router violations, passes      0 after 20            1 after 35            ..
+Global route overflow          0                     0                     0
+Slew repair on global routes   18 buffers            9 buffers             18 buffers
+Router violations, passes      0 after 20            1 after 35            41 after 6, killed
 Routed setup                   -272.4 ps (-11.8 ns)  -84.1 ps (-6.32 ns)   ..
 Routed hold SS / FF            +17.0 / -1.4 ps       +12.6 / -8.6 ps       ..
 After the ECO stage, setup     -225.0 ps (-4.12 ns)  -63.8 ps (-2.50 ns)   ..
@@ -93,17 +93,65 @@ placement), 296 s (placement), 2,998 s (tree), 4,659 s (route, peak 39.0 GB), 86
 484 s (final), with run top-33's stages and the benches beside them. The router's last violation on
 run top-32 is an M3 spacing between VSS and a signal net at (187.0, 277.6) um.
 
-Checks
-------
+Checks of run top-32
+--------------------
 
-On run top-32's final database the own area check passes (utilization 48.2%, SLVT 11.5% of
-102,405 cells, channels and reverse-map pins pass). No signoff check of timing, routing or the decks, and none of the own gate-level checks, was run
-on run top-32, since run top-33 carries the current RTL on the same floorplan.
+Signoff's checks were run by group on run top-32's final database, in its worktree (``--only``,
+each group with its own ``--out``), with the pipe's whole signoff run of run pipe-10 (SIGNOFF PASS,
+48.57 mW a pipe) in the build folder::
+
+    PASS  size, structure, equiv, rtl, crossings, levels
+    PASS  gatesim      24 of 24 runs on the synthesized and final netlists (419 s)
+    PASS  placement, grid, power, macros
+    PASS  ir           VDD 1.67%, VDD_PIPE 1.38%, VSS 1.55% (the top's share is 1.8%)
+    PASS  lvs          metal and vias traced to the cells' pins (the kit has no LVS deck)
+    N/A   antenna      the kit has no antenna rules
+    FAIL  drc          on 520 of the die's 2,597 windows: 56 V7.AUX.1 markers ('V7 must be inside
+                       M7 and M8') at y 358.63 um from x 88.7 to 251.2 um, along the halo of the
+                       north-west pipe (its edge at y 360.72 um, the halo 2 um), and 1 V1.S.2 at
+                       (166.70, 310.67) um
+
+The timing group's STA sessions had written their reports when this record was written, but the
+group had not printed its verdicts::
+
+    mode   corner  setup ps   hold ps
+    func   SS       -63.8      +19.4
+    func   TT      +111.9      +12.1
+    func   FF      +161.4       -0.5
+    shift  SS      +707.3      +19.4
+
+Setup misses only at SS, on the distributor's path from ``stored_old`` to the state, key copies and
+waiting flags, as in the flow's ECO report. Hold misses by 0.5 ps at FF in every mode on
+``u_ds_rob.g_in[0].value[2]`` to ``u_ds_rob.d1_data[2]``. No pin is over the slew limit at SS or FF.
+
+The power check now counts each pipe with the 48.57 mW of its own run. On run top-31 the same check
+noted that the pipe's power was only what its Liberty view states, since that build folder held no
+signoff run of the pipe, so its IR check drew no current in the pipes. With the pipes' power, run top-32's IR check
+passes: VDD 1.67% (11.7 mV at an SRAM clock buffer), VDD_PIPE 1.38% (9.63 mV at ``u_pipe2``) and VSS
+1.55% (10.8 mV at ``u_pipe3``), against the top's 1.8% share, at 260.7 mW in all.
+
+The V7 markers are new with the 488 um core. They lie on one row where the north pipes' halo begins,
+which suggests that an M8 strap now crosses the ends of the core's M7 straps there, but the grid was
+not examined. The grid script must keep its M8 straps clear of the pipes' halo edges, or end its M7
+straps under whole vias, before the next layout.
+
+The own checks pass on run top-32's final database: the area check (utilization 48.2%, SLVT 11.5%
+of 102,405 cells, channels and reverse-map pins), the UPF check (16 strategies, every clamp traced
+to its isolation signal) and the clamp simulation on the top's netlist (1,763 cycles, 468 clamp
+cells, outputs equal to the reference run). The scan shift, flat timing and the own IR step were not
+run on it, and signoff's routing and clock checks were not run.
 
 Open after these runs
 ---------------------
 
-- Run top-33's route, ECO and final stages were running when this record was written, and no
-  signoff check has run on it.
+- Run top-33 has no routed database. Its detailed route reached 41 violations after six passes
+  (31,934, 4,786, 2,843, 79, 41, 41), and in the seventh the router grew from 25 GB to 46.7 GB
+  within three minutes and was killed by the kernel for memory, beside the paused CI clone of this
+  landing. Run top-32's route peaked at 39.0 GB. Its route must run again alone, with the second
+  16 GB swap file or fewer router threads, and no signoff check has run on it.
+- The grid's V7 markers along the north pipes' halo on the 488 um core (56 on the windows drawn),
+  to be mended in the grid script before the next layout.
+- Hold at FF by 0.5 ps on one endpoint of run top-32 (``u_ds_rob.d1_data[2]``), which the ECO
+  stage's swaps left.
 - The router's last violation on run top-32, an M3 spacing between VSS and a signal net at (187.0,
   277.6) um, whose cause was not traced.

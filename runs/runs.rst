@@ -441,7 +441,7 @@ row says otherwise. Overflow and DRC count are n/a before routing.
      - 8fa47ab (age tick handshake, lost pipes answered, R6 under inputs offered every cycle), 75,300 cells synthesized, pipe of run pipe-10 built again, route on 12 threads
    * - top-32
      - acamar_nat
-     - route, eco, final (after the tree -51.3 ps, TNS -3,927 ps, hold +24.2 ps at SS and +6.0 ps at FF, 8,689 hold buffers; slew repaired on the global routes, 9 buffers; routed and extracted -84.1 ps, TNS -6,321 ps, hold +12.6 ps at SS and -8.6 ps at FF; after the ECO stage -63.8 ps, TNS -2,497 ps, hold +21.7 ps and -0.5 ps, no slew pin)
+     - route, eco, final, signoff by check groups (signoff's STA -63.8 ps at SS, hold -0.5 ps at FF; drc 57 markers on 520 windows; IR passes) (after the tree -51.3 ps, TNS -3,927 ps, hold +24.2 ps at SS and +6.0 ps at FF, 8,689 hold buffers; slew repaired on the global routes, 9 buffers; routed and extracted -84.1 ps, TNS -6,321 ps, hold +12.6 ps at SS and -8.6 ps at FF; after the ECO stage -63.8 ps, TNS -2,497 ps, hold +21.7 ps and -0.5 ps, no slew pin)
      - -57.8 ps
      - -1,101 ps
      - +24.1 ps
@@ -451,11 +451,11 @@ row says otherwise. Overflow and DRC count are n/a before routing.
      - 188fe29 (run top-31's RTL; punt output stage fixed under the north channel's mouth, core 488 um tall), 75,300 cells synthesized, pipe of run pipe-10, route on 12 threads
    * - top-33
      - acamar_nat
-     - place, tree; route running (after the tree -32.2 ps, TNS -2,059 ps, hold +16.7 ps at SS and +3.3 ps at FF, 8,494 hold buffers)
+     - place, tree, route killed for memory in its seventh pass (41 violations after six passes, 46.7 GB) (after the tree -32.2 ps, TNS -2,059 ps, hold +16.7 ps at SS and +3.3 ps at FF, 8,494 hold buffers)
      - -7.3 ps
      - -7 ps
      - +25.4 ps
-     - n/a
+     - none at global route
      - n/a
      - 525.1 x 489.2 um, 47.5% placed, 48.2% after the tree
      - 79098c6 (run top-32's floorplan; rate held on every seed, registered pipe compare, per-entry second-lookup take, give_open per address), 76,758 cells synthesized, pipe of run pipe-10

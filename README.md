@@ -32,26 +32,33 @@ violations, and IR misses the top's 1.8% share on VSS (1.95%) and VDD_PIPE (1.83
 levels added stay within the 2.4% at peak that the requirements' 3% at 1.25 times peak allows. Its
 clock check was stopped twice for memory and has not reported.
 
-The current RTL is being laid out as run top-33 (record `runs/acamar_nat_route_12.rst`). It adds
-to run top-31's RTL the issue rules and give-back order that hold the rate on every seed of the
-bench's rate run, and registers and per-entry terms that take logic out of the distributor's and
-the upstream reorder buffer's longest paths. The floorplan fixes the punt output stage under the
-north channel's mouth and has a 488 um core at 48%. Run top-33 placed at -7.3 ps and stood at
--32.2 ps after its tree (hold +16.7 ps at SS, +3.3 ps at FF, utilization 48.2%); its route had not
-ended when this was written, and no signoff check has run on it.
+The current RTL went through placement and its tree as run top-33 (record
+`runs/acamar_nat_route_12.rst`). It adds to run top-31's RTL the issue rules and give-back order
+that hold the rate on every seed of the bench's rate run, and registers and per-entry terms that
+take logic out of the distributor's and the upstream reorder buffer's longest paths. The floorplan
+fixes the punt output stage under the north channel's mouth and has a 488 um core at 48%. Run top-33
+placed at -7.3 ps and stood at -32.2 ps after its tree (hold +16.7 ps at SS, +3.3 ps at FF,
+utilization 48.2%). Its detailed route reached 41 violations after six passes and was then killed by
+the kernel for memory (46.7 GB), so it has no routed database, and no signoff check has run on it.
 
-Run top-32 (commit 188fe29) is run top-31's RTL on that floorplan, routed: the punt stream no
-longer misses, the router left one M3 spacing violation after 35 passes, and after the ECO stage
-the flow reads setup -63.8 ps at SS (TNS -2.5 ns) on the distributor's key copies, state and
-waiting flags, which run top-33's RTL shortens, hold +21.7 ps at SS and -0.5 ps at FF on one
-endpoint, and 48.2% utilization (the own area check passes). No signoff check of timing ran on it.
+Run top-32 (commit 188fe29) is run top-31's RTL on that floorplan, routed: the punt stream no longer
+misses, the router left one M3 spacing violation after 35 passes, and the utilization is 48.2% (the
+own area check passes). Its checks were run by group. Signoff's STA sessions read setup -63.8 ps at
+SS in `func` on the distributor's path to its key copies, state and waiting flags, which run
+top-33's RTL shortens, +111.9 ps at TT and +161.4 ps at FF, hold +19.4 ps at SS and -0.5 ps at FF on
+one endpoint (`u_ds_rob.d1_data[2]`), and no slew pin; the timing group had not printed its
+verdicts. Size, structure, equivalence, rtl comparison, crossings, levels, gate-level simulation,
+placement, grid, power, macros and LVS pass. Its IR check passes with each pipe at the 48.57 mW of
+its own run (VDD 1.67%, VDD_PIPE 1.38%, VSS 1.55% against the top's 1.8%). DRC fails with 56
+V7.AUX.1 markers along the north-west pipe's halo, new with the taller core, and one V1 spacing
+marker. The own area, UPF and clamp checks pass.
 
 Run top-31 (commit 8fa47ab, record `runs/acamar_nat_route_11.rst`) was the first layout of the age
 tick handshake, the answers for a pipe without power and the R6 request registers. Its checks were
 run by group: size, structure, equivalence, rtl comparison, crossings, placement, grid, gate-level
 simulation, DRC (no marker on its 499 windows), LVS, power and macros pass; signoff's timing read
 -226.7 ps at SS, led by the punt stream over about 300 um of wire, with hold met in every mode and
-corner. Its IR check ran with no power in the four pipes, so it gave no figure. That build folder held
+corner. Its IR check ran with no power in the four pipes, so it gave no figure: that build folder held
 no signoff run of the pipe, whose power each copy takes at the top.
 
 Run top-29 (commit 77ee4c7, record `runs/acamar_nat_route_10.rst`) is the best-timed routed top, on
@@ -76,7 +83,7 @@ state of each target with the run or check that measured it (runs are recorded i
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | clk at SS, pipe | 0.943 ns | +13.3 ps after the tree, -13.7 ps routed, +10.7 ps after the ECO stage (signoff, extracted); hold +5.7 ps at FF (met) | run pipe-10 |
-| clk at SS, top | 0.943 ns | not met: run top-33 (the current RTL) -7.3 ps placed and -32.2 ps after the tree (TNS -2.1 ns), hold +16.7 ps at SS and +3.3 ps at FF, route running; run top-32 (run top-31's RTL on the current floorplan) -84.1 ps routed and extracted and -63.8 ps after the ECO stage in the flow (TNS -2.5 ns), hold +21.7 ps at SS and -0.5 ps at FF; run top-31 signoff -226.7 ps at SS in `func` and `half`, hold met in every mode and corner. Release 1.0 (run top-24): signoff -59.7 ps at SS (71 endpoints), hold met | runs top-24 (`make signoff-top`), top-31 (signoff by check group), top-32 and top-33 (flow reports) |
+| clk at SS, top | 0.943 ns | not met: run top-33 (the current RTL) -7.3 ps placed and -32.2 ps after the tree (TNS -2.1 ns), hold +16.7 ps at SS and +3.3 ps at FF, its route killed for memory; run top-32 (run top-31's RTL on the current floorplan) signoff -63.8 ps at SS in `func`, +111.9 ps at TT, +161.4 ps at FF, hold +19.4 ps at SS and -0.5 ps at FF (one endpoint); run top-31 signoff -226.7 ps at SS. Release 1.0 (run top-24): signoff -59.7 ps at SS (71 endpoints), hold met | runs top-24 (`make signoff-top`), top-31 and top-32 (signoff by check group), top-33 (flow reports) |
 | Port skew at SS and FF (finding R8) | 47 ps | signoff's clock check on run top-28: 38.5 ps at SS, 29.5 ps at TT, 24.4 ps at FF (0 of 3,147 port registers over, every mode); the flow's tree report of run top-33: -31.2 to +24.1 ps at SS and -19.4 to +14.6 ps at FF around the mean (run top-31: -27.0 to +25.2 ps at SS) | runs top-28, top-31, top-33 |
 | Upstream rate, all pipes | 530 Mpps | 530.5 | top bench, `test=workload` |
 | Downstream rate, all pipes | 530 Mpps | 530.2 | top bench, `test=workload` |
@@ -89,7 +96,7 @@ state of each target with the run or check that measured it (runs are recorded i
 | SLVT share, pipe / top | 32% | 16.8% / 11.5% final on run top-32 (11.7% on run top-31, 12.3% on run top-24) | runs pipe-10, top-24, top-31, top-32, `make power-area` |
 | Coverage, lines and branches | 90% | pipe 100% / 100%, top 99.55% / 99.08% | `signoff run --only coverage` |
 | Mutants killed, top / pipe | signoff's bar | 28 of 30 with one proved equivalent (control 19 of 20) on commit e81cb5b / 30 of 30 (control 90%); the top's survivors are listed below | `signoff run --only mutants` |
-| Static IR, both levels added, at 1.25 x peak | 3% (2.4% at peak; top 1.8%, pipe 0.6%) | run top-31: signoff's IR check ran with no power in the four pipes, so it gives no figure; signoff at peak on run top-29: top VDD 1.53%, VDD_PIPE 1.39%, VSS 1.53% (the top's IR check passes); with run pipe-10 (0.25% VDD, 0.22% VSS) 1.78%, 1.64% and 1.75% at peak; release 1.0 (run top-24): VSS 1.95% and VDD_PIPE 1.83% at the top, over its 1.8% share (2.17% and 2.08% with the pipe); own step: pipe 0.28% at peak on VDD (0.36% at 1.25 x peak; final, run pipe-10), the top's own step stopped for memory on run top-24 and not run on runs top-28 and top-29 | runs top-24, top-29, top-31, pipe-10, signoff `--only ir`, `make power-ir` |
+| Static IR, both levels added, at 1.25 x peak | 3% (2.4% at peak; top 1.8%, pipe 0.6%) | signoff at peak on run top-32 (the pipes at 48.57 mW each): top VDD 1.67%, VDD_PIPE 1.38%, VSS 1.55% (the top's IR check passes), with run pipe-10 1.92%, 1.63% and 1.77%; run top-31: no figure (no pipe power); signoff at peak on run top-29: top VDD 1.53%, VDD_PIPE 1.39%, VSS 1.53% (the top's IR check passes); with run pipe-10 (0.25% VDD, 0.22% VSS) 1.78%, 1.64% and 1.75% at peak; release 1.0 (run top-24): VSS 1.95% and VDD_PIPE 1.83% at the top, over its 1.8% share (2.17% and 2.08% with the pipe); own step: pipe 0.28% at peak on VDD (0.36% at 1.25 x peak; final, run pipe-10), the top's own step stopped for memory on run top-24 and not run on runs top-28 and top-29 | runs top-24, top-29, top-31, top-32, pipe-10, signoff `--only ir`, `make power-ir` |
 | Clamp and reset four-state simulations | no unknown output | RTL: pass, and the power-down and power-up order passes end to end; top netlist: passes on the final databases of runs top-24, top-29 and top-31, where every flop of `u_pipe_power` shifts only with `test_mode` high (design review R10), and its damaged copy with the clamps off fails (not run on run top-31); not run on runs top-32 and top-33 | `make own-final` of release 1.0, `make gate-clamp-top` on runs top-29 and top-31 |
 | Scan shift through every chain | all chains | 8 pipe chains and 41 top chains (the six synchronizer flops on their chains) pass on the final databases of runs pipe-10 and top-24, and of runs pipe-10 with top-29 and with top-31; not run on runs top-32 and top-33 | `make own-final` of release 1.0 (`gate-scan`), `make gate-scan` on runs top-29 and top-31 |
 
