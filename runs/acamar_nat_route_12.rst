@@ -111,8 +111,14 @@ each group with its own ``--out``), with the pipe's whole signoff run of run pip
                        north-west pipe (its edge at y 360.72 um, the halo 2 um), and 1 V1.S.2 at
                        (166.70, 310.67) um
 
-The timing group's STA sessions had written their reports when this record was written, but the
-group had not printed its verdicts::
+The timing group reports slack open, electrical, parasitics and corners passing (its constraint
+checks sdc, constrained and exceptions had not printed their verdicts when this record was
+written)::
+
+    OPEN  slack        setup func SS -63.8 ps on 120 of 44,573 endpoints (-2.49 ns), half SS on 34
+                       (-0.87 ns); hold -0.5 ps at FF in func, half and shift on one endpoint
+    PASS  electrical   no pin over the slew, capacitance or fanout limits
+    PASS  parasitics, corners
 
     mode   corner  setup ps   hold ps
     func   SS       -63.8      +19.4

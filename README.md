@@ -43,15 +43,15 @@ the kernel for memory (46.7 GB), so it has no routed database, and no signoff ch
 
 Run top-32 (commit 188fe29) is run top-31's RTL on that floorplan, routed: the punt stream no longer
 misses, the router left one M3 spacing violation after 35 passes, and the utilization is 48.2% (the
-own area check passes). Its checks were run by group. Signoff's STA sessions read setup -63.8 ps at
-SS in `func` on the distributor's path to its key copies, state and waiting flags, which run
-top-33's RTL shortens, +111.9 ps at TT and +161.4 ps at FF, hold +19.4 ps at SS and -0.5 ps at FF on
-one endpoint (`u_ds_rob.d1_data[2]`), and no slew pin; the timing group had not printed its
-verdicts. Size, structure, equivalence, rtl comparison, crossings, levels, gate-level simulation,
-placement, grid, power, macros and LVS pass. Its IR check passes with each pipe at the 48.57 mW of
-its own run (VDD 1.67%, VDD_PIPE 1.38%, VSS 1.55% against the top's 1.8%). DRC fails with 56
-V7.AUX.1 markers along the north-west pipe's halo, new with the taller core, and one V1 spacing
-marker. The own area, UPF and clamp checks pass.
+own area check passes). Its checks were run by group. Signoff's slack check is open: setup -63.8 ps
+at SS in `func` (120 endpoints, -2.5 ns) on the distributor's path to its key copies, state and
+waiting flags, which run top-33's RTL shortens, +111.9 ps at TT and +161.4 ps at FF, hold +19.4 ps
+at SS and -0.5 ps at FF on one endpoint (`u_ds_rob.d1_data[2]`). The electrical, parasitics and
+corners checks pass. Size, structure, equivalence, rtl comparison, crossings, levels, gate-level
+simulation, placement, grid, power, macros and LVS pass. Its IR check passes with each pipe at the
+48.57 mW of its own run (VDD 1.67%, VDD_PIPE 1.38%, VSS 1.55% against the top's 1.8%). DRC fails
+with 56 V7.AUX.1 markers along the north-west pipe's halo, new with the taller core, and one V1
+spacing marker. The own area, UPF and clamp checks pass.
 
 Run top-31 (commit 8fa47ab, record `runs/acamar_nat_route_11.rst`) was the first layout of the age
 tick handshake, the answers for a pipe without power and the R6 request registers. Its checks were
