@@ -172,6 +172,50 @@ foreach {net_name span} $bridges {
   lappend bridge_wires [bridge_strap $net_name $span $m9 [expr {$net_name eq "VSS" ? "M8" : ""}]]
 }
 
+# VIAS AT STRAP ENDS
+# Where a core M7 strap ends under the edge of an M8 strap (at a pipe's halo),
+# pdngen drops a via of one cut row only 32 nm tall that reaches past the M8
+# strap, which breaks the deck's V7.AUX.1 (a V7 cut inside M7 and M8). Such a
+# via is taken out: the strap keeps its vias to every other M8 strap it
+# crosses.
+proc inside {box outer} {
+  expr {[$outer xMin] <= [$box xMin] && [$box xMax] <= [$outer xMax] \
+          && [$outer yMin] <= [$box yMin] && [$box yMax] <= [$outer yMax]}
+}
+set removed 0
+foreach net_name {VDD VDD_PIPE VSS} {
+  set straps [dict create M7 {} M8 {}]
+  set vias {}
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via ne "NULL" && [[$via getTopLayer] getName] eq "M8"} {
+          lappend vias $box
+        }
+      } elseif {[[$box getTechLayer] getName] in {M7 M8}} {
+        dict lappend straps [[$box getTechLayer] getName] $box
+      }
+    }
+  }
+  foreach box $vias {
+    foreach layer {M7 M8} {
+      set held($layer) 0
+      foreach strap [dict get $straps $layer] {
+        if {[inside $box $strap]} {
+          set held($layer) 1
+          break
+        }
+      }
+    }
+    if {!$held(M7) || !$held(M8)} {
+      odb::dbSBox_destroy $box
+      incr removed
+    }
+  }
+}
+puts "V7 vias reaching past a strap, removed: $removed"
+
 # SWITCHED RAIL PINS
 # A macro grid makes no pins, so the top VDD_PIPE straps become the rail's pins
 # here, cut to the core.
