@@ -206,6 +206,26 @@ module ds_hold
 
   assign landed_head = landed_valid & ((landed_target & head_select) != '0);
 
+  // HEAD READ COPIES
+  // The head select reads every bit of every entry, and one bit's load took 220 ps of buffers
+  // after the tree of run top-33. Each quarter of the word is read through a copy of its own,
+  // which always holds the same value. The copies are kept, since synthesis would otherwise
+  // merge them.
+  localparam int SLICE = (WIDTH + 3) / 4;
+
+  logic [3:0][DEPTH-1:0] read_select;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      read_select <= {4{DEPTH'(1)}};
+    end else if (pop) begin
+      for (int c = 0; c < 4; c++) begin
+        read_select[c] <= {read_select[c][DEPTH-2:0], read_select[c][DEPTH-1]};
+      end
+    end
+  end
+
   // READ PORTS
   logic [WIDTH-1:0] head_bits;
 
@@ -218,7 +238,8 @@ module ds_hold
     issue_slot   = '0;
     issue_proto  = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      head_bits     = head_bits | (entry[i] & {WIDTH{head_select[i]}});
+      head_bits     = head_bits | (entry[i] & {{(WIDTH - 3 * SLICE){read_select[3][i]}}, {SLICE{read_select[2][i]}},
+                                                   {SLICE{read_select[1][i]}}, {SLICE{read_select[0][i]}}});
       head_quotient = head_quotient | (quotient[i] & {6{head_select[i]}});
       head_inexact  = head_inexact | (inexact[i] & head_select[i]);
       issue_reason = issue_reason | (entry[i].reason & {4{issue_select[i]}});
