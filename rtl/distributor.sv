@@ -578,18 +578,33 @@ module distributor
   // PIPE COMPARE
   // Whether an entry's pipe differs from the upstream lookup's is registered from the next values
   // of both, following the loads of their gated registers, so the second-lookup choice starts
-  // from flops. us_pipe counts even with the lookup register empty.
+  // from flops. us_pipe counts even with the lookup register empty. A new lookup's pipe follows
+  // from its home and the mode, so each entry's answer for every home is made ahead from flops,
+  // and the key's hash only picks one of four (its path ran 26.7 ps short after run top-33's
+  // tree).
   logic [ENTRIES-1:0] entry_off;   // entry_pipe differs from us_pipe
-  logic [1:0]         us_pipe_next;
+  logic               us_load;
 
-  assign us_pipe_next = lk_free && (next_valid || us_lk_valid) ? (next_valid ? next_pipe : route_pipe) : us_pipe;
+  function automatic logic [1:0] mode_route(logic [1:0] home_pipe, logic [1:0] current_mode);
+    return current_mode == MODE_HALF || (current_mode == MODE_FILL && home_pipe[1]) ? {1'b0, home_pipe[0]} : home_pipe;
+  endfunction
+
+  assign us_load = lk_free && (next_valid || us_lk_valid);
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      if (state[e] == ENTRY_FREE && free_entry == EW'(e)) begin
-        entry_off[e] <= (us_pipe ^ 2'd2) != us_pipe_next;
+      logic [1:0] pipe;
+      logic [3:0] off_home;
+      pipe = state[e] == ENTRY_FREE && free_entry == EW'(e) ? us_pipe ^ 2'd2 : entry_pipe[e];
+      for (int h = 0; h < 4; h++) begin
+        off_home[h] = pipe != mode_route(2'(h), mode);
+      end
+      if (!us_load) begin
+        entry_off[e] <= pipe != us_pipe;
+      end else if (next_valid) begin
+        entry_off[e] <= pipe != next_pipe;
       end else begin
-        entry_off[e] <= entry_pipe[e] != us_pipe_next;
+        entry_off[e] <= off_home[home];
       end
     end
   end
