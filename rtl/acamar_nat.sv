@@ -383,7 +383,7 @@ module acamar_nat
   logic [2:0]  take_addr;
   logic        wait_valid;
   logic [2:0]  wait_addr;
-  logic        give_valid;
+  logic [7:0]  give_to;
   logic [2:0]  give_addr;
   logic [9:0]  give_slot;
   logic [7:0]  give_open;
@@ -413,7 +413,7 @@ module acamar_nat
     .take_addr   (take_addr),
     .wait_valid  (wait_valid),
     .wait_addr   (wait_addr),
-    .give_valid  (give_valid),
+    .give_to     (give_to),
     .give_addr   (give_addr),
     .give_slot   (give_slot),
     .give_open   (give_open),
@@ -529,7 +529,7 @@ module acamar_nat
     .insert_location (insert_location),
     .insert_pointer  (insert_pointer),
     .insert_ready    (insert_ready),
-    .give_valid      (give_valid),
+    .give_to         (give_to),
     .give_addr       (give_addr),
     .give_slot       (give_slot),
     .give_open       (give_open),

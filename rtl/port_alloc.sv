@@ -19,7 +19,7 @@ module port_alloc #(
   input  logic [2:0]  wait_addr,
 
   // PORTS GIVEN BACK BY LOOKUPS THAT DID NOT INSERT
-  input  logic        give_valid,
+  input  logic [7:0]  give_to,        // one-hot give_addr, zero with no give-back
   input  logic [2:0]  give_addr,
   input  logic [9:0]  give_slot,
   output logic [7:0]  give_open,      // a give-back of the address is taken now
@@ -90,6 +90,8 @@ module port_alloc #(
   // A give-back waits the cycle a refill lands on its address, so a pool takes one port a cycle.
   // Its outcome for each address is worked out from registers and sent to the reorder buffer,
   // which selects it by the address of each of its entries, so no ready returns on give_addr.
+  // The give-back comes one-hot by address (give_to), which keeps the address compare off the
+  // pool's write enables (31.8 ps short after run top-35's tree).
   logic [2:0] land_addr;
   logic [9:0] land_slot;
   logic [7:0] land_match;
@@ -109,11 +111,11 @@ module port_alloc #(
       pool_open[a]  = pool_room[a] && !land_match[a];
       give_open[a]  = !land_match[a] && (pool_room[a] || fifo_count[1] != 2'd2);
       fifo_open[a]  = give_open[a] && !pool_room[a];
-      give_here[a]  = give_valid && give_addr == 3'(a) && pool_open[a];
+      give_here[a]  = give_to[a] && pool_open[a];
     end
   end
 
-  assign give_to_fifo = give_valid && fifo_open[give_addr];
+  assign give_to_fifo = (give_to & fifo_open) != '0;
   assign free_room    = fifo_count[0] != 2'd2;
 
   // OP CHOICE

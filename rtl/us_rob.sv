@@ -28,7 +28,7 @@ module us_rob
   input  logic         insert_ready,
 
   // PORTS GIVEN BACK
-  output logic         give_valid,
+  output logic [7:0]   give_to,       // one-hot give_addr, zero with no give-back
   output logic [2:0]   give_addr,
   output logic [9:0]   give_slot,
   input  logic [7:0]   give_open,     // a give-back of the address is taken
@@ -263,12 +263,14 @@ module us_rob
     insert_slot   = '0;
     give_addr     = '0;
     give_slot     = '0;
+    give_to       = '0;
     for (int e = 0; e < DEPTH; e++) begin
       insert_result = insert_result | ({12{insert_first[e]}} & result[e]);
       insert_addr   = insert_addr | ({3{insert_first[e]}} & addr[e]);
       insert_slot   = insert_slot | ({10{insert_first[e]}} & held_slot[e]);
       give_addr     = give_addr | ({3{give_first[e]}} & addr[e]);
       give_slot     = give_slot | ({10{give_first[e]}} & held_slot[e]);
+      give_to       = give_to | ({8{give_first[e]}} & (8'd1 << addr[e]));
     end
   end
 
@@ -291,7 +293,6 @@ module us_rob
     end
   end
 
-  assign give_valid = give_offer != '0;
   // The allocator's answer is selected by each entry's own address rather than returned on
   // give_addr, so the take does not wait for a round trip to the allocator.
   always_comb begin
