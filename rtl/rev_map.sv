@@ -178,8 +178,12 @@ module rev_map
   end
 
   // OP CHOICE
-  // Moves first, then new bindings, then age-outs in turn. An age-out waits while a move of its
-  // port has not yet written the map, so that the port is never freed under the moved binding.
+  // New bindings first, then moves, then age-outs in turn. A new binding holds the head of the
+  // upstream reorder buffer, so it goes ahead of the moves, and a move that has waited behind
+  // three new bindings in a row goes next. A new binding's port comes from the pool and a moved
+  // binding's port stays bound, so the two never write one location and their order is free. An
+  // age-out waits while a move of its port has not yet written the map, so that the port is never
+  // freed under the moved binding.
   stage_t       stage;
   logic         op_set;
   logic         op_move;
@@ -195,6 +199,8 @@ module rev_map
   pointer_t     want_pointer;
   logic         start;
   logic         ds_first;
+  logic         take_move;
+  logic [1:0]   insert_run;   // new bindings taken in a row while a move waits
 
   // The reports are visited in turn, one pipe a cycle, so the choice starts from a register. A
   // report of a port in a move waits until the MOVE_OUT has been answered, because until then
@@ -222,12 +228,14 @@ module rev_map
     end
   end
 
+  assign take_move = move_valid && (!insert_valid || insert_run == 2'd3);
+
   always_comb begin
     want_set      = move_valid || insert_valid;
     want          = want_set || (age_found && free_room);
     want_location = age_head[age_pipe][22:10];
     want_pointer  = {1'b1, age_pipe, age_head[age_pipe][9:8], age_head[age_pipe][7:0]};
-    if (move_valid) begin
+    if (take_move) begin
       want_location = move_location;
       want_pointer  = move_pointer;
     end else if (insert_valid) begin
@@ -242,8 +250,16 @@ module rev_map
   assign ds_grant = ds_request && !clearing && !start
                     && !(stage == STAGE_WRITE && ds_location[4] == op_location[4]);
 
-  assign move_ready   = start && move_valid;
-  assign insert_ready = start && !move_valid && insert_valid;
+  assign move_ready   = start && take_move;
+  assign insert_ready = start && !take_move && insert_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      insert_run <= 2'd0;
+    end else if (start && move_valid) begin
+      insert_run <= take_move ? 2'd0 : insert_run + 2'd1;
+    end
+  end
 
   always_comb begin
     age_pop = 4'd0;
@@ -275,8 +291,8 @@ module rev_map
 
   always_ff @(posedge op_clk) begin
     op_set      <= want_set;
-    op_move     <= move_valid;
-    op_counted  <= move_valid ? move_counted : 1'b1;
+    op_move     <= take_move;
+    op_counted  <= take_move ? move_counted : 1'b1;
     op_dead     <= age_dead[age_pipe];
     op_location <= want_location;
     op_pointer  <= want_pointer;
