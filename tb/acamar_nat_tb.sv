@@ -209,6 +209,25 @@ module acamar_nat_tb;
   // moves the test holds open, during which mode steps are refused
   int            moves_open = 0;
 
+  // Inserts and moves of DRAIN and FILL, by row. Their requests can reach a pipe out of header
+  // order, so on the last free way of a row the bench's outcome may be exchanged with another one.
+  typedef struct {
+    logic [511:0] word;
+    int           flow;
+    bit           move;
+    int           pipe;
+    int           row;
+    int           from_pipe;      // old home of a move
+    bit           wins;           // inserted, or moved
+    bit           open;           // insert with no outcome seen
+    bit           free_spent;     // the move's late MOVE_OUT has explained a punt
+    longint       accepted;
+  } claim_t;
+  claim_t        claims [$];
+  us_expect_t    us_race_out [logic [15:0]];
+  longint        race_turns = 0;
+  bit            us_race_punt [logic [15:0]];
+
   // monitors
   int           punt_beat = 0;
   logic [127:0] punt_descriptor;
@@ -331,6 +350,9 @@ module acamar_nat_tb;
     us_either_flow.delete();
     us_either_word.delete();
     moves_open = 0;
+    claims.delete();
+    us_race_out.delete();
+    us_race_punt.delete();
     punt_beat = 0;
     live_list.delete();
     known_list.delete();
@@ -707,7 +729,10 @@ module acamar_nat_tb;
     punt_expect_t punt;
     logic [5:0] reason;
     int f;
+    int pipe_before;
     bit is_new;
+    bit was_new;
+    bit row_full;
     if (item.kind == KIND_CONFIG) begin
       config_accept(item);
       return;
@@ -722,12 +747,17 @@ module acamar_nat_tb;
     reason = upstream_reason(item.word, aftr);
     if (reason == 0 && f < 0) fail("bench: translatable header without a flow");
     is_new = 1'b0;
+    was_new = 1'b0;
+    row_full = 1'b0;
+    pipe_before = -1;
     if (reason == 0 && f >= 0) begin
+      pipe_before = flow_pipe[f];
       if (flow_state[f] == IDLE) fail($sformatf("bench: header of idle flow %0d", f));
       if (flow_state[f] == NEW || flow_state[f] == DEAD) begin
+        was_new = 1'b1;
         if (flow_state[f] == DEAD) slot_use[slot_of(flow_key[f])]++;
-        if (addr_bound[flow_addr[f]] >= 1024 ||
-            (item.kind != KIND_FLEX && row_fill(insert_pipe(flow_key[f]), key_row(flow_key[f])) >= WAYS)) begin
+        row_full = item.kind != KIND_FLEX && row_fill(insert_pipe(flow_key[f]), key_row(flow_key[f])) >= WAYS;
+        if (addr_bound[flow_addr[f]] >= 1024 || row_full) begin
           reason = 6'd7;
           slot_use[slot_of(flow_key[f])]--;
           flow_state[f] = DEAD;
@@ -748,6 +778,13 @@ module acamar_nat_tb;
       place_flow(f, is_new);
       due.pub_address = pub[flow_addr[f]][47:16];
       due.base = pub[flow_addr[f]][15:0];
+    end
+    if (item.kind == KIND_HEADER && f >= 0 && (mode == DRAIN || mode == FILL)) begin
+      if (was_new && (reason == 0 || (row_full && addr_bound[flow_addr[f]] < 1024)))
+        add_claim(item.word, f, 1'b0, -1, is_new);
+      else if (!was_new && reason == 0 && home_pipe(flow_key[f]) >= 2 && pipe_before >= 0 &&
+               pipe_before != insert_pipe(flow_key[f]))
+        add_claim(item.word, f, 1'b1, pipe_before, flow_pipe[f] == insert_pipe(flow_key[f]));
     end
     if (item.kind == KIND_FLEX) begin
       if (reason != 0 || us_expect.size() != 0 || us_punt_expect.size() != 0) fail("bench: flex header not alone");
@@ -846,7 +883,15 @@ module acamar_nat_tb;
       check_either_out();
       return;
     end
-    if (us_expect.size() == 0) begin
+    race_before_out(us_out_data[15:0]);
+    close_claim(us_out_data[15:0]);
+    if (us_race_out.exists(us_out_data[15:0])) begin
+      due = us_race_out[us_out_data[15:0]];
+      us_race_out.delete(us_out_data[15:0]);
+      if (us_expect.size() != 0 && older(us_expect[0].word[511:496], us_out_data[15:0]))
+        fail($sformatf("us_out word %h ahead of header %h", us_out_data[15:0], us_expect[0].word[511:496]));
+    end
+    else if (us_expect.size() == 0) begin
       if (!flex_pending) begin
         fail($sformatf("us_out word with no upstream header due: %h", us_out_data));
         return;
@@ -942,11 +987,201 @@ module acamar_nat_tb;
     end
   endfunction
 
+  // RACES ON THE LAST FREE WAY
+
+  function automatic void add_claim(input logic [511:0] word, input int f, input bit move, input int from_pipe,
+                                    input bit wins);
+    claim_t claim;
+    for (int k = claims.size() - 1; k >= 0; k--)
+      if (!claims[k].open && (!claims[k].move || cycle - claims[k].accepted > 2 * OUTCOME_LIMIT)) claims.delete(k);
+    claim.word = word;
+    claim.flow = f;
+    claim.move = move;
+    claim.pipe = insert_pipe(flow_key[f]);
+    claim.row = key_row(flow_key[f]);
+    claim.from_pipe = from_pipe;
+    claim.wins = wins;
+    claim.open = !move;
+    claim.free_spent = 1'b0;
+    claim.accepted = cycle;
+    claims.push_back(claim);
+  endfunction
+
+  // upstream ids are taken in the order of the source
+  function automatic bit older(input logic [15:0] id, input logic [15:0] than);
+    return $signed(id - than) < 0;
+  endfunction
+
+  function automatic int open_claim(input logic [15:0] id);
+    foreach (claims[k]) if (claims[k].open && claims[k].word[511:496] == id) return k;
+    return -1;
+  endfunction
+
+  function automatic void close_claim(input logic [15:0] id);
+    int k;
+    k = open_claim(id);
+    if (k >= 0) claims[k].open = 1'b0;
+  endfunction
+
+  // The move's outcome cannot be seen at the ports, so a move may take part in a race until
+  // OUTCOME_LIMIT cycles after its header.
+  function automatic bit move_overlaps(input int k, input int c);
+    return claims[k].accepted + OUTCOME_LIMIT >= claims[c].accepted;
+  endfunction
+
+  // another claim on the row of claim c that can take the opposite outcome
+  function automatic int race_partner(input int c, input bit won);
+    int f;
+    foreach (claims[k]) begin
+      if (k == c || claims[k].pipe != claims[c].pipe || claims[k].row != claims[c].row || claims[k].wins != won)
+        continue;
+      f = claims[k].flow;
+      if (!claims[k].move && claims[k].open) return k;
+      if (claims[k].move && move_overlaps(k, c) && flow_state[f] == LIVE &&
+          (flow_pipe[f] == claims[k].pipe) == won) return k;
+    end
+    return -1;
+  endfunction
+
+  // a MOVE_OUT from the row of claim c that the bench counted at its header and may not yet have
+  // reached the pipe
+  function automatic int late_free(input int c);
+    foreach (claims[k])
+      if (claims[k].move && claims[k].wins && !claims[k].free_spent && claims[k].from_pipe == claims[c].pipe &&
+          claims[k].row == claims[c].row && claims[k].accepted < claims[c].accepted && move_overlaps(k, c) &&
+          flow_pipe[claims[k].flow] == claims[k].pipe) return k;
+    return -1;
+  endfunction
+
+  function automatic void withdraw_expect(input logic [15:0] id);
+    foreach (us_expect[i]) if (us_expect[i].word[511:496] == id) begin
+      us_expect.delete(i);
+      break;
+    end
+    foreach (us_punt_expect[i]) if (us_punt_expect[i].word[511:496] == id) begin
+      us_punt_expect.delete(i);
+      break;
+    end
+    if (us_race_out.exists(id)) us_race_out.delete(id);
+    if (us_race_punt.exists(id)) us_race_punt.delete(id);
+  endfunction
+
+  function automatic void turn_insert(input int k, input bit won);
+    us_expect_t due;
+    logic [15:0] id;
+    int f;
+    f = claims[k].flow;
+    id = claims[k].word[511:496];
+    withdraw_expect(id);
+    if (won) begin
+      slot_use[slot_of(flow_key[f])]++;
+      flow_state[f] = LIVE;
+      flow_port[f] = -1;
+      addr_bound[flow_addr[f]]++;
+      place_flow(f, 1'b1);
+      count_ins++;
+      count_us++;
+      count_punt--;
+      due.word = claims[k].word;
+      due.flow = f;
+      due.fresh = 1'b1;
+      due.pub_address = pub[flow_addr[f]][47:16];
+      due.base = pub[flow_addr[f]][15:0];
+      us_race_out[id] = due;
+    end
+    else begin
+      kill_flow(f);
+      count_ins--;
+      count_us--;
+      count_punt++;
+      us_race_punt[id] = 1'b1;
+    end
+    claims[k].wins = won;
+  endfunction
+
+  function automatic void turn_move(input int k, input bit won);
+    int f;
+    f = claims[k].flow;
+    flow_pipe[f] = won ? claims[k].pipe : claims[k].from_pipe;
+    flow_displaced[f] = flow_pipe[f] != home_pipe(flow_key[f]);
+    claims[k].wins = won;
+  endfunction
+
+  // Claim c came out the other way. That is the outcome of a race when another claim on its row
+  // takes the opposite one, when a punt meets a MOVE_OUT still on its way, or when an earlier turn
+  // has left a way free. Anything else fails, and the model follows the block so that the run
+  // stays in step.
+  function automatic void race_turn(input int c, input bit won);
+    int k, f, pipe, row;
+    f = claims[c].flow;
+    pipe = claims[c].pipe;
+    row = claims[c].row;
+    k = race_partner(c, won);
+    if (k >= 0) begin
+      if (claims[k].move) turn_move(k, !won);
+      else turn_insert(k, !won);
+      race_turns++;
+    end
+    else if (!won && late_free(c) >= 0) begin
+      claims[late_free(c)].free_spent = 1'b1;
+      race_turns++;
+    end
+    else if (won && row_fill(pipe, row) < WAYS) race_turns++;
+    else if (won)
+      fail($sformatf("new flow %0d inserted: pipe %0d row %0d holds %0d of %0d ways and no other request on it was in flight",
+                     f, pipe, row, row_fill(pipe, row), WAYS));
+    else
+      fail($sformatf("new flow %0d punted with reason 7: address %0d has %0d of 1024 ports bound, pipe %0d row %0d holds %0d of %0d ways",
+                     f, flow_addr[f], addr_bound[flow_addr[f]] - 1, pipe, row, row_fill(pipe, row) - 1, WAYS));
+    turn_insert(c, won);
+    claims[c].open = 1'b0;
+  endfunction
+
+  // Claims ahead of this header in one output stream whose words have not come there took the
+  // other stream, and a claim due on the other stream that comes here is turned.
+  function automatic void race_before_out(input logic [15:0] id);
+    int c, k;
+    bit listed;
+    c = open_claim(id);
+    listed = 1'b0;
+    foreach (us_expect[i]) if (us_expect[i].word[511:496] == id) listed = 1'b1;
+    if (c < 0 && !listed) return;
+    while (us_expect.size() != 0 && older(us_expect[0].word[511:496], id)) begin
+      k = open_claim(us_expect[0].word[511:496]);
+      if (k < 0) break;
+      race_turn(k, 1'b0);
+    end
+    if (c >= 0 && !claims[c].wins) race_turn(c, 1'b1);
+  endfunction
+
+  function automatic void race_before_punt(input logic [15:0] id);
+    int c, k;
+    bit listed;
+    c = open_claim(id);
+    listed = 1'b0;
+    foreach (us_punt_expect[i]) if (us_punt_expect[i].word[511:496] == id) listed = 1'b1;
+    if (c < 0 && !listed) return;
+    while (us_punt_expect.size() != 0 && older(us_punt_expect[0].word[511:496], id)) begin
+      k = open_claim(us_punt_expect[0].word[511:496]);
+      if (k < 0) break;
+      race_turn(k, 1'b1);
+    end
+    if (c >= 0 && claims[c].wins) race_turn(c, 1'b0);
+  endfunction
+
   // An upstream header due on us_out that comes back as a reason 7 punt is named with the state
   // of its address and row, and its expectation is withdrawn so that the run stays in step.
   function automatic bit punted_instead(input logic [15:0] id);
     us_expect_t due;
     int f, a, pipe, row;
+    race_before_punt(id);
+    close_claim(id);
+    if (us_race_punt.exists(id)) begin
+      us_race_punt.delete(id);
+      if (us_punt_expect.size() != 0 && older(us_punt_expect[0].word[511:496], id))
+        fail($sformatf("upstream punt %h ahead of the punt of header %h", id, us_punt_expect[0].word[511:496]));
+      return 1'b1;
+    end
     if (us_punt_expect.size() != 0 && us_punt_expect[0].word[511:496] == id) return 1'b0;
     foreach (us_expect[i]) begin
       if (us_expect[i].word[511:496] != id) continue;
@@ -1083,7 +1318,7 @@ module acamar_nat_tb;
     return us_source.size() != 0 || ds_source.size() != 0 || us_expect.size() != 0 || ds_expect.size() != 0 ||
            us_punt_expect.size() != 0 || ds_punt_expect.size() != 0 || frag_expect.size() != 0 ||
            reply_expect.size() != 0 || flex_pending || punt_beat != 0 || ds_either_word.size() != 0 ||
-           us_either_flow.size() != 0;
+           us_either_flow.size() != 0 || us_race_out.size() != 0 || us_race_punt.size() != 0;
   endfunction
 
   function automatic void upstream_left(input logic [15:0] id);
@@ -3502,15 +3737,10 @@ module acamar_nat_tb;
     known_list.delete();
   endfunction
 
-  // A new flow in a row with a free way in whichever pipe takes it. Once none is left, any slot:
-  // the row is then full and the header is punted with reason 7.
-  function automatic int roomy_flow();
-    int slot;
-    for (int attempt = 0; attempt < 400; attempt++) begin
-      slot = int'($urandom_range(1023, 0));
-      if (slot_use[slot] + (mode == FULL ? 0 : slot_use[slot ^ 2]) < WAYS) break;
-    end
-    return slot_flow(int'($urandom_range(6, 0)), slot);
+  // any new flow of the subscribers' addresses, whether or not its row has a free way
+  function automatic int random_flow();
+    return add_flow(make_key(tunnel_for(int'($urandom_range(6, 0))), {8'd10, 24'(random32())}, 16'(random32()),
+                             chance(50) ? TCP : UDP));
   endfunction
 
   task automatic flush_all();
@@ -3526,27 +3756,66 @@ module acamar_nat_tb;
     send_all(base);
   endtask
 
-  // both inputs valid in every cycle; accepted words counted in 4,000-cycle windows after 1,000 cycles
-  task automatic rate_windows(ref int base [$], input string name);
-    int us_count [$], ds_count [$];
-    longint us_mark, ds_mark;
-    int us_min, ds_min, idle;
-    int f;
-    string us_list, ds_list;
+  // Cycles with no word taken beyond the one in two that the parsers allow, by cycle after the
+  // write. Those before the count starts are shown and not judged.
+  function automatic void lost_cycles(ref longint mark [$], input int first, input string what);
+    int early, late, last;
+    string list;
+    early = 0;
+    late = 0;
+    last = -1;
+    list = "";
+    for (int c = 2; c < mark.size(); c++) begin
+      if (mark[c] != mark[c - 2]) continue;
+      if (c < first) begin
+        early++;
+        last = c;
+      end
+      else begin
+        late++;
+        if (late <= 12) list = {list, $sformatf(" %0d", c)};
+      end
+    end
+    if (late > 12) list = {list, " ..."};
+    if (late > 0) list = {" at", list};
+    $display("%s cycles lost: %0d before cycle %0d (the last at %0d), %0d after%s", what, early, first, last, late,
+             list);
+  endfunction
+
+  // Both inputs valid in every cycle, from the mode write on when there is one. From 1,000 cycles
+  // after the write, the accepted words are counted in the 4,000-cycle window that starts at every
+  // cycle, since one lost cycle shifts the phase of the stream and shows only in windows that
+  // start on the other phase.
+  task automatic rate_windows(ref int base [$], input string name, input int next_mode = -1);
+    localparam int FIRST = 1000;
+    localparam int WINDOW = 4000;
+    localparam int SPAN = 36000;
+    longint us_mark [$], ds_mark [$];
+    longint written;
+    int us_min, ds_min, us_at, ds_at, idle;
+    int us_count, ds_count;
+    longint inserts, punts, turns;
+    int f, serial;
     idle = 0;
-    for (int c = 0; c <= 37000; c++) begin
+    inserts = count_ins;
+    punts = count_punt;
+    turns = race_turns;
+    serial = -1;
+    written = cycle;
+    if (next_mode >= 0) begin
+      serial = cfg_push(8'd1, REG_CTRL, 64'(next_mode), '1);
+      written = -1;
+    end
+    while (us_mark.size() <= FIRST + SPAN) begin
       @(posedge clk);
-      if (c > 1000 && (!us_in_valid || !ds_in_valid)) idle++;
-      if (c >= 1000 && c % 4000 == 1000) begin
-        if (c > 1000) begin
-          us_count.push_back(int'(us_taken - us_mark));
-          ds_count.push_back(int'(ds_taken - ds_mark));
-        end
-        us_mark = us_taken;
-        ds_mark = ds_taken;
+      if (written < 0 && cfg_accepted.exists(serial)) written = cfg_accepted[serial];
+      if (written >= 0 && cycle - written > FIRST && (!us_in_valid || !ds_in_valid)) idle++;
+      if (written >= 0) begin
+        us_mark.push_back(us_taken);
+        ds_mark.push_back(ds_taken);
       end
       while (us_source.size() < 4) begin
-        f = chance(10) ? roomy_flow() : base[$urandom_range(base.size() - 1, 0)];
+        f = chance(10) ? random_flow() : base[$urandom_range(base.size() - 1, 0)];
         us_push(upstream_word(f, 0), f);
       end
       while (ds_source.size() < 4) begin
@@ -3556,17 +3825,31 @@ module acamar_nat_tb;
       end
     end
     if (idle != 0) fail($sformatf("bench: rate %s: an input idle in %0d cycles", name, idle));
-    us_min = 4000;
-    ds_min = 4000;
-    us_list = "";
-    ds_list = "";
-    foreach (us_count[i]) begin
-      if (us_count[i] < us_min) us_min = us_count[i];
-      if (ds_count[i] < ds_min) ds_min = ds_count[i];
-      us_list = {us_list, $sformatf(" %0d", us_count[i])};
-      ds_list = {ds_list, $sformatf(" %0d", ds_count[i])};
+    if (serial >= 0 && mode != next_mode) fail($sformatf("rate %s: the step to mode %0d was refused", name, next_mode));
+
+    us_min = WINDOW;
+    ds_min = WINDOW;
+    us_at = 0;
+    ds_at = 0;
+    for (int start = FIRST; start + WINDOW <= FIRST + SPAN; start++) begin
+      us_count = int'(us_mark[start + WINDOW] - us_mark[start]);
+      ds_count = int'(ds_mark[start + WINDOW] - ds_mark[start]);
+      if (us_count < us_min) begin
+        us_min = us_count;
+        us_at = start;
+      end
+      if (ds_count < ds_min) begin
+        ds_min = ds_count;
+        ds_at = start;
+      end
     end
-    $display("rate %s windows: upstream%s, downstream%s", name, us_list, ds_list);
+
+    $display("rate %s: worst window upstream %0d from cycle %0d, downstream %0d from cycle %0d", name, us_min, us_at,
+             ds_min, ds_at);
+    lost_cycles(us_mark, FIRST, {"rate ", name, ": upstream"});
+    lost_cycles(ds_mark, FIRST, {"rate ", name, ": downstream"});
+    $display("rate %s: %0d new bindings, %0d headers punted, %0d outcomes exchanged in races", name,
+             count_ins - inserts, count_punt - punts, race_turns - turns);
     $display("FIGURE %s_upstream_window_min %0d", name, us_min);
     $display("FIGURE %s_downstream_window_min %0d", name, ds_min);
     if (us_min < 2000 || ds_min < 2000)
@@ -3596,14 +3879,12 @@ module acamar_nat_tb;
     bind_keys(keys, base);
     flush_all();
     bind_keys(keys, base);
-    ctrl(4'h1, 1'b0);
-    rate_windows(base, "drain");
+    rate_windows(base, "drain", DRAIN);
 
     flush_all();
     ctrl(4'h2, 1'b0);
     bind_keys(keys, base);
-    ctrl(4'h3, 1'b0);
-    rate_windows(base, "fill");
+    rate_windows(base, "fill", FILL);
     outcome_watch = 1'b0;
   endtask
 
