@@ -1113,6 +1113,7 @@ module acamar_nat_tb;
   // stays in step.
   function automatic void race_turn(input int c, input bit won);
     int k, f, pipe, row;
+    string outcome, other, other_outcome;
     f = claims[c].flow;
     pipe = claims[c].pipe;
     row = claims[c].row;
@@ -1121,8 +1122,17 @@ module acamar_nat_tb;
       if (claims[k].move) turn_move(k, !won);
       else turn_insert(k, !won);
       race_turns++;
+      outcome = won ? "inserted" : "punted";
+      other = claims[k].move ? "moving" : "new";
+      if (claims[k].move) other_outcome = won ? "gives up its move" : "moves";
+      else other_outcome = won ? "is punted" : "is inserted";
+      step($sformatf("race on pipe %0d row %0d: header %h of new flow %0d %s, header %h of %s flow %0d, %0d cycles apart, %s",
+                     pipe, row, claims[c].word[511:496], f, outcome, claims[k].word[511:496], other, claims[k].flow,
+                     claims[k].accepted - claims[c].accepted, other_outcome));
     end
     else if (!won && late_free(c) >= 0) begin
+      step($sformatf("race on pipe %0d row %0d: new flow %0d punted before the MOVE_OUT of flow %0d", pipe, row, f,
+                     claims[late_free(c)].flow));
       claims[late_free(c)].free_spent = 1'b1;
       race_turns++;
     end
@@ -3794,6 +3804,7 @@ module acamar_nat_tb;
     longint written;
     int us_min, ds_min, us_at, ds_at, idle;
     int us_count, ds_count;
+    longint us_early, ds_early;
     longint inserts, punts, turns;
     int f, serial;
     idle = 0;
@@ -3809,7 +3820,7 @@ module acamar_nat_tb;
     while (us_mark.size() <= FIRST + SPAN) begin
       @(posedge clk);
       if (written < 0 && cfg_accepted.exists(serial)) written = cfg_accepted[serial];
-      if (written >= 0 && cycle - written > FIRST && (!us_in_valid || !ds_in_valid)) idle++;
+      if (written >= 0 && cycle - written > 2 && (!us_in_valid || !ds_in_valid)) idle++;
       if (written >= 0) begin
         us_mark.push_back(us_taken);
         ds_mark.push_back(ds_taken);
@@ -3846,6 +3857,14 @@ module acamar_nat_tb;
 
     $display("rate %s: worst window upstream %0d from cycle %0d, downstream %0d from cycle %0d", name, us_min, us_at,
              ds_min, ds_at);
+    us_early = WINDOW;
+    ds_early = WINDOW;
+    for (int start = 2; start < FIRST; start++) begin
+      us_early = us_mark[start + WINDOW] - us_mark[start] < us_early ? us_mark[start + WINDOW] - us_mark[start] : us_early;
+      ds_early = ds_mark[start + WINDOW] - ds_mark[start] < ds_early ? ds_mark[start + WINDOW] - ds_mark[start] : ds_early;
+    end
+    $display("rate %s: windows starting before cycle %0d, not judged: worst upstream %0d, downstream %0d", name, FIRST,
+             us_early, ds_early);
     lost_cycles(us_mark, FIRST, {"rate ", name, ": upstream"});
     lost_cycles(ds_mark, FIRST, {"rate ", name, ": downstream"});
     $display("rate %s: %0d new bindings, %0d headers punted, %0d outcomes exchanged in races", name,
