@@ -442,8 +442,8 @@ module acamar_nat
   logic [3:0]  age_hold;
   logic [3:0]  dist_age_hold;
   logic [3:0]  move_age_hold;
-  logic [103:0] entry_location;   // ports of the eight key store entries
-  logic [7:0]  entry_conflict;
+  logic [129:0] entry_location;   // ports of the ten key store entries
+  logic [9:0]  entry_conflict;
   logic        move_active;
   logic [3:0]  age_push;
   logic [3:0]  move_insert;
@@ -461,7 +461,7 @@ module acamar_nat
   end
 
   rev_map #(
-    .ENTRIES (8)
+    .ENTRIES (10)
   ) u_rev_map (
     .clk             (clk),
     .rst_n           (rst_sync_n),
@@ -624,10 +624,10 @@ module acamar_nat
   logic       move_out_grant;
   logic       move_busy;
   logic       move_ready;
-  logic [2:0] move_entry;
-  logic [7:0] move_done;
+  logic [3:0] move_entry;
+  logic [9:0] move_done;
   logic       move_start;
-  logic [2:0] move_start_entry;
+  logic [3:0] move_start_entry;
   logic [2:0] move_addr;
   logic [9:0] move_slot;
   logic [1:0] move_old;
@@ -637,7 +637,7 @@ module acamar_nat
 
   move_seq #(
     .SLOTS   (8),
-    .ENTRIES (8)
+    .ENTRIES (10)
   ) u_move_seq (
     .clk             (clk),
     .rst_n           (rst_sync_n),
@@ -679,8 +679,11 @@ module acamar_nat
   );
 
   // ISSUE POINT
+  // Ten key entries. A move keeps its entry until its MOVE_OUT, and at the start of DRAIN and FILL
+  // the moves wait on the map engine, so with eight a probe found none free up to 1,150 cycles
+  // after the mode write and the upstream input stalled.
   distributor #(
-    .ENTRIES (8)
+    .ENTRIES (10)
   ) u_dist (
     .clk                 (clk),
     .rst_n               (rst_sync_n),
