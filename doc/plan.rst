@@ -523,14 +523,30 @@ failing test, and is listed here with it.
   two items) missed by 63.8 ps after its ECO stage on the distributor's path, and run top-33 placed
   at -7.3 ps.
 
+* ``rev_map``, ``move_seq``, ``distributor`` and ``acamar_nat``: a new binding's map insert goes
+  ahead of a move's map write, and a waiting move goes after three inserts in a row
+  (``insert_run``), so moves are never held for longer. The issue point has ten key entries. With
+  both inputs offered every cycle from the mode write and one new flow in ten drawn at random, an
+  insert at the upstream reorder buffer's head waited up to 18 cycles behind the moves that the
+  write started, and five moves and three probes held all eight entries up to 1,150 cycles after
+  the write. The synthesized top grows to 79,595 cells with the item below.
+* ``ds_hold``, ``distributor``, ``us_rob`` and ``port_alloc``: the downstream hold reads its head
+  through four kept copies of the head select, one for each quarter of the entry word, each key
+  entry's pipe compare for a new lookup is made ahead for all four homes and picked by the key's
+  hash, and the upstream reorder buffer hands the allocator its give-back one-hot by address
+  (``give_to``). The cycle behaviour is unchanged. After run top-33's tree the head select's
+  buffers took 220 ps ahead of the punt stage's data (-32.2 ps) and the hash reached
+  ``entry_off`` at -26.7 ps; with the first two changes (run top-35) the worst path was the
+  give-back's address compare into the pools' write enables (-31.8 ps).
+
 The ``ds_rebuild``, ``ds_parse`` and ``punt_mux`` items and the bitmap clear were first placed in run
 top-21, the mode copies in run top-22, and the gate supersets above (with the punt register's) in
 run top-23. The issue and pool change for finding R6 was first placed in run top-24, with every item
 above, and that run met setup within 36.9 ps after its ECO stage (hold met). The two-entry
 downstream output stage, the lookup register's select and the split mode copies were first placed in
 run top-27, and run top-28 met setup within 14.5 ps after its ECO stage. The ``age_tick``,
-``req_queue`` and R6 items above were first placed in run top-31, and the two items below in run
-top-33.
+``req_queue`` and R6 items above were first placed in run top-31, the next two items in run
+top-33, and the last two in run top-36.
 
 The outlines are derived from the placed area at the freeze, standard cells, taps and macros over
 the core, with the pipes counted by their footprint at the top. Core and die differ by the 0.54 um
