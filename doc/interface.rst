@@ -459,6 +459,10 @@ Mode        Pipes in service     Lookup of a key with full-mode home *p*
                                  no refresh (old home); on a miss, pipe *p* with insert allowed
 =========== ==================== ==================================================================
 
+The lookups and moves of different headers may reach a pipe out of header order, so when they meet
+on the last free way of a row, either may take it. The other header is punted with reason 7, or the
+move is given up.
+
 A hit in the old home moves the binding to the new home with its public port:
 
 1. ``MOVE_IN`` to the new home, with the old entry's public address and port and the displaced
@@ -497,8 +501,15 @@ bitmap of ports in use and a pool of up to eight free ports for each address, re
 bitmap. A port is marked in use while it is in the pool, held by a lookup or bound.
 
 * Every upstream lookup that may insert takes a port from the pool of its address when it is
-  issued, and holds it until its response. A hit or a full row gives the port back to the pool. An
-  insert keeps it, and the reverse map is written to point at the new entry.
+  issued, and holds it until its last response. An insert keeps it, and the reverse map is written
+  to point at the new entry. A hit or a full row gives the port back. Give-backs are taken one a
+  cycle, oldest first, so the port is back in the pool 3 to 34 cycles after the pipe's response,
+  unless a give-back waits as below. Until then a new flow of that address may find no port, and
+  is then punted with reason 7.
+* A give-back to an address whose pool is full goes to the bitmap instead, through a queue of two
+  that is written after the refills for waiting lookups and the ports freed by ``AGE_OUT`` reports.
+  While that queue is full, the give-back waits and holds back the younger ones, and their delay
+  has no fixed bound.
 * When the pool of an address is empty and the bitmap has a free port for that address, the
   lookup waits for the refill. When the bitmap has none, the lookup is issued with insert not
   allowed, and a miss is punted with reason 7. Established flows on a full address keep working,

@@ -97,9 +97,10 @@ pins. The taps for the pipes are balanced against the pipe's own insertion delay
 from the mean arrival at the port registers, and every port register must arrive within 47 ps (5% of
 the period) of that mean at every corner (finding R8).
 
-``ref_clk`` (25 MHz) drives only the age tick divider and has a small tree of its own. The one
-crossing into ``clk`` is a toggle through a two-stage synchronizer. ``pipe_pwr_good`` and both reset
-releases have two-stage synchronizers.
+``ref_clk`` (25 MHz) drives only the age tick divider and has a small tree of its own. Three signals
+cross between the clocks, each through a two-stage synchronizer: the tick toggle and the divider's
+acknowledge into ``clk``, and the divider's request into ``ref_clk``, which then takes the setting
+held in ``clk``. ``pipe_pwr_good`` and both reset releases have two-stage synchronizers.
 
 Every flop is on a scan chain. The six flops of the three reset synchronizers keep their
 asynchronous reset, which no scan flop of the kit has, so each stays a plain flop with an AO22
