@@ -53,9 +53,11 @@ First review
        on its own tag, a second lookup register stands behind the first, and pools hold eight ports.
        Upstream and second lookups win their pipe over a READ, a request register takes a second
        READ behind one that is presenting, the reorder buffer inserts its head first and gives back
-       ports oldest first, and sixteen headers are held each way
-     - Both inputs offered every cycle: 2,000 acceptances each way in every 4,000-cycle window in
-       ``DRAIN`` and ``FILL`` on seeds 1 to 24. Top bench ``modes``, held rate: 530.2 Mpps
+       ports oldest first, and sixteen headers are held each way. A new binding's map insert goes
+       ahead of the moves' map writes, and the issue point has ten key entries
+     - Both inputs offered every cycle from the mode write, one new flow in ten drawn at random:
+       2,000 acceptances each way in every 4,000-cycle window in ``DRAIN`` and ``FILL`` on seeds 1
+       to 400. Top bench ``modes``, held rate: 530.2 Mpps
    * - R7
      - serious
      - Full-width queues and 16-entry reorder buffers need about 14,200 flops in the top

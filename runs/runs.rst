@@ -459,6 +459,36 @@ row says otherwise. Overflow and DRC count are n/a before routing.
      - n/a
      - 525.1 x 489.2 um, 47.5% placed, 48.2% after the tree
      - 79098c6 (run top-32's floorplan; rate held on every seed, registered pipe compare, per-entry second-lookup take, give_open per address), 76,758 cells synthesized, pipe of run pipe-10
+   * - top-34
+     - acamar_nat
+     - route, eco, final (after the tree -32.2 ps, TNS -2,059 ps, hold +16.7 ps at SS and +3.3 ps at FF, 8,494 hold buffers; routed and extracted -29.3 ps, TNS -1,309 ps, hold +17.7 ps at SS and -3.5 ps at FF; after the ECO stage +3.7 ps, hold +19.4 ps and +5.4 ps, no slew pin)
+     - -7.3 ps
+     - -7 ps
+     - +25.4 ps
+     - none at global route
+     - 1 after 34 passes (M3 spacing), 0 antenna
+     - 525.1 x 489.2 um, 48.2%
+     - d9e5f54 (run top-33's RTL; V7 vias that reach past an M8 strap taken out of the grid), 76,758 cells synthesized, pipe of run pipe-10, route on 12 threads
+   * - top-35
+     - acamar_nat
+     - place, tree (after the tree -31.8 ps, TNS -342 ps, hold +21.5 ps at SS and +8.5 ps at FF, 8,211 hold buffers)
+     - -108.4 ps (to scan_out[0], ideal clock)
+     - n/a
+     - +23.7 ps
+     - n/a
+     - n/a
+     - 525.1 x 489.2 um, 47.5% placed, 48.2% after the tree
+     - 6af739a (run top-33's RTL and grid; head read through four select copies, entry_off picked by the hash), pipe of run pipe-10
+   * - top-36
+     - acamar_nat
+     - in progress when recorded
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
+     - 525.1 x 489.2 um
+     - 402359a (rate mend: inserts ahead of moves' map writes, ten key entries; give-back one-hot by address; the changes of runs top-34 and top-35), 79,595 cells synthesized, pipe of run pipe-10
 
 Synthesis of the same runs:
 
@@ -578,6 +608,8 @@ Records
 - ``acamar_nat_route_12.rst``: runs top-32 (routed) and top-33, the punt output stage fixed at its
   pins, the core at 48% of run top-31's area, and the RTL that holds the rate on every seed and
   shortens the distributor's and reorder buffer's longest paths.
+- ``acamar_nat_route_13.rst``: runs top-34 (routed, with the grid's strap-end vias taken out),
+  top-35 (a trial of two path changes, to the tree) and top-36 (the rate mend).
 - ``acamar_nat_route_10.rst``: run top-29 routed, with the top's denser M8 and M9 grid from a study
   of the drop at the pipes, the through bus columns between strap pairs, slew repair on the global
   routes and the SRAMs' hold margin; signoff's clock check of run top-28.
@@ -613,4 +645,4 @@ from the voltage files of signoff's IR checks of runs top-24 and pipe-10, and
 ``ir_acamar_nat_VDD_29.png`` and ``ir_acamar_nat_VSS_29.png`` from those of run top-29.
 ``acamar_nat_route_31.png`` was drawn by ``flow/write_def.tcl`` and ``flow/picture.py`` from the final
 database of run top-31. ``acamar_nat_route_32.png`` was drawn by ``flow/picture.py`` from the final DEF of
-run top-32.
+run top-32. ``acamar_nat_route_34.png`` was drawn the same way from that of run top-34.

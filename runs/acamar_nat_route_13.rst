@@ -1,0 +1,104 @@
+Runs top-34 to top-36: the grid's strap-end vias, three short paths and the rate mend
+=====================================================================================
+
+Run top-34 routes run top-33's RTL again, alone, with the grid mend below. Run top-35 is a trial of
+two path changes on the same RTL, taken to its tree. Run top-36 lays out the current RTL, which adds
+the rate mend and a third path change.
+
+Grid
+----
+
+On the 488 um core a VDD M8 strap (y 358.64 to 360.44 um) lies across the ends of the core's M7
+straps, which stop at 358.66 um under the north-west pipe's halo. pdngen joined each such pair with a
+via of one cut row, 32 nm tall, whose cuts reach 12 nm below the M8 strap. Those are the 56
+V7.AUX.1 markers of run top-32 (18 vias from x 67 to 251 um). The grid script now takes out every
+V7 via that is not inside both an M7 and an M8 strap of its net; the strap keeps its vias to every
+other M8 strap that it crosses. On run top-33's grid the script finds exactly those 18 vias, and
+the grid check passes on all three nets.
+
+Path changes
+------------
+
+After run top-33's tree the worst paths were the downstream hold's head select to the punt stage's
+data (-32.2 ps, 220 ps of buffers on one select bit that reads 271 bits of every entry) and the key
+hash to the key entries' ``entry_off`` registers (-26.7 ps). The head read now goes through four
+kept copies of the select, one a quarter of the word, and each entry's answer is made ahead for all
+four homes and picked by the hash. Run top-35 took these two changes through its tree::
+
+    -31.80  u_us_rob.give[0] -> u_port_alloc.g_pool[0].g_slot[5].u_gate (ENA)
+    -31.70  u_us_rob.give[0] -> u_port_alloc.g_pool[0].g_slot[7].u_gate (ENA)
+    -16.94  u_cfg_regs.upper_move -> u_dist.g_key[0].copy[4]
+
+The worst slack hardly moved, but TNS fell from -2.06 ns to -0.34 ns, and the two paths left the
+list. The new worst path is the give-back's address, encoded in the reorder buffer and compared
+again in the allocator, into the pools' clock gate enables. The reorder buffer now hands the
+allocator its give-back one-hot by address (``give_to``), which run top-36 carries.
+
+Rate mend
+---------
+
+The bench's rate run now draws its new flows at random, keeps both inputs valid from the mode
+write on, and judges the 4,000-cycle window from every start cycle between 1,000 and 33,000 cycles
+after the write. On run top-33's RTL it misses on 15 of seeds 1 to 400 (1,994 to 1,999 upstream,
+once 1,996 downstream in ``FILL``), seeds 10 and 34 among the first 48. Traces showed two causes.
+A new binding at the upstream reorder buffer's head waited 16 to 18 cycles for its map insert
+behind the moves' map writes that the mode write started, so the hold of sixteen headers filled.
+And five moves and three probes held all eight key entries, so a probe waited in the lookup
+register. A new binding's insert now goes ahead of the moves' writes (a move goes after three
+inserts in a row), and the issue point has ten key entries. A cap of four entries for moves was
+tried and not kept, since a hit must move its binding and the bench's seed 48 then punted a new
+flow into the row that the unmoved binding held. The rate run passes seeds 1 to 400 on commit
+402359a, and the bench's CI entry takes seed 34. The top bench passes (16 of 16). Synthesis gives
+79,595 cells (76,758 on run top-33).
+
+In ``FILL`` every run still loses 10 to 46 downstream slots in the first 1,000 cycles after the
+write, which the judged windows leave out: the ``READ`` at the downstream head loses its pipe to
+upstream lookups and probes several cycles in a row. Letting a ``READ`` that had waited one cycle
+win its pipe cut those losses to 8 a run but lost upstream slots on 13 of 60 seeds, and was not kept.
+
+Stages
+------
+
+============================== ===================== ===================== =====================
+Figure at SS                   run top-34            run top-35            run top-36
+============================== ===================== ===================== =====================
+Synthesized cells              76,758                not kept              79,595
+Placed WNS (TNS)               -7.3 ps (-0.01 ns)    -108.4 ps (note)      ..
+After the tree, setup          -32.2 ps (-2.06 ns)   -31.8 ps (-0.34 ns)   ..
+After the tree, hold SS / FF   +16.7 / +3.3 ps       +21.5 / +8.5 ps       ..
+Hold buffers                   8,494                 8,211                 ..
+Global route overflow          0                     ..                    ..
+Router violations, passes      1 after 34            ..                    ..
+Routed setup                   -29.3 ps (-1.31 ns)   ..                    ..
+Routed hold SS / FF            +17.7 / -3.5 ps       ..                    ..
+After the ECO stage, setup     +3.7 ps (0 ns)        ..                    ..
+After the ECO stage, hold      +19.4 / +5.4 ps       ..                    ..
+Utilization (final)            48.2%                 ..                    ..
+============================== ===================== ===================== =====================
+
+Run top-35's placed figure is one path, from the downstream rebuilder's read pointer to
+``scan_out[0]``, on the placement's ideal clock; after the tree that path meets.
+
+Run top-34 gives the same database as run top-33 up to its tree (the same figures), and its route
+ran alone: 5,334 s on 12 router threads, about 31 GB, with the benches of this work beside it. The
+ECO stage swapped flavours on 19 cells for hold and one for slew. Its worst paths after the ECO
+stage, as the flow reads them::
+
+     +3.73  u_us_rebuild.u_hold.stage_checksum[4] -> u_us_rebuild.u_hold.g_entry[15].value_sums[31]
+     +5.35  u_ds_rebuild.u_hold.head_select[4] -> u_punt_mux.skid_word[46]
+     +5.44  u_us_rob.insert[14] -> u_rev_map.read_entry[1]
+
+The router's last violation is an M3 spacing between VSS and ``net47690`` at (338.2, 279.7) um,
+beside the M3 pads of the VSS via stack under a spine M7 strap (run top-32's stood beside another,
+at y 277.6 um). A reroute of that net on the routed database was tried by script: the net lost its
+wires, the global router was run incrementally, and the detailed router stopped after its first
+pass with DRT-1231 on a pin of a net it had not touched (``u_port_alloc.g_pool[7].g_slot[4]``'s
+scan enable), at about 30 GB. It was not taken into the flow.
+
+Open
+----
+
+- Run top-36 (the current RTL) had not reached its route when this was written.
+- Signoff's checks had not reported on run top-34 when this was written.
+- The router's last M3 spacing violation beside the grid's via stacks.
+- The ``FILL`` downstream losses before the judged windows, described above.

@@ -32,34 +32,30 @@ violations, and IR misses the top's 1.8% share on VSS (1.95%) and VDD_PIPE (1.83
 levels added stay within the 2.4% at peak that the requirements' 3% at 1.25 times peak allows. Its
 clock check was stopped twice for memory and has not reported.
 
-The current RTL went through placement and its tree as run top-33 (record
-`runs/acamar_nat_route_12.rst`). It adds to run top-31's RTL the issue rules and give-back order
-that hold the rate on every seed of the bench's rate run, and registers and per-entry terms that
-take logic out of the distributor's and the upstream reorder buffer's longest paths. The floorplan
-fixes the punt output stage under the north channel's mouth and has a 488 um core at 48%. Run top-33
-placed at -7.3 ps and stood at -32.2 ps after its tree (hold +16.7 ps at SS, +3.3 ps at FF,
-utilization 48.2%). Its detailed route reached 41 violations after six passes and was then killed by
-the kernel for memory (46.7 GB), so it has no routed database, and no signoff check has run on it.
+The current RTL (commit 402359a) is laid out as run top-36, which was in its tree stage when this
+was written, so it has no routed database and no signoff check has run on it. It adds to run
+top-33's RTL the rate mend: a new binding's map insert goes ahead of the moves' map writes, and the
+issue point has ten key entries. With both inputs offered every cycle from the mode write and one
+new flow in ten drawn at random, every 4,000-cycle window then holds 2,000 acceptances each way in
+`DRAIN` and `FILL` on seeds 1 to 400 of the bench's rate run. It also takes the downstream hold's
+head read, the key entries' pipe compare and the give-back's address compare off the top's longest
+paths (run top-35, a trial of the first two on run top-33's RTL, stood at -31.8 ps after its tree
+with TNS -0.34 ns, against -32.2 ps and -2.06 ns). The grid script now takes out the V7 vias that
+reached past an M8 strap at the north pipes' halo edge. Record `runs/acamar_nat_route_13.rst`.
 
-Run top-32 (commit 188fe29) is run top-31's RTL on that floorplan, routed: the punt stream no longer
-misses, the router left one M3 spacing violation after 35 passes, and the utilization is 48.2% (the
-own area check passes). Its checks were run by group. Signoff's slack check is open: setup -63.8 ps
-at SS in `func` (120 endpoints, -2.5 ns) on the distributor's path to its key copies, state and
-waiting flags, which run top-33's RTL shortens, +111.9 ps at TT and +161.4 ps at FF, hold +19.4 ps
-at SS and -0.5 ps at FF on one endpoint (`u_ds_rob.d1_data[2]`). The electrical, parasitics and
-corners checks pass. Size, structure, equivalence, rtl comparison, crossings, levels, gate-level
-simulation, placement, grid, power, macros and LVS pass. Its IR check passes with each pipe at the
-48.57 mW of its own run (VDD 1.67%, VDD_PIPE 1.38%, VSS 1.55% against the top's 1.8%). DRC fails
-with 56 V7.AUX.1 markers along the north-west pipe's halo, new with the taller core, and one V1
-spacing marker. The own area, UPF and clamp checks pass.
+Run top-34 (commit d9e5f54) is run top-33's RTL with that grid mend, routed. It placed at -7.3 ps,
+stood at -32.2 ps after its tree and -29.3 ps routed and extracted, and after the ECO stage the
+flow reads setup +3.7 ps at SS and hold +19.4 ps at SS and +5.4 ps at FF, at 48.2% utilization.
+The router left one M3 spacing violation beside a VSS via stack of the spine's grid after 40
+passes. A reroute of that net on the routed database, tried by script, stopped with DRT-1231 (a pin
+without an access point, on a net it had not touched). Signoff's checks had not reported on it
+when this was written.
 
-Run top-31 (commit 8fa47ab, record `runs/acamar_nat_route_11.rst`) was the first layout of the age
-tick handshake, the answers for a pipe without power and the R6 request registers. Its checks were
-run by group: size, structure, equivalence, rtl comparison, crossings, placement, grid, gate-level
-simulation, DRC (no marker on its 499 windows), LVS, power and macros pass; signoff's timing read
--226.7 ps at SS, led by the punt stream over about 300 um of wire, with hold met in every mode and
-corner. Its IR check ran with no power in the four pipes, so it gave no figure: that build folder held
-no signoff run of the pipe, whose power each copy takes at the top.
+Run top-32 (commit 188fe29, record `runs/acamar_nat_route_12.rst`) is run top-31's RTL on the
+current floorplan. Signoff read -63.8 ps at SS in `func` on the distributor's path and hold -0.5 ps
+at FF on one endpoint, and its DRC found 56 V7.AUX.1 markers, at vias that the grid script now
+leaves out, and one V1 spacing marker. Its IR check passes with each pipe at the 48.57 mW of
+its own run (VDD 1.67%, VDD_PIPE 1.38%, VSS 1.55% against the top's 1.8%).
 
 Run top-29 (commit 77ee4c7, record `runs/acamar_nat_route_10.rst`) is the best-timed routed top, on
 the RTL before those changes. Signoff's IR check passes on it (VDD 1.53%, VDD_PIPE 1.39%, VSS 1.53%
@@ -83,32 +79,31 @@ state of each target with the run or check that measured it (runs are recorded i
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | clk at SS, pipe | 0.943 ns | +13.3 ps after the tree, -13.7 ps routed, +10.7 ps after the ECO stage (signoff, extracted); hold +5.7 ps at FF (met) | run pipe-10 |
-| clk at SS, top | 0.943 ns | not met: run top-33 (the current RTL) -7.3 ps placed and -32.2 ps after the tree (TNS -2.1 ns), hold +16.7 ps at SS and +3.3 ps at FF, its route killed for memory; run top-32 (run top-31's RTL on the current floorplan) signoff -63.8 ps at SS in `func`, +111.9 ps at TT, +161.4 ps at FF, hold +19.4 ps at SS and -0.5 ps at FF (one endpoint); run top-31 signoff -226.7 ps at SS. Release 1.0 (run top-24): signoff -59.7 ps at SS (71 endpoints), hold met | runs top-24 (`make signoff-top`), top-31 and top-32 (signoff by check group), top-33 (flow reports) |
-| Port skew at SS and FF (finding R8) | 47 ps | signoff's clock check on run top-28: 38.5 ps at SS, 29.5 ps at TT, 24.4 ps at FF (0 of 3,147 port registers over, every mode); the flow's tree report of run top-33: -31.2 to +24.1 ps at SS and -19.4 to +14.6 ps at FF around the mean (run top-31: -27.0 to +25.2 ps at SS) | runs top-28, top-31, top-33 |
+| clk at SS, top | 0.943 ns | not signed off: run top-36 (the current RTL) in layout; run top-34 (run top-33's RTL) after the ECO stage in the flow +3.7 ps at SS, hold +19.4 ps at SS and +5.4 ps at FF, no signoff timing yet; run top-32 signoff -63.8 ps at SS in `func`, hold -0.5 ps at FF (one endpoint); release 1.0 (run top-24): signoff -59.7 ps at SS (71 endpoints), hold met | runs top-24 (`make signoff-top`), top-32 (signoff by check group), top-34 (flow reports) |
+| Port skew at SS and FF (finding R8) | 47 ps | signoff's clock check on run top-28: 38.5 ps at SS, 29.5 ps at TT, 24.4 ps at FF (0 of 3,147 port registers over, every mode); the flow's tree report of run top-34: -31.2 to +24.1 ps at SS and -19.4 to +14.6 ps at FF around the mean | runs top-28, top-34 |
 | Upstream rate, all pipes | 530 Mpps | 530.5 | top bench, `test=workload` |
 | Downstream rate, all pipes | 530 Mpps | 530.2 | top bench, `test=workload` |
 | Rates in half capacity | 265 Mpps | 265.2 up, 265.2 down | top bench, `test=half` |
-| Upstream rate held in DRAIN and FILL (finding R6) | one header each way every two cycles (530 Mpps), as 2,000 input acceptances in every 4,000 cycles | met: with both inputs offered a header every cycle (400 flows bound, flushed and bound again, one new flow in ten upstream, every output ready), every window of nine holds 2,000 acceptances each way in `FULL`, `DRAIN` and `FILL` on seeds 1 to 24. With the source offering one header every two cycles, `test=modes` holds 530.2 and 530.2 | top bench, `test=rate` (seed 11 in CI, seeds 1 to 24 on commit b19d583), `test=modes` |
+| Upstream rate held in DRAIN and FILL (finding R6) | one header each way every two cycles (530 Mpps), as 2,000 input acceptances in every 4,000 cycles | met: 400 flows bound in `FULL`, flushed and bound again, both inputs offered a header every cycle from the mode write, one new flow in ten upstream drawn at random, every output ready; the 4,000-cycle window from every start cycle between 1,000 and 33,000 cycles after the write holds 2,000 acceptances each way in `FULL`, `DRAIN` and `FILL` on seeds 1 to 400 (commit 402359a). The RTL before the rate mend misses on 15 of those seeds (1,994 to 1,999 upstream, one seed 1,996 downstream in `FILL`), seed 34 among them. With the source offering one header every two cycles, `test=modes` holds 530.2 and 530.2 | top bench, `test=rate` (seed 34 in CI), `test=modes` |
 | Lookup latency | 8 cycles | 4 | pipe bench, `test=workload` |
-| Cells, pipe / top | 12,500 / 56,000 planned, ceiling twice that | 12,181 / 76,758 synthesized (75,300 on runs top-31 and top-32, before the rate and path changes of run top-33; 70,931 on run top-24) | runs pipe-10, top-24, top-31, top-33 |
-| Utilization, pipe / top | 54% / 48% | 54.5% / 48.2% final on run top-32 on the 488 um core (50.2% on run top-31's 468 um core); run top-33 48.2% after the tree | runs pipe-10, top-31, top-32, top-33, `make power-area` |
+| Cells, pipe / top | 12,500 / 56,000 planned, ceiling twice that | 12,181 / 79,595 synthesized (76,758 on runs top-33 and top-34, before the rate mend; 70,931 on run top-24) | runs pipe-10, top-24, top-34, top-36 |
+| Utilization, pipe / top | 54% / 48% | 54.5% / 48.2% final on runs top-32 and top-34 on the 488 um core | runs pipe-10, top-32, top-34, `make power-area` on run top-32 |
 | Die area, pipe / top | 24,990 / 265,600 um2 | 24,947 / 256,898 (194.9 x 128.0 and 525.1 x 489.2 um) | runs pipe-10, top-32 |
 | SLVT share, pipe / top | 32% | 16.8% / 11.5% final on run top-32 (11.7% on run top-31, 12.3% on run top-24) | runs pipe-10, top-24, top-31, top-32, `make power-area` |
 | Coverage, lines and branches | 90% | pipe 100% / 100%, top 99.55% / 99.08% | `signoff run --only coverage` |
-| Mutants killed, top / pipe | signoff's bar | 28 of 30 with one proved equivalent (control 19 of 20) on commit e81cb5b / 30 of 30 (control 90%); the top's survivors are listed below | `signoff run --only mutants` |
+| Mutants killed, top / pipe | signoff's bar | 27 of 30 with one proved equivalent (control 19 of 20) on commit 402359a / 30 of 30 (control 90%); the top's survivors are listed below | `signoff run --only mutants` |
 | Static IR, both levels added, at 1.25 x peak | 3% (2.4% at peak; top 1.8%, pipe 0.6%) | signoff at peak on run top-32 (the pipes at 48.57 mW each): top VDD 1.67%, VDD_PIPE 1.38%, VSS 1.55% (the top's IR check passes), with run pipe-10 1.92%, 1.63% and 1.77%; run top-31: no figure (no pipe power); signoff at peak on run top-29: top VDD 1.53%, VDD_PIPE 1.39%, VSS 1.53% (the top's IR check passes); with run pipe-10 (0.25% VDD, 0.22% VSS) 1.78%, 1.64% and 1.75% at peak; release 1.0 (run top-24): VSS 1.95% and VDD_PIPE 1.83% at the top, over its 1.8% share (2.17% and 2.08% with the pipe); own step: pipe 0.28% at peak on VDD (0.36% at 1.25 x peak; final, run pipe-10), the top's own step stopped for memory on run top-24 and not run on runs top-28 and top-29 | runs top-24, top-29, top-31, top-32, pipe-10, signoff `--only ir`, `make power-ir` |
 | Clamp and reset four-state simulations | no unknown output | RTL: pass, and the power-down and power-up order passes end to end; top netlist: passes on the final databases of runs top-24, top-29 and top-31, where every flop of `u_pipe_power` shifts only with `test_mode` high (design review R10), and its damaged copy with the clamps off fails (not run on run top-31); not run on runs top-32 and top-33 | `make own-final` of release 1.0, `make gate-clamp-top` on runs top-29 and top-31 |
 | Scan shift through every chain | all chains | 8 pipe chains and 41 top chains (the six synchronizer flops on their chains) pass on the final databases of runs pipe-10 and top-24, and of runs pipe-10 with top-29 and with top-31; not run on runs top-32 and top-33 | `make own-final` of release 1.0 (`gate-scan`), `make gate-scan` on runs top-29 and top-31 |
 
-The draw follows the RTL. On commit b19d583 it holds `move_seq.sv:380` (`in_answer[1]` stuck at 1
-where slot 5 of the move sequencer takes its `MOVE_IN` answer's way and inserted bit), which signoff
-proved equivalent, and `port_alloc.sv:373` (the bitmap's next row after a port is freed), which
-survived the rate run's seed 1: with the give-backs oldest first the rate holds there without that
-row hint. Signoff's mutated build of it, run over seeds 1 to 24 of the rate run, misses on seed 11
-(1,999 upstream in `DRAIN`) and passes the other 23, so the bench's rate run now takes seed 11,
-which the design passes. Signoff's mutants check on commit e81cb5b catches it.
+The draw follows the RTL. On commit 402359a it holds one mutant that signoff proved equivalent and
+three survivors. `port_alloc.sv:375` (the bitmap's next row after a port is freed, inverted) only
+changes which bitmap row a later refill reads first. The earlier rate run, which drew new flows only
+into rows with a free way and sent traffic after the mode write's reply, caught it on seed 11. The
+rate run with new flows drawn at random passes with it on seeds 1 to 100, so it survives, and no
+test that catches it has been written yet.
 
-The two surviving top mutants were traced by simulating each one against the RTL of commit 4c3362e
+The other two surviving top mutants were traced by simulating each one against the RTL of commit 4c3362e
 with every top output printed whenever it changes. Neither changes a port value that the interface
 document defines, so no test was added for them:
 
