@@ -63,7 +63,8 @@
       "+test=moves",
       "+test=ownership",
       "+test=age,pwrloss",
-      "+test=rate +seed=34"
+      "+test=rate +seed=34",
+      "+test=scarce"
     ]
   },
   "spec": ["doc/plan.rst", "doc/interface.rst"],

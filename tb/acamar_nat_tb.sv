@@ -3747,10 +3747,19 @@ module acamar_nat_tb;
     known_list.delete();
   endfunction
 
-  // any new flow of the subscribers' addresses, whether or not its row has a free way
+  // one address's share of the rate windows' upstream headers, and the share of new flows in it
+  int crowd_addr = -1;
+  int crowd_pct = 0;
+  int crowd_new_pct = 0;
+  int crowd_limit = 0;      // bindings of the address beyond which its headers repeat bound flows
+  int crowd [$];
+
+  // any new flow of the subscribers' addresses but the crowded one, whether or not its row has a free way
   function automatic int random_flow();
-    return add_flow(make_key(tunnel_for(int'($urandom_range(6, 0))), {8'd10, 24'(random32())}, 16'(random32()),
-                             chance(50) ? TCP : UDP));
+    int index;
+    index = int'($urandom_range(6, 0));
+    while (index == crowd_addr) index = int'($urandom_range(6, 0));
+    return add_flow(make_key(tunnel_for(index), {8'd10, 24'(random32())}, 16'(random32()), chance(50) ? TCP : UDP));
   endfunction
 
   task automatic flush_all();
@@ -3826,7 +3835,10 @@ module acamar_nat_tb;
         ds_mark.push_back(ds_taken);
       end
       while (us_source.size() < 4) begin
-        f = chance(10) ? random_flow() : base[$urandom_range(base.size() - 1, 0)];
+        if (crowd_addr >= 0 && chance(crowd_pct))
+          f = chance(crowd_new_pct) && addr_bound[crowd_addr] < crowd_limit ? new_flow(crowd_addr, -1)
+                                                                           : crowd[$urandom_range(crowd.size() - 1, 0)];
+        else f = chance(10) ? random_flow() : base[$urandom_range(base.size() - 1, 0)];
         us_push(upstream_word(f, 0), f);
       end
       while (ds_source.size() < 4) begin
@@ -3907,6 +3919,50 @@ module acamar_nat_tb;
     outcome_watch = 1'b0;
   endtask
 
+  // HELD RATE ON A CROWDED ADDRESS
+
+  // Address 2 is bound on its lowest 800 or so ports, so its pool refills from its highest ports
+  // only. Half the upstream headers are of that address, a fifth of them new flows, and the block
+  // must still take one header each way every two cycles. New flows stop at 990 bindings, so that
+  // every one of them finds a port.
+  task automatic test_scarce();
+    int base [$];
+    logic [127:0] tunnel;
+    logic [31:0] inner;
+    int f;
+    half_rule = 1'b0;
+    power_up_reset();
+    outcome_watch = 1'b1;
+    bring_up(FULL);
+    ready_pct = 100;
+    us_idle_pct = 0;
+    ds_idle_pct = 0;
+    crowd_addr = 2;
+    crowd_pct = 50;
+    crowd_new_pct = 20;
+    crowd_limit = 990;
+    spread_flows(200, base);
+    send_all(base);
+
+    // one flow in each of slots 0 to 767, so that no row fills
+    tunnel = tunnel_for(crowd_addr);
+    inner = 32'h0A04_0506;
+    crowd.delete();
+    for (int s = 0; s < 768; s++) begin
+      f = add_flow(make_key(tunnel, inner, port_for_slot(tunnel, inner, 16'(random32()), TCP, s), TCP));
+      crowd.push_back(f);
+      send(f);
+      while (us_source.size() > 8) @(posedge clk);
+    end
+    wait_quiet();
+    step($sformatf("scarce: %0d ports of address %0d bound", addr_bound[crowd_addr], crowd_addr));
+
+    rate_windows(base, "scarce");
+    step($sformatf("scarce: %0d ports of address %0d bound", addr_bound[crowd_addr], crowd_addr));
+    crowd_addr = -1;
+    outcome_watch = 1'b0;
+  endtask
+
   // MAIN
 
   function automatic void self_check_reference();
@@ -3971,6 +4027,7 @@ module acamar_nat_tb;
       "age":      begin cycle_limit = cycle + 100000; test_age(); end
       "pwrloss":  begin cycle_limit = cycle + 120000; test_pwrloss(); end
       "rate":     begin cycle_limit = cycle + 300000; test_rate(); end
+      "scarce":   begin cycle_limit = cycle + 100000; test_scarce(); end
       default: fail($sformatf("unknown test %s", name));
     endcase
     wait_quiet();
