@@ -56,15 +56,14 @@
       "+test=half",
       "+test=modes",
       "+test=resets",
-      "+test=config",
+      "+test=config,scarce",
       "+test=punts",
       "+test=pool",
       "+test=random +seed=1",
       "+test=moves",
       "+test=ownership",
       "+test=age,pwrloss",
-      "+test=rate +seed=34",
-      "+test=scarce"
+      "+test=rate +seed=34"
     ]
   },
   "spec": ["doc/plan.rst", "doc/interface.rst"],
