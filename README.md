@@ -100,8 +100,12 @@ The draw follows the RTL. On commit 402359a it holds one mutant that signoff pro
 three survivors. `port_alloc.sv:375` (the bitmap's next row after a port is freed, inverted) only
 changes which bitmap row a later refill reads first. The earlier rate run, which drew new flows only
 into rows with a free way and sent traffic after the mode write's reply, caught it on seed 11. The
-rate run with new flows drawn at random passes with it on seeds 1 to 100, so it survives, and no
-test that catches it has been written yet.
+rate run with new flows drawn at random passes with it on seeds 1 to 100. The bench's `scarce` run
+(run after `config`) offers both inputs every cycle in `FULL` with half the upstream headers on one
+address whose lowest 800 ports are bound, and holds 2,000 acceptances in every window on the RTL.
+It fails on a copy of the RTL with the whole next-row value inverted (worst upstream window 1,956
+to 1,998 on seeds 1 to 10), but passes with signoff's mutant, which inverts one bit inside that
+logic, so the mutant still survives.
 
 The other two surviving top mutants were traced by simulating each one against the RTL of commit 4c3362e
 with every top output printed whenever it changes. Neither changes a port value that the interface
@@ -134,6 +138,13 @@ cycles, and the `MOVE_IN` follows the move's start within a few cycles) and fail
 passes if either changes. A copy of the RTL whose `MOVE_IN` leaves the waiting report live fails it.
 
 These weaknesses of the bench and the design were found by probes and are not yet closed:
+
+- The bench judges a new flow punted with reason 7 on an address with a free port as a failure,
+  while the interface allows it until a held port's give-back has reached the pool. Runs that bound
+  1,023 of an address's 1,024 ports tripped that check on the RTL, so the `scarce` run stops adding
+  flows at 990 bindings.
+- The rate run's exchange rule for two new flows that meet on a row's last free way also covers
+  moves and late `MOVE_OUT`s, but only the exchange of two inserts occurred in 400 seeds.
 
 - The `modes` run's older figure is taken from the output times of the words counted in a window
   of 1,000 cycles, so the difference in latency between the first and the last of them (10 to 25
