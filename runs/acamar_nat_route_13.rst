@@ -63,20 +63,21 @@ Stages
 Figure at SS                   run top-34            run top-35            run top-36
 ============================== ===================== ===================== =====================
 Synthesized cells              76,758                not kept              79,595
-Placed WNS (TNS)               -7.3 ps (-0.01 ns)    -108.4 ps (note)      ..
-After the tree, setup          -32.2 ps (-2.06 ns)   -31.8 ps (-0.34 ns)   ..
-After the tree, hold SS / FF   +16.7 / +3.3 ps       +21.5 / +8.5 ps       ..
-Hold buffers                   8,494                 8,211                 ..
-Global route overflow          0                     ..                    ..
-Router violations, passes      1 after 34            ..                    ..
-Routed setup                   -29.3 ps (-1.31 ns)   ..                    ..
-Routed hold SS / FF            +17.7 / -3.5 ps       ..                    ..
-After the ECO stage, setup     +3.7 ps (0 ns)        ..                    ..
-After the ECO stage, hold      +19.4 / +5.4 ps       ..                    ..
-Utilization (final)            48.2%                 ..                    ..
+Placed WNS (TNS)               -7.3 ps (-0.01 ns)    -108.4 ps (note)      -19.7 ps (note)
+After the tree, setup          -32.2 ps (-2.06 ns)   -31.8 ps (-0.34 ns)   -39.1 ps (-1.96 ns)
+After the tree, hold SS / FF   +16.7 / +3.3 ps       +21.5 / +8.5 ps       +22.6 / +8.7 ps
+Hold buffers                   8,494                 8,211                 8,293
+Global route overflow          0                     ..                    0
+Router violations, passes      1 after 34            ..                    1 after 34
+Routed setup                   -29.3 ps (-1.31 ns)   ..                    -48.6 ps (-0.69 ns)
+Routed hold SS / FF            +17.7 / -3.5 ps       ..                    +17.5 / -0.8 ps
+After the ECO stage, setup     +3.7 ps (0 ns)        ..                    -2.9 ps (-0.01 ns)
+After the ECO stage, hold      +19.4 / +5.4 ps       ..                    +23.8 / +8.0 ps
+Utilization (final)            48.2%                 ..                    48.4%
 ============================== ===================== ===================== =====================
 
-Run top-35's placed figure is one path, from the downstream rebuilder's read pointer to
+Run top-36's placed figure is one path, from ``u_pipe_power``'s first clamp copy to
+``ds_in_ready``. Run top-35's placed figure is one path, from the downstream rebuilder's read pointer to
 ``scan_out[0]``, on the placement's ideal clock; after the tree that path meets.
 
 Run top-34 gives the same database as run top-33 up to its tree (the same figures), and its route
@@ -95,10 +96,37 @@ wires, the global router was run incrementally, and the detailed router stopped 
 pass with DRT-1231 on a pin of a net it had not touched (``u_port_alloc.g_pool[7].g_slot[4]``'s
 scan enable), at about 30 GB. It was not taken into the flow.
 
+Run top-36's route took 7,366 s (peak 35.2 GB), and the ECO stage swapped flavours on 25 cells for
+hold. After its tree the worst paths were the downstream hold's early head into the fragment
+planner's clock gate enable (-39.1 ps) and the mode copy for the move sequencer to the key copies
+of the ten-entry issue point (-35.1 ps). Routed and extracted, the upstream reorder buffer's head
+select to its port output (-48.6 ps) and the reverse map's age-report head (-30.1 ps) led::
+
+    -48.65  u_us_rob.head_select[6] -> u_us_rob.out_port[9]
+    -30.06  u_rev_map.g_age[3].head_value[15] -> u_rev_map.g_age[3].head_value[2]
+     -0.80  u_move_seq.map_pointer[3] -> u_rev_map.op_pointer[3]     (hold at FF)
+
+After the ECO stage the flow reads -2.9 ps at SS (TNS -8.7 ps) with hold met at SS and FF. The
+router's last violation is again an M3 spacing between VSS and a signal net beside a via stack
+under a spine M7 strap, at (381.6, 243.0) um.
+
+Checks of run top-34
+--------------------
+
+Signoff's decks on run top-34's final database, in its worktree::
+
+    PASS  lvs          7 of 7 items (1,633 s); metal and vias traced to the cells' pins
+    FAIL  drc          3 of 4 items (3,087 s): nothing fails under the pending row acamar_nat:drc
+                       (remove the row); on 520 of the die's 2,597 windows, 658,023 markers in 18
+                       rules that stock blocks break too, and none in any other rule
+    N/A   antenna      the kit has no antenna rules
+
+The grid's V7.AUX.1 markers and run top-32's V1.S.2 marker are gone. The drc item fails only
+because the pending row still stood. Signoff's other checks were not run on run top-34.
+
 Open
 ----
 
-- Run top-36 (the current RTL) had not reached its route when this was written.
-- Signoff's checks had not reported on run top-34 when this was written.
+- Signoff's checks on run top-36's final database had not reported when this was written.
 - The router's last M3 spacing violation beside the grid's via stacks.
 - The ``FILL`` downstream losses before the judged windows, described above.

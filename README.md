@@ -32,8 +32,11 @@ violations, and IR misses the top's 1.8% share on VSS (1.95%) and VDD_PIPE (1.83
 levels added stay within the 2.4% at peak that the requirements' 3% at 1.25 times peak allows. Its
 clock check was stopped twice for memory and has not reported.
 
-The current RTL (commit 402359a) is laid out as run top-36, which was in its tree stage when this
-was written, so it has no routed database and no signoff check has run on it. It adds to run
+The current RTL (commit 402359a) is laid out as run top-36. It placed at -19.7 ps, stood at
+-39.1 ps after its tree and -48.6 ps routed and extracted, and after the ECO stage the flow reads
+setup -2.9 ps at SS (TNS -8.7 ps) and hold +23.8 ps at SS and +8.0 ps at FF, at 48.4%
+utilization. The router left one M3 spacing violation beside a VSS via stack of the spine's grid.
+Signoff's checks on it had not all reported when this was written (see the targets below). It adds to run
 top-33's RTL the rate mend: a new binding's map insert goes ahead of the moves' map writes, and the
 issue point has ten key entries. With both inputs offered every cycle from the mode write and one
 new flow in ten drawn at random, every 4,000-cycle window then holds 2,000 acceptances each way in
@@ -48,8 +51,9 @@ stood at -32.2 ps after its tree and -29.3 ps routed and extracted, and after th
 flow reads setup +3.7 ps at SS and hold +19.4 ps at SS and +5.4 ps at FF, at 48.2% utilization.
 The router left one M3 spacing violation beside a VSS via stack of the spine's grid after 40
 passes. A reroute of that net on the routed database, tried by script, stopped with DRT-1231 (a pin
-without an access point, on a net it had not touched). Signoff's checks had not reported on it
-when this was written.
+without an access point, on a net it had not touched). Signoff's DRC on its GDS finds nothing
+beyond the rule classes that stock blocks break (on 520 of 2,597 windows), so the grid mend
+removes run top-32's markers, and LVS passes. Its other signoff checks were not run.
 
 Run top-32 (commit 188fe29, record `runs/acamar_nat_route_12.rst`) is run top-31's RTL on the
 current floorplan. Signoff read -63.8 ps at SS in `func` on the distributor's path and hold -0.5 ps
@@ -79,15 +83,15 @@ state of each target with the run or check that measured it (runs are recorded i
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | clk at SS, pipe | 0.943 ns | +13.3 ps after the tree, -13.7 ps routed, +10.7 ps after the ECO stage (signoff, extracted); hold +5.7 ps at FF (met) | run pipe-10 |
-| clk at SS, top | 0.943 ns | not signed off: run top-36 (the current RTL) in layout; run top-34 (run top-33's RTL) after the ECO stage in the flow +3.7 ps at SS, hold +19.4 ps at SS and +5.4 ps at FF, no signoff timing yet; run top-32 signoff -63.8 ps at SS in `func`, hold -0.5 ps at FF (one endpoint); release 1.0 (run top-24): signoff -59.7 ps at SS (71 endpoints), hold met | runs top-24 (`make signoff-top`), top-32 (signoff by check group), top-34 (flow reports) |
-| Port skew at SS and FF (finding R8) | 47 ps | signoff's clock check on run top-28: 38.5 ps at SS, 29.5 ps at TT, 24.4 ps at FF (0 of 3,147 port registers over, every mode); the flow's tree report of run top-34: -31.2 to +24.1 ps at SS and -19.4 to +14.6 ps at FF around the mean | runs top-28, top-34 |
+| clk at SS, top | 0.943 ns | not signed off: run top-36 (the current RTL) after the ECO stage in the flow -2.9 ps at SS (5 endpoints, -8.7 ps), hold +23.8 ps at SS and +8.0 ps at FF; signoff's timing on it had not reported when this was written; run top-34 (run top-33's RTL) in the flow +3.7 ps at SS, hold +5.4 ps at FF; run top-32 signoff -63.8 ps at SS, hold -0.5 ps at FF; release 1.0 (run top-24): signoff -59.7 ps at SS (71 endpoints), hold met | runs top-24 (`make signoff-top`), top-32 (signoff by check group), top-34 and top-36 (flow reports) |
+| Port skew at SS and FF (finding R8) | 47 ps | signoff's clock check on run top-28: 38.5 ps at SS, 29.5 ps at TT, 24.4 ps at FF (0 of 3,147 port registers over, every mode); the flow's tree report of run top-36: -15.5 to +22.1 ps at SS and -12.1 to +12.0 ps at FF around the mean | runs top-28, top-36 |
 | Upstream rate, all pipes | 530 Mpps | 530.5 | top bench, `test=workload` |
 | Downstream rate, all pipes | 530 Mpps | 530.2 | top bench, `test=workload` |
 | Rates in half capacity | 265 Mpps | 265.2 up, 265.2 down | top bench, `test=half` |
 | Upstream rate held in DRAIN and FILL (finding R6) | one header each way every two cycles (530 Mpps), as 2,000 input acceptances in every 4,000 cycles | met: 400 flows bound in `FULL`, flushed and bound again, both inputs offered a header every cycle from the mode write, one new flow in ten upstream drawn at random, every output ready; the 4,000-cycle window from every start cycle between 1,000 and 33,000 cycles after the write holds 2,000 acceptances each way in `FULL`, `DRAIN` and `FILL` on seeds 1 to 400 (commit 402359a). The RTL before the rate mend misses on 15 of those seeds (1,994 to 1,999 upstream, one seed 1,996 downstream in `FILL`), seed 34 among them. With the source offering one header every two cycles, `test=modes` holds 530.2 and 530.2 | top bench, `test=rate` (seed 34 in CI), `test=modes` |
 | Lookup latency | 8 cycles | 4 | pipe bench, `test=workload` |
 | Cells, pipe / top | 12,500 / 56,000 planned, ceiling twice that | 12,181 / 79,595 synthesized (76,758 on runs top-33 and top-34, before the rate mend; 70,931 on run top-24) | runs pipe-10, top-24, top-34, top-36 |
-| Utilization, pipe / top | 54% / 48% | 54.5% / 48.2% final on runs top-32 and top-34 on the 488 um core | runs pipe-10, top-32, top-34, `make power-area` on run top-32 |
+| Utilization, pipe / top | 54% / 48% | 54.5% / 48.4% final on run top-36 (48.2% on runs top-32 and top-34) on the 488 um core | runs pipe-10, top-32, top-34, top-36, `make power-area` on run top-32 |
 | Die area, pipe / top | 24,990 / 265,600 um2 | 24,947 / 256,898 (194.9 x 128.0 and 525.1 x 489.2 um) | runs pipe-10, top-32 |
 | SLVT share, pipe / top | 32% | 16.8% / 11.5% final on run top-32 (11.7% on run top-31, 12.3% on run top-24) | runs pipe-10, top-24, top-31, top-32, `make power-area` |
 | Coverage, lines and branches | 90% | pipe 100% / 100%, top 99.55% / 99.08% | `signoff run --only coverage` |
