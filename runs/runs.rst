@@ -481,13 +481,13 @@ row says otherwise. Overflow and DRC count are n/a before routing.
      - 6af739a (run top-33's RTL and grid; head read through four select copies, entry_off picked by the hash), pipe of run pipe-10
    * - top-36
      - acamar_nat
-     - in progress when recorded
-     - ..
-     - ..
-     - ..
-     - ..
-     - ..
-     - 525.1 x 489.2 um
+     - route, eco, final, signoff by check groups (after the tree -39.1 ps, TNS -1,957 ps, hold +22.6 ps at SS and +8.7 ps at FF, 8,293 hold buffers; routed and extracted -48.6 ps, TNS -686 ps, hold +17.5 ps at SS and -0.8 ps at FF; after the ECO stage -2.9 ps, TNS -9 ps, hold +23.8 ps and +8.0 ps, no slew pin)
+     - -19.7 ps
+     - n/a
+     - +24.7 ps
+     - none at global route
+     - 1 after 34 passes (M3 spacing), 0 antenna
+     - 525.1 x 489.2 um, 48.4%
      - 402359a (rate mend: inserts ahead of moves' map writes, ten key entries; give-back one-hot by address; the changes of runs top-34 and top-35), 79,595 cells synthesized, pipe of run pipe-10
 
 Synthesis of the same runs:
