@@ -124,9 +124,40 @@ Signoff's decks on run top-34's final database, in its worktree::
 The grid's V7.AUX.1 markers and run top-32's V1.S.2 marker are gone. The drc item fails only
 because the pending row still stood. Signoff's other checks were not run on run top-34.
 
+Checks of run top-36
+--------------------
+
+Signoff's checks were run by group on run top-36's final database, in its worktree (``--only``,
+each group with its own ``--out``), with the pipe's whole signoff run of run pipe-10 in the build
+folder::
+
+    PASS  size, structure, equiv, rtl, crossings, levels
+    PASS  gatesim      24 of 24 runs on the synthesized and final netlists (468 s)
+    PASS  placement, power, grid, macros
+    PASS  lvs          7 of 7 items (875 s), metal and vias traced to the cells' pins
+
+    mode   corner  setup ps   hold ps
+    func   SS        -2.9      +23.8
+    func   TT      +108.2      +15.3
+    half   SS        -2.9      +23.8
+    half   FF      +160.8       +8.0
+    shift  TT      +788.1      +15.3
+
+The timing group's ``func`` FF and ``shift`` SS and FF sessions, and with them its verdicts, had
+not reported when this was written. The setup misses at SS are the flow's five endpoints
+(-2.9 ps on the downstream hold's early head into the fragment planner's clock gate enable,
+-2.1 ps from ``us_in_data[237]`` to ``u_us_parse.fail[0]``, -1.6 ps and less on the reverse map's
+age-report heads). The drc check was stopped after about 110 of its 520 windows, since it needed
+18 to 25 GB beside the timing group and about 90 minutes in all. The IR check (after the grid
+check in its group), signoff's routing and clock checks and flat timing were not run to the end.
+The own area check (utilization 48.4%, SLVT 10.5% of 105,783 cells), the UPF check and the clamp
+simulation on the top's netlist (1,763 cycles, 468 clamp cells) pass.
+
 Open
 ----
 
-- Signoff's checks on run top-36's final database had not reported when this was written.
+- Setup at SS by 2.9 ps on five endpoints of run top-36, and the timing group's FF and shift
+  sessions.
+- Signoff's DRC, IR, routing and clock checks and flat timing on run top-36.
 - The router's last M3 spacing violation beside the grid's via stacks.
 - The ``FILL`` downstream losses before the judged windows, described above.

@@ -36,7 +36,14 @@ The current RTL (commit 402359a) is laid out as run top-36. It placed at -19.7 p
 -39.1 ps after its tree and -48.6 ps routed and extracted, and after the ECO stage the flow reads
 setup -2.9 ps at SS (TNS -8.7 ps) and hold +23.8 ps at SS and +8.0 ps at FF, at 48.4%
 utilization. The router left one M3 spacing violation beside a VSS via stack of the spine's grid.
-Signoff's checks on it had not all reported when this was written (see the targets below). It adds to run
+Signoff's checks were run on it by group (`--only`, each with its own `--out`). Size,
+structure, equivalence, the rtl comparison, crossings, levels, gate-level simulation (24 of 24),
+placement, power, grid and LVS pass. The timing group reads setup -2.9 ps at SS in `func` and
+`half` and +108.2 ps at TT, with hold met at SS (+23.8 ps), TT (+15.3 ps) and FF (+8.0 ps in
+`half`); its `func` FF and `shift` SS and FF sessions had not reported when this was written. Its
+DRC was stopped after about 110 of 520 windows, for memory and time; run top-34, on the same grid,
+is clean. Signoff's IR, routing and clock checks were not run to the end on it. The own area, UPF
+and clamp checks pass on it. It adds to run
 top-33's RTL the rate mend: a new binding's map insert goes ahead of the moves' map writes, and the
 issue point has ten key entries. With both inputs offered every cycle from the mode write and one
 new flow in ten drawn at random, every 4,000-cycle window then holds 2,000 acceptances each way in
@@ -83,7 +90,7 @@ state of each target with the run or check that measured it (runs are recorded i
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | clk at SS, pipe | 0.943 ns | +13.3 ps after the tree, -13.7 ps routed, +10.7 ps after the ECO stage (signoff, extracted); hold +5.7 ps at FF (met) | run pipe-10 |
-| clk at SS, top | 0.943 ns | not signed off: run top-36 (the current RTL) after the ECO stage in the flow -2.9 ps at SS (5 endpoints, -8.7 ps), hold +23.8 ps at SS and +8.0 ps at FF; signoff's timing on it had not reported when this was written; run top-34 (run top-33's RTL) in the flow +3.7 ps at SS, hold +5.4 ps at FF; run top-32 signoff -63.8 ps at SS, hold -0.5 ps at FF; release 1.0 (run top-24): signoff -59.7 ps at SS (71 endpoints), hold met | runs top-24 (`make signoff-top`), top-32 (signoff by check group), top-34 and top-36 (flow reports) |
+| clk at SS, top | 0.943 ns | not met: run top-36 (the current RTL), signoff: setup -2.9 ps at SS in `func` and `half` (the flow's report: 5 endpoints, -8.7 ps), +108.2 ps at TT, +160.8 ps at FF in `half`; hold +23.8 ps at SS, +15.3 ps at TT, +8.0 ps at FF in `half` (`func` FF and `shift` SS and FF not reported); run top-34 (run top-33's RTL), flow +3.7 ps at SS and hold +5.4 ps at FF; release 1.0 (run top-24): signoff -59.7 ps at SS (71 endpoints), hold met | runs top-24 (`make signoff-top`), top-36 (signoff by check group), top-34 (flow reports) |
 | Port skew at SS and FF (finding R8) | 47 ps | signoff's clock check on run top-28: 38.5 ps at SS, 29.5 ps at TT, 24.4 ps at FF (0 of 3,147 port registers over, every mode); the flow's tree report of run top-36: -15.5 to +22.1 ps at SS and -12.1 to +12.0 ps at FF around the mean | runs top-28, top-36 |
 | Upstream rate, all pipes | 530 Mpps | 530.5 | top bench, `test=workload` |
 | Downstream rate, all pipes | 530 Mpps | 530.2 | top bench, `test=workload` |
@@ -91,13 +98,13 @@ state of each target with the run or check that measured it (runs are recorded i
 | Upstream rate held in DRAIN and FILL (finding R6) | one header each way every two cycles (530 Mpps), as 2,000 input acceptances in every 4,000 cycles | met: 400 flows bound in `FULL`, flushed and bound again, both inputs offered a header every cycle from the mode write, one new flow in ten upstream drawn at random, every output ready; the 4,000-cycle window from every start cycle between 1,000 and 33,000 cycles after the write holds 2,000 acceptances each way in `FULL`, `DRAIN` and `FILL` on seeds 1 to 400 (commit 402359a). The RTL before the rate mend misses on 15 of those seeds (1,994 to 1,999 upstream, one seed 1,996 downstream in `FILL`), seed 34 among them. With the source offering one header every two cycles, `test=modes` holds 530.2 and 530.2 | top bench, `test=rate` (seed 34 in CI), `test=modes` |
 | Lookup latency | 8 cycles | 4 | pipe bench, `test=workload` |
 | Cells, pipe / top | 12,500 / 56,000 planned, ceiling twice that | 12,181 / 79,595 synthesized (76,758 on runs top-33 and top-34, before the rate mend; 70,931 on run top-24) | runs pipe-10, top-24, top-34, top-36 |
-| Utilization, pipe / top | 54% / 48% | 54.5% / 48.4% final on run top-36 (48.2% on runs top-32 and top-34) on the 488 um core | runs pipe-10, top-32, top-34, top-36, `make power-area` on run top-32 |
+| Utilization, pipe / top | 54% / 48% | 54.5% / 48.4% final on run top-36 (48.2% on runs top-32 and top-34) on the 488 um core | runs pipe-10, top-32, top-34, top-36, `make power-area` on runs top-32 and top-36 |
 | Die area, pipe / top | 24,990 / 265,600 um2 | 24,947 / 256,898 (194.9 x 128.0 and 525.1 x 489.2 um) | runs pipe-10, top-32 |
-| SLVT share, pipe / top | 32% | 16.8% / 11.5% final on run top-32 (11.7% on run top-31, 12.3% on run top-24) | runs pipe-10, top-24, top-31, top-32, `make power-area` |
+| SLVT share, pipe / top | 32% | 16.8% / 10.5% final on run top-36 (11.5% on run top-32) | runs pipe-10, top-32, top-36, `make power-area` |
 | Coverage, lines and branches | 90% | pipe 100% / 100%, top 99.55% / 99.08% | `signoff run --only coverage` |
 | Mutants killed, top / pipe | signoff's bar | 27 of 30 with one proved equivalent (control 19 of 20) on commit 402359a / 30 of 30 (control 90%); the top's survivors are listed below | `signoff run --only mutants` |
 | Static IR, both levels added, at 1.25 x peak | 3% (2.4% at peak; top 1.8%, pipe 0.6%) | signoff at peak on run top-32 (the pipes at 48.57 mW each): top VDD 1.67%, VDD_PIPE 1.38%, VSS 1.55% (the top's IR check passes), with run pipe-10 1.92%, 1.63% and 1.77%; run top-31: no figure (no pipe power); signoff at peak on run top-29: top VDD 1.53%, VDD_PIPE 1.39%, VSS 1.53% (the top's IR check passes); with run pipe-10 (0.25% VDD, 0.22% VSS) 1.78%, 1.64% and 1.75% at peak; release 1.0 (run top-24): VSS 1.95% and VDD_PIPE 1.83% at the top, over its 1.8% share (2.17% and 2.08% with the pipe); own step: pipe 0.28% at peak on VDD (0.36% at 1.25 x peak; final, run pipe-10), the top's own step stopped for memory on run top-24 and not run on runs top-28 and top-29 | runs top-24, top-29, top-31, top-32, pipe-10, signoff `--only ir`, `make power-ir` |
-| Clamp and reset four-state simulations | no unknown output | RTL: pass, and the power-down and power-up order passes end to end; top netlist: passes on the final databases of runs top-24, top-29 and top-31, where every flop of `u_pipe_power` shifts only with `test_mode` high (design review R10), and its damaged copy with the clamps off fails (not run on run top-31); not run on runs top-32 and top-33 | `make own-final` of release 1.0, `make gate-clamp-top` on runs top-29 and top-31 |
+| Clamp and reset four-state simulations | no unknown output | RTL: pass, and the power-down and power-up order passes end to end; top netlist: passes on the final databases of runs top-24, top-29, top-31, top-32 and top-36 (1,763 cycles, 468 clamp cells on run top-36), where every flop of `u_pipe_power` shifts only with `test_mode` high (design review R10), and its damaged copy with the clamps off fails | `make own-final` of release 1.0, `make gate-clamp-top` on runs top-29, top-31, top-32 and top-36 |
 | Scan shift through every chain | all chains | 8 pipe chains and 41 top chains (the six synchronizer flops on their chains) pass on the final databases of runs pipe-10 and top-24, and of runs pipe-10 with top-29 and with top-31; not run on runs top-32 and top-33 | `make own-final` of release 1.0 (`gate-scan`), `make gate-scan` on runs top-29 and top-31 |
 
 The draw follows the RTL. On commit 402359a it holds one mutant that signoff proved equivalent and
