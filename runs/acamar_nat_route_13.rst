@@ -134,30 +134,33 @@ folder::
     PASS  size, structure, equiv, rtl, crossings, levels
     PASS  gatesim      24 of 24 runs on the synthesized and final netlists (468 s)
     PASS  placement, power, grid, macros
+    PASS  ir           VDD 1.26%, VDD_PIPE 1.38%, VSS 1.55% (the top's share is 1.8%), 260.5 mW
     PASS  lvs          7 of 7 items (875 s), metal and vias traced to the cells' pins
 
     mode   corner  setup ps   hold ps
     func   SS        -2.9      +23.8
     func   TT      +108.2      +15.3
+    func   FF      +160.8       +8.0
     half   SS        -2.9      +23.8
     half   FF      +160.8       +8.0
     shift  TT      +788.1      +15.3
+    shift  FF      +810.8       +8.0
 
-The timing group's ``func`` FF and ``shift`` SS and FF sessions, and with them its verdicts, had
-not reported when this was written. The setup misses at SS are the flow's five endpoints
+The timing group's ``shift`` SS session, and with it the group's verdicts, had not reported when
+this was written. The setup misses at SS are the flow's five endpoints
 (-2.9 ps on the downstream hold's early head into the fragment planner's clock gate enable,
 -2.1 ps from ``us_in_data[237]`` to ``u_us_parse.fail[0]``, -1.6 ps and less on the reverse map's
 age-report heads). The drc check was stopped after about 110 of its 520 windows, since it needed
-18 to 25 GB beside the timing group and about 90 minutes in all. The IR check (after the grid
-check in its group), signoff's routing and clock checks and flat timing were not run to the end.
-The own area check (utilization 48.4%, SLVT 10.5% of 105,783 cells), the UPF check and the clamp
-simulation on the top's netlist (1,763 cycles, 468 clamp cells) pass.
+18 to 25 GB beside the timing group and about 90 minutes in all. Signoff's routing and clock
+checks were not run, and flat timing had not ended. The own area check (utilization 48.4%, SLVT
+10.5% of 105,783 cells), the UPF check, the clamp simulation on the top's netlist (1,763 cycles,
+468 clamp cells) and the scan shift (8 pipe and 41 top chains, 958 s) pass.
 
 Open
 ----
 
-- Setup at SS by 2.9 ps on five endpoints of run top-36, and the timing group's FF and shift
-  sessions.
-- Signoff's DRC, IR, routing and clock checks and flat timing on run top-36.
+- Setup at SS by 2.9 ps on five endpoints of run top-36, and the timing group's ``shift`` SS
+  session.
+- Signoff's DRC, routing and clock checks and flat timing on run top-36.
 - The router's last M3 spacing violation beside the grid's via stacks.
 - The ``FILL`` downstream losses before the judged windows, described above.

@@ -38,12 +38,13 @@ setup -2.9 ps at SS (TNS -8.7 ps) and hold +23.8 ps at SS and +8.0 ps at FF, at 
 utilization. The router left one M3 spacing violation beside a VSS via stack of the spine's grid.
 Signoff's checks were run on it by group (`--only`, each with its own `--out`). Size,
 structure, equivalence, the rtl comparison, crossings, levels, gate-level simulation (24 of 24),
-placement, power, grid and LVS pass. The timing group reads setup -2.9 ps at SS in `func` and
-`half` and +108.2 ps at TT, with hold met at SS (+23.8 ps), TT (+15.3 ps) and FF (+8.0 ps in
-`half`); its `func` FF and `shift` SS and FF sessions had not reported when this was written. Its
-DRC was stopped after about 110 of 520 windows, for memory and time; run top-34, on the same grid,
-is clean. Signoff's IR, routing and clock checks were not run to the end on it. The own area, UPF
-and clamp checks pass on it. It adds to run
+placement, power, grid, macros, IR (VDD 1.26%, VDD_PIPE 1.38%, VSS 1.55% against the top's
+1.8%, at 260.5 mW) and LVS pass. The timing group reads setup -2.9 ps at SS in `func` and `half`,
++108.2 ps at TT and +160.8 ps at FF, with hold met at SS (+23.8 ps), TT (+15.3 ps) and FF
+(+8.0 ps); its `shift` SS session had not reported when this was written. Its DRC was stopped
+after about 110 of 520 windows, for memory and time; run top-34, on the same grid, is clean.
+Signoff's routing and clock checks were not run on it. The own area, UPF, clamp and scan shift
+checks pass on it. It adds to run
 top-33's RTL the rate mend: a new binding's map insert goes ahead of the moves' map writes, and the
 issue point has ten key entries. With both inputs offered every cycle from the mode write and one
 new flow in ten drawn at random, every 4,000-cycle window then holds 2,000 acceptances each way in
@@ -90,7 +91,7 @@ state of each target with the run or check that measured it (runs are recorded i
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | clk at SS, pipe | 0.943 ns | +13.3 ps after the tree, -13.7 ps routed, +10.7 ps after the ECO stage (signoff, extracted); hold +5.7 ps at FF (met) | run pipe-10 |
-| clk at SS, top | 0.943 ns | not met: run top-36 (the current RTL), signoff: setup -2.9 ps at SS in `func` and `half` (the flow's report: 5 endpoints, -8.7 ps), +108.2 ps at TT, +160.8 ps at FF in `half`; hold +23.8 ps at SS, +15.3 ps at TT, +8.0 ps at FF in `half` (`func` FF and `shift` SS and FF not reported); run top-34 (run top-33's RTL), flow +3.7 ps at SS and hold +5.4 ps at FF; release 1.0 (run top-24): signoff -59.7 ps at SS (71 endpoints), hold met | runs top-24 (`make signoff-top`), top-36 (signoff by check group), top-34 (flow reports) |
+| clk at SS, top | 0.943 ns | not met: run top-36 (the current RTL), signoff: setup -2.9 ps at SS in `func` and `half` (the flow's report: 5 endpoints, -8.7 ps), +108.2 ps at TT, +160.8 ps at FF; hold +23.8 ps at SS, +15.3 ps at TT, +8.0 ps at FF in every mode reported (`shift` SS not reported); run top-34 (run top-33's RTL), flow +3.7 ps at SS and hold +5.4 ps at FF; release 1.0 (run top-24): signoff -59.7 ps at SS (71 endpoints), hold met | runs top-24 (`make signoff-top`), top-36 (signoff by check group), top-34 (flow reports) |
 | Port skew at SS and FF (finding R8) | 47 ps | signoff's clock check on run top-28: 38.5 ps at SS, 29.5 ps at TT, 24.4 ps at FF (0 of 3,147 port registers over, every mode); the flow's tree report of run top-36: -15.5 to +22.1 ps at SS and -12.1 to +12.0 ps at FF around the mean | runs top-28, top-36 |
 | Upstream rate, all pipes | 530 Mpps | 530.5 | top bench, `test=workload` |
 | Downstream rate, all pipes | 530 Mpps | 530.2 | top bench, `test=workload` |
@@ -103,9 +104,9 @@ state of each target with the run or check that measured it (runs are recorded i
 | SLVT share, pipe / top | 32% | 16.8% / 10.5% final on run top-36 (11.5% on run top-32) | runs pipe-10, top-32, top-36, `make power-area` |
 | Coverage, lines and branches | 90% | pipe 100% / 100%, top 99.55% / 99.08% | `signoff run --only coverage` |
 | Mutants killed, top / pipe | signoff's bar | 27 of 30 with one proved equivalent (control 19 of 20) on commit 402359a / 30 of 30 (control 90%); the top's survivors are listed below | `signoff run --only mutants` |
-| Static IR, both levels added, at 1.25 x peak | 3% (2.4% at peak; top 1.8%, pipe 0.6%) | signoff at peak on run top-32 (the pipes at 48.57 mW each): top VDD 1.67%, VDD_PIPE 1.38%, VSS 1.55% (the top's IR check passes), with run pipe-10 1.92%, 1.63% and 1.77%; run top-31: no figure (no pipe power); signoff at peak on run top-29: top VDD 1.53%, VDD_PIPE 1.39%, VSS 1.53% (the top's IR check passes); with run pipe-10 (0.25% VDD, 0.22% VSS) 1.78%, 1.64% and 1.75% at peak; release 1.0 (run top-24): VSS 1.95% and VDD_PIPE 1.83% at the top, over its 1.8% share (2.17% and 2.08% with the pipe); own step: pipe 0.28% at peak on VDD (0.36% at 1.25 x peak; final, run pipe-10), the top's own step stopped for memory on run top-24 and not run on runs top-28 and top-29 | runs top-24, top-29, top-31, top-32, pipe-10, signoff `--only ir`, `make power-ir` |
+| Static IR, both levels added, at 1.25 x peak | 3% (2.4% at peak; top 1.8%, pipe 0.6%) | signoff at peak on run top-36 (the pipes at 48.57 mW each, 260.5 mW in all): top VDD 1.26%, VDD_PIPE 1.38%, VSS 1.55% (the top's IR check passes); on run top-32 1.67%, 1.38% and 1.55%; with run pipe-10 (0.25% VDD, 0.22% VSS) the two levels stay under the 2.4% at peak; release 1.0 (run top-24): VSS 1.95% and VDD_PIPE 1.83% at the top, over its 1.8% share; own step: pipe 0.28% at peak on VDD (final, run pipe-10), the top's own step not run on runs top-28 to top-36 | runs top-24, top-32, top-36, pipe-10, signoff `--only ir`, `make power-ir` |
 | Clamp and reset four-state simulations | no unknown output | RTL: pass, and the power-down and power-up order passes end to end; top netlist: passes on the final databases of runs top-24, top-29, top-31, top-32 and top-36 (1,763 cycles, 468 clamp cells on run top-36), where every flop of `u_pipe_power` shifts only with `test_mode` high (design review R10), and its damaged copy with the clamps off fails | `make own-final` of release 1.0, `make gate-clamp-top` on runs top-29, top-31, top-32 and top-36 |
-| Scan shift through every chain | all chains | 8 pipe chains and 41 top chains (the six synchronizer flops on their chains) pass on the final databases of runs pipe-10 and top-24, and of runs pipe-10 with top-29 and with top-31; not run on runs top-32 and top-33 | `make own-final` of release 1.0 (`gate-scan`), `make gate-scan` on runs top-29 and top-31 |
+| Scan shift through every chain | all chains | 8 pipe chains and 41 top chains (the six synchronizer flops on their chains) pass on the final databases of runs pipe-10 and top-36 (958 s), and before on runs top-24, top-29 and top-31 | `make gate-scan` on run top-36 |
 
 The draw follows the RTL. On commit 402359a it holds one mutant that signoff proved equivalent and
 three survivors. `port_alloc.sv:375` (the bitmap's next row after a port is freed, inverted) only
