@@ -136,6 +136,9 @@ folder::
     PASS  placement, power, grid, macros
     PASS  ir           VDD 1.26%, VDD_PIPE 1.38%, VSS 1.55% (the top's share is 1.8%), 260.5 mW
     PASS  lvs          7 of 7 items (875 s), metal and vias traced to the cells' pins
+    PASS  electrical, parasitics, corners
+    OPEN  slack        61 of 63 items: setup func and half SS -2.9 ps on 8 of 45,748 endpoints
+                       (-10.8 ps in all)
 
     mode   corner  setup ps   hold ps
     func   SS        -2.9      +23.8
@@ -146,8 +149,10 @@ folder::
     shift  TT      +788.1      +15.3
     shift  FF      +810.8       +8.0
 
-The timing group's ``shift`` SS session, and with it the group's verdicts, had not reported when
-this was written. The setup misses at SS are the flow's five endpoints
+Setup meets in ``shift`` at SS as well, and hold in every mode and corner.
+
+The group's sdc, constrained and exceptions checks had not printed their verdicts when this was
+written. The worst setup misses at SS are those of the flow's report
 (-2.9 ps on the downstream hold's early head into the fragment planner's clock gate enable,
 -2.1 ps from ``us_in_data[237]`` to ``u_us_parse.fail[0]``, -1.6 ps and less on the reverse map's
 age-report heads). The drc check was stopped after about 110 of its 520 windows, since it needed
@@ -159,8 +164,7 @@ checks were not run, and flat timing had not ended. The own area check (utilizat
 Open
 ----
 
-- Setup at SS by 2.9 ps on five endpoints of run top-36, and the timing group's ``shift`` SS
-  session.
+- Setup at SS by 2.9 ps on 8 endpoints of run top-36.
 - Signoff's DRC, routing and clock checks and flat timing on run top-36.
 - The router's last M3 spacing violation beside the grid's via stacks.
 - The ``FILL`` downstream losses before the judged windows, described above.

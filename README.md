@@ -39,9 +39,10 @@ utilization. The router left one M3 spacing violation beside a VSS via stack of 
 Signoff's checks were run on it by group (`--only`, each with its own `--out`). Size,
 structure, equivalence, the rtl comparison, crossings, levels, gate-level simulation (24 of 24),
 placement, power, grid, macros, IR (VDD 1.26%, VDD_PIPE 1.38%, VSS 1.55% against the top's
-1.8%, at 260.5 mW) and LVS pass. The timing group reads setup -2.9 ps at SS in `func` and `half`,
-+108.2 ps at TT and +160.8 ps at FF, with hold met at SS (+23.8 ps), TT (+15.3 ps) and FF
-(+8.0 ps); its `shift` SS session had not reported when this was written. Its DRC was stopped
+1.8%, at 260.5 mW) and LVS pass, as do the electrical, parasitics and corners checks. Signoff's
+slack check is open on setup alone: -2.9 ps at SS in `func` and `half` (8 of 45,748 endpoints,
+-10.8 ps in all), +108.2 ps at TT and +160.8 ps at FF, with setup met in `shift` and hold met in
+every mode and corner (+23.8 ps at SS, +15.3 ps at TT, +8.0 ps at FF). Its DRC was stopped
 after about 110 of 520 windows, for memory and time; run top-34, on the same grid, is clean.
 Signoff's routing and clock checks were not run on it. The own area, UPF, clamp and scan shift
 checks pass on it. It adds to run
@@ -91,7 +92,7 @@ state of each target with the run or check that measured it (runs are recorded i
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | clk at SS, pipe | 0.943 ns | +13.3 ps after the tree, -13.7 ps routed, +10.7 ps after the ECO stage (signoff, extracted); hold +5.7 ps at FF (met) | run pipe-10 |
-| clk at SS, top | 0.943 ns | not met: run top-36 (the current RTL), signoff: setup -2.9 ps at SS in `func` and `half` (the flow's report: 5 endpoints, -8.7 ps), +108.2 ps at TT, +160.8 ps at FF; hold +23.8 ps at SS, +15.3 ps at TT, +8.0 ps at FF in every mode reported (`shift` SS not reported); run top-34 (run top-33's RTL), flow +3.7 ps at SS and hold +5.4 ps at FF; release 1.0 (run top-24): signoff -59.7 ps at SS (71 endpoints), hold met | runs top-24 (`make signoff-top`), top-36 (signoff by check group), top-34 (flow reports) |
+| clk at SS, top | 0.943 ns | not met: run top-36 (the current RTL), signoff: setup -2.9 ps at SS in `func` and `half` (8 of 45,748 endpoints, -10.8 ps in all), +108.2 ps at TT, +160.8 ps at FF; hold met in every mode and corner (+23.8 ps at SS, +15.3 ps at TT, +8.0 ps at FF); run top-34 (run top-33's RTL), flow +3.7 ps at SS and hold +5.4 ps at FF; release 1.0 (run top-24): signoff -59.7 ps at SS (71 endpoints), hold met | runs top-24 (`make signoff-top`), top-36 (signoff by check group), top-34 (flow reports) |
 | Port skew at SS and FF (finding R8) | 47 ps | signoff's clock check on run top-28: 38.5 ps at SS, 29.5 ps at TT, 24.4 ps at FF (0 of 3,147 port registers over, every mode); the flow's tree report of run top-36: -15.5 to +22.1 ps at SS and -12.1 to +12.0 ps at FF around the mean | runs top-28, top-36 |
 | Upstream rate, all pipes | 530 Mpps | 530.5 | top bench, `test=workload` |
 | Downstream rate, all pipes | 530 Mpps | 530.2 | top bench, `test=workload` |
