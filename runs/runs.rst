@@ -645,4 +645,4 @@ from the voltage files of signoff's IR checks of runs top-24 and pipe-10, and
 ``ir_acamar_nat_VDD_29.png`` and ``ir_acamar_nat_VSS_29.png`` from those of run top-29.
 ``acamar_nat_route_31.png`` was drawn by ``flow/write_def.tcl`` and ``flow/picture.py`` from the final
 database of run top-31. ``acamar_nat_route_32.png`` was drawn by ``flow/picture.py`` from the final DEF of
-run top-32. ``acamar_nat_route_34.png`` was drawn the same way from that of run top-34.
+run top-32. ``acamar_nat_route_34.png`` and ``acamar_nat_route_36.png`` were drawn the same way from those of runs top-34 and top-36.
