@@ -10,9 +10,10 @@ all: flow
 # FLOW
 # Stages of each level: synth, floorplan, pdn, global, place, cts, route,
 # final. The block also writes its views: the abstract of the placed block,
-# or the routed views for each corner.
+# or the routed views for each corner. The top's finished database is then
+# mended after routing by threshold swaps (mend; see flow/mend.mk).
 PIPE_STAGES := synth floorplan pdn global place abstract cts tree route eco final views
-TOP_STAGES := synth floorplan pdn global place cts route eco final
+TOP_STAGES := synth floorplan pdn global place cts route eco final mend
 
 .PHONY: $(addprefix pipe-,$(PIPE_STAGES)) $(addprefix top-,$(TOP_STAGES))
 
@@ -23,10 +24,10 @@ $(addprefix pipe-,$(PIPE_STAGES)):
 # the placed abstract until then (or with PIPE_VIEWS=abstract).
 PIPE_VIEWS ?= $(if $(wildcard $(BUILD)/bind_pipe/views.stamp),views,abstract)
 
-top-floorplan top-pdn top-global top-place top-cts top-route top-eco top-final: pipe-$(PIPE_VIEWS)
+top-floorplan top-pdn top-global top-place top-cts top-route top-eco top-final top-mend: pipe-$(PIPE_VIEWS)
 
 # The top's tree reads the pipe's insertion delay from the pipe's tree views.
-top-cts top-route top-eco top-final: pipe-tree
+top-cts top-route top-eco top-final top-mend: pipe-tree
 
 $(addprefix top-,$(TOP_STAGES)):
 	@$(STAGES) LEVEL=acamar_nat $(@:top-%=%)

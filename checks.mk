@@ -66,13 +66,14 @@ signoff:
 signoff-pipe: pipe-views
 	signoff run signoff/bind_pipe.toml --record --out $(SIGNOFF_OUT)/bind_pipe
 
-signoff-top: top-final
+signoff-top: top-mend
 	signoff run signoff/acamar_nat.toml --record --out $(SIGNOFF_OUT)/acamar_nat
 
-own-final: top-final
+own-final: top-mend
 	@failed=""; \
 	for check in $(FINAL_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check GATE_PIPE_DB=$(BUILD)/bind_pipe/final.odb \
-	    GATE_TOP_DB=$(BUILD)/acamar_nat/final.odb FLAT_STAGE=final POWER_STAGE=final || failed="$$failed $$check"; \
+	    GATE_TOP_DB=$(BUILD)/acamar_nat/$(RELEASE_acamar_nat).odb \
+	    FLAT_STAGE=final FLAT_TOP_STAGE=$(RELEASE_acamar_nat) POWER_STAGE=final POWER_TOP_STAGE=$(RELEASE_acamar_nat) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks: failed:$$failed"; exit 1; fi

@@ -207,7 +207,10 @@ The tree is built as follows:
 * ``ref_clk``: the tree builder, for its own registers alone.
 
 The tree's buffers are kept from timing repair. The trunk and the H-tree are estimated on M5, and
-the router takes every clock net on M4 to M7.
+the router takes the tree's nets down to the leaf cells on M4 to M7. The leaf cells' nets to their
+registers are routed from M2 up like signal nets (on run top-36 a gate's net of 24 registers ran
+36 um on M2, 60 um on M3 and 16 um on M4), so a long one can exceed the clock slew at its far
+registers.
 
 Power
 -----

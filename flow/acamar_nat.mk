@@ -99,3 +99,4 @@ cts route eco final: private EXTRA_LIBS := $(BUILD)/bind_pipe/bind_pipe_tree.lib
 cts route eco final: private EXTRA_TT_LIBS := $(BUILD)/bind_pipe/bind_pipe_tree_TT.lib
 cts route eco final: private EXTRA_FF_LIBS := $(BUILD)/bind_pipe/bind_pipe_tree_FF.lib
 endif
+include flow/mend.mk

@@ -1,6 +1,6 @@
 # HAND-OFF
-# The views for chip integration are written into one folder from the final
-# databases of both levels. Nothing here builds a stage, so a database that
+# The views for chip integration are written into one folder from the released
+# databases of both levels (the pipe's final stage, the top's mend stage). Nothing here builds a stage, so a database that
 # make signoff has not written stops the target instead of starting the flow.
 # The Makefile includes this file, and each level's part runs in a make of its
 # own with LEVEL set, which reads that level's settings.
@@ -31,6 +31,7 @@ PIPE_GDS := $(PIPE_DIR)/final.gds
 PIPE_CONES := $(PIPE_DIR)/handoff_cones.txt
 TOP_CONES := $(LEVEL_DIR)/handoff_cones.txt
 CORNER_TAGS := SS TT FF
+RELEASE := $(RELEASE_$(LEVEL))
 
 # Physical-only cells carry no logic and are left out of the netlist.
 PHYSICAL_CELLS := $(FILL_CELLS) $(TAP_CELL)
@@ -47,10 +48,10 @@ SDC_shift := constraints/$(LEVEL)/shift.sdc
 # INPUTS
 # A stage's stamp is written only when the stage succeeded, so it is asked
 # for beside the files, and the stamps stand for the files in the hashes.
-LEVEL_INPUTS := $(LEVEL_DIR)/final.stamp $(LEVEL_DIR)/final.odb $(LEVEL_DIR)/final.spef \
+LEVEL_INPUTS := $(LEVEL_DIR)/$(RELEASE).stamp $(LEVEL_DIR)/$(RELEASE).odb $(LEVEL_DIR)/$(RELEASE).spef \
                 $(foreach mode,$(MODES),$(SDC_$(mode)))
 ifeq ($(LEVEL),acamar_nat)
-LEVEL_INPUTS += $(LEVEL_DIR)/final.gds $(PIPE_DIR)/views.stamp $(PIPE_GDS) $(EXTRA_LEFS) \
+LEVEL_INPUTS += $(LEVEL_DIR)/$(RELEASE).gds $(PIPE_DIR)/views.stamp $(PIPE_GDS) $(EXTRA_LEFS) \
                 $(EXTRA_LIBS) $(EXTRA_TT_LIBS) $(EXTRA_FF_LIBS) upf/acamar_nat.upf upf/bind_pipe.upf
 endif
 
@@ -67,23 +68,23 @@ handoff-inputs:
 
 # NETLIST AND PARASITICS
 NETLIST := $(HANDOFF_DIR)/netlist/$(LEVEL).v
-NETLIST_INPUTS := $(call values,TOOLS PHYSICAL_CELLS) flow/handoff.mk flow/handoff_netlist.tcl $(LEVEL_DIR)/final.stamp
+NETLIST_INPUTS := $(call values,TOOLS PHYSICAL_CELLS) flow/handoff.mk flow/handoff_netlist.tcl $(LEVEL_DIR)/$(RELEASE).stamp
 
 handoff-netlist:
 	$(call stage,handoff_netlist,$(NETLIST_INPUTS),$(NETLIST), \
 	  mkdir -p $(dir $(NETLIST)) && \
-	  INPUT_DB=$(LEVEL_DIR)/final.odb NETLIST=$(NETLIST) PHYSICAL_CELLS="$(PHYSICAL_CELLS)" \
+	  INPUT_DB=$(LEVEL_DIR)/$(RELEASE).odb NETLIST=$(NETLIST) PHYSICAL_CELLS="$(PHYSICAL_CELLS)" \
 	    $(OPENROAD) flow/handoff_netlist.tcl)
 
-# The final stage extracts once with the kit's single set of rules and reads
+# The released stage extracts once with the kit's single set of rules and reads
 # that SPEF at every corner, so one copy serves the three corner names.
 SPEF_FILES := $(foreach tag,$(CORNER_TAGS),$(HANDOFF_DIR)/spef/$(LEVEL)_$(tag).spef)
-SPEF_INPUTS := flow/handoff.mk $(LEVEL_DIR)/final.stamp
+SPEF_INPUTS := flow/handoff.mk $(LEVEL_DIR)/$(RELEASE).stamp
 
 handoff-spef:
 	$(call stage,handoff_spef,$(SPEF_INPUTS),$(SPEF_FILES), \
 	  mkdir -p $(HANDOFF_DIR)/spef && rm -f $(SPEF_FILES) && \
-	  cp $(LEVEL_DIR)/final.spef $(HANDOFF_DIR)/spef/$(LEVEL)_SS.spef && \
+	  cp $(LEVEL_DIR)/$(RELEASE).spef $(HANDOFF_DIR)/spef/$(LEVEL)_SS.spef && \
 	  ln -s $(LEVEL)_SS.spef $(HANDOFF_DIR)/spef/$(LEVEL)_TT.spef && \
 	  ln -s $(LEVEL)_SS.spef $(HANDOFF_DIR)/spef/$(LEVEL)_FF.spef)
 
@@ -95,14 +96,14 @@ handoff-spef:
 SDC_OUT = $(HANDOFF_DIR)/constraints/$(LEVEL)/$(1).sdc
 SDC_INPUTS := $(call values,TOOLS CORNERS MODES) $(foreach mode,$(MODES),$(SDC_$(mode))) $(SS_LIBS) $(FF_LIBS) \
               $(MACRO_LIBS) $(EXTRA_LIBS) $(EXTRA_FF_LIBS) $(RC_TCL) /opt/signoff/sdc.tcl \
-              flow/handoff.mk flow/open_corners.tcl flow/handoff_sdc.tcl flow/handoff_cones.tcl $(LEVEL_DIR)/final.stamp
+              flow/handoff.mk flow/open_corners.tcl flow/handoff_sdc.tcl flow/handoff_cones.tcl $(LEVEL_DIR)/$(RELEASE).stamp
 SDC_CONES := $(if $(filter bind_pipe,$(LEVEL)),CONES=$(PIPE_CONES))
 
 handoff-sdc:
 	$(call stage,handoff_sdc,$(SDC_INPUTS),$(foreach mode,$(MODES),$(call SDC_OUT,$(mode))) $(if $(SDC_CONES),$(PIPE_CONES)), \
 	  mkdir -p $(HANDOFF_DIR)/constraints/$(LEVEL) && \
 	  $(foreach mode,$(MODES), \
-	    INPUT_DB=$(LEVEL_DIR)/final.odb SPEF=$(LEVEL_DIR)/final.spef SDC_FILES="$(SDC_$(mode))" \
+	    INPUT_DB=$(LEVEL_DIR)/$(RELEASE).odb SPEF=$(LEVEL_DIR)/$(RELEASE).spef SDC_FILES="$(SDC_$(mode))" \
 	    OUTPUT_SDC=$(call SDC_OUT,$(mode)) $(if $(filter func,$(mode)),$(SDC_CONES)) \
 	      $(OPENROAD) flow/handoff_sdc.tcl && ) true)
 
@@ -125,8 +126,8 @@ VIEWS_OUTPUTS := $(foreach tag,$(CORNER_TAGS),$(call LIB_OUT,$(tag)) $(call FIGU
 HANDOFF_VIEWS_INPUTS := $(call values,TOOLS SUPPLY_NETS SUPPLY_LAYERS STREAM_PORTS CORRELATED_PORTS MACRO_NAMES PIPE) \
                         $(SDC_FUNC) $(SS_LIBS) $(TT_LIBS) $(FF_LIBS) $(MACRO_LIBS) $(EXTRA_LIBS) $(EXTRA_TT_LIBS) \
                         $(EXTRA_FF_LIBS) $(RC_TCL) /opt/signoff/sdc.tcl flow/handoff.mk flow/open_corners.tcl \
-                        flow/handoff_views.tcl flow/handoff_cones.tcl $(PIPE_DIR)/views.stamp $(LEVEL_DIR)/final.stamp
-VIEW_SESSION_ENV := NO_PORT_DRIVERS=1 INPUT_DB=$(LEVEL_DIR)/final.odb SPEF=$(LEVEL_DIR)/final.spef \
+                        flow/handoff_views.tcl flow/handoff_cones.tcl $(PIPE_DIR)/views.stamp $(LEVEL_DIR)/$(RELEASE).stamp
+VIEW_SESSION_ENV := NO_PORT_DRIVERS=1 INPUT_DB=$(LEVEL_DIR)/$(RELEASE).odb SPEF=$(LEVEL_DIR)/$(RELEASE).spef \
                     STREAM_PORTS="$(STREAM_PORTS)" CORRELATED_PORTS=$(CORRELATED_PORTS)
 
 handoff-views:
@@ -155,18 +156,18 @@ handoff-timing:
 	    --correlation $(CORRELATION) --estimates $(ESTIMATES) && cat $(CORRELATION))
 
 # LAYOUT
-# The top's GDS is taken as the final stage streamed it, and the pipe's cell
+# The top's GDS is taken as its mend stage streamed it, and the pipe's cell
 # is filled again from the pipe's own final GDS, so that the hand-off holds
 # exactly the layout that the pipe's sign-off read. The kit has no layout for
 # the SRAMs, so their cells stay empty and are listed.
 GDS_OUT := $(HANDOFF_DIR)/gds/$(LEVEL).gds
 HANDOFF_GDS_INPUTS := $(call values,TOOLS MACRO_NAMES PIPE) flow/handoff.mk flow/handoff_gds.py \
-                      $(PIPE_DIR)/final.stamp $(LEVEL_DIR)/final.stamp $(LEVEL_DIR)/handoff_views.stamp
+                      $(PIPE_DIR)/final.stamp $(LEVEL_DIR)/$(RELEASE).stamp $(LEVEL_DIR)/handoff_views.stamp
 
 handoff-gds:
 	$(call stage,handoff_gds,$(HANDOFF_GDS_INPUTS),$(GDS_OUT), \
 	  mkdir -p $(dir $(GDS_OUT)) && \
-	  $$PYTHON_EXE flow/handoff_gds.py --top $(LEVEL_DIR)/final.gds --top-lef $(LEF_OUT) \
+	  $$PYTHON_EXE flow/handoff_gds.py --top $(LEVEL_DIR)/$(RELEASE).gds --top-lef $(LEF_OUT) \
 	    --macro $(PIPE)=$(PIPE_GDS)=$(EXTRA_LEFS) --empty $(MACRO_NAMES) --out $(GDS_OUT))
 
 # POWER INTENT

@@ -26,6 +26,12 @@ RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 CELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
+# RELEASE
+# The stage whose database, netlist, SPEF and GDS each level releases: the
+# top's finished database is mended after routing (flow/mend.mk).
+RELEASE_bind_pipe := final
+RELEASE_acamar_nat := mend
+
 # SYNTHESIS
 # Yosys and ABC read plain Liberty, so the slow views are unpacked into the build folder.
 SYNTH_LIBS := $(foreach lib,$(SS_LIBS),$(BUILD)/kit/$(notdir $(lib:.gz=)))

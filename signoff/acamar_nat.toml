@@ -10,8 +10,8 @@ pipe_fast = "build/bind_pipe/bind_pipe_FF.lib"
 
 [files]
 synth = "build/acamar_nat/synth.v"
-odb = "build/acamar_nat/final.odb"
-gds = "build/acamar_nat/final.gds"
+odb = "build/acamar_nat/mend.odb"
+gds = "build/acamar_nat/mend.gds"
 
 [[mode]]
 name = "func"

@@ -1,6 +1,7 @@
 # FLAT TIMING
 # Both levels' netlists with each pipe copy's parasitics, in every mode at SS
-# and FF. FLAT_STAGE names the databases: final for sign-off, place while the
+# and FF. FLAT_STAGE names the databases (FLAT_TOP_STAGE the top's, if it
+# differs): the released ones for sign-off, place while the
 # routed ones don't exist (parasitics are then the placement estimate). A
 # session holds up to 6 GB, so FLAT_JOBS and FLAT_MIN_FREE_GB keep the runs
 # within what a shared machine has free.
@@ -11,7 +12,8 @@ FLAT_DIR ?= $(BUILD)/flat/$(FLAT_STAGE)
 FLAT_JOBS ?= 3
 FLAT_MIN_FREE_GB ?= 0
 FLAT_PIPE_DB := $(BUILD)/bind_pipe/$(FLAT_STAGE).odb
-FLAT_TOP_DB := $(BUILD)/acamar_nat/$(FLAT_STAGE).odb
+FLAT_TOP_STAGE ?= $(FLAT_STAGE)
+FLAT_TOP_DB := $(BUILD)/acamar_nat/$(FLAT_TOP_STAGE).odb
 FLAT_EXPORT := openroad -no_init -no_splash -threads $(THREADS) -exit tests/flat/export.tcl
 FLAT_ENV := SS_LIBS="$(SS_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" RC_TCL=$(RC_TCL) THREADS=$(THREADS) \
             RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules OUT_DIR=$(FLAT_DIR)

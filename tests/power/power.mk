@@ -1,13 +1,15 @@
 # POWER AND AREA CHECKS
 # Own checks of targets that signoff does not judge: utilization, channels
 # and SLVT share of each level, the IR drop of the two levels added, and the
-# UPF. Each runs on the placed databases unless POWER_STAGE names another.
+# UPF. Each runs on the placed databases unless POWER_STAGE names another
+# (POWER_TOP_STAGE the top's, if it differs).
 BUILD ?= build
 PYTHON ?= python3
 POWER_STAGE ?= place
+POWER_TOP_STAGE ?= $(POWER_STAGE)
 POWER_PYTHON := openroad -python -no_splash -threads 4 -exit
 POWER_TCL := openroad -no_init -no_splash -threads 4 -exit
-POWER_MAKE := $(MAKE) --no-print-directory -f tests/power/power.mk BUILD=$(BUILD) POWER_STAGE=$(POWER_STAGE)
+POWER_MAKE := $(MAKE) --no-print-directory -f tests/power/power.mk BUILD=$(BUILD) POWER_STAGE=$(POWER_STAGE) POWER_TOP_STAGE=$(POWER_TOP_STAGE)
 POWER_OUT := $(BUILD)/power-checks
 SIGNOFF_OUT ?= build/signoff
 comma := ,
@@ -19,7 +21,7 @@ TOP_UPF_CHECK := DOMAINS="$(TOP_DOMAINS)" CLAMPS="$(TOP_CLAMPS)" $(POWER_TCL) te
 
 power-area:
 	$(POWER_PYTHON) tests/power/area_targets.py bind_pipe $(BUILD)/bind_pipe/$(POWER_STAGE).odb
-	$(POWER_PYTHON) tests/power/area_targets.py acamar_nat $(BUILD)/acamar_nat/$(POWER_STAGE).odb
+	$(POWER_PYTHON) tests/power/area_targets.py acamar_nat $(BUILD)/acamar_nat/$(POWER_TOP_STAGE).odb
 
 # IR SPLIT
 # signoff's figures of whole runs of both levels are used once they exist.
@@ -57,7 +59,7 @@ ir-maps:
 power-upf:
 	INPUT_DB=$(BUILD)/bind_pipe/$(POWER_STAGE).odb UPF=upf/bind_pipe.upf DOMAINS="PD_PIPE=." \
 	  $(POWER_TCL) tests/power/upf_load.tcl
-	INPUT_DB=$(BUILD)/acamar_nat/$(POWER_STAGE).odb UPF=upf/acamar_nat.upf $(TOP_UPF_CHECK)
+	INPUT_DB=$(BUILD)/acamar_nat/$(POWER_TOP_STAGE).odb UPF=upf/acamar_nat.upf $(TOP_UPF_CHECK)
 
 # BUMPS
 # Writes the bump map of the top and the pipe's feed points from the top's
@@ -82,7 +84,7 @@ endef
 
 power-test:
 	@rm -rf $(TEST_DIR) && mkdir -p $(TEST_DIR)
-	@$(POWER_PYTHON) tests/power/damage.py wide-channel $(BUILD)/acamar_nat/$(POWER_STAGE).odb $(TEST_DIR)/wide.odb > /dev/null
+	@$(POWER_PYTHON) tests/power/damage.py wide-channel $(BUILD)/acamar_nat/$(POWER_TOP_STAGE).odb $(TEST_DIR)/wide.odb > /dev/null
 	$(call expect_failure,area-channel,$(POWER_PYTHON) tests/power/area_targets.py acamar_nat $(TEST_DIR)/wide.odb,north channel.*FAIL)
 	@$(POWER_PYTHON) tests/power/damage.py slvt $(BUILD)/bind_pipe/$(POWER_STAGE).odb $(TEST_DIR)/slvt.odb > /dev/null
 	$(call expect_failure,area-slvt,$(POWER_PYTHON) tests/power/area_targets.py bind_pipe $(TEST_DIR)/slvt.odb,SLVT share.*FAIL)
@@ -130,7 +132,7 @@ power-ir-level:
 	@mkdir -p $(POWER_OUT)/$(POWER_LEVEL).vsrc
 	@rm -f $(POWER_OUT)/$(POWER_LEVEL).ir
 	$(PYTHON) tests/power/vsrc.py $(IR_SOURCES) $(POWER_OUT)/$(POWER_LEVEL).vsrc $(IR_VOLTS)
-	FLOW_DIR=flow INPUT_DB=$(BUILD)/$(POWER_LEVEL)/$(POWER_STAGE).odb VSRC_DIR=$(POWER_OUT)/$(POWER_LEVEL).vsrc \
+	FLOW_DIR=flow INPUT_DB=$(BUILD)/$(POWER_LEVEL)/$(if $(filter acamar_nat,$(POWER_LEVEL)),$(POWER_TOP_STAGE),$(POWER_STAGE)).odb VSRC_DIR=$(POWER_OUT)/$(POWER_LEVEL).vsrc \
 	  IR_VOLTS=$(IR_VOLTS) IR_OUT=$(POWER_OUT)/$(POWER_LEVEL).ir \
 	  $(POWER_TCL) tests/power/ir_run.tcl > $(POWER_OUT)/$(POWER_LEVEL).ir.log 2>&1 \
 	  || { tail -n 20 $(POWER_OUT)/$(POWER_LEVEL).ir.log; exit 1; }

@@ -202,6 +202,8 @@ Yosys (with read_slang), Verilator, KLayout and the ASAP7 platform of OpenROAD-f
     make flow            both levels through placement (the top's grid and placement take about 20 minutes)
     make pipe-views      the pipe to GDS and its routed views (stages cts, route, eco, final, views)
     make top-final       the top to GDS, on the pipe's routed views once they exist
+    make top-mend        the top's post-route threshold swaps (flow/mend.mk) and its release
+                         files build/acamar_nat/mend.*
     make signoff         both levels to GDS, a recorded whole signoff run of each, the own checks
     make check-floorplan the floorplan and scan targets on both placed databases
     make gate            scan shift, clamp and reset simulations on the placed databases and the RTL
@@ -209,7 +211,8 @@ Yosys (with read_slang), Verilator, KLayout and the ASAP7 platform of OpenROAD-f
                          register paths apart (FLAT_STAGE=place until the levels are routed)
     make test-flat-bad   damaged inputs of the flat timing, on the outputs of make flat-timing
     make power-area power-ir power-upf   utilization, channels, SLVT share, IR split and UPF
-    make handoff         the hand-off views of both levels from the final databases, into build/handoff
+    make handoff         the hand-off views of both levels from the released databases (the pipe's
+                         final, the top's mend), into build/handoff
     make pictures        layout pictures of the placed databases
     make model           the Murphi models, outside CI
 
