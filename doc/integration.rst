@@ -5,7 +5,9 @@ Integration
 identical copies of it. Each copy is a hard block of 525.1 x 489.2 um (runs top-32 to top-36) that
 holds four copies of the pipe partition ``bind_pipe`` and 35 SRAM macros, on two rails, VDD and the
 switchable VDD_PIPE. The top level is not signed off. The current RTL and outline went to GDS as
-run top-36 (commit 402359a); release 1.0 (run top-24, commit 7dfdd35) was built on an earlier
+run top-36 (commit 402359a), and its release files are those of the top's mend stage
+(``build/acamar_nat/mend.*``), which swaps the flavour of 26 cells on the last setup paths and
+keeps every outline and wire; release 1.0 (run top-24, commit 7dfdd35) was built on an earlier
 outline and RTL. The items that stand open at hand-off are listed at the end of this note.
 
 Outline and pins
@@ -24,7 +26,8 @@ channel. Each pin is one rectangle of the layer's wire width (24 nm on M4 and M5
 M7), 0.2 um deep from the die edge. The span is that of the pin centres along the edge (y on the
 west and east edges, x on the north and south edges) in the block's own coordinates.
 
-The table below is generated from the final database of run top-36 by ``openroad -python
+The table below is generated from the final database of run top-36 (the mended database gives the
+same table) by ``openroad -python
 flow/integration_tables.py <top database> <pipe database>``, which also writes the chain table of
 the Test section. The pins are fixed at the floorplan stage, and later stages do not move them.
 
@@ -313,8 +316,9 @@ mode and the UPF. The pipe's views are internal to the block, but its netlist, S
 along, so that the block can be timed as a hierarchy. Every timing figure that depends on the SRAM
 macros rests on their typical-only views with a 10% derate, and is an estimate.
 
-``make handoff`` writes the views into ``build/handoff`` from the final databases that ``make
-signoff`` leaves in ``build/bind_pipe`` and ``build/acamar_nat``. It runs no stage of the flow. When a
+``make handoff`` writes the views into ``build/handoff`` from the released databases that ``make
+signoff`` leaves in ``build/bind_pipe`` (the final stage's) and ``build/acamar_nat`` (the mend
+stage's). It runs no stage of the flow. When a
 database, stamp or view of either level is missing, it names the files and stops, and it stops as
 well when any step fails. Its steps are stamped like the flow's stages, and the top's sessions run
 one at a time, since each holds about 6 GB.
@@ -327,12 +331,13 @@ one at a time, since each holds about 6 GB.
      - How it is made
    * - ``gds/acamar_nat.gds``
      - The block with its four pipes
-     - The top's final GDS, in which the pipe's cell is replaced by the pipe's own final GDS
+     - The top's released GDS (``mend.gds``), in which the pipe's cell is replaced by the pipe's own
+       final GDS
        (KLayout). The kit has no layout for the SRAMs, so the cells ``fakeram_256x128``,
        ``fakeram7_256x256`` and ``fakeram7_128x64`` are empty and are filled at the chip.
    * - ``lef/acamar_nat.lef``
      - Pins, an obstruction over every layer, and VDD, VDD_PIPE and VSS on M8 and M9
-     - ``write_abstract_lef`` on the final database. The grid's supply pins are on M9 only, so the
+     - ``write_abstract_lef`` on the released database. The grid's supply pins are on M9 only, so the
        M8 straps of each rail are made pins first.
    * - ``lib/acamar_nat_SS.lib``, ``_TT``, ``_FF``
      - Timing views
@@ -343,10 +348,10 @@ one at a time, since each holds about 6 GB.
      - A search of each port's cone for SRAM pins, at the top and behind each pipe port.
    * - ``netlist/acamar_nat.v``, ``netlist/bind_pipe.v``
      - Final netlist of each level
-     - ``write_verilog`` on the final database, without fill and tap cells.
+     - ``write_verilog`` on the released database, without fill and tap cells.
    * - ``spef/<level>_SS.spef``, ``_TT``, ``_FF``
      - Parasitics of each level
-     - The final stage's extraction. The kit's extraction rules hold one corner, so the TT and FF
+     - The released stage's extraction. The kit's extraction rules hold one corner, so the TT and FF
        names link to the SS file.
    * - ``constraints/<level>/<mode>.sdc``
      - func, half and shift for the top, func and shift for the pipe
@@ -354,7 +359,7 @@ one at a time, since each holds about 6 GB.
        built, so that the files need neither the repository nor its environment.
    * - ``upf/acamar_nat.upf``, ``upf/bind_pipe.upf``
      - Power intent of both domains, with the clamps as the isolation of the VDD_PIPE outputs
-     - Copied from the repository. ``make power-upf`` holds it to the final database.
+     - Copied from the repository. ``make power-upf`` holds it to the released database.
    * - ``correlation.txt``
      - The views against the database's own timing
      - Measured in the session that writes each view.
@@ -417,8 +422,8 @@ Estimates
 Open items at hand-off
 ----------------------
 
-These rows stand in ``signoff/pending``. The top's rows come from the recorded signoff run of
-release 1.0 (run top-24) where its checks had reported, and from run top-11 where they had not.
+These rows stand in ``signoff/pending``. The top's rows come from signoff's checks, run by group on
+the mended database of run top-36, and from the own checks named in them.
 
 .. list-table::
    :header-rows: 1
@@ -426,30 +431,21 @@ release 1.0 (run top-24) where its checks had reported, and from run top-11 wher
 
    * - Item
      - Figure and cause
-   * - ``acamar_nat:slack``
-     - Setup in func and half at SS -59.7 ps (71 of 39,294 endpoints, -0.86 ns in all): the
-       clock-gate enables of the downstream output register behind ``ds_out_ready`` (-59.7 ps), the
-       queues' head keys and the distributor's key copies behind the mode copies (-33.6 and
-       -31.6 ps), the distributor's lookup gate (-22.9 ps) and the punt output gate behind
-       ``punt_ready`` (-13.8 ps). Output setup -3.9 ps on two punt outputs. TT, FF and shift meet
-       setup, and hold is met in every mode and corner.
-   * - ``acamar_nat:electrical``
-     - One pin over the 320 ps slew limit in every mode and corner: the input of the root buffer of
-       ``ref_clk`` (428.6 ps at SS), at the end of about 340 um of unbuffered wire from its pin.
-   * - ``acamar_nat:routing``
-     - Sign-off's routing check of run top-24 had not reported when this note was written. The
-       router left 3 violations after 40 passes (M3 spacing to VSS at the through bus's first
-       column) and no antenna violation. The row still gives run top-11's 8,894 violations.
    * - ``acamar_nat:clocks``
-     - Sign-off's clock check of run top-24 had not reported when this note was written. The flow's
-       tree report puts the port registers within -26.0 to +23.5 ps of the mean at SS and -16.6 to
-       +13.1 ps at FF, inside 47 ps. The row still gives run top-11's port skew of 75.2 ps and its
-       clock slew of 162.4 ps at TT.
+     - Clock slew at TT: an own OpenSTA session on the released database and SPEF finds 53 of
+       21,435 register clock pins over 60 ps, on 8 leaf nets of clock gates that drive 17 to 24
+       registers; the worst, 94.6 ps on ``u_cfg_regs.g_pub[7].base[4]``, is behind an ICGx8DC whose
+       net runs mostly on M2 and M3 (25 ps of wire delay to that pin).
+       Signoff's clock check was not finished on the mended database; on run top-28 it passed port
+       skew in every mode and corner (38.5 ps at SS against 47.15 ps).
+   * - ``acamar_nat:routing``
+     - The router left one M3 spacing violation, between VSS and a signal net beside the M3 pads of
+       a VSS via stack under a spine M7 strap (381.6, 243.0 um).
+       A reroute of the finished database with the clock leaf nets split was tried and not taken.
    * - ``flat_timing``
-     - Flat timing of the final databases of runs pipe-10 and top-24 agrees with sign-off on the
-       setup miss (-59.7 ps on inputs, -3.9 ps on outputs, -33.6 ps between top registers), meets
-       setup across the hierarchy and hold everywhere, and fails in shift, where the kit's clock-gate
-       views leave 15,622 top and 7,684 pipe register pins with one clock edge.
+     - Flat timing (the project's own check) of run top-29's final databases read -19.7 ps at SS on
+       inputs, with hold met in every mode; it had not ended on the mended database of run top-36
+       when this note was written.
    * - ``early/acamar_nat:sdc:derate/func``, ``half``, ``shift``
      - The pipe's typical and fast views are not built in the early runs, so its slow view stands
        for all three corners, where it reads as typical-only.

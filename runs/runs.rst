@@ -489,6 +489,16 @@ row says otherwise. Overflow and DRC count are n/a before routing.
      - 1 after 34 passes (M3 spacing), 0 antenna
      - 525.1 x 489.2 um, 48.4%
      - 402359a (rate mend: inserts ahead of moves' map writes, ten key entries; give-back one-hot by address; the changes of runs top-34 and top-35), 79,595 cells synthesized, pipe of run pipe-10
+   * - top-36 mended
+     - acamar_nat
+     - mend (threshold swaps on run top-36's final database), signoff by check groups
+     - +3.3 ps (signoff, SS)
+     - 0.0 ps
+     - +8.0 ps at FF (signoff)
+     - n/a
+     - 1 (run top-36's wires)
+     - 525.1 x 489.2 um, 48.4%
+     - 43050e5 (flow/mend.mk, flow/mend.tcl) on run top-36's build, 26 cells swapped
 
 Synthesis of the same runs:
 
@@ -610,6 +620,8 @@ Records
   shortens the distributor's and reorder buffer's longest paths.
 - ``acamar_nat_route_13.rst``: runs top-34 (routed, with the grid's strap-end vias taken out),
   top-35 (a trial of two path changes, to the tree) and top-36 (the rate mend).
+- ``acamar_nat_route_14.rst``: run top-36 mended by threshold swaps after routing, its signoff by
+  check groups, the clock slew at TT, and a reroute trial with split clock leaf nets (not taken).
 - ``acamar_nat_route_10.rst``: run top-29 routed, with the top's denser M8 and M9 grid from a study
   of the drop at the pipes, the through bus columns between strap pairs, slew repair on the global
   routes and the SRAMs' hold margin; signoff's clock check of run top-28.

@@ -32,56 +32,33 @@ violations, and IR misses the top's 1.8% share on VSS (1.95%) and VDD_PIPE (1.83
 levels added stay within the 2.4% at peak that the requirements' 3% at 1.25 times peak allows. Its
 clock check was stopped twice for memory and has not reported.
 
-The current RTL (commit 402359a) is laid out as run top-36. It placed at -19.7 ps, stood at
--39.1 ps after its tree and -48.6 ps routed and extracted, and after the ECO stage the flow reads
-setup -2.9 ps at SS (TNS -8.7 ps) and hold +23.8 ps at SS and +8.0 ps at FF, at 48.4%
-utilization. The router left one M3 spacing violation beside a VSS via stack of the spine's grid.
-Signoff's checks were run on it by group (`--only`, each with its own `--out`). Size,
-structure, equivalence, the rtl comparison, crossings, levels, gate-level simulation (24 of 24),
-placement, power, grid, macros, IR (VDD 1.26%, VDD_PIPE 1.38%, VSS 1.55% against the top's
-1.8%, at 260.5 mW) and LVS pass, as do the electrical, parasitics and corners checks. Signoff's
-slack check is open on setup alone: -2.9 ps at SS in `func` and `half` (8 of 45,748 endpoints,
--10.8 ps in all), +108.2 ps at TT and +160.8 ps at FF, with setup met in `shift` and hold met in
-every mode and corner (+23.8 ps at SS, +15.3 ps at TT, +8.0 ps at FF). Its DRC was stopped
-after about 110 of 520 windows, for memory and time; run top-34, on the same grid, is clean.
-Signoff's routing and clock checks were not run on it. The own area, UPF, clamp and scan shift
-checks pass on it. It adds to run
-top-33's RTL the rate mend: a new binding's map insert goes ahead of the moves' map writes, and the
-issue point has ten key entries. With both inputs offered every cycle from the mode write and one
-new flow in ten drawn at random, every 4,000-cycle window then holds 2,000 acceptances each way in
-`DRAIN` and `FILL` on seeds 1 to 400 of the bench's rate run. It also takes the downstream hold's
-head read, the key entries' pipe compare and the give-back's address compare off the top's longest
-paths (run top-35, a trial of the first two on run top-33's RTL, stood at -31.8 ps after its tree
-with TNS -0.34 ns, against -32.2 ps and -2.06 ns). The grid script now takes out the V7 vias that
-reached past an M8 strap at the north pipes' halo edge. Record `runs/acamar_nat_route_13.rst`.
+The current RTL (commit 402359a) is laid out as run top-36 and released through the top's mend
+stage (`make top-mend`, files `build/acamar_nat/mend.*`), which swaps the flavour of 26 cells on
+the last setup paths and keeps every outline, wire and fill cell (record
+`runs/acamar_nat_route_14.rst`). Run top-36 placed at -19.7 ps, stood at -39.1 ps after its tree and
+-48.6 ps routed and extracted, and -2.9 ps after the ECO stage; after the mend stage the flow reads
+setup +3.3 ps at SS and hold +23.8 ps at SS and +8.0 ps at FF, at 48.4% utilization. Signoff's
+checks were run by group on the mended database (`--only`, each group with its own `--out`), not as
+one `make signoff`. Size, structure, equivalence, the rtl comparison, crossings, levels, gate-level
+simulation (24 of 24), LVS, electrical, parasitics, corners and slack pass (setup +3.3 ps at SS in
+`func` and `half`, +108.2 ps at TT, +160.8 ps at FF, hold met in every mode and corner, +8.0 ps at
+FF). Signoff's sdc, constrained and exceptions checks, its DRC, its routing check and its layout
+group (placement, macros, grid, power, IR) had not reported when this was written, and its clock
+check was stopped unfinished, for memory and the session's time. The own area, UPF and clamp checks pass on it; flat timing, the scan shift and the own IR step had not ended. Clock slew at TT fails: an own OpenSTA session finds 53 of 21,435 register clock pins
+over 60 ps on 8 leaf nets (94.6 ps behind one clock gate of `u_cfg_regs`, whose net runs mostly on M2
+and M3). The router left one M3 spacing violation beside a VSS via stack of the spine's grid. A
+trial that split the leaf nets and routed again on the finished database stood at 364 router
+violations and was not taken (`make reroute`, outside the build, at commit 43050e5).
 
-Run top-34 (commit d9e5f54) is run top-33's RTL with that grid mend, routed. It placed at -7.3 ps,
-stood at -32.2 ps after its tree and -29.3 ps routed and extracted, and after the ECO stage the
-flow reads setup +3.7 ps at SS and hold +19.4 ps at SS and +5.4 ps at FF, at 48.2% utilization.
-The router left one M3 spacing violation beside a VSS via stack of the spine's grid after 40
-passes. A reroute of that net on the routed database, tried by script, stopped with DRT-1231 (a pin
-without an access point, on a net it had not touched). Signoff's DRC on its GDS finds nothing
-beyond the rule classes that stock blocks break (on 520 of 2,597 windows), so the grid mend
-removes run top-32's markers, and LVS passes. Its other signoff checks were not run.
-
-Run top-32 (commit 188fe29, record `runs/acamar_nat_route_12.rst`) is run top-31's RTL on the
-current floorplan. Signoff read -63.8 ps at SS in `func` on the distributor's path and hold -0.5 ps
-at FF on one endpoint, and its DRC found 56 V7.AUX.1 markers, at vias that the grid script now
-leaves out, and one V1 spacing marker. Its IR check passes with each pipe at the 48.57 mW of
-its own run (VDD 1.67%, VDD_PIPE 1.38%, VSS 1.55% against the top's 1.8%).
-
-Run top-29 (commit 77ee4c7, record `runs/acamar_nat_route_10.rst`) is the best-timed routed top, on
-the RTL before those changes. Signoff's IR check passes on it (VDD 1.53%, VDD_PIPE 1.39%, VSS 1.53%
-against the top's 1.8%), and its timing reads setup -19.7 ps at SS in `func` and `half` (24
-endpoints) with hold met in every mode and corner. The router left 2 M3 spacing violations beside
-spine strap pairs, DRC finds one V1 spacing marker, and 24 test-enable pins were over the slew limit.
-
-Run top-28 (commit 4c3362e, record `runs/acamar_nat_route_9.rst`) read -18.5 ps at SS in signoff,
-hold -5.1 ps at FF on the bitmap SRAM's address, and 55 slew pins on one reverse-map net. Signoff's
-clock check, run alone on it, passes port skew in every mode and corner (38.5 ps at SS against
-47.15 ps, finding R8) and fails clock slew at TT on 40 of 18,421 clock pins (85.9 ps against 60 ps),
-behind gate copies that drive up to 24 registers; an own OpenSTA session at TT finds 12 such pins
-on run top-29 (64.1 ps).
+Run top-36 carries the rate mend (a new binding's map insert goes ahead of the moves' map writes,
+and the issue point has ten key entries), with which every 4,000-cycle window holds 2,000
+acceptances each way in `DRAIN` and `FILL` on seeds 1 to 400 of the bench's rate run, and the grid
+script's removal of the V7 vias that reached past an M8 strap (record
+`runs/acamar_nat_route_13.rst`). Earlier routed tops are recorded in `runs/`: run top-34 (commit
+d9e5f54, DRC clean beyond stock classes and LVS passing on the same grid), run top-32 (commit
+188fe29), run top-29 (commit 77ee4c7, the best-timed top before the rate repairs: setup -19.7 ps at
+SS with hold met) and run top-28 (commit 4c3362e, whose signoff clock check passed port skew in
+every mode and corner, 38.5 ps at SS against 47.15 ps, and failed clock slew at TT on 40 pins).
 
 Each open item stands in `signoff/pending` with its figure and cause. The RTL changes since the
 freeze are listed in the plan (RTL freeze and outlines) with their reasons. The table gives the
@@ -92,7 +69,7 @@ state of each target with the run or check that measured it (runs are recorded i
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | clk at SS, pipe | 0.943 ns | +13.3 ps after the tree, -13.7 ps routed, +10.7 ps after the ECO stage (signoff, extracted); hold +5.7 ps at FF (met) | run pipe-10 |
-| clk at SS, top | 0.943 ns | not met: run top-36 (the current RTL), signoff: setup -2.9 ps at SS in `func` and `half` (8 of 45,748 endpoints, -10.8 ps in all), +108.2 ps at TT, +160.8 ps at FF; hold met in every mode and corner (+23.8 ps at SS, +15.3 ps at TT, +8.0 ps at FF); run top-34 (run top-33's RTL), flow +3.7 ps at SS and hold +5.4 ps at FF; release 1.0 (run top-24): signoff -59.7 ps at SS (71 endpoints), hold met | runs top-24 (`make signoff-top`), top-36 (signoff by check group), top-34 (flow reports) |
+| clk at SS, top | 0.943 ns | met: run top-36 (the current RTL) after the mend stage, signoff: setup +3.3 ps at SS in `func` and `half`, +108.2 ps at TT, +160.8 ps at FF; hold met in every mode and corner (+23.8 ps at SS, +15.3 ps at TT, +8.0 ps at FF); before the mend stage -2.9 ps at SS (8 endpoints); release 1.0 (run top-24): signoff -59.7 ps at SS (71 endpoints), hold met | runs top-24 (`make signoff-top`), top-36 mended (signoff by check group) |
 | Port skew at SS and FF (finding R8) | 47 ps | signoff's clock check on run top-28: 38.5 ps at SS, 29.5 ps at TT, 24.4 ps at FF (0 of 3,147 port registers over, every mode); the flow's tree report of run top-36: -15.5 to +22.1 ps at SS and -12.1 to +12.0 ps at FF around the mean | runs top-28, top-36 |
 | Upstream rate, all pipes | 530 Mpps | 530.5 | top bench, `test=workload` |
 | Downstream rate, all pipes | 530 Mpps | 530.2 | top bench, `test=workload` |
@@ -100,13 +77,13 @@ state of each target with the run or check that measured it (runs are recorded i
 | Upstream rate held in DRAIN and FILL (finding R6) | one header each way every two cycles (530 Mpps), as 2,000 input acceptances in every 4,000 cycles | met: 400 flows bound in `FULL`, flushed and bound again, both inputs offered a header every cycle from the mode write, one new flow in ten upstream drawn at random, every output ready; the 4,000-cycle window from every start cycle between 1,000 and 33,000 cycles after the write holds 2,000 acceptances each way in `FULL`, `DRAIN` and `FILL` on seeds 1 to 400 (commit 402359a). The RTL before the rate mend misses on 15 of those seeds (1,994 to 1,999 upstream, one seed 1,996 downstream in `FILL`), seed 34 among them. With the source offering one header every two cycles, `test=modes` holds 530.2 and 530.2 | top bench, `test=rate` (seed 34 in CI), `test=modes` |
 | Lookup latency | 8 cycles | 4 | pipe bench, `test=workload` |
 | Cells, pipe / top | 12,500 / 56,000 planned, ceiling twice that | 12,181 / 79,595 synthesized (76,758 on runs top-33 and top-34, before the rate mend; 70,931 on run top-24) | runs pipe-10, top-24, top-34, top-36 |
-| Utilization, pipe / top | 54% / 48% | 54.5% / 48.4% final on run top-36 (48.2% on runs top-32 and top-34) on the 488 um core | runs pipe-10, top-32, top-34, top-36, `make power-area` on runs top-32 and top-36 |
+| Utilization, pipe / top | 54% / 48% | 54.5% / 48.4% on run top-36, final and mended (48.2% on runs top-32 and top-34) on the 488 um core | runs pipe-10, top-32, top-34, top-36, `make power-area` on runs top-32 and top-36 |
 | Die area, pipe / top | 24,990 / 265,600 um2 | 24,947 / 256,898 (194.9 x 128.0 and 525.1 x 489.2 um) | runs pipe-10, top-32 |
-| SLVT share, pipe / top | 32% | 16.8% / 10.5% final on run top-36 (11.5% on run top-32) | runs pipe-10, top-32, top-36, `make power-area` |
+| SLVT share, pipe / top | 32% | 16.8% / 10.5% on run top-36, final and mended (26 cells more SLVT; 11.5% on run top-32) | runs pipe-10, top-32, top-36, `make power-area` |
 | Coverage, lines and branches | 90% | pipe 100% / 100%, top 99.55% / 99.08% | `signoff run --only coverage` |
 | Mutants killed, top / pipe | signoff's bar | 27 of 30 with one proved equivalent (control 19 of 20) on commit 402359a / 30 of 30 (control 90%); the top's survivors are listed below | `signoff run --only mutants` |
 | Static IR, both levels added, at 1.25 x peak | 3% (2.4% at peak; top 1.8%, pipe 0.6%) | signoff at peak on run top-36 (the pipes at 48.57 mW each, 260.5 mW in all): top VDD 1.26%, VDD_PIPE 1.38%, VSS 1.55% (the top's IR check passes); on run top-32 1.67%, 1.38% and 1.55%; with run pipe-10 (0.25% VDD, 0.22% VSS) the two levels stay under the 2.4% at peak; release 1.0 (run top-24): VSS 1.95% and VDD_PIPE 1.83% at the top, over its 1.8% share; own step: pipe 0.28% at peak on VDD (final, run pipe-10), the top's own step not run on runs top-28 to top-36 | runs top-24, top-32, top-36, pipe-10, signoff `--only ir`, `make power-ir` |
-| Clamp and reset four-state simulations | no unknown output | RTL: pass, and the power-down and power-up order passes end to end; top netlist: passes on the final databases of runs top-24, top-29, top-31, top-32 and top-36 (1,763 cycles, 468 clamp cells on run top-36), where every flop of `u_pipe_power` shifts only with `test_mode` high (design review R10), and its damaged copy with the clamps off fails | `make own-final` of release 1.0, `make gate-clamp-top` on runs top-29, top-31, top-32 and top-36 |
+| Clamp and reset four-state simulations | no unknown output | RTL: pass, and the power-down and power-up order passes end to end; top netlist: passes on the final databases of runs top-24, top-29, top-31, top-32 and top-36 and on run top-36's mended database (1,763 cycles, 468 clamp cells), where every flop of `u_pipe_power` shifts only with `test_mode` high (design review R10), and its damaged copy with the clamps off fails | `make own-final` of release 1.0, `make gate-clamp-top` on runs top-29, top-31, top-32 and top-36 |
 | Scan shift through every chain | all chains | 8 pipe chains and 41 top chains (the six synchronizer flops on their chains) pass on the final databases of runs pipe-10 and top-36 (958 s), and before on runs top-24, top-29 and top-31 | `make gate-scan` on run top-36 |
 
 The draw follows the RTL. On commit 402359a it holds one mutant that signoff proved equivalent and
