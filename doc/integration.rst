@@ -443,9 +443,11 @@ the mended database of run top-36, and from the own checks named in them.
        a VSS via stack under a spine M7 strap (381.6, 243.0 um).
        A reroute of the finished database with the clock leaf nets split was tried and not taken.
    * - ``flat_timing``
-     - Flat timing (the project's own check) of run top-29's final databases read -19.7 ps at SS on
-       inputs, with hold met in every mode; it had not ended on the mended database of run top-36
-       when this note was written.
+     - Flat timing (the project's own check) of the final database of run pipe-10 and the mended
+       database of run top-36 meets setup in every mode (+3.3 ps at SS, as sign-off reads it) and
+       misses hold at FF by 1.9 ps on one path from a pipe's output register straight into a top
+       register (``u_pipe1/p3_response[203]`` to ``g_queue[1].u_queue.reply[13]``, no top cell
+       between), which sign-off, timing the pipe by its Liberty views, reads as met.
    * - ``early/acamar_nat:sdc:derate/func``, ``half``, ``shift``
      - The pipe's typical and fast views are not built in the early runs, so its slow view stands
        for all three corners, where it reads as typical-only.

@@ -101,10 +101,15 @@ four groups at a time), and the own checks with ``POWER_TOP_STAGE``, ``FLAT_TOP_
     PASS  slack        63 of 63 items (5,897 s)
     PASS  own area     utilization 48.4%, SLVT 10.5% of 105,783 cells
     PASS  own UPF, own clamp simulation of the top netlist (1,763 cycles, 468 clamp cells)
+    PASS  placement    4 of 4 items
+    PASS  power        4 of 4 items
+    PASS  grid         9 of 9 items (2,410 s)
+    PASS  own scan shift, 8 pipe and 41 top chains (1,628 s)
+    FAIL  own flat timing: hold at FF -1.9 ps on one pipe-to-top path (below)
 
-The timing group's sdc, constrained and exceptions checks, the DRC, the routing check, the layout
-group (placement, macros, grid, power, IR), flat timing, the scan shift and the own IR step had not
-reported when this was written.
+Signoff's macros and IR checks (in the layout group), the timing group's sdc, constrained and
+exceptions checks, and the routing check had not reported when this record was written, nor had the
+own IR step. The DRC was stopped after about 90 of its 520 windows for the session's time.
 
     mode   corner  setup ps   hold ps
     func   SS        +3.3      +23.8
@@ -124,6 +129,20 @@ session's time (on run top-36's final database the same check was stopped after 
 sessions and about two hours of audit sessions, without a verdict);
 the own OpenSTA session above stands in for its clock slew part. ``make signoff`` was not run as one
 command.
+
+Flat timing (``make flat-timing FLAT_STAGE=final FLAT_TOP_STAGE=mend FLAT_JOBS=1``, both netlists
+with each pipe copy's parasitics) agrees with signoff on setup (+3.3 ps at SS on the reverse map's
+age-report heads, every mode met) and on the top's own hold (+8.0 ps at FF). It fails on one
+pipe-to-top hold path at FF::
+
+    u_pipe1/p3_response[203] (QN, 30.2 ps) -> u_pipe1 output inverter (8.6 ps) and buffer
+    (14.4 ps) -> g_queue[1].u_queue.reply[13] (D)
+    launch clock 287.0 ps, capture clock 342.1 ps, less 12.0 ps of reconvergence pessimism;
+    hold 5.0 ps, uncertainty 8 ps: slack -1.9 ps
+
+No top cell stands between the pipe's output and the top register, so the mend stage's hold rule,
+which moves only top cells to a slower flavour, cannot reach it; signoff, which times the pipe by its
+Liberty views, reads the path as met. A hold buffer ahead of that register needs a route of its net.
 
 Open
 ----

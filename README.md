@@ -42,9 +42,12 @@ checks were run by group on the mended database (`--only`, each group with its o
 one `make signoff`. Size, structure, equivalence, the rtl comparison, crossings, levels, gate-level
 simulation (24 of 24), LVS, electrical, parasitics, corners and slack pass (setup +3.3 ps at SS in
 `func` and `half`, +108.2 ps at TT, +160.8 ps at FF, hold met in every mode and corner, +8.0 ps at
-FF). Signoff's sdc, constrained and exceptions checks, its DRC, its routing check and its layout
-group (placement, macros, grid, power, IR) had not reported when this was written, and its clock
-check was stopped unfinished, for memory and the session's time. The own area, UPF and clamp checks pass on it; flat timing, the scan shift and the own IR step had not ended. Clock slew at TT fails: an own OpenSTA session finds 53 of 21,435 register clock pins
+FF). Placement, power and grid pass. Signoff's macros and IR checks, its sdc, constrained and
+exceptions checks and its routing check had not reported when this was written, and its clock check and its DRC were stopped unfinished, for
+memory and the session's time (run top-34's DRC, on the same grid, was clean beyond the stock rule
+classes). The own area, UPF and clamp checks pass on it, and so does the scan shift (8 pipe and 41 top chains). Flat timing meets setup in every
+mode (+3.3 ps at SS) and misses hold at FF by 1.9 ps on one path from a pipe's output register
+straight into a top register, which signoff, timing the pipe by its views, reads as met. The own IR step had not ended. Clock slew at TT fails: an own OpenSTA session finds 53 of 21,435 register clock pins
 over 60 ps on 8 leaf nets (94.6 ps behind one clock gate of `u_cfg_regs`, whose net runs mostly on M2
 and M3). The router left one M3 spacing violation beside a VSS via stack of the spine's grid. A
 trial that split the leaf nets and routed again on the finished database stood at 364 router
@@ -84,7 +87,7 @@ state of each target with the run or check that measured it (runs are recorded i
 | Mutants killed, top / pipe | signoff's bar | 27 of 30 with one proved equivalent (control 19 of 20) on commit 402359a / 30 of 30 (control 90%); the top's survivors are listed below | `signoff run --only mutants` |
 | Static IR, both levels added, at 1.25 x peak | 3% (2.4% at peak; top 1.8%, pipe 0.6%) | signoff at peak on run top-36 (the pipes at 48.57 mW each, 260.5 mW in all): top VDD 1.26%, VDD_PIPE 1.38%, VSS 1.55% (the top's IR check passes); on run top-32 1.67%, 1.38% and 1.55%; with run pipe-10 (0.25% VDD, 0.22% VSS) the two levels stay under the 2.4% at peak; release 1.0 (run top-24): VSS 1.95% and VDD_PIPE 1.83% at the top, over its 1.8% share; own step: pipe 0.28% at peak on VDD (final, run pipe-10), the top's own step not run on runs top-28 to top-36 | runs top-24, top-32, top-36, pipe-10, signoff `--only ir`, `make power-ir` |
 | Clamp and reset four-state simulations | no unknown output | RTL: pass, and the power-down and power-up order passes end to end; top netlist: passes on the final databases of runs top-24, top-29, top-31, top-32 and top-36 and on run top-36's mended database (1,763 cycles, 468 clamp cells), where every flop of `u_pipe_power` shifts only with `test_mode` high (design review R10), and its damaged copy with the clamps off fails | `make own-final` of release 1.0, `make gate-clamp-top` on runs top-29, top-31, top-32 and top-36 |
-| Scan shift through every chain | all chains | 8 pipe chains and 41 top chains (the six synchronizer flops on their chains) pass on the final databases of runs pipe-10 and top-36 (958 s), and before on runs top-24, top-29 and top-31 | `make gate-scan` on run top-36 |
+| Scan shift through every chain | all chains | 8 pipe chains and 41 top chains (the six synchronizer flops on their chains) pass on the final databases of runs pipe-10 and top-36 (958 s) and on run top-36's mended database (1,628 s), and before on runs top-24, top-29 and top-31 | `make gate-scan` on run top-36 |
 
 The draw follows the RTL. On commit 402359a it holds one mutant that signoff proved equivalent and
 three survivors. `port_alloc.sv:375` (the bitmap's next row after a port is freed, inverted) only
