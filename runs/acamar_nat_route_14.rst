@@ -104,12 +104,16 @@ four groups at a time), and the own checks with ``POWER_TOP_STAGE``, ``FLAT_TOP_
     PASS  placement    4 of 4 items
     PASS  power        4 of 4 items
     PASS  grid         9 of 9 items (2,410 s)
+    PASS  macros       15 of 15 items
+    OPEN  routing      5 of 6 items (7,793 s): the router's one M3 spacing violation, VSS and
+                       net47436 at (381.6, 243.0) um, under its pending row
     PASS  own scan shift, 8 pipe and 41 top chains (1,628 s)
     FAIL  own flat timing: hold at FF -1.9 ps on one pipe-to-top path (below)
 
-Signoff's macros and IR checks (in the layout group), the timing group's sdc, constrained and
-exceptions checks, and the routing check had not reported when this record was written, nor had the
-own IR step. The DRC was stopped after about 90 of its 520 windows for the session's time.
+Signoff's IR check and the timing group's sdc, constrained and exceptions checks had not reported
+when this record was written. The own IR step read VDD 1.76%, VDD_PIPE 0.83% and VSS 2.19% at the
+top (218.6 mW) and stopped in its split step, which found no IR figure in the pipe's signoff report
+of the build folder. The DRC was stopped after about 90 of its 520 windows for the session's time.
 
     mode   corner  setup ps   hold ps
     func   SS        +3.3      +23.8

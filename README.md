@@ -42,12 +42,15 @@ checks were run by group on the mended database (`--only`, each group with its o
 one `make signoff`. Size, structure, equivalence, the rtl comparison, crossings, levels, gate-level
 simulation (24 of 24), LVS, electrical, parasitics, corners and slack pass (setup +3.3 ps at SS in
 `func` and `half`, +108.2 ps at TT, +160.8 ps at FF, hold met in every mode and corner, +8.0 ps at
-FF). Placement, power and grid pass. Signoff's macros and IR checks, its sdc, constrained and
-exceptions checks and its routing check had not reported when this was written, and its clock check and its DRC were stopped unfinished, for
+FF). Placement, power, grid and macros pass, and the routing check is open on the router's one M3
+spacing violation alone (its pending row). Signoff's IR check and its sdc, constrained and
+exceptions checks had not reported when this was written, and its clock check and its DRC were stopped unfinished, for
 memory and the session's time (run top-34's DRC, on the same grid, was clean beyond the stock rule
 classes). The own area, UPF and clamp checks pass on it, and so does the scan shift (8 pipe and 41 top chains). Flat timing meets setup in every
 mode (+3.3 ps at SS) and misses hold at FF by 1.9 ps on one path from a pipe's output register
-straight into a top register, which signoff, timing the pipe by its views, reads as met. The own IR step had not ended. Clock slew at TT fails: an own OpenSTA session finds 53 of 21,435 register clock pins
+straight into a top register, which signoff, timing the pipe by its views, reads as met. The own IR step read VDD 1.76%, VDD_PIPE 0.83% and VSS 2.19% at the top, and then stopped in its
+split step, which found no IR figure in the pipe's signoff report in the build folder (that step
+reads the reports of a whole `make signoff`). Clock slew at TT fails: an own OpenSTA session finds 53 of 21,435 register clock pins
 over 60 ps on 8 leaf nets (94.6 ps behind one clock gate of `u_cfg_regs`, whose net runs mostly on M2
 and M3). The router left one M3 spacing violation beside a VSS via stack of the spine's grid. A
 trial that split the leaf nets and routed again on the finished database stood at 364 router
