@@ -32,6 +32,10 @@ test-model:
 model:
 	$(MAKE) -C model/murphi BUILD=$(abspath $(BUILD))/model
 
+# RATE OVER SEEDS
+# The top bench's rate test over many seeds runs outside CI (make rate-seeds).
+include tests/rate/rate.mk
+
 # GATE-LEVEL, FLAT, POWER AND AREA CHECKS
 # CI shifts the block's chains on its globally placed database, and runs the
 # clamp, power sequence and reset simulations on the RTL, each with its damaged

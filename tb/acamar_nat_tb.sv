@@ -3776,44 +3776,64 @@ module acamar_nat_tb;
   endtask
 
   // Cycles with no word taken beyond the one in two that the parsers allow, by cycle after the
-  // write. Those before the count starts are shown and not judged.
-  function automatic void lost_cycles(ref longint mark [$], input int first, input string what);
+  // write. Those before the input's first acceptance are shown and not judged.
+  function automatic void lost_cycles(ref longint mark [$], input int zero, input int first, input string what);
     int early, late, last;
     string list;
     early = 0;
     late = 0;
     last = -1;
     list = "";
-    for (int c = 2; c < mark.size(); c++) begin
+    for (int c = zero < 1 ? 2 : zero + 1; c < mark.size(); c++) begin
       if (mark[c] != mark[c - 2]) continue;
       if (c < first) begin
         early++;
-        last = c;
+        last = c - zero;
       end
       else begin
         late++;
-        if (late <= 12) list = {list, $sformatf(" %0d", c)};
+        if (late <= 12) list = {list, $sformatf(" %0d", c - zero)};
       end
     end
     if (late > 12) list = {list, " ..."};
     if (late > 0) list = {" at", list};
-    $display("%s cycles lost: %0d before cycle %0d (the last at %0d), %0d after%s", what, early, first, last, late,
-             list);
+    $display("%s cycles lost: %0d before the first acceptance (the last at %0d), %0d after%s", what, early, last,
+             late, list);
   endfunction
 
-  // Both inputs valid in every cycle, from the mode write on when there is one. From 1,000 cycles
-  // after the write, the accepted words are counted in the 4,000-cycle window that starts at every
-  // cycle, since one lost cycle shifts the phase of the stream and shows only in windows that
-  // start on the other phase.
+  // mark[c] counts the words taken up to and including cycle c
+  function automatic int first_taken(ref longint mark [$], input int from);
+    for (int c = from > 0 ? from : 1; c < mark.size(); c++) if (mark[c] != mark[c - 1]) return c;
+    return -1;
+  endfunction
+
+  function automatic int worst_window(ref longint mark [$], input int first, input int window, output int at);
+    int count, worst;
+    worst = window;
+    at = -1;
+    if (first < 1 || first + window > mark.size()) return 0;
+    for (int start = first; start + window <= mark.size(); start++) begin
+      count = int'(mark[start + window - 1] - mark[start - 1]);
+      if (count < worst) begin
+        worst = count;
+        at = start;
+      end
+    end
+    return worst;
+  endfunction
+
+  // Both inputs valid in every cycle, from the mode write on when there is one. From each input's
+  // first acceptance at or after the write, the accepted words are counted in the 4,000-cycle window
+  // that starts at every cycle, since one lost cycle shifts the phase of the stream and shows only
+  // in windows that start on the other phase. Upstream, the first acceptance is the write itself.
+  // Without a write, the count starts at its first cycle.
   task automatic rate_windows(ref int base [$], input string name, input int next_mode = -1);
-    localparam int FIRST = 1000;
     localparam int WINDOW = 4000;
-    localparam int SPAN = 36000;
+    localparam int SPAN = 37000;
     longint us_mark [$], ds_mark [$];
-    longint written;
+    longint written, origin;
+    int zero, us_first, ds_first;
     int us_min, ds_min, us_at, ds_at, idle;
-    int us_count, ds_count;
-    longint us_early, ds_early;
     longint inserts, punts, turns;
     int f, serial;
     idle = 0;
@@ -3822,18 +3842,25 @@ module acamar_nat_tb;
     turns = race_turns;
     serial = -1;
     written = cycle;
+    zero = 0;
+    origin = 0;
     if (next_mode >= 0) begin
       serial = cfg_push(8'd1, REG_CTRL, 64'(next_mode), '1);
       written = -1;
+      zero = -1;
     end
-    while (us_mark.size() <= FIRST + SPAN) begin
+
+    // one mark a cycle from the first, so that the write's own cycle is counted
+    while (zero < 0 || us_mark.size() <= zero + SPAN) begin
       @(posedge clk);
-      if (written < 0 && cfg_accepted.exists(serial)) written = cfg_accepted[serial];
-      if (written >= 0 && cycle - written > 2 && (!us_in_valid || !ds_in_valid)) idle++;
-      if (written >= 0) begin
-        us_mark.push_back(us_taken);
-        ds_mark.push_back(ds_taken);
+      if (us_mark.size() == 0) origin = cycle;
+      us_mark.push_back(us_taken);
+      ds_mark.push_back(ds_taken);
+      if (written < 0 && cfg_accepted.exists(serial)) begin
+        written = cfg_accepted[serial];
+        zero = int'(written - origin);
       end
+      if (written >= 0 && cycle - written > 2 && (!us_in_valid || !ds_in_valid)) idle++;
       while (us_source.size() < 4) begin
         if (crowd_addr >= 0 && chance(crowd_pct))
           f = chance(crowd_new_pct) && addr_bound[crowd_addr] < crowd_limit ? new_flow(crowd_addr, -1)
@@ -3850,41 +3877,23 @@ module acamar_nat_tb;
     if (idle != 0) fail($sformatf("bench: rate %s: an input idle in %0d cycles", name, idle));
     if (serial >= 0 && mode != next_mode) fail($sformatf("rate %s: the step to mode %0d was refused", name, next_mode));
 
-    us_min = WINDOW;
-    ds_min = WINDOW;
-    us_at = 0;
-    ds_at = 0;
-    for (int start = FIRST; start + WINDOW <= FIRST + SPAN; start++) begin
-      us_count = int'(us_mark[start + WINDOW] - us_mark[start]);
-      ds_count = int'(ds_mark[start + WINDOW] - ds_mark[start]);
-      if (us_count < us_min) begin
-        us_min = us_count;
-        us_at = start;
-      end
-      if (ds_count < ds_min) begin
-        ds_min = ds_count;
-        ds_at = start;
-      end
-    end
-
-    $display("rate %s: worst window upstream %0d from cycle %0d, downstream %0d from cycle %0d", name, us_min, us_at,
-             ds_min, ds_at);
-    us_early = WINDOW;
-    ds_early = WINDOW;
-    for (int start = 2; start < FIRST; start++) begin
-      us_early = us_mark[start + WINDOW] - us_mark[start] < us_early ? us_mark[start + WINDOW] - us_mark[start] : us_early;
-      ds_early = ds_mark[start + WINDOW] - ds_mark[start] < ds_early ? ds_mark[start + WINDOW] - ds_mark[start] : ds_early;
-    end
-    $display("rate %s: windows starting before cycle %0d, not judged: worst upstream %0d, downstream %0d", name, FIRST,
-             us_early, ds_early);
-    lost_cycles(us_mark, FIRST, {"rate ", name, ": upstream"});
-    lost_cycles(ds_mark, FIRST, {"rate ", name, ": downstream"});
+    // windows from each input's first acceptance
+    us_first = first_taken(us_mark, zero);
+    ds_first = first_taken(ds_mark, zero);
+    us_min = worst_window(us_mark, us_first, WINDOW, us_at);
+    ds_min = worst_window(ds_mark, ds_first, WINDOW, ds_at);
+    $display("rate %s: first acceptance upstream at cycle %0d, downstream at cycle %0d", name,
+             us_first < 0 ? -1 : us_first - zero, ds_first < 0 ? -1 : ds_first - zero);
+    $display("rate %s: worst window upstream %0d from cycle %0d, downstream %0d from cycle %0d", name, us_min,
+             us_at < 0 ? -1 : us_at - zero, ds_min, ds_at < 0 ? -1 : ds_at - zero);
+    lost_cycles(us_mark, zero, us_first, {"rate ", name, ": upstream"});
+    lost_cycles(ds_mark, zero, ds_first, {"rate ", name, ": downstream"});
     $display("rate %s: %0d new bindings, %0d headers punted, %0d outcomes exchanged in races", name,
              count_ins - inserts, count_punt - punts, race_turns - turns);
     $display("FIGURE %s_upstream_window_min %0d", name, us_min);
     $display("FIGURE %s_downstream_window_min %0d", name, ds_min);
     if (us_min < 2000 || ds_min < 2000)
-      fail($sformatf("rate %s: worst 4,000-cycle window takes %0d upstream and %0d downstream headers, want 2,000 each",
+      fail($sformatf("rate %s: worst 4,000-cycle window takes %0d upstream and %0d downstream words, want 2,000 each",
                      name, us_min, ds_min));
     settle(OUTCOME_LIMIT + 500, {"rate ", name});
   endtask
