@@ -42,6 +42,11 @@ module acamar_nat
   output logic [40:0]  scan_out
 );
 
+  // Key store entries at the issue point. A move keeps its entry until its MOVE_OUT, and a mode
+  // write starts moves faster than the move sequencer ends them, so with ten the moves held every
+  // entry in the first 1,000 cycles of DRAIN and probes waited.
+  localparam int KEYS = 12;
+
   // RESETS
   logic rst_sync_n;
   logic ref_rst_sync_n;
@@ -442,8 +447,8 @@ module acamar_nat
   logic [3:0]  age_hold;
   logic [3:0]  dist_age_hold;
   logic [3:0]  move_age_hold;
-  logic [129:0] entry_location;   // ports of the ten key store entries
-  logic [9:0]  entry_conflict;
+  logic [13*KEYS-1:0] entry_location;   // ports of the key store entries
+  logic [KEYS-1:0] entry_conflict;
   logic        move_active;
   logic [3:0]  age_push;
   logic [3:0]  move_insert;
@@ -461,7 +466,7 @@ module acamar_nat
   end
 
   rev_map #(
-    .ENTRIES (10)
+    .ENTRIES (KEYS)
   ) u_rev_map (
     .clk             (clk),
     .rst_n           (rst_sync_n),
@@ -625,7 +630,7 @@ module acamar_nat
   logic       move_busy;
   logic       move_ready;
   logic [3:0] move_entry;
-  logic [9:0] move_done;
+  logic [KEYS-1:0] move_done;
   logic       move_start;
   logic [3:0] move_start_entry;
   logic [2:0] move_addr;
@@ -637,7 +642,7 @@ module acamar_nat
 
   move_seq #(
     .SLOTS   (8),
-    .ENTRIES (10)
+    .ENTRIES (KEYS)
   ) u_move_seq (
     .clk             (clk),
     .rst_n           (rst_sync_n),
@@ -679,11 +684,8 @@ module acamar_nat
   );
 
   // ISSUE POINT
-  // Ten key entries. A move keeps its entry until its MOVE_OUT, and at the start of DRAIN and FILL
-  // the moves wait on the map engine, so with eight a probe found none free up to 1,150 cycles
-  // after the mode write and the upstream input stalled.
   distributor #(
-    .ENTRIES (10)
+    .ENTRIES (KEYS)
   ) u_dist (
     .clk                 (clk),
     .rst_n               (rst_sync_n),

@@ -143,9 +143,18 @@ module distributor
   logic         next_probe;
   logic         next_displaced;
   logic         next_clk;
+  logic         later_valid;      // a third lookup waits behind the one in next
+  logic [183:0] later_key;
+  logic [7:0]   later_row;
+  logic [2:0]   later_addr;
+  logic [1:0]   later_pipe;
+  logic         later_probe;
+  logic         later_displaced;
+  logic         later_clk;
+  logic         next_hold;
 
   assign lk_free     = !lk_valid || lk_taken;
-  assign us_lk_ready = !next_valid;
+  assign us_lk_ready = !later_valid;
   assign hash        = fold_key(us_lk_key);
   assign home        = hash[1:0];
 
@@ -195,33 +204,57 @@ module distributor
     end
   end
 
-  // NEXT LOOKUP
-  // A lookup that arrives while the register still holds the one before waits here, so that the
-  // register may hold a lookup for a third cycle without closing the header input. The register
-  // loads whenever it is empty, and its fields count only through next_valid.
+  // NEXT LOOKUPS
+  // Lookups that arrive while the register still holds the one before wait in two registers
+  // behind it, so that a lookup may wait five cycles before the header input closes. A pipe can
+  // hold its requests for two cycles while its inserts wait to commit. next loads from later
+  // or the header path whenever a lookup waits to enter it, and holds by its select while the
+  // lookup register keeps its own. later loads whenever it is empty.
+  assign next_hold = next_valid && !lk_free;
+
   clock_gate u_next_gate (
     .clk         (clk),
-    .enable      (!next_valid),
+    .enable      (next_valid || us_lk_valid),
     .test_enable (test_enable),
     .gated_clk   (next_clk)
   );
 
   always_ff @(posedge next_clk) begin
-    next_key       <= us_lk_key;
-    next_row       <= hash[9:2];
-    next_addr      <= fold_tunnel(us_lk_key[183:56]);
-    next_pipe      <= route_pipe;
-    next_probe     <= route_probe;
-    next_displaced <= route_displaced;
+    if (!next_hold) begin
+      next_key       <= later_valid ? later_key : us_lk_key;
+      next_row       <= later_valid ? later_row : hash[9:2];
+      next_addr      <= later_valid ? later_addr : fold_tunnel(us_lk_key[183:56]);
+      next_pipe      <= later_valid ? later_pipe : route_pipe;
+      next_probe     <= later_valid ? later_probe : route_probe;
+      next_displaced <= later_valid ? later_displaced : route_displaced;
+    end
+  end
+
+  clock_gate u_later_gate (
+    .clk         (clk),
+    .enable      (!later_valid),
+    .test_enable (test_enable),
+    .gated_clk   (later_clk)
+  );
+
+  always_ff @(posedge later_clk) begin
+    later_key       <= us_lk_key;
+    later_row       <= hash[9:2];
+    later_addr      <= fold_tunnel(us_lk_key[183:56]);
+    later_pipe      <= route_pipe;
+    later_probe     <= route_probe;
+    later_displaced <= route_displaced;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lk_valid   <= 1'b0;
-      next_valid <= 1'b0;
+      lk_valid    <= 1'b0;
+      next_valid  <= 1'b0;
+      later_valid <= 1'b0;
     end else begin
-      lk_valid   <= !lk_free || next_valid || us_lk_valid;
-      next_valid <= !lk_free && (next_valid || us_lk_valid);
+      lk_valid    <= !lk_free || next_valid || us_lk_valid;
+      next_valid  <= lk_free ? next_valid && (later_valid || us_lk_valid) : next_valid || us_lk_valid;
+      later_valid <= !lk_free && next_valid && (later_valid || us_lk_valid);
     end
   end
 
@@ -238,11 +271,13 @@ module distributor
   // the bus, so the claim cannot hold it for ever.
   //
   // The header path offers a lookup at most every second cycle, so a lookup may wait one cycle
-  // without slowing the input, and a second cycle while the next lookup waits behind it. A second
-  // lookup on another pipe goes beside it. In its first cycle it leaves the bus to a second lookup
-  // that waits on its own pipe, and once it has waited it takes the bus first.
+  // without slowing the input. A second lookup on another pipe goes beside it. In its first cycle
+  // it leaves its pipe to a second lookup or a READ that waits there, and once it has waited it
+  // takes the bus first.
   logic lk_aged;      // the lookup has waited a cycle
+  logic read_ahead;   // a READ waits, and its queue can take it
   logic retry_first;  // a second lookup takes the bus from a new lookup
+  logic read_first;   // a READ takes the lookup's pipe from a new lookup
   logic retry_want;   // a second lookup can take the bus
   logic side_want;    // a second lookup can go beside the upstream lookup
 
@@ -258,7 +293,8 @@ module distributor
   assign us_take     = pool_ready[lk_addr];
   assign us_wait     = !us_take && pool_coming[lk_addr];
   assign retry_first = !lk_aged && retry_want && !side_want;
-  assign lk_claim    = lk_valid && enable && alloc_ready && us_credit && !retry_first;
+  assign read_first  = !lk_aged && read_ahead && read_pipe == us_pipe;
+  assign lk_claim    = lk_valid && enable && alloc_ready && us_credit && !retry_first && !read_first;
 
   assign wait_valid = lk_valid && enable && us_wait;
   assign wait_addr  = lk_addr;
@@ -393,7 +429,7 @@ module distributor
     assign hit_way[e]  = stored_hit_way;
   end
 
-  // Every probe hit moves its binding. The moves wait in their entries and start in turn, the
+  // A probe hit moves its binding. The moves wait in their entries and start in turn, the
   // lowest entry first, whenever the move sequencer can take one.
   logic [ENTRIES-1:0] moving;
   logic [ENTRIES-1:0] conflict_seen;
@@ -426,6 +462,22 @@ module distributor
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       move_stale[e] = state[e] == ENTRY_MOVE && !moving[e] && conflict_seen[e];
+    end
+  end
+
+  // A move that has not started also gives up its entry to an upstream probe that finds none
+  // free, the last waiting move first. The header was answered by the probe hit, and the binding
+  // moves at a later hit of its flow. Otherwise the moves that a mode write starts hold every
+  // entry for hundreds of cycles and close the header input.
+  logic [ENTRIES-1:0] move_yield;
+
+  always_comb begin
+    logic found;
+    found = 1'b0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      move_yield[e] = lk_valid && us_probe && !free_found && !found
+                      && state[e] == ENTRY_MOVE && !moving[e] && !move_here[e];
+      found         = found || move_yield[e];
     end
   end
 
@@ -491,7 +543,7 @@ module distributor
           end
         end
         default: begin
-          if (move_finish[e] || move_stale[e]) begin
+          if (move_finish[e] || move_stale[e] || move_yield[e]) begin
             state_next[e] = ENTRY_FREE;
           end
         end
@@ -542,16 +594,15 @@ module distributor
 
   // ISSUE
   // Up to three requests a cycle, to different pipes: a downstream READ, one request on the key
-  // bus, and a second lookup or else a move beside an upstream lookup on the bus. The key bus goes
-  // to an upstream lookup that has waited first, then a second lookup, then a new upstream lookup,
-  // then a move, chosen from registers alone. Upstream lookups, second lookups and MOVE_OUTs win
-  // their pipes over a READ, because the upstream input has no queue to absorb a wait and a
-  // MOVE_OUT frees a key entry that upstream probes need, while a request register holds two READs
-  // and so lets the downstream path make up a lost cycle. A READ wins its pipe over a MOVE_IN.
-  // A request register takes an offer whenever its spare is free, which is a flop, so the source
-  // knows at once that it is done.
+  // bus, and beside it a second lookup or a move. The key bus goes to an upstream lookup that has
+  // waited first, then a second lookup, then a new upstream lookup, then a move, chosen from
+  // registers alone. A move goes beside an upstream lookup when no second lookup can, and beside a
+  // second lookup to a pipe where no other second lookup waits. A waiting upstream lookup and
+  // second lookups win their pipes over a READ, and a READ wins over a new upstream lookup and
+  // over moves. In FILL every lookup and READ goes to pipes 0 and 1, and with the moves first
+  // the READs fell behind the downstream input. A request register takes an offer whenever its
+  // spare is free, which is a flop, so the source knows at once that it is done.
   logic       read_go;
-  logic       read_ahead;   // a READ waits, and its queue can take it
   logic       bus_open;
   logic [1:0] bus_pipe;
   logic       bus_lk;
@@ -559,6 +610,8 @@ module distributor
   logic       bus_move;
   logic       bus_side;     // a second lookup goes beside the upstream lookup
   logic       move_side;    // a move goes beside the upstream lookup
+  logic       move_by;      // a move goes beside a second lookup on the bus
+  logic [3:0] retry_here;   // a second lookup waits on the pipe
   logic       move_out;
   logic [1:0] retry_pipe;
   logic [ENTRIES-1:0] side_select;   // beside the upstream lookup, so off its pipe
@@ -639,9 +692,21 @@ module distributor
 
   assign bus_lk    = lk_claim;
   assign bus_retry = !lk_claim && retry_want;
-  assign bus_move  = !lk_claim && !retry_want && move_valid;
+  assign bus_move  = !lk_claim && !retry_want && move_valid && !(move_out && read_ahead && read_pipe == move_pipe);
   assign bus_side  = lk_claim && side_want;
-  assign move_side = lk_claim && !side_want && move_valid && move_pipe != us_pipe;
+  assign move_side = lk_claim && !side_want && move_valid && move_pipe != us_pipe
+                     && !(move_out && read_ahead && read_pipe == move_pipe);
+  assign move_by   = bus_retry && move_valid && !retry_here[move_pipe]
+                     && !(move_out && read_ahead && read_pipe == move_pipe);
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      retry_here[p] = 1'b0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        retry_here[p] = retry_here[p] || (retry_ready[e] && entry_pipe[e] == 2'(p));
+      end
+    end
+  end
 
   always_comb begin
     bus_pipe = move_pipe;
@@ -653,8 +718,7 @@ module distributor
   end
 
   assign read_go    = read_ahead && !(bus_lk && us_pipe == read_pipe)
-                      && !((bus_retry || bus_side) && retry_pipe == read_pipe)
-                      && !((bus_move || move_side) && move_out && move_pipe == read_pipe);
+                      && !((bus_retry || bus_side) && retry_pipe == read_pipe);
   assign bus_open   = (bus_lk ? !us_wait : bus_retry || bus_move) && !(read_go && read_pipe == bus_pipe);
 
   // Per entry, since the select is one-hot. A second lookup beside the upstream lookup always
@@ -672,17 +736,17 @@ module distributor
   end
 
   assign lk_taken   = bus_lk && !us_wait && queue_vacant[us_pipe];
-  assign move_grant = (bus_move || move_side) && queue_vacant[move_pipe] && !(read_go && read_pipe == move_pipe);
+  assign move_grant = (bus_move || move_side || move_by) && queue_vacant[move_pipe] && !(read_go && read_pipe == move_pipe);
   assign read_grant = read_go && queue_vacant[read_pipe];
 
-  // A MOVE_OUT frees its key entry at the grant, so its grant leaves out the READ, which never
-  // takes the pipe of a MOVE_OUT on the bus. The entry states then see no READ choice.
-  assign move_out_grant = move_out && (bus_move || move_side) && queue_vacant[move_pipe];
+  // A MOVE_OUT frees its key entry at the grant. A MOVE_OUT is offered only to a pipe that no
+  // READ waits for, so its grant leaves out the READ choice.
+  assign move_out_grant = move_out && (bus_move || move_side || move_by) && queue_vacant[move_pipe];
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       offer[p]      = (bus_open && bus_pipe == 2'(p)) || (read_go && read_pipe == 2'(p))
-                      || (bus_side && retry_pipe == 2'(p)) || (move_side && move_pipe == 2'(p))
+                      || (bus_side && retry_pipe == 2'(p)) || ((move_side || move_by) && move_pipe == 2'(p))
                       || (flush_send && in_service[p]);
       offer_read[p] = read_go && read_pipe == 2'(p);
     end
@@ -694,8 +758,9 @@ module distributor
   // a second lookup only from the first entry that waits on its pipe, which is the one chosen
   // whenever the choice falls on that pipe. The copies are kept, since synthesis would otherwise
   // merge them. While the upstream lookup claims the bus, every other queue is offered the second
-  // lookup's command, or the move's when no second lookup waits off the lookup's pipe. The move's
-  // key is then the one that every other queue selects.
+  // lookup's command, or the move's when no second lookup waits off the lookup's pipe. Without the
+  // claim, a queue where a second lookup waits is offered the bus word, and every other queue the
+  // move's command. The move's key is then the one that such a queue selects.
   command_t retry_command;
   command_t lead_command;   // the key bus word
 
@@ -736,7 +801,7 @@ module distributor
       credit = !us_probe || found;
     end
 
-    assign claim = lk_valid && enable && alloc_ready && credit && !(!lk_aged && want && !side);
+    assign claim = lk_valid && enable && alloc_ready && credit && !(!lk_aged && want && !side) && !read_first;
 
     always_comb begin
       stored = '0;
@@ -748,8 +813,8 @@ module distributor
     end
 
     assign bus_key[q]     = claim && us_pipe == 2'(q) ? lk_key : stored;
-    assign bus_command[q] = !claim || us_pipe == 2'(q) ? lead_command
-                            : side ? retry_command : move_command;
+    assign bus_command[q] = claim ? (us_pipe == 2'(q) ? lead_command : side ? retry_command : move_command)
+                            : here || flush_send ? lead_command : move_command;
   end
 
   always_comb begin
