@@ -70,9 +70,12 @@ set free_buffer BUFx4f[regsub {^[^_]+} $gate_master ""]
 # gate_span, halving each group along its longer side. The gate moves to the
 # centre of the first group, and each other group gets a copy of the gate at
 # its centre. Every gate then hangs on a leaf driver like a buffer, so that a
-# gate and its registers share the tree down to the leaf.
-set gate_sinks 24
-set gate_span 40.0
+# gate and its registers share the tree down to the leaf. The router lays
+# these leaf nets on M2 and M3, where the tree's estimate on M5 does not see
+# their resistance. In groups of 24 within 40 um, run top-36 put 53 register
+# clock pins over 60 ps at TT, up to 94.6 ps on a leaf net of 112 um.
+set gate_sinks 16
+set gate_span 30.0
 
 proc halves {iterms limit span} {
   set xs {}
@@ -1233,6 +1236,21 @@ if {$hold_uncertainty eq ""} {
 }
 set sram_uncertainty [expr {[lindex $hold_uncertainty 2] + $sram_hold_margin}]
 lappend copy "set_clock_uncertainty -hold $sram_uncertainty \[get_pins {[lmap pin [clock_pins_of $::env(MACRO_NAMES)] {get_full_name $pin}]}\]"
+
+# Flat timing of run top-36 missed hold by 1.9 ps at FF from a pipe's output
+# register straight into a top register, where timing by the pipe's views read
+# +8.0 ps. The registers that capture pipe outputs get 10 ps more hold
+# uncertainty in the copy.
+set pipe_hold_margin 10
+set pipe_outputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $::env(PIPE)"] -filter "direction == output"]
+set captures [get_cells -of_objects [all_fanout -from $pipe_outputs -endpoints_only -flat]]
+set capture_clocks [get_pins -quiet -of_objects $captures -filter "lib_pin_name == CLK"]
+if {![llength $capture_clocks]} {
+  error "no register captures a pipe output"
+}
+lappend stage_notes [format "registers capturing pipe outputs, hold margin %d ps: %d" $pipe_hold_margin [llength $capture_clocks]]
+set pipe_uncertainty [expr {[lindex $hold_uncertainty 2] + $pipe_hold_margin}]
+lappend copy "set_clock_uncertainty -hold $pipe_uncertainty \[get_pins {[lmap pin $capture_clocks {get_full_name $pin}]}\]"
 set hold_sdc $::env(LEVEL_DIR)/cts_hold.sdc
 set stream [open $hold_sdc w]
 puts -nonewline $stream [join $copy \n]
