@@ -63,7 +63,7 @@
       "+test=moves",
       "+test=ownership",
       "+test=age,pwrloss",
-      "+test=rate +seed=34"
+      "+test=rate +seed=23"
     ]
   },
   "spec": ["doc/plan.rst", "doc/interface.rst"],

@@ -46,18 +46,20 @@ First review
      - serious
      - In ``DRAIN`` and ``FILL`` half the upstream keys need a second lookup, and one issue slot gives 353 Mpps
      - Up to two requests per cycle to different pipes. The reorder buffers take one response from each pipe per cycle.
-       A new lookup yields the key bus for one cycle only to a second lookup on its own pipe, and a
-       second lookup to another pipe goes beside it, or else a move to another pipe. A ``MOVE_OUT``
-       wins its pipe over a READ, and a move's map write is offered while the one before it is
-       being written. Eight move slots answer their ``MOVE_OUT`` each
-       on its own tag, a second lookup register stands behind the first, and pools hold eight ports.
-       Upstream and second lookups win their pipe over a READ, a request register takes a second
-       READ behind one that is presenting, the reorder buffer inserts its head first and gives back
-       ports oldest first, and sixteen headers are held each way. A new binding's map insert goes
-       ahead of the moves' map writes, and the issue point has ten key entries
+       A new lookup yields its pipe for one cycle only to a second lookup or a READ there, and a
+       second lookup to another pipe goes beside it, or else a move to another pipe. A move also
+       goes beside a second lookup. A waiting upstream lookup and second lookups win their pipe
+       over a READ, and a READ wins over moves. A move's map write is offered while the one before
+       it is being written. Eight move slots answer their ``MOVE_OUT`` each on its own tag, two
+       lookup registers stand behind the first, and pools hold eight ports. A request register
+       takes a second READ behind one that is presenting, the reorder buffer inserts its head first
+       and gives back ports oldest first, and sixteen headers are held each way. A new binding's
+       map insert goes ahead of the moves' map writes, the issue point has twelve key entries, and
+       a move that has not started gives its entry to a probe that finds none free
      - Both inputs offered every cycle from the mode write, one new flow in ten drawn at random:
-       2,000 acceptances each way in every 4,000-cycle window in ``DRAIN`` and ``FILL`` on seeds 1
-       to 400. Top bench ``modes``, held rate: 530.2 Mpps
+       2,000 input acceptances each way in every 4,000-cycle window from each input's first
+       acceptance, in ``DRAIN`` and ``FILL``, on seeds 1 to 400 (``make rate-seeds``). Top bench
+       ``modes``, held rate: 530.2 Mpps each way
    * - R7
      - serious
      - Full-width queues and 16-entry reorder buffers need about 14,200 flops in the top

@@ -474,6 +474,10 @@ A hit in the old home moves the binding to the new home with its public port:
 4. ``MOVE_OUT`` of the old entry is sent only after every downstream ``READ`` that used the old
    pointer has been answered.
 
+A move that has not started gives up its key entry to an upstream probe that finds none free, so
+that the moves a mode write starts never close the upstream input. Its header is still translated,
+and a later packet of the flow starts the move again.
+
 The header that caused the move is translated with the binding's public port. A second packet of
 the same key that hits the old home before the move ends starts a second move, which finds the key
 in the new home (``MOVE_IN`` returns ``hit``) and whose ``MOVE_OUT`` finds no match. A downstream

@@ -529,7 +529,7 @@ failing test, and is listed here with it.
 
 * ``rev_map``, ``move_seq``, ``distributor`` and ``acamar_nat``: a new binding's map insert goes
   ahead of a move's map write, and a waiting move goes after three inserts in a row
-  (``insert_run``), so moves are never held for longer. The issue point has ten key entries. With
+  (``insert_run``), so moves are never held for longer, and the issue point has more key entries. With
   both inputs offered every cycle from the mode write and one new flow in ten drawn at random, an
   insert at the upstream reorder buffer's head waited up to 18 cycles behind the moves that the
   write started, and five moves and three probes held all eight entries up to 1,150 cycles after
@@ -542,6 +542,19 @@ failing test, and is listed here with it.
   buffers took 220 ps ahead of the punt stage's data (-32.2 ps) and the hash reached
   ``entry_off`` at -26.7 ps; with the first two changes (run top-35) the worst path was the
   give-back's address compare into the pools' write enables (-31.8 ps).
+* ``distributor`` and ``acamar_nat``: two registers hold the lookups that arrive behind a waiting
+  lookup, a ``READ`` wins its pipe over an upstream lookup in the lookup's first cycle and over
+  moves, a move also goes beside a second lookup to a pipe where no other second lookup waits, a
+  move that has not started gives up its key entry to an upstream probe that finds none free, and
+  the issue point has twelve key entries. Judged from each input's first acceptance after the mode
+  write, the ``rate`` run lost input slots on every one of seeds 1 to 48, all within about 1,000
+  cycles of the write (worst window 1,969 downstream in ``FILL``, 1,995 upstream in ``DRAIN`` and
+  ``FILL``). In ``FILL`` every lookup, ``READ`` and ``MOVE_OUT`` goes to pipes 0 and 1, and the
+  ``READ`` lost its pipe to lookups and ``MOVE_OUT`` until the downstream hold filled. In ``DRAIN``
+  the moves that the write starts waited for the eight move slots in their key entries and held
+  every entry, so probes waited. And a pipe that holds its requests for two cycles while its
+  inserts wait to commit closed the header input behind a waiting lookup. Every window now holds
+  2,000 each way on seeds 1 to 400. The synthesized top grows to 84,112 cells.
 
 The ``ds_rebuild``, ``ds_parse`` and ``punt_mux`` items and the bitmap clear were first placed in run
 top-21, the mode copies in run top-22, and the gate supersets above (with the punt register's) in
@@ -550,7 +563,7 @@ above, and that run met setup within 36.9 ps after its ECO stage (hold met). The
 downstream output stage, the lookup register's select and the split mode copies were first placed in
 run top-27, and run top-28 met setup within 14.5 ps after its ECO stage. The ``age_tick``,
 ``req_queue`` and R6 items above were first placed in run top-31, the next two items in run
-top-33, and the last two in run top-36.
+top-33, the next two in run top-36, and the last in run top-37.
 
 The outlines are derived from the placed area at the freeze, standard cells, taps and macros over
 the core, with the pipes counted by their footprint at the top. Core and die differ by the 0.54 um

@@ -6,93 +6,51 @@ downstream IPv4 headers at 530 Mpps each way, and plans tunnel fragments. It is 
 1.06 GHz (SS, 0.63 V, 100 C) as a top level `acamar_nat` that places four copies of the hardened
 partition `bind_pipe`, with 35 SRAM macros. Pipes 2 and 3 sit on the switchable rail VDD_PIPE.
 
-![Top level routed (run top-24, release 1.0)](runs/img/acamar_nat_route_24.png)
+![Top level routed (run top-36, the RTL before the current rate mend)](runs/img/acamar_nat_route_36.png)
 
-**Release 1.0 is commit 7dfdd35.** Its figures come from `make signoff`'s build of that commit in a
-fresh clone (runs pipe-10 and top-24): the pipe's stages were up to date by their stamps, the top
-was built from synthesis with `make top-final`, and the three steps of `make signoff` were run in
-that clone (`signoff-pipe` beside the top's flow, then `signoff-top` and `own-final`), with
-`make handoff` after them. The pipe's recorded figures are in `runs/signoff.csv`; the top's run
-writes its figures there when it ends, which it had not when this was committed. The run record is
-`runs/acamar_nat_route_8.rst`.
+The design is not signed off. The current RTL mends the held rate in `DRAIN` and `FILL` (the plan
+lists the change under RTL freeze and outlines) and has not been routed yet. Its first placement,
+run top-37, misses setup by 37.2 ps at SS, against -19.7 ps for the RTL before it at the same
+stage (run top-36). The partition `bind_pipe` is signed off at its 54% outline as run pipe-10
+(setup +10.7 ps at SS, hold +5.7 ps at FF, 27 checks passed), and its stages rebuild from the
+committed files with the same figures.
 
-The partition `bind_pipe` is signed off at its 54% outline (die 194.9 x 128.0 um): its whole
-recorded `signoff` run ends SIGNOFF PASS (setup +10.7 ps at SS, hold +5.7 ps at FF, routing, DRC,
-LVS and static IR clean, 27 checks passed).
+The last routed top is run top-36 (commit 402359a, pictured), recorded in
+`runs/acamar_nat_route_14.rst`. After the mend stage signoff read setup +3.3 ps at SS and hold
++8.0 ps at FF. It failed clock slew at TT on 53 register clock pins (94.6 ps worst, behind a clock
+gate whose leaf net ran on M2 and M3), flat timing missed hold at FF by 1.9 ps on one path from a
+pipe's output register straight into a top register, the router left one M3 spacing violation, and
+signoff's DRC, clock and IR checks did not finish on it. For the first two, the tree stage now splits
+a gate's registers into groups of at most 16 within 30 um, and gives the registers that capture pipe
+outputs 10 ps more hold margin. Release 1.0 (commit 7dfdd35, run top-24) and the earlier runs are
+recorded in `runs/`.
 
-The top level `acamar_nat` is not signed off. Release 1.0's run top-24 routed with 3 router
-violations, and after the ECO stage the flow read setup -36.9 ps at SS with hold met. Its whole
-recorded signoff run (`make signoff-top`) was stopped by the session's end in its timing audit, after
-size, design, structure, equivalence, bench, coverage, the rtl comparison, gate-level simulation,
-placement, mutants, crossings, power, grid, parasitics and corners had passed, DRC (on the 499 of
-2,491 windows that the deck draws) and LVS had found nothing, setup had missed by 59.7 ps at SS in
-`func` and `half` (71 endpoints) and the root of `ref_clk`'s tree had one pin over the slew limit.
-Its routing and IR checks were run alone afterwards: routing finds the router's 3 M3 spacing
-violations, and IR misses the top's 1.8% share on VSS (1.95%) and VDD_PIPE (1.83%), while both
-levels added stay within the 2.4% at peak that the requirements' 3% at 1.25 times peak allows. Its
-clock check was stopped twice for memory and has not reported.
-
-The current RTL (commit 402359a) is laid out as run top-36 and released through the top's mend
-stage (`make top-mend`, files `build/acamar_nat/mend.*`), which swaps the flavour of 26 cells on
-the last setup paths and keeps every outline, wire and fill cell (record
-`runs/acamar_nat_route_14.rst`). Run top-36 placed at -19.7 ps, stood at -39.1 ps after its tree and
--48.6 ps routed and extracted, and -2.9 ps after the ECO stage; after the mend stage the flow reads
-setup +3.3 ps at SS and hold +23.8 ps at SS and +8.0 ps at FF, at 48.4% utilization. Signoff's
-checks were run by group on the mended database (`--only`, each group with its own `--out`), not as
-one `make signoff`. Size, structure, equivalence, the rtl comparison, crossings, levels, gate-level
-simulation (24 of 24), LVS, electrical, parasitics, corners and slack pass (setup +3.3 ps at SS in
-`func` and `half`, +108.2 ps at TT, +160.8 ps at FF, hold met in every mode and corner, +8.0 ps at
-FF). Placement, power, grid and macros pass, and the routing check is open on the router's one M3
-spacing violation alone (its pending row). Signoff's IR check and its sdc, constrained and
-exceptions checks had not reported when this was written, and its clock check and its DRC were stopped unfinished, for
-memory and the session's time (run top-34's DRC, on the same grid, was clean beyond the stock rule
-classes). The own area, UPF and clamp checks pass on it, and so does the scan shift (8 pipe and 41 top chains). Flat timing meets setup in every
-mode (+3.3 ps at SS) and misses hold at FF by 1.9 ps on one path from a pipe's output register
-straight into a top register, which signoff, timing the pipe by its views, reads as met. The own IR step read VDD 1.76%, VDD_PIPE 0.83% and VSS 2.19% at the top, and then stopped in its
-split step, which found no IR figure in the pipe's signoff report in the build folder (that step
-reads the reports of a whole `make signoff`). Clock slew at TT fails: an own OpenSTA session finds 53 of 21,435 register clock pins
-over 60 ps on 8 leaf nets (94.6 ps behind one clock gate of `u_cfg_regs`, whose net runs mostly on M2
-and M3). The router left one M3 spacing violation beside a VSS via stack of the spine's grid. A
-trial that split the leaf nets and routed again on the finished database stood at 364 router
-violations and was not taken (`make reroute`, outside the build, at commit 43050e5).
-
-Run top-36 carries the rate mend (a new binding's map insert goes ahead of the moves' map writes,
-and the issue point has ten key entries), with which every 4,000-cycle window holds 2,000
-acceptances each way in `DRAIN` and `FILL` on seeds 1 to 400 of the bench's rate run, and the grid
-script's removal of the V7 vias that reached past an M8 strap (record
-`runs/acamar_nat_route_13.rst`). Earlier routed tops are recorded in `runs/`: run top-34 (commit
-d9e5f54, DRC clean beyond stock classes and LVS passing on the same grid), run top-32 (commit
-188fe29), run top-29 (commit 77ee4c7, the best-timed top before the rate repairs: setup -19.7 ps at
-SS with hold met) and run top-28 (commit 4c3362e, whose signoff clock check passed port skew in
-every mode and corner, 38.5 ps at SS against 47.15 ps, and failed clock slew at TT on 40 pins).
-
-Each open item stands in `signoff/pending` with its figure and cause. The RTL changes since the
-freeze are listed in the plan (RTL freeze and outlines) with their reasons. The table gives the
-state of each target with the run or check that measured it (runs are recorded in `runs/`).
+Each open item stands in `signoff/pending` with its figure and cause. The table gives the state of
+each target with the run or check that measured it.
 
 ## Targets
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | clk at SS, pipe | 0.943 ns | +13.3 ps after the tree, -13.7 ps routed, +10.7 ps after the ECO stage (signoff, extracted); hold +5.7 ps at FF (met) | run pipe-10 |
-| clk at SS, top | 0.943 ns | met: run top-36 (the current RTL) after the mend stage, signoff: setup +3.3 ps at SS in `func` and `half`, +108.2 ps at TT, +160.8 ps at FF; hold met in every mode and corner (+23.8 ps at SS, +15.3 ps at TT, +8.0 ps at FF); before the mend stage -2.9 ps at SS (8 endpoints); release 1.0 (run top-24): signoff -59.7 ps at SS (71 endpoints), hold met | runs top-24 (`make signoff-top`), top-36 mended (signoff by check group) |
+| clk at SS, top | 0.943 ns | current RTL: not routed, placed at -37.2 ps at SS (run top-37, TNS -8,610 ps); the RTL before the rate mend (commit 402359a) met it as run top-36 after the mend stage, signoff: setup +3.3 ps at SS in `func` and `half`, +108.2 ps at TT, +160.8 ps at FF; hold met in every mode and corner (+23.8 ps at SS, +15.3 ps at TT, +8.0 ps at FF); before the mend stage -2.9 ps at SS (8 endpoints); release 1.0 (run top-24): signoff -59.7 ps at SS (71 endpoints), hold met | runs top-24 (`make signoff-top`), top-36 mended (signoff by check group), top-37 |
 | Port skew at SS and FF (finding R8) | 47 ps | signoff's clock check on run top-28: 38.5 ps at SS, 29.5 ps at TT, 24.4 ps at FF (0 of 3,147 port registers over, every mode); the flow's tree report of run top-36: -15.5 to +22.1 ps at SS and -12.1 to +12.0 ps at FF around the mean | runs top-28, top-36 |
 | Upstream rate, all pipes | 530 Mpps | 530.5 | top bench, `test=workload` |
 | Downstream rate, all pipes | 530 Mpps | 530.2 | top bench, `test=workload` |
 | Rates in half capacity | 265 Mpps | 265.2 up, 265.2 down | top bench, `test=half` |
-| Upstream rate held in DRAIN and FILL (finding R6) | one header each way every two cycles (530 Mpps), as 2,000 input acceptances in every 4,000 cycles | met: 400 flows bound in `FULL`, flushed and bound again, both inputs offered a header every cycle from the mode write, one new flow in ten upstream drawn at random, every output ready; the 4,000-cycle window from every start cycle between 1,000 and 33,000 cycles after the write holds 2,000 acceptances each way in `FULL`, `DRAIN` and `FILL` on seeds 1 to 400 (commit 402359a). The RTL before the rate mend misses on 15 of those seeds (1,994 to 1,999 upstream, one seed 1,996 downstream in `FILL`), seed 34 among them. With the source offering one header every two cycles, `test=modes` holds 530.2 and 530.2 | top bench, `test=rate` (seed 34 in CI), `test=modes` |
+| Upstream rate held in DRAIN and FILL (finding R6) | one header each way every two cycles (530 Mpps), as 2,000 input acceptances in every 4,000 cycles | met: 2,000 input acceptances each way in every 4,000-cycle window from each input's first acceptance after the mode write, in `FULL`, `DRAIN` and `FILL`, on seeds 1 to 400 (400 flows bound in `FULL`, flushed and bound again, both inputs offered a header every cycle from the write, one new flow in ten upstream drawn at random, every output ready). Judged the same way, the RTL before the mend (commit 73a09d9) misses on every one of seeds 1 to 48 (worst 1,969 downstream in `FILL`, 1,995 upstream in `DRAIN` and `FILL`). With the source offering one header every two cycles, `test=modes` holds 530.2 Mpps each way in `DRAIN` and `FILL` | top bench `test=rate` (seed 23 in CI), `make rate-seeds RATE_SEEDS=400`, `test=modes` |
 | Lookup latency | 8 cycles | 4 | pipe bench, `test=workload` |
-| Cells, pipe / top | 12,500 / 56,000 planned, ceiling twice that | 12,181 / 79,595 synthesized (76,758 on runs top-33 and top-34, before the rate mend; 70,931 on run top-24) | runs pipe-10, top-24, top-34, top-36 |
+| Cells, pipe / top | 12,500 / 56,000 planned, ceiling twice that | 12,181 / 84,112 synthesized (79,595 on run top-36 before the issue point's rate mend, 76,758 on runs top-33 and top-34, 70,931 on run top-24) | runs pipe-10, top-24, top-34, top-36, top-37 |
 | Utilization, pipe / top | 54% / 48% | 54.5% / 48.4% on run top-36, final and mended (48.2% on runs top-32 and top-34) on the 488 um core | runs pipe-10, top-32, top-34, top-36, `make power-area` on runs top-32 and top-36 |
 | Die area, pipe / top | 24,990 / 265,600 um2 | 24,947 / 256,898 (194.9 x 128.0 and 525.1 x 489.2 um) | runs pipe-10, top-32 |
 | SLVT share, pipe / top | 32% | 16.8% / 10.5% on run top-36, final and mended (26 cells more SLVT; 11.5% on run top-32) | runs pipe-10, top-32, top-36, `make power-area` |
 | Coverage, lines and branches | 90% | pipe 100% / 100%, top 99.55% / 99.08% | `signoff run --only coverage` |
-| Mutants killed, top / pipe | signoff's bar | 27 of 30 with one proved equivalent (control 19 of 20) on commit 402359a / 30 of 30 (control 90%); the top's survivors are listed below | `signoff run --only mutants` |
+| Mutants killed, top / pipe | signoff's bar | 27 of 30 with one proved equivalent (control 19 of 20) on the current RTL / 30 of 30 (control 90%); the top's survivors are listed below | `signoff run --only mutants` |
 | Static IR, both levels added, at 1.25 x peak | 3% (2.4% at peak; top 1.8%, pipe 0.6%) | signoff at peak on run top-36 (the pipes at 48.57 mW each, 260.5 mW in all): top VDD 1.26%, VDD_PIPE 1.38%, VSS 1.55% (the top's IR check passes); on run top-32 1.67%, 1.38% and 1.55%; with run pipe-10 (0.25% VDD, 0.22% VSS) the two levels stay under the 2.4% at peak; release 1.0 (run top-24): VSS 1.95% and VDD_PIPE 1.83% at the top, over its 1.8% share; own step: pipe 0.28% at peak on VDD (final, run pipe-10), the top's own step not run on runs top-28 to top-36 | runs top-24, top-32, top-36, pipe-10, signoff `--only ir`, `make power-ir` |
 | Clamp and reset four-state simulations | no unknown output | RTL: pass, and the power-down and power-up order passes end to end; top netlist: passes on the final databases of runs top-24, top-29, top-31, top-32 and top-36 and on run top-36's mended database (1,763 cycles, 468 clamp cells), where every flop of `u_pipe_power` shifts only with `test_mode` high (design review R10), and its damaged copy with the clamps off fails | `make own-final` of release 1.0, `make gate-clamp-top` on runs top-29, top-31, top-32 and top-36 |
 | Scan shift through every chain | all chains | 8 pipe chains and 41 top chains (the six synchronizer flops on their chains) pass on the final databases of runs pipe-10 and top-36 (958 s) and on run top-36's mended database (1,628 s), and before on runs top-24, top-29 and top-31 | `make gate-scan` on run top-36 |
 
-The draw follows the RTL. On commit 402359a it holds one mutant that signoff proved equivalent and
+The draw follows the RTL. On the current RTL it holds one mutant that signoff proved equivalent and
 three survivors. `port_alloc.sv:375` (the bitmap's next row after a port is freed, inverted) only
 changes which bitmap row a later refill reads first. The earlier rate run, which drew new flows only
 into rows with a free way and sent traffic after the mode write's reply, caught it on seed 11. The
@@ -115,7 +73,14 @@ document defines, so no test was added for them:
   of the top's final netlist passes pipe 2's chains through these clamps, but it was not run on
   this mutant.
 
-One control mutant of the top survives on the current RTL: `move_seq.sv:166` (`state[s] ==
+The bench's `rate` run in CI takes seed 23. With seed 34 a control mutant of the issue point
+survived (`distributor.sv:480`, one entry's term inverted in the search for the move that gives its
+entry to a probe). The rate test's script (`tests/rate/rate_seeds.py`) on a copy of the RTL with
+that mutant found seed 23 the one of seeds 1 to 96 on which it loses a slot (1,999 upstream in
+`FILL`). Seed 23 also fails on the RTL before the rate mend, in `DRAIN` and
+`FILL`.
+
+One control mutant of the top survives on the current RTL: `move_seq.sv:168` (`state[s] ==
 SLOT_SEND_OUT` stuck at 0 in the search for moves to drop). That search drops a `MOVE_OUT` whose
 old home has left service, and a pipe leaves service only with a mode step to `HALF`, which is
 refused while a move is in progress. So the branch is not reached from the ports, and the bench's
@@ -198,6 +163,8 @@ Yosys (with read_slang), Verilator, KLayout and the ASAP7 platform of OpenROAD-f
                          final, the top's mend), into build/handoff
     make pictures        layout pictures of the placed databases
     make model           the Murphi models, outside CI
+    make rate-seeds      the top bench's rate test on seeds 1 to RATE_SEEDS (48), with a table of
+                         the worst 4,000-cycle windows, outside CI
 
 `make ci` runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants`
 at both levels, the pipe's flow through global placement with its constraint, macro, supply,
