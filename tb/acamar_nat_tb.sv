@@ -241,6 +241,7 @@ module acamar_nat_tb;
   longint       punt_count = 0;
   longint       last_progress = 0;
   int           reset_edges = 0;
+  realtime      rst_fall_time = -1.0;   // set by each task that drops rst_n
   bit           in_clear = 1'b0;
   longint       release_cycle = 0;
   int           reset_serial = 0;
@@ -1405,8 +1406,11 @@ module acamar_nat_tb;
     ds_moved = 1'b0;
 
     if (!rst_n) begin
-      reset_edges++;
-      if (us_in_ready || ds_in_ready) fail("input ready while rst_n is low");
+      // An edge in the time step that rst_n fell is not counted, because this block may run there
+      // before the readies have followed rst_n. The readies are then judged from the next edge, and
+      // the outputs from the one after.
+      if ($realtime != rst_fall_time) reset_edges++;
+      if (reset_edges >= 1 && (us_in_ready || ds_in_ready)) fail("input ready while rst_n is low");
       if (reset_edges >= 2 && (us_out_valid || ds_out_valid || frag_valid || punt_valid))
         fail("output word while rst_n is low");
       held_us = 1'b0;
@@ -1554,6 +1558,7 @@ module acamar_nat_tb;
   // assert rst_n between edges; the model forgets every word in flight
   task automatic assert_rst();
     @(negedge clk);
+    rst_fall_time = $realtime;
     rst_n = 1'b0;
     reset_serial++;
     model_reset();
@@ -1617,6 +1622,7 @@ module acamar_nat_tb;
   endtask
 
   task automatic power_up_reset();
+    rst_fall_time = $realtime;
     rst_n = 1'b0;
     ref_rst_n = 1'b0;
     model_reset();
@@ -2043,6 +2049,7 @@ module acamar_nat_tb;
     clocks(offset);
     #(period_ns * 0.37);
     if (main) begin
+      rst_fall_time = $realtime;
       rst_n = 1'b0;
       reset_serial++;
       model_reset();
