@@ -1239,12 +1239,49 @@ lappend copy "set_clock_uncertainty -hold $sram_uncertainty \[get_pins {[lmap pi
 
 # Flat timing of run top-36 missed hold by 1.9 ps at FF from a pipe's output
 # register straight into a top register, where timing by the pipe's views read
-# +8.0 ps. The registers that capture pipe outputs get 10 ps more hold
-# uncertainty in the copy.
+# +8.0 ps. The registers that capture pipe outputs, found from the pipes'
+# output pins through at most four cells, get 10 ps more hold uncertainty in
+# the copy.
 set pipe_hold_margin 10
-set pipe_outputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $::env(PIPE)"] -filter "direction == output"]
-set captures [get_cells -of_objects [all_fanout -from $pipe_outputs -endpoints_only -flat]]
-set capture_clocks [get_pins -quiet -of_objects $captures -filter "lib_pin_name == CLK"]
+set frontier {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(PIPE)} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend frontier [$iterm getNet]
+      }
+    }
+  }
+}
+set captured {}
+for {set level 0} {$level < 5 && [llength $frontier]} {incr level} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {![$iterm isInputSignal] || [$master isBlock] || [string match ICG* [$master getName]]} {
+        continue
+      }
+      if {[$inst findITerm CLK] ne "NULL"} {
+        dict set captured [$inst getName] 1
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+  }
+  set frontier [lsort -unique $next]
+}
+set capture_clocks {}
+foreach pin [get_pins -hierarchical -filter "lib_pin_name == CLK"] {
+  if {[dict exists $captured [[[sta::sta_to_db_pin $pin] getInst] getName]]} {
+    lappend capture_clocks $pin
+  }
+}
 if {![llength $capture_clocks]} {
   error "no register captures a pipe output"
 }
