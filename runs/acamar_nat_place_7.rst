@@ -45,4 +45,26 @@ recorded in the run table for that stage).
 
 .. image:: img/acamar_nat_place_37.png
 
-Not done in this record: the tree, routing, the ECO and mend stages, and signoff.
+Tree
+----
+
+The first tree stage stopped at its hold repair after 70 minutes: OpenROAD's Tcl has no
+``all_fanout``, which the new pipe-capture margin used. The registers that capture pipe outputs
+are now found by walking the netlist from the pipes' output nets through at most four cells, and
+the stage was run again (2,928 s). From ``cts.rpt``::
+
+    clock gates copied       185 gates, 1930 copies (at most 16 registers within 30 um a gate)
+    registers capturing pipe outputs, hold margin 10 ps: 1027
+    clock arrival at ss, register mean 512.3 ps, pipe insertion 192.9 ps (182.6 to 218.8)
+      all clk registers                  22055     -30.9   +29.9 ps
+    corner      setup WNS    setup TNS     hold WNS     hold TNS
+    ss           -39.2 ps   -7576.9 ps      18.4 ps       0.0 ps
+    ff           173.3 ps       0.0 ps       7.8 ps       0.0 ps
+    hold buffers            9971
+
+Run top-36's tree read -39.1 ps (TNS -1,957 ps) with 8,293 hold buffers. The worst endpoints are
+the key entry state copies of the issue point's queue selects (-39.2 to -36.3 ps) and the punt
+stage's data (-35.7 ps). The leaf nets' slew at TT can only be read on the routes.
+
+Not done in this record: routing, the ECO and mend stages, and signoff. Routing of this tree
+started after the record was written.

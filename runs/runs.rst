@@ -501,7 +501,7 @@ row says otherwise. Overflow and DRC count are n/a before routing.
      - 43050e5 (flow/mend.mk, flow/mend.tcl) on run top-36's build, 26 cells swapped
    * - top-37
      - acamar_nat
-     - place
+     - place, cts (after the tree -39.2 ps, TNS -7,577 ps, hold +18.4 ps at SS and +7.8 ps at FF, 9,971 hold buffers)
      - -37.2 ps
      - -8,610 ps
      - +16.7 ps

@@ -11,7 +11,7 @@ partition `bind_pipe`, with 35 SRAM macros. Pipes 2 and 3 sit on the switchable 
 The design is not signed off. The current RTL mends the held rate in `DRAIN` and `FILL` (the plan
 lists the change under RTL freeze and outlines) and has not been routed yet. Its first placement,
 run top-37, misses setup by 37.2 ps at SS, against -19.7 ps for the RTL before it at the same
-stage (run top-36). The partition `bind_pipe` is signed off at its 54% outline as run pipe-10
+stage (run top-36), and after its tree by 39.2 ps (run top-36: 39.1 ps), with hold met. The partition `bind_pipe` is signed off at its 54% outline as run pipe-10
 (setup +10.7 ps at SS, hold +5.7 ps at FF, 27 checks passed), and its stages rebuild from the
 committed files with the same figures.
 
