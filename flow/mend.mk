@@ -2,13 +2,23 @@
 # The mend stage takes the finished database of the final stage and moves
 # each cell of a path that misses MEND_SETUP_MARGIN ps of setup at SS to
 # SLVT, keeping MEND_HOLD_MARGIN ps of hold at every data pin of the cell, as
-# the extracted routes of the final stage give them. A swap of flavour keeps
-# the cell's outline and pins, so the wires and the fill stand. The stage
+# the extracted routes of the final stage give them. An endpoint that still
+# misses then takes its clock later: a cell on its register's clock path
+# (the leaf's driver first, then up to two levels above it) moves to a slower
+# flavour, where the registers below it keep their setup and hold margins and
+# their clock pins stay within MEND_CLOCK_SLEW at TT (flow/mend.tcl gives the
+# rules). A swap of flavour keeps the cell's outline and pins, so the wires
+# and the fill stand. The stage
 # writes the top's release files: build/acamar_nat/mend.odb, .def, .v, .spef
 # and .gds. It also reports the register clock pins over the clock slew
 # limit at TT (60 ps), before and after, which it does not mend.
 MEND_CLOCK_SLEW := 60
-MEND_SETUP_MARGIN := 3
+# The detailed route does not repeat exactly from build to build: two builds
+# of commit 7911d14 left its mend stage at -5.0 ps and (read by signoff)
+# -15.5 ps at SS. So the stage works to a margin of 10 ps. On the same
+# database signoff and this stage agree: both read run top-37's final
+# database at -21.7 ps.
+MEND_SETUP_MARGIN := 10
 MEND_HOLD_MARGIN := 5
 export MEND_CLOCK_SLEW MEND_SETUP_MARGIN MEND_HOLD_MARGIN
 
@@ -25,7 +35,7 @@ mend: final
 	  rm -f $(LEVEL_DIR)/mend_notes.txt && \
 	  CORNERS=tt INPUT_DB=$(LEVEL_DIR)/final.odb SPEF=$(LEVEL_DIR)/final.spef \
 	    SLEW_NOTE=$(LEVEL_DIR)/mend_notes.txt SLEW_WHEN="final database" $(OPENROAD) flow/mend_clocks.tcl && \
-	  STAGE=mend CORNERS="ss ff" INPUT_DB=$(LEVEL_DIR)/final.odb SPEF=$(LEVEL_DIR)/final.spef $(OPENROAD) flow/mend.tcl && \
+	  STAGE=mend CORNERS="ss tt ff" INPUT_DB=$(LEVEL_DIR)/final.odb SPEF=$(LEVEL_DIR)/final.spef $(OPENROAD) flow/mend.tcl && \
 	  CORNERS=tt INPUT_DB=$(LEVEL_DIR)/mend.odb SPEF=$(LEVEL_DIR)/mend.spef \
 	    SLEW_NOTE=$(LEVEL_DIR)/mend.rpt SLEW_WHEN="mended database" $(OPENROAD) flow/mend_clocks.tcl && \
 	  klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(LEVEL_DIR)/mend.def \

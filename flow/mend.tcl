@@ -1,7 +1,8 @@
 # THRESHOLD SWAPS ON THE FINISHED DATABASE
-# Timing is read on the extracted routes of the final stage, with the slow
-# and the fast corner loaded. A swap of flavour keeps a cell's outline and
-# pins, so the wires and the fill stand as they are.
+# Timing is read on the extracted routes of the final stage, with the slow,
+# typical and fast corners loaded (typical for the clock slew limit). A swap
+# of flavour keeps a cell's outline and pins, so the wires and the fill stand
+# as they are.
 source $::env(FLOW_DIR)/open_corners.tcl
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(SPEF)
@@ -81,7 +82,7 @@ for {set round 0} {$round < 6} {incr round} {
     }
     foreach inst [lsort -unique $cells] {
       set name [$inst getName]
-      if {[dict exists $refused $name] || ![data_cell $inst]} {
+      if {[dict exists $refused $name] || ![data_cell $inst] || [$inst isDoNotTouch]} {
         continue
       }
       if {[regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem flavour]} {
@@ -127,6 +128,271 @@ for {set round 0} {$round < 6} {incr round} {
 lappend stage_notes [format "threshold swaps for setup %4d (%d refused for hold or no faster flavour)" \
   [dict size $swapped] [dict size $refused]]
 
+# USEFUL SKEW
+# An endpoint that still misses MEND_SETUP_MARGIN at SS after the swaps can
+# take its clock later. A cell on its register's clock path moves to the next
+# slower flavour, which keeps its outline and pins, so the wires stand: first
+# the cell that drives the register's clock leaf, and in later rounds the
+# cells above it, up to three levels. A cell qualifies only if everything
+# below it on the tree is registers, clock gates, clock cells and the tree's
+# dummy loads, with at most 64 registers, and none of them on a path from
+# an input or to an output, whose clock arrivals the port budgets and the
+# port skew limit count from the mean. A swap stands only if, over the
+# registers and clock gates below the cell, the worst setup slack at SS
+# rises, no path that they launch falls under MEND_SETUP_MARGIN (or under its
+# slack before, if that was less), every data pin keeps MEND_HOLD_MARGIN of
+# hold at every corner, scan paths included, and every register clock pin
+# stays within MEND_CLOCK_SLEW at TT. The swaps of a round are judged
+# together, and those that fail are taken back until all that remain stand.
+foreach cell [all_registers -cells] {
+  dict set registers [[sta::sta_to_db_inst $cell] getName] 1
+}
+# Each search ends the paths of the one before, so each is read at once.
+proc note_port_registers {path_ends} {
+  foreach path_end $path_ends {
+    foreach pin [list [get_property $path_end startpoint] [get_property $path_end endpoint]] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm ne "NULL"} {
+        dict set ::port_registers [[$iterm getInst] getName] 1
+      }
+    }
+  }
+}
+set port_registers {}
+note_port_registers [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+note_port_registers [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+if {[dict size $port_registers] == 0} {
+  error "no registers found on port paths"
+}
+set slower_clock {SL L L R}
+set skew_levels 3
+set skew_registers 64
+
+# The registers and clock gates below a clock cell, as {registers gates},
+# or "" if anything else hangs below it.
+proc clock_subtree {cell} {
+  set registers {}
+  set gates {}
+  set stack [list $cell]
+  while {[llength $stack]} {
+    set inst [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    foreach out [$inst getITerms] {
+      if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$out getNet] getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set below [$load getInst]
+        if {[dict exists $::registers [$below getName]]} {
+          if {[[$load getMTerm] getName] ne "CLK" || [dict exists $::port_registers [$below getName]]} {
+            return ""
+          }
+          lappend registers $below
+          continue
+        }
+        if {[[$below getMaster] isBlock]} {
+          return ""
+        }
+        # The tree's dummy loads are cells whose output drives nothing.
+        set drives 0
+        foreach other [$below getITerms] {
+          if {[$other isOutputSignal] && [$other getNet] ne "NULL" && [llength [[$other getNet] getITerms]] > 1} {
+            set drives 1
+          }
+        }
+        if {!$drives} {
+          continue
+        }
+        if {[string match ICG* [[$below getMaster] getName]]} {
+          lappend gates $below
+        } elseif {[[$load getNet] getSigType] ne "CLOCK"} {
+          return ""
+        }
+        lappend stack $below
+      }
+    }
+  }
+  if {[llength $registers] == 0 || [llength $registers] > $::skew_registers} {
+    return ""
+  }
+  return [list [lsort -unique $registers] [lsort -unique $gates]]
+}
+
+# The cells on the clock path of an endpoint's register, leaf driver first,
+# up to skew_levels of them.
+proc clock_path_cells {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || ![dict exists $::registers [[$iterm getInst] getName]]} {
+    return {}
+  }
+  set input [[$iterm getInst] findITerm CLK]
+  set cells {}
+  while {[llength $cells] < $::skew_levels && $input ne "NULL" && [$input getNet] ne "NULL"} {
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+      break
+    }
+    set cell [$driver getInst]
+    lappend cells $cell
+    set input [$cell findITerm [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]]
+  }
+  return $cells
+}
+
+# The worst setup slack into and out of the registers and gates below a cell.
+proc subtree_setup {subtree} {
+  set into 1e9
+  set from 1e9
+  foreach inst [concat {*}$subtree] {
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {CLOCK POWER GROUND}} {
+        continue
+      }
+      set slack [get_property $pin slack_max]
+      if {$slack eq ""} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        set from [expr {min($from, $slack)}]
+      } else {
+        set into [expr {min($into, $slack)}]
+      }
+    }
+  }
+  return [list $into $from]
+}
+
+proc subtree_hold {subtree} {
+  set worst 1e9
+  foreach inst [concat {*}$subtree] {
+    set worst [expr {min($worst, [hold_slack $inst])}]
+  }
+  return $worst
+}
+
+# The worst slew at TT over the register clock pins below a cell
+# (report_slews prints "pin ^ min:max v min:max").
+proc subtree_slew {subtree} {
+  set worst 0
+  foreach inst [lindex $subtree 0] {
+    sta::redirect_string_begin
+    report_slews -scenes tt [get_pins [$inst getName]/CLK]
+    set text [sta::redirect_string_end]
+    if {![regexp {\^\s+[-\d.]+:([-\d.]+)\s+v\s+[-\d.]+:([-\d.]+)} $text -> rise fall]} {
+      error "unread slew report for [$inst getName]/CLK: $text"
+    }
+    set worst [expr {max($worst, $rise, $fall)}]
+  }
+  return $worst
+}
+
+# The tree stage holds its own clock cells dont_touch, against the repairs;
+# that is lifted for the swap of flavour alone.
+proc swap_clock_cell {cell master} {
+  set held [$cell isDoNotTouch]
+  $cell setDoNotTouch 0
+  set done [$cell swapMaster $master]
+  $cell setDoNotTouch $held
+  return $done
+}
+
+set skewed {}
+set skew_refused {}
+for {set level 0} {$level < $skew_levels} {incr level} {
+  # The endpoints are read first: reading slack ends the paths found.
+  set endpoints [lmap path_end [find_timing_paths -path_delay max -slack_max $::env(MEND_SETUP_MARGIN) \
+                                  -group_path_count 2000 -endpoint_path_count 1 -scenes ss] {
+    get_property $path_end endpoint
+  }]
+  set picks {}
+  foreach endpoint $endpoints {
+    foreach cell [clock_path_cells $endpoint] {
+      set name [$cell getName]
+      if {[dict exists $skew_refused $name] || [dict exists $picks $name]} {
+        break
+      }
+      if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} [[$cell getMaster] getName] -> stem flavour]} {
+        continue
+      }
+      set subtree [clock_subtree $cell]
+      if {$subtree eq ""} {
+        dict set skew_refused $name 1
+        break
+      }
+      dict set picks $name [list $cell [$cell getMaster] "${stem}[dict get $slower_clock $flavour]" \
+        $subtree [subtree_setup $subtree]]
+      break
+    }
+  }
+  if {[dict size $picks] == 0} {
+    break
+  }
+  dict for {name pick} $picks {
+    lassign $pick cell old new
+    set target [[ord::get_db] findMaster $new]
+    if {$target eq "NULL" || ![swap_clock_cell $cell $target]} {
+      dict unset picks $name
+      dict set skew_refused $name 1
+    }
+  }
+  for {set round 0} {$round < 8 && [dict size $picks]} {incr round} {
+    set refuse {}
+    dict for {name pick} $picks {
+      lassign $pick cell old new subtree before
+      lassign $before into from
+      lassign [subtree_setup $subtree] into_now from_now
+      if {min($into_now, $from_now) <= min($into, $from) || $from_now < min($from, $::env(MEND_SETUP_MARGIN))
+          || [subtree_slew $subtree] > $::env(MEND_CLOCK_SLEW)} {
+        dict set refuse $name 1
+      }
+    }
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    dict for {name pick} $picks {
+      if {![dict exists $refuse $name] && [subtree_hold [lindex $pick 3]] < $::env(MEND_HOLD_MARGIN)} {
+        dict set refuse $name 1
+      }
+    }
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    if {[dict size $refuse] == 0} {
+      break
+    }
+    dict for {name dummy} $refuse {
+      lassign [dict get $picks $name] cell old
+      swap_clock_cell $cell $old
+      dict unset picks $name
+      dict set skew_refused $name 1
+    }
+  }
+  # Swaps that have not settled in eight rounds are all taken back.
+  if {$round == 8} {
+    dict for {name pick} $picks {
+      lassign $pick cell old
+      swap_clock_cell $cell $old
+      dict set skew_refused $name 1
+    }
+    lappend stage_notes "clock cell swaps of level [expr {$level + 1}] did not settle in 8 rounds and were taken back"
+    set picks {}
+  }
+  dict for {name pick} $picks {
+    lassign $pick cell old new subtree before
+    lassign $before into from
+    lassign [subtree_setup $subtree] into_now from_now
+    dict set skewed $name [format "  %s %s to %s (%d registers, %d gates), worst setup into them %.1f to %.1f ps, from them %.1f to %.1f ps" \
+      $name [$old getName] $new [llength [lindex $subtree 0]] [llength [lindex $subtree 1]] $into $into_now $from $from_now]
+  }
+}
+lappend stage_notes [format "registers on port paths, left out of clock cell swaps: %d" [dict size $port_registers]]
+lappend stage_notes [format "clock cell swaps for setup %4d (%d refused for setup, hold, clock slew or what hangs below)" \
+  [dict size $skewed] [dict size $skew_refused]]
+dict for {name line} $skewed {
+  lappend stage_notes $line
+}
+note_slack "after clock cell swaps"
+
 # HOLD
 # As in the ECO stage: the last data cell ahead of each endpoint under
 # MEND_HOLD_MARGIN at FF moves to the next slower flavour, if its worst setup
@@ -134,11 +400,14 @@ lappend stage_notes [format "threshold swaps for setup %4d (%d refused for hold 
 set slower {SL L L R}
 set hold_swaps 0
 for {set round 0} {$round < 6} {incr round} {
+  # The paths' pins are read first: reading slack ends the paths found.
+  set paths [lmap path_end [find_timing_paths -path_delay min -slack_max $::env(MEND_HOLD_MARGIN) \
+                              -group_path_count 2000 -endpoint_path_count 1 -scenes ff] {
+    lreverse [lmap point [get_property $path_end points] {get_property $point pin}]
+  }]
   set picks {}
-  foreach path_end [find_timing_paths -path_delay min -slack_max $::env(MEND_HOLD_MARGIN) \
-                      -group_path_count 2000 -endpoint_path_count 1 -scenes ff] {
-    foreach point [lreverse [get_property $path_end points]] {
-      set pin [get_property $point pin]
+  foreach path $paths {
+    foreach pin $path {
       if {[get_property $pin direction] ne "output"} {
         continue
       }
@@ -150,7 +419,7 @@ for {set round 0} {$round < 6} {incr round} {
         break
       }
       set inst [$iterm getInst]
-      if {[dict exists $swapped [$inst getName]] || ![data_cell $inst]} {
+      if {[dict exists $swapped [$inst getName]] || ![data_cell $inst] || [$inst isDoNotTouch]} {
         continue
       }
       if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} [[$inst getMaster] getName] -> stem flavour]} {

@@ -509,6 +509,16 @@ row says otherwise. Overflow and DRC count are n/a before routing.
      - n/a
      - 525.1 x 489.2 um, 48.1%
      - 7934cb2 (the issue point's rate mend: two lookup registers behind the first, READ ahead of a new lookup and of moves, moves beside second lookups, waiting moves give their entry to a probe, twelve key entries), 84,112 cells synthesized, pipe of run pipe-10
+   * - top-37 mended
+     - acamar_nat
+     - route, eco, final, mend (routed and extracted -45.8 ps, TNS -5,103 ps, hold -6.6 ps at FF; after the ECO stage -21.7 ps, TNS -112.5 ps, hold +2.1 ps at FF, signoff's slack check on the final database the same; mended by 667 threshold swaps and 2 clock cell swaps)
+     - -9.7 ps (mend stage, SS)
+     - -61.2 ps
+     - +2.1 ps at FF
+     - none at global route
+     - 0 after the 17th optimization pass, 0 antenna
+     - 525.1 x 489.2 um, 48.9%
+     - this record's commit (flow/mend.mk, flow/mend.tcl) on run top-37's RTL, all stages from an empty folder
 
 Synthesis of the same runs:
 
@@ -633,6 +643,8 @@ Records
 - ``acamar_nat_route_14.rst``: run top-36 mended by threshold swaps after routing, its signoff by
   check groups, the clock slew at TT, and a reroute trial with split clock leaf nets (not taken).
 - ``acamar_nat_place_7.rst``: run top-37, the issue point's rate mend placed.
+- ``acamar_nat_route_15.rst``: run top-37 routed, through the ECO and final stages, and mended with
+  clock cell swaps; signoff's slack check on its final database.
 - ``acamar_nat_route_10.rst``: run top-29 routed, with the top's denser M8 and M9 grid from a study
   of the drop at the pipes, the through bus columns between strap pairs, slew repair on the global
   routes and the SRAMs' hold margin; signoff's clock check of run top-28.
@@ -668,4 +680,4 @@ from the voltage files of signoff's IR checks of runs top-24 and pipe-10, and
 ``ir_acamar_nat_VDD_29.png`` and ``ir_acamar_nat_VSS_29.png`` from those of run top-29.
 ``acamar_nat_route_31.png`` was drawn by ``flow/write_def.tcl`` and ``flow/picture.py`` from the final
 database of run top-31. ``acamar_nat_route_32.png`` was drawn by ``flow/picture.py`` from the final DEF of
-run top-32. ``acamar_nat_route_34.png`` and ``acamar_nat_route_36.png`` were drawn the same way from those of runs top-34 and top-36. ``acamar_nat_place_37.png`` is the copy of ``build/acamar_nat/place.png`` (``make top-picture``) for run top-37.
+run top-32. ``acamar_nat_route_34.png`` and ``acamar_nat_route_36.png`` were drawn the same way from those of runs top-34 and top-36. ``acamar_nat_place_37.png`` is the copy of ``build/acamar_nat/place.png`` (``make top-picture``) for run top-37. ``acamar_nat_route_37.png`` was drawn by ``flow/picture.py`` from the mended DEF of run top-37.

@@ -6,24 +6,25 @@ downstream IPv4 headers at 530 Mpps each way, and plans tunnel fragments. It is 
 1.06 GHz (SS, 0.63 V, 100 C) as a top level `acamar_nat` that places four copies of the hardened
 partition `bind_pipe`, with 35 SRAM macros. Pipes 2 and 3 sit on the switchable rail VDD_PIPE.
 
-![Top level routed (run top-36, the RTL before the current rate mend)](runs/img/acamar_nat_route_36.png)
+![Top level routed and mended (run top-37, the current RTL)](runs/img/acamar_nat_route_37.png)
 
 The design is not signed off. The current RTL mends the held rate in `DRAIN` and `FILL` (the plan
-lists the change under RTL freeze and outlines) and has not been routed yet. Its first placement,
-run top-37, misses setup by 37.2 ps at SS, against -19.7 ps for the RTL before it at the same
-stage (run top-36), and after its tree by 39.2 ps (run top-36: 39.1 ps), with hold met. The partition `bind_pipe` is signed off at its 54% outline as run pipe-10
+lists the change under RTL freeze and outlines) and is laid out as run top-37 (pictured), recorded
+in `runs/acamar_nat_route_15.rst`. It routes with no global-route overflow, no router violation
+and no antenna net. After the mend stage it misses setup at SS by 9.7 ps in the flow's own timing
+of the mended database (TNS -61.2 ps), on pipe 2's `req_ready` into its queue's head key, with
+hold met (+2.1 ps at FF). Signoff's slack check read the final database, before the mend stage, at
+-21.7 ps at SS in `func` and `half`, the figure of the flow's final report; the two setup items
+stand in `signoff/pending`. Signoff's other checks and the own checks of `make signoff` have not
+been run on run top-37. The partition `bind_pipe` is signed off at its 54% outline as run pipe-10
 (setup +10.7 ps at SS, hold +5.7 ps at FF, 27 checks passed), and its stages rebuild from the
 committed files with the same figures.
 
-The last routed top is run top-36 (commit 402359a, pictured), recorded in
-`runs/acamar_nat_route_14.rst`. After the mend stage signoff read setup +3.3 ps at SS and hold
-+8.0 ps at FF. It failed clock slew at TT on 53 register clock pins (94.6 ps worst, behind a clock
-gate whose leaf net ran on M2 and M3), flat timing missed hold at FF by 1.9 ps on one path from a
-pipe's output register straight into a top register, the router left one M3 spacing violation, and
-signoff's DRC, clock and IR checks did not finish on it. For the first two, the tree stage now splits
-a gate's registers into groups of at most 16 within 30 um, and gives the registers that capture pipe
-outputs 10 ps more hold margin. Release 1.0 (commit 7dfdd35, run top-24) and the earlier runs are
-recorded in `runs/`.
+The RTL before the rate mend (commit 402359a) was laid out as run top-36, recorded in
+`runs/acamar_nat_route_14.rst`: after its mend stage signoff read setup +3.3 ps at SS and hold
++8.0 ps at FF; it failed clock slew at TT on 53 register clock pins, flat timing missed hold at FF
+by 1.9 ps, and the router left one M3 spacing violation. Release 1.0 (commit 7dfdd35, run top-24)
+and the earlier runs are recorded in `runs/`.
 
 Each open item stands in `signoff/pending` with its figure and cause. The table gives the state of
 each target with the run or check that measured it.
@@ -33,7 +34,7 @@ each target with the run or check that measured it.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | clk at SS, pipe | 0.943 ns | +13.3 ps after the tree, -13.7 ps routed, +10.7 ps after the ECO stage (signoff, extracted); hold +5.7 ps at FF (met) | run pipe-10 |
-| clk at SS, top | 0.943 ns | current RTL: not routed, placed at -37.2 ps at SS (run top-37, TNS -8,610 ps); the RTL before the rate mend (commit 402359a) met it as run top-36 after the mend stage, signoff: setup +3.3 ps at SS in `func` and `half`, +108.2 ps at TT, +160.8 ps at FF; hold met in every mode and corner (+23.8 ps at SS, +15.3 ps at TT, +8.0 ps at FF); before the mend stage -2.9 ps at SS (8 endpoints); release 1.0 (run top-24): signoff -59.7 ps at SS (71 endpoints), hold met | runs top-24 (`make signoff-top`), top-36 mended (signoff by check group), top-37 |
+| clk at SS, top | 0.943 ns | current RTL (run top-37): after the mend stage -9.7 ps at SS (the flow's timing of the mended database, TNS -61.2 ps), +112.9 ps at TT, +160.6 ps at FF; hold +19.6 ps at SS, +13.7 ps at TT, +2.1 ps at FF (met); signoff on the final database -21.7 ps at SS in `func` and `half` (23 endpoints), hold +2.1 ps at FF; the RTL before the rate mend (commit 402359a) met it as run top-36 after its mend stage, signoff: setup +3.3 ps at SS in `func` and `half`, hold met in every mode and corner; release 1.0 (run top-24): signoff -59.7 ps at SS (71 endpoints), hold met | runs top-24 (`make signoff-top`), top-36 mended (signoff by check group), top-37 (`make top-mend`, signoff `--only slack` on the final database) |
 | Port skew at SS and FF (finding R8) | 47 ps | signoff's clock check on run top-28: 38.5 ps at SS, 29.5 ps at TT, 24.4 ps at FF (0 of 3,147 port registers over, every mode); the flow's tree report of run top-36: -15.5 to +22.1 ps at SS and -12.1 to +12.0 ps at FF around the mean | runs top-28, top-36 |
 | Upstream rate, all pipes | 530 Mpps | 530.5 | top bench, `test=workload` |
 | Downstream rate, all pipes | 530 Mpps | 530.2 | top bench, `test=workload` |
@@ -150,7 +151,7 @@ Yosys (with read_slang), Verilator, KLayout and the ASAP7 platform of OpenROAD-f
     make flow            both levels through placement (the top's grid and placement take about 20 minutes)
     make pipe-views      the pipe to GDS and its routed views (stages cts, route, eco, final, views)
     make top-final       the top to GDS, on the pipe's routed views once they exist
-    make top-mend        the top's post-route threshold swaps (flow/mend.mk) and its release
+    make top-mend        the top's post-route threshold and clock cell swaps (flow/mend.mk) and its release
                          files build/acamar_nat/mend.*
     make signoff         both levels to GDS, a recorded whole signoff run of each, the own checks
     make check-floorplan the floorplan and scan targets on both placed databases
