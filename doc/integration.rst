@@ -5,8 +5,8 @@ Integration
 identical copies of it. Each copy is a hard block of 525.1 x 489.2 um (runs top-32 to top-36) that
 holds four copies of the pipe partition ``bind_pipe`` and 35 SRAM macros, on two rails, VDD and the
 switchable VDD_PIPE. The top level is not signed off. The current RTL, which adds the issue point's
-rate mend, is laid out on the same outline as run top-37, which misses setup at SS by 9.7 ps after
-the mend stage. The figures below are those of run top-36 (commit 402359a, the RTL before that
+rate mend, is laid out on the same outline as run top-37, which misses setup at SS after the mend stage
+(signoff's slack check on the mended database: -9.7 ps in ``func``, -4.9 ps in ``half``). The figures below are those of run top-36 (commit 402359a, the RTL before that
 mend), whose release files are those of the top's mend stage (``build/acamar_nat/mend.*``), which
 there swapped the flavour of 26 cells on the last setup paths and kept every outline and wire (the
 stage now also swaps clock cells to a slower flavour, where the registers below them allow it); release 1.0 (run top-24, commit 7dfdd35) was built on

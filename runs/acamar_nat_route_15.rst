@@ -77,7 +77,11 @@ So setup still misses at SS by 9.7 ps. The worst path (``mend_paths.rpt``) runs 
 chain to a select net of 36 loads, whose wire and one OA211x2 take 146.7 ps, into
 ``g_queue[2].u_queue.head_key_n[114]``; every cell on it is already SLVT. The next four endpoints of
 the path report miss by 4.5 to 5.1 ps. The two setup items stand in ``signoff/pending``.
-Signoff's slack check on the mended database was started after this record was written.
+Signoff's slack check (``signoff run --only slack``, 66 minutes) on the mended database, under the
+mend stage's file names in a scratch checkout of this record's commit, failed only the two setup
+items at SS: ``setup/func/SS`` -9.7 ps (16 of 48,006 endpoints, -61.2 ps in all, the path above)
+and ``setup/half/SS`` -4.9 ps (7 of 47,952 endpoints, -23.2 ps in all, ``u_pipe0/req_ready`` into
+``g_queue[0].u_queue.head_key_n[124]``). Hold read +2.1 ps at FF; every other slack item passed.
 
 The clock slew at TT is 13 register clock pins over 60 ps on 2 nets (run top-36: 53 on 8), the
 worst the reset synchronizer ``u_ref_rst_sync``'s output flop. Flat timing, signoff's other checks

@@ -511,7 +511,7 @@ row says otherwise. Overflow and DRC count are n/a before routing.
      - 7934cb2 (the issue point's rate mend: two lookup registers behind the first, READ ahead of a new lookup and of moves, moves beside second lookups, waiting moves give their entry to a probe, twelve key entries), 84,112 cells synthesized, pipe of run pipe-10
    * - top-37 mended
      - acamar_nat
-     - route, eco, final, mend (routed and extracted -45.8 ps, TNS -5,103 ps, hold -6.6 ps at FF; after the ECO stage -21.7 ps, TNS -112.5 ps, hold +2.1 ps at FF, signoff's slack check on the final database the same; mended by 667 threshold swaps and 2 clock cell swaps)
+     - route, eco, final, mend (routed and extracted -45.8 ps, TNS -5,103 ps, hold -6.6 ps at FF; after the ECO stage -21.7 ps, TNS -112.5 ps, hold +2.1 ps at FF, signoff's slack check on the final database the same; mended by 667 threshold swaps and 2 clock cell swaps; signoff's slack check on the mended database -9.7 ps at SS in func, -4.9 ps in half, hold +2.1 ps at FF)
      - -9.7 ps (mend stage, SS)
      - -61.2 ps
      - +2.1 ps at FF

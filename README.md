@@ -13,9 +13,10 @@ lists the change under RTL freeze and outlines) and is laid out as run top-37 (p
 in `runs/acamar_nat_route_15.rst`. It routes with no global-route overflow, no router violation
 and no antenna net. After the mend stage it misses setup at SS by 9.7 ps in the flow's own timing
 of the mended database (TNS -61.2 ps), on pipe 2's `req_ready` into its queue's head key, with
-hold met (+2.1 ps at FF). Signoff's slack check read the final database, before the mend stage, at
--21.7 ps at SS in `func` and `half`, the figure of the flow's final report; the two setup items
-stand in `signoff/pending`. Signoff's other checks and the own checks of `make signoff` have not
+hold met (+2.1 ps at FF). Signoff's slack check on the mended database reads -9.7 ps at SS in
+`func` (16 endpoints) and -4.9 ps in `half` (7 endpoints), with hold met (+2.1 ps at FF); on the
+final database, before the mend stage, it read -21.7 ps in both, the figure of the flow's final
+report. The two setup items stand in `signoff/pending`. Signoff's other checks and the own checks of `make signoff` have not
 been run on run top-37. The partition `bind_pipe` is signed off at its 54% outline as run pipe-10
 (setup +10.7 ps at SS, hold +5.7 ps at FF, 27 checks passed), and its stages rebuild from the
 committed files with the same figures.
@@ -34,7 +35,7 @@ each target with the run or check that measured it.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | clk at SS, pipe | 0.943 ns | +13.3 ps after the tree, -13.7 ps routed, +10.7 ps after the ECO stage (signoff, extracted); hold +5.7 ps at FF (met) | run pipe-10 |
-| clk at SS, top | 0.943 ns | current RTL (run top-37): after the mend stage -9.7 ps at SS (the flow's timing of the mended database, TNS -61.2 ps), +112.9 ps at TT, +160.6 ps at FF; hold +19.6 ps at SS, +13.7 ps at TT, +2.1 ps at FF (met); signoff on the final database -21.7 ps at SS in `func` and `half` (23 endpoints), hold +2.1 ps at FF; the RTL before the rate mend (commit 402359a) met it as run top-36 after its mend stage, signoff: setup +3.3 ps at SS in `func` and `half`, hold met in every mode and corner; release 1.0 (run top-24): signoff -59.7 ps at SS (71 endpoints), hold met | runs top-24 (`make signoff-top`), top-36 mended (signoff by check group), top-37 (`make top-mend`, signoff `--only slack` on the final database) |
+| clk at SS, top | 0.943 ns | current RTL (run top-37): after the mend stage -9.7 ps at SS (the flow's timing of the mended database, TNS -61.2 ps), +112.9 ps at TT, +160.6 ps at FF; hold +19.6 ps at SS, +13.7 ps at TT, +2.1 ps at FF (met); signoff on the mended database -9.7 ps at SS in `func` (16 endpoints) and -4.9 ps in `half` (7 endpoints), hold +2.1 ps at FF, and on the final database -21.7 ps in both (23 endpoints); the RTL before the rate mend (commit 402359a) met it as run top-36 after its mend stage, signoff: setup +3.3 ps at SS in `func` and `half`, hold met in every mode and corner; release 1.0 (run top-24): signoff -59.7 ps at SS (71 endpoints), hold met | runs top-24 (`make signoff-top`), top-36 mended (signoff by check group), top-37 (`make top-mend`, signoff `--only slack` on the final and mended databases) |
 | Port skew at SS and FF (finding R8) | 47 ps | signoff's clock check on run top-28: 38.5 ps at SS, 29.5 ps at TT, 24.4 ps at FF (0 of 3,147 port registers over, every mode); the flow's tree report of run top-36: -15.5 to +22.1 ps at SS and -12.1 to +12.0 ps at FF around the mean | runs top-28, top-36 |
 | Upstream rate, all pipes | 530 Mpps | 530.5 | top bench, `test=workload` |
 | Downstream rate, all pipes | 530 Mpps | 530.2 | top bench, `test=workload` |
