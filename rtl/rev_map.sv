@@ -180,7 +180,7 @@ module rev_map
   // OP CHOICE
   // New bindings first, then moves, then age-outs in turn. A new binding holds the head of the
   // upstream reorder buffer, so it goes ahead of the moves, and a move that has waited behind
-  // three new bindings in a row goes next. A new binding's port comes from the pool and a moved
+  // seven new bindings in a row goes next. A new binding's port comes from the pool and a moved
   // binding's port stays bound, so the two never write one location and their order is free. An
   // age-out waits while a move of its port has not yet written the map, so that the port is never
   // freed under the moved binding.
@@ -198,9 +198,12 @@ module rev_map
   logic [12:0]  want_location;
   pointer_t     want_pointer;
   logic         start;
-  logic         ds_first;
+  logic         open;         // an op may start in this cycle
+  logic         match;
+  logic         write_now;
+  logic         ds_waited;    // the downstream read was refused in the cycle before
   logic         take_move;
-  logic [1:0]   insert_run;   // new bindings taken in a row while a move waits
+  logic [2:0]   insert_run;   // new bindings taken in a row while a move waits
 
   // The reports are visited in turn, one pipe a cycle, so the choice starts from a register. A
   // report of a port in a move waits until the MOVE_OUT has been answered, because until then
@@ -228,7 +231,7 @@ module rev_map
     end
   end
 
-  assign take_move = move_valid && (!insert_valid || insert_run == 2'd3);
+  assign take_move = move_valid && (!insert_valid || insert_run == 3'd7);
 
   always_comb begin
     want_set      = move_valid || insert_valid;
@@ -245,8 +248,13 @@ module rev_map
   end
 
   // The engine reads in its start cycle and the downstream path in any other, except into the
-  // macro being written. When both want the same cycle they take turns.
-  assign start    = !clearing && stage == STAGE_IDLE && want && !(ds_request && ds_first);
+  // macro being written. An op can start in the write cycle of the one before, unless that one
+  // writes the macro that the new op reads, so that ops on alternate macros take two cycles each.
+  // When both want the same cycle the engine goes first, since the downstream read finds a free
+  // cycle one or two cycles later, and a read refused once goes first in the next cycle.
+  assign open     = stage == STAGE_IDLE
+                    || (stage == STAGE_WRITE && !(write_now && want_location[4] == op_location[4]));
+  assign start    = !clearing && open && want && !(ds_request && ds_waited);
   assign ds_grant = ds_request && !clearing && !start
                     && !(stage == STAGE_WRITE && ds_location[4] == op_location[4]);
 
@@ -255,9 +263,9 @@ module rev_map
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      insert_run <= 2'd0;
+      insert_run <= 3'd0;
     end else if (start && move_valid) begin
-      insert_run <= take_move ? 2'd0 : insert_run + 2'd1;
+      insert_run <= take_move ? 3'd0 : insert_run + 3'd1;
     end
   end
 
@@ -275,7 +283,7 @@ module rev_map
       case (stage)
         STAGE_IDLE:    stage <= start ? STAGE_CAPTURE : STAGE_IDLE;
         STAGE_CAPTURE: stage <= STAGE_WRITE;
-        default:       stage <= STAGE_IDLE;
+        default:       stage <= start ? STAGE_CAPTURE : STAGE_IDLE;
       endcase
     end
   end
@@ -301,16 +309,16 @@ module rev_map
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       age_next <= 2'd0;
-    end else if (!(age_found && free_room && stage == STAGE_IDLE)) begin
+    end else if (!(age_found && free_room && stage != STAGE_CAPTURE)) begin
       age_next <= age_next + 2'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ds_first <= 1'b0;
-    end else if (ds_request && want && stage == STAGE_IDLE && !clearing) begin
-      ds_first <= !ds_first;
+      ds_waited <= 1'b0;
+    end else begin
+      ds_waited <= ds_request && !ds_grant;
     end
   end
 
@@ -326,8 +334,6 @@ module rev_map
   logic         read_macro;
   logic [3:0]   read_entry;
   logic [12:0]  current;
-  logic         match;
-  logic         write_now;
 
   always_ff @(posedge clk) begin
     if (start) begin

@@ -281,8 +281,8 @@ module us_rob
 
   // TAKEN FLAGS
   // Both takes come late, so a take is registered and clears its flag one cycle later. The
-  // give-back picker skips the flag meanwhile. The map engine spends three cycles on each op,
-  // so it never sees an insert again while its flag clears.
+  // give-back picker skips the flag meanwhile. The map engine starts ops at least two cycles
+  // apart, so it never sees an insert again while its flag clears.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       give_taken_last   <= '0;

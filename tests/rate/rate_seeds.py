@@ -48,7 +48,7 @@ def main():
     parser = argparse.ArgumentParser(description="rate test of the top bench over seeds")
     parser.add_argument("bench", type=pathlib.Path, nargs="?", help="bench binary built as by make rate-bench")
     parser.add_argument("--seeds", type=int, default=48, help="seeds 1 to SEEDS (48)")
-    parser.add_argument("--jobs", type=int, default=2, choices=(1, 2, 4), help="runs at a time (2)")
+    parser.add_argument("--jobs", type=int, default=2, choices=(1, 2, 4, 8, 12), help="runs at a time (2)")
     parser.add_argument("--out", type=pathlib.Path, required=True, help="folder of the logs")
     parser.add_argument("--logs-only", action="store_true", help="judge the logs already in --out")
     args = parser.parse_args()
