@@ -60,7 +60,9 @@ module req_queue
   // The head drives the pipe. The spare takes an offer while the head is still presenting, so
   // that vacant, empty and open are flops, and req_ready of the pipe steers only the registers
   // here. Every offer is also written into the spare, where it counts only if the head stays
-  // full.
+  // full. Head and spare are two slots and a pointer. A word is written only into the slot that
+  // is not the head, and the head moves over to it when it empties, so that the pipe's late
+  // req_ready reaches the pointer and the flags but no word register.
   logic         head_valid;
   logic         head_read;      // the head holds a READ
   command_t     head_word;
@@ -70,7 +72,9 @@ module req_queue
   logic         spare_valid;
   logic         spare_read;
   command_t     spare_word;
-  logic [183:0] spare_key;
+  logic         head_slot;
+  command_t     slot_word [2];
+  logic [183:0] slot_key [2];
   logic         holds_read;     // a READ is in the head or the spare
   logic         waiting;        // the first READ waits for the READ issued before it
   logic         accept_read;
@@ -193,76 +197,46 @@ module req_queue
     end
   end
 
-  logic spare_clk;
-  logic spare_key_clk;
-  logic head_clk;
-  logic head_key_clk;
-
-  // The spare and the head load whenever they are free, and their words count only through
-  // spare_valid and head_valid. So the late offer from the issue point reaches their data pins
-  // only, never a gate enable.
-  clock_gate u_spare_gate (
-    .clk         (clk),
-    .enable      (vacant),
-    .test_enable (test_enable),
-    .gated_clk   (spare_clk)
-  );
-
-  clock_gate u_spare_key_gate (
-    .clk         (clk),
-    .enable      (vacant),
-    .test_enable (test_enable),
-    .gated_clk   (spare_key_clk)
-  );
-
-  // The head's gates open while the head is empty or offered, a superset of head_free, and the
-  // head keeps its value unless it empties. The pipe's req_ready reached head_free's gate enables
-  // at -114.8 ps at SS after the tree of run top-22, and now reaches their data pins only.
-  logic head_open;
-
-  assign head_open = !head_valid || req_valid;
-
-  clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (head_open),
-    .test_enable (test_enable),
-    .gated_clk   (head_clk)
-  );
-
-  clock_gate u_head_key_gate (
-    .clk         (clk),
-    .enable      (head_open),
-    .test_enable (test_enable),
-    .gated_clk   (head_key_clk)
-  );
-
-  always_ff @(posedge spare_clk) begin
-    spare_word <= incoming;
-  end
-
-  always_ff @(posedge spare_key_clk) begin
-    spare_key <= key;
-  end
-
-  // The head is kept inverted, because the kit's flops have an inverting output only and it
-  // drives the pipe pins without logic between.
-  command_t     head_word_n;
-  logic [183:0] head_key_n;
-
-  always_ff @(posedge head_clk) begin
-    if (head_free) begin
-      head_word_n <= ~(spare_valid ? spare_word : incoming);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_slot <= 1'b0;
+    end else if (head_load) begin
+      head_slot <= !head_slot;
     end
   end
 
-  always_ff @(posedge head_key_clk) begin
-    if (head_free) begin
-      head_key_n <= ~(spare_valid ? spare_key : key);
+  // The spare slot loads whenever it is vacant, so the late offer from the issue point reaches
+  // its data pins only, never a gate enable.
+  for (genvar i = 0; i < 2; i++) begin : g_slot
+    logic word_clk;
+    logic key_clk;
+
+    clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (vacant && head_slot != 1'(i)),
+      .test_enable (test_enable),
+      .gated_clk   (word_clk)
+    );
+
+    clock_gate u_key_gate (
+      .clk         (clk),
+      .enable      (vacant && head_slot != 1'(i)),
+      .test_enable (test_enable),
+      .gated_clk   (key_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      slot_word[i] <= incoming;
+    end
+
+    always_ff @(posedge key_clk) begin
+      slot_key[i] <= key;
     end
   end
 
-  assign head_word = ~head_word_n;
-  assign head_key  = ~head_key_n;
+  assign head_word  = slot_word[head_slot];
+  assign head_key   = slot_key[head_slot];
+  assign spare_word = slot_word[!head_slot];
 
   // REQUESTS IN FLIGHT
   // The pipe answers every request exactly four edges after it accepts it, so the kind of each
