@@ -443,6 +443,46 @@ foreach inst $ref_kept {
 }
 lappend stage_notes [format "ref_clk leg         %8d buffers (%s) from (%.1f, %.1f) to the root at (%.1f, %.1f) um" \
   $tree_count $tree_buffer {*}$ref_xy {*}$root_xy]
+
+# The tree builder splits the registers' box in halves, not the registers: on
+# run top-37 one leaf also fed the two flops of u_ref_rst_sync, 107 um from the
+# rest (96.2 ps of clock slew at TT). Registers farther than far_span from
+# their leaf driver move to a leg of their own from that driver.
+set far_span 60.0
+set tree_count 0
+set far_count 0
+foreach net [$block getNets] {
+  if {![string match clknet_*ref_clk [$net getName]] || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  lassign [driver_xy $net] x0 y0
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || ![[[$iterm getInst] getMaster] isSequential]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x / double($units) - $x0) + abs($y / double($units) - $y0) > $far_span} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+  lassign [centre_of $far] x y
+  set x [expr {$x / double($units)}]
+  set y [expr {$y / double($units)}]
+  foreach iterm $far {
+    $iterm disconnect
+  }
+  set leg [add_leg [$net getName]_far [list [list $x0 $y0] [list $x $y0] [list $x $y]] $net]
+  foreach iterm $far {
+    $iterm connect $leg
+  }
+  incr far_count [llength $far]
+}
+lappend stage_notes [format "ref_clk far legs    %8d buffers (%s) for %d registers over %.0f um from their leaf driver" \
+  $tree_count $tree_buffer $far_count $far_span]
 set_propagated_clock [all_clocks]
 
 set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
