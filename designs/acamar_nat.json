@@ -63,7 +63,8 @@
       "+test=moves",
       "+test=ownership",
       "+test=age,pwrloss",
-      "+test=rate +seed=23"
+      "+test=rate +seed=23",
+      "+test=burst"
     ]
   },
   "spec": ["doc/plan.rst", "doc/interface.rst"],

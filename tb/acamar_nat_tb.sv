@@ -3761,6 +3761,10 @@ module acamar_nat_tb;
   int crowd_limit = 0;      // bindings of the address beyond which its headers repeat bound flows
   int crowd [$];
 
+  // new flows in a row among the upstream headers after a mode write, from a header given by mode
+  int burst_length = 0;
+  int burst_at [int];
+
   // any new flow of the subscribers' addresses but the crowded one, whether or not its row has a free way
   function automatic int random_flow();
     int index;
@@ -3842,8 +3846,10 @@ module acamar_nat_tb;
     int zero, us_first, ds_first;
     int us_min, ds_min, us_at, ds_at, idle;
     longint inserts, punts, turns;
-    int f, serial;
+    int f, serial, headers, burst_first;
     idle = 0;
+    headers = 0;
+    burst_first = next_mode >= 0 && burst_at.exists(next_mode) ? burst_at[next_mode] : -1;
     inserts = count_ins;
     punts = count_punt;
     turns = race_turns;
@@ -3869,11 +3875,13 @@ module acamar_nat_tb;
       end
       if (written >= 0 && cycle - written > 2 && (!us_in_valid || !ds_in_valid)) idle++;
       while (us_source.size() < 4) begin
-        if (crowd_addr >= 0 && chance(crowd_pct))
+        if (burst_first >= 0 && headers >= burst_first && headers < burst_first + burst_length) f = random_flow();
+        else if (crowd_addr >= 0 && chance(crowd_pct))
           f = chance(crowd_new_pct) && addr_bound[crowd_addr] < crowd_limit ? new_flow(crowd_addr, -1)
                                                                            : crowd[$urandom_range(crowd.size() - 1, 0)];
         else f = chance(10) ? random_flow() : base[$urandom_range(base.size() - 1, 0)];
         us_push(upstream_word(f, 0), f);
+        headers++;
       end
       while (ds_source.size() < 4) begin
         f = pick_known();
@@ -3905,7 +3913,7 @@ module acamar_nat_tb;
     settle(OUTCOME_LIMIT + 500, {"rate ", name});
   endtask
 
-  task automatic test_rate();
+  task automatic test_rate(input string prefix = "");
     int base [$];
     logic [183:0] keys [$];
     half_rule = 1'b0;
@@ -3920,19 +3928,34 @@ module acamar_nat_tb;
     send_all(base);
     flush_all();
     bind_keys(keys, base);
-    rate_windows(base, "full");
+    rate_windows(base, {prefix, "full"});
 
     flush_all();
     bind_keys(keys, base);
     flush_all();
     bind_keys(keys, base);
-    rate_windows(base, "drain", DRAIN);
+    rate_windows(base, {prefix, "drain"}, DRAIN);
 
     flush_all();
     ctrl(4'h2, 1'b0);
     bind_keys(keys, base);
-    rate_windows(base, "fill", FILL);
+    rate_windows(base, {prefix, "fill"}, FILL);
     outcome_watch = 1'b0;
+  endtask
+
+  // HELD RATE THROUGH A RUN OF NEW FLOWS
+
+  // The rate run with eleven new flows in a row among the upstream headers, after the first 48
+  // that follow the write to DRAIN and after the first 72 that follow the write to FILL, while the
+  // moves that the write started still take the reverse map. The rate run's one new flow in ten
+  // draws such a run once in about 10^11 headers, and the rest of the stream stays random.
+  task automatic test_burst();
+    burst_length = 11;
+    burst_at[DRAIN] = 48;
+    burst_at[FILL] = 72;
+    test_rate("burst_");
+    burst_length = 0;
+    burst_at.delete();
   endtask
 
   // HELD RATE ON A CROWDED ADDRESS
@@ -4043,6 +4066,7 @@ module acamar_nat_tb;
       "age":      begin cycle_limit = cycle + 100000; test_age(); end
       "pwrloss":  begin cycle_limit = cycle + 120000; test_pwrloss(); end
       "rate":     begin cycle_limit = cycle + 300000; test_rate(); end
+      "burst":    begin cycle_limit = cycle + 300000; test_burst(); end
       "scarce":   begin cycle_limit = cycle + 100000; test_scarce(); end
       default: fail($sformatf("unknown test %s", name));
     endcase
