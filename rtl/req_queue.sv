@@ -208,8 +208,10 @@ module req_queue
   // The spare slot loads whenever it is vacant, so the late offer from the issue point reaches
   // its data pins only, never a gate enable.
   for (genvar i = 0; i < 2; i++) begin : g_slot
-    logic word_clk;
-    logic key_clk;
+    logic         word_clk;
+    logic         key_clk;
+    command_t     word;
+    logic [183:0] key_value;
 
     clock_gate u_word_gate (
       .clk         (clk),
@@ -226,12 +228,15 @@ module req_queue
     );
 
     always_ff @(posedge word_clk) begin
-      slot_word[i] <= incoming;
+      word <= incoming;
     end
 
     always_ff @(posedge key_clk) begin
-      slot_key[i] <= key;
+      key_value <= key;
     end
+
+    assign slot_word[i] = word;
+    assign slot_key[i]  = key_value;
   end
 
   assign head_word  = slot_word[head_slot];
