@@ -180,7 +180,7 @@ module rev_map
   // OP CHOICE
   // New bindings first, then moves, then age-outs in turn. A new binding holds the head of the
   // upstream reorder buffer, so it goes ahead of the moves, and a move that has waited behind
-  // seven new bindings in a row goes next. A new binding's port comes from the pool and a moved
+  // fifteen new bindings in a row goes next. A new binding's port comes from the pool and a moved
   // binding's port stays bound, so the two never write one location and their order is free. An
   // age-out waits while a move of its port has not yet written the map, so that the port is never
   // freed under the moved binding.
@@ -201,9 +201,8 @@ module rev_map
   logic         open;         // an op may start in this cycle
   logic         match;
   logic         write_now;
-  logic         ds_waited;    // the downstream read was refused in the cycle before
   logic         take_move;
-  logic [2:0]   insert_run;   // new bindings taken in a row while a move waits
+  logic [3:0]   insert_run;   // new bindings taken in a row while a move waits
 
   // The reports are visited in turn, one pipe a cycle, so the choice starts from a register. A
   // report of a port in a move waits until the MOVE_OUT has been answered, because until then
@@ -231,7 +230,7 @@ module rev_map
     end
   end
 
-  assign take_move = move_valid && (!insert_valid || insert_run == 3'd7);
+  assign take_move = move_valid && (!insert_valid || insert_run == 4'd15);
 
   always_comb begin
     want_set      = move_valid || insert_valid;
@@ -247,15 +246,15 @@ module rev_map
     end
   end
 
-  // The engine reads in its start cycle and the downstream path in any other, except into the
-  // macro being written. An op can start in the write cycle of the one before, unless that one
-  // writes the macro that the new op reads, so that ops on alternate macros take two cycles each.
-  // When both want the same cycle the engine goes first, since the downstream read finds a free
-  // cycle one or two cycles later, and a read refused once goes first in the next cycle.
+  // The engine reads in its start cycle and the downstream path in any cycle, from a macro that
+  // is neither read by the engine nor written. An op can start in the write cycle of the one
+  // before, unless that one writes the macro that the new op reads, so that ops on alternate
+  // macros take two cycles each. The engine goes first, because the downstream read finds its
+  // macro free in the next cycle or the one after.
   assign open     = stage == STAGE_IDLE
                     || (stage == STAGE_WRITE && !(write_now && want_location[4] == op_location[4]));
-  assign start    = !clearing && open && want && !(ds_request && ds_waited);
-  assign ds_grant = ds_request && !clearing && !start
+  assign start    = !clearing && open && want;
+  assign ds_grant = ds_request && !clearing && !(start && ds_location[4] == want_location[4])
                     && !(stage == STAGE_WRITE && ds_location[4] == op_location[4]);
 
   assign move_ready   = start && take_move;
@@ -263,9 +262,9 @@ module rev_map
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      insert_run <= 3'd0;
+      insert_run <= 4'd0;
     end else if (start && move_valid) begin
-      insert_run <= take_move ? 3'd0 : insert_run + 3'd1;
+      insert_run <= take_move ? 4'd0 : insert_run + 4'd1;
     end
   end
 
@@ -314,17 +313,10 @@ module rev_map
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ds_waited <= 1'b0;
-    end else begin
-      ds_waited <= ds_request && !ds_grant;
-    end
-  end
-
   // MACROS
   // Location {address, slot}: bit 4 picks the macro, bits 12:5 the row, bits 3:0 the entry.
-  // One read a cycle, so the entry select after the macros serves both readers.
+  // The engine and the downstream path can read the two macros in one cycle, so each has an
+  // entry select of its own.
   logic [255:0] read_word [2];
   logic [255:0] write_word;
   logic [1:0]   ce;
@@ -333,32 +325,40 @@ module rev_map
   logic [7:0]   clear_row;
   logic         read_macro;
   logic [3:0]   read_entry;
+  logic         ds_macro;
+  logic [3:0]   ds_entry;
   logic [12:0]  current;
+  logic [12:0]  ds_word;
 
   always_ff @(posedge clk) begin
     if (start) begin
       read_macro <= want_location[4];
       read_entry <= want_location[3:0];
-    end else if (ds_grant) begin
-      read_macro <= ds_location[4];
-      read_entry <= ds_location[3:0];
+    end
+    if (ds_grant) begin
+      ds_macro <= ds_location[4];
+      ds_entry <= ds_location[3:0];
     end
   end
 
   always_comb begin
     current = '0;
+    ds_word = '0;
     for (int e = 0; e < 16; e++) begin
       current = current | ({13{!read_macro && read_entry == 4'(e)}} & read_word[0][16*e + 3 +: 13])
                         | ({13{read_macro && read_entry == 4'(e)}} & read_word[1][16*e + 3 +: 13]);
+      ds_word = ds_word | ({13{!ds_macro && ds_entry == 4'(e)}} & read_word[0][16*e + 3 +: 13])
+                        | ({13{ds_macro && ds_entry == 4'(e)}} & read_word[1][16*e + 3 +: 13]);
     end
   end
 
-  assign ds_pointer = current;
+  assign ds_pointer = ds_word;
 
   // READ-MODIFY-WRITE
   // The row read at the start is taken into a register with the new entry in place, and written
-  // back two cycles after the read. Nothing else reads between, so ops never overlap and a
-  // downstream read sees the row either before or after the write. The register is zeroed for
+  // back two cycles after the read. No op reads that macro between, since an op starts in the
+  // write cycle of the one before only on the other macro, and a downstream read sees the row
+  // either before or after the write. The register is zeroed for
   // the clear.
   logic         zero;
   logic         rmw_clk;
