@@ -431,9 +431,11 @@ module acamar_nat
   // REVERSE MAP
   logic        map_request;
   logic [12:0] map_location;
+  logic        map_urgent;
   logic        map_grant;
   pointer_t    map_pointer;
   logic        insert_valid;
+  logic        insert_urgent;
   logic [12:0] insert_location;
   pointer_t    insert_pointer;
   logic        insert_ready;
@@ -476,9 +478,11 @@ module acamar_nat
     .idle            (map_idle),
     .ds_request      (map_request),
     .ds_location     (map_location),
+    .ds_urgent       (map_urgent),
     .ds_grant        (map_grant),
     .ds_pointer      (map_pointer),
     .insert_valid    (insert_valid),
+    .insert_urgent   (insert_urgent),
     .insert_location (insert_location),
     .insert_pointer  (insert_pointer),
     .insert_ready    (insert_ready),
@@ -531,6 +535,7 @@ module acamar_nat
     .reply_valid     (pipe_reply_valid),
     .reply           (pipe_reply),
     .insert_valid    (insert_valid),
+    .insert_urgent   (insert_urgent),
     .insert_location (insert_location),
     .insert_pointer  (insert_pointer),
     .insert_ready    (insert_ready),
@@ -576,6 +581,7 @@ module acamar_nat
     .ds_lk_proto     (ds_lk_proto),
     .map_request     (map_request),
     .map_location    (map_location),
+    .map_urgent      (map_urgent),
     .map_grant       (map_grant),
     .map_pointer     (map_pointer),
     .read_valid      (read_valid),

@@ -22,6 +22,7 @@ module ds_rob
   // REVERSE MAP
   output logic         map_request,
   output logic [12:0]  map_location,
+  output logic         map_urgent,      // the input FIFO is full
   input  logic         map_grant,
   input  pointer_t     map_pointer,
 
@@ -127,6 +128,7 @@ module ds_rob
 
   assign map_request  = in_count != 2'd0 && {1'b0, d2_count} + 3'(d1_valid) < 3'd2;
   assign map_location = in_data[in_read][20:8];
+  assign map_urgent   = in_count == 2'd2;
   assign launch       = map_request && map_grant;
 
   always_ff @(posedge clk) begin

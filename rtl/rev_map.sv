@@ -15,11 +15,13 @@ module rev_map
   // DOWNSTREAM READ
   input  logic         ds_request,
   input  logic [12:0]  ds_location,     // {address, slot}
+  input  logic         ds_urgent,       // the downstream input is full
   output logic         ds_grant,
   output pointer_t     ds_pointer,      // the cycle after the grant
 
   // NEW BINDINGS
   input  logic         insert_valid,
+  input  logic         insert_urgent,   // the upstream reorder buffer is nearly full
   input  logic [12:0]  insert_location,
   input  pointer_t     insert_pointer,
   output logic         insert_ready,
@@ -202,6 +204,7 @@ module rev_map
   logic         match;
   logic         write_now;
   logic         take_move;
+  logic         ds_first;
   logic [3:0]   insert_run;   // new bindings taken in a row while a move waits
 
   // The reports are visited in turn, one pipe a cycle, so the choice starts from a register. A
@@ -249,11 +252,14 @@ module rev_map
   // The engine reads in its start cycle and the downstream path in any cycle, from a macro that
   // is neither read by the engine nor written. An op can start in the write cycle of the one
   // before, unless that one writes the macro that the new op reads, so that ops on alternate
-  // macros take two cycles each. The engine goes first, because the downstream read finds its
-  // macro free in the next cycle or the one after.
+  // macros take two cycles each. Where both want one macro the engine goes first, because the
+  // downstream read finds it free in the next cycle or the one after, unless the downstream
+  // input is full while the upstream reorder buffer is not nearly full.
   assign open     = stage == STAGE_IDLE
                     || (stage == STAGE_WRITE && !(write_now && want_location[4] == op_location[4]));
-  assign start    = !clearing && open && want;
+  assign ds_first = ds_urgent && !insert_urgent;
+  assign start    = !clearing && open && want
+                    && !(ds_request && ds_first && ds_location[4] == want_location[4]);
   assign ds_grant = ds_request && !clearing && !(start && ds_location[4] == want_location[4])
                     && !(stage == STAGE_WRITE && ds_location[4] == op_location[4]);
 

@@ -23,6 +23,7 @@ module us_rob
 
   // NEW BINDINGS TO THE REVERSE MAP
   output logic         insert_valid,
+  output logic         insert_urgent,
   output logic [12:0]  insert_location,
   output pointer_t     insert_pointer,
   input  logic         insert_ready,
@@ -275,6 +276,7 @@ module us_rob
   end
 
   assign insert_valid    = insert != '0;
+  assign insert_urgent   = count >= (IW+1)'(DEPTH - 4);
   assign insert_location = {insert_addr, insert_slot};
   assign insert_pointer  = {1'b1, insert_result};
   assign insert_taken    = insert_ready ? insert_first : '0;
