@@ -7,11 +7,12 @@
 # (the leaf's driver first, then up to two levels above it) moves to a slower
 # flavour, where the registers below it keep their setup and hold margins and
 # their clock pins stay within MEND_CLOCK_SLEW at TT (flow/mend.tcl gives the
-# rules). A swap of flavour keeps the cell's outline and pins, so the wires
-# and the fill stand. The stage
-# writes the top's release files: build/acamar_nat/mend.odb, .def, .v, .spef
-# and .gds. It also reports the register clock pins over the clock slew
-# limit at TT (60 ps), before and after, which it does not mend.
+# rules). The driver of a leaf with a register clock pin over the clock slew
+# limit at TT (60 ps) moves to a faster flavour where the same margins hold.
+# A swap of flavour keeps the cell's outline and pins, so the wires and the
+# fill stand. The stage writes the top's release files:
+# build/acamar_nat/mend.odb, .def, .v, .spef and .gds, and reports the
+# register clock pins over the slew limit before and after.
 MEND_CLOCK_SLEW := 60
 # The detailed route does not repeat exactly from build to build: two builds
 # of commit 7911d14 left its mend stage at -5.0 ps and (read by signoff)
@@ -33,9 +34,10 @@ mend: final
 	$(call stage,mend,$(MEND_INPUTS), \
 	  $(LEVEL_DIR)/mend.odb $(LEVEL_DIR)/mend.def $(LEVEL_DIR)/mend.v $(LEVEL_DIR)/mend.spef $(LEVEL_DIR)/mend.gds $(LEVEL_DIR)/mend.rpt, \
 	  rm -f $(LEVEL_DIR)/mend_notes.txt && \
-	  CORNERS=tt INPUT_DB=$(LEVEL_DIR)/final.odb SPEF=$(LEVEL_DIR)/final.spef \
+	  CORNERS=tt INPUT_DB=$(LEVEL_DIR)/final.odb SPEF=$(LEVEL_DIR)/final.spef SLEW_DRIVERS=$(LEVEL_DIR)/mend_slew_drivers.txt \
 	    SLEW_NOTE=$(LEVEL_DIR)/mend_notes.txt SLEW_WHEN="final database" $(OPENROAD) flow/mend_clocks.tcl && \
-	  STAGE=mend CORNERS="ss tt ff" INPUT_DB=$(LEVEL_DIR)/final.odb SPEF=$(LEVEL_DIR)/final.spef $(OPENROAD) flow/mend.tcl && \
+	  STAGE=mend CORNERS="ss tt ff" INPUT_DB=$(LEVEL_DIR)/final.odb SPEF=$(LEVEL_DIR)/final.spef \
+	    SLEW_DRIVERS=$(LEVEL_DIR)/mend_slew_drivers.txt $(OPENROAD) flow/mend.tcl && \
 	  CORNERS=tt INPUT_DB=$(LEVEL_DIR)/mend.odb SPEF=$(LEVEL_DIR)/mend.spef \
 	    SLEW_NOTE=$(LEVEL_DIR)/mend.rpt SLEW_WHEN="mended database" $(OPENROAD) flow/mend_clocks.tcl && \
 	  klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(LEVEL_DIR)/mend.def \

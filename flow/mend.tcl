@@ -170,7 +170,7 @@ set skew_registers 64
 
 # The registers and clock gates below a clock cell, as {registers gates},
 # or "" if anything else hangs below it.
-proc clock_subtree {cell} {
+proc clock_subtree {cell {ports 0}} {
   set registers {}
   set gates {}
   set stack [list $cell]
@@ -187,7 +187,7 @@ proc clock_subtree {cell} {
         }
         set below [$load getInst]
         if {[dict exists $::registers [$below getName]]} {
-          if {[[$load getMTerm] getName] ne "CLK" || [dict exists $::port_registers [$below getName]]} {
+          if {[[$load getMTerm] getName] ne "CLK" || (!$ports && [dict exists $::port_registers [$below getName]])} {
             return ""
           }
           lappend registers $below
@@ -392,6 +392,83 @@ dict for {name line} $skewed {
   lappend stage_notes $line
 }
 note_slack "after clock cell swaps"
+
+# CLOCK SLEW
+# The driver of each leaf that has a register clock pin over MEND_CLOCK_SLEW
+# at TT on the final database moves to the next faster flavour, up to SLVT.
+# Its registers then take their clock earlier, so the swap stands only if
+# the worst slew below it falls, setup into its registers keeps
+# MEND_SETUP_MARGIN (or its slack before, if that was less), and hold into
+# and out of them keeps MEND_HOLD_MARGIN (or its slack before) at every
+# corner, scan paths included. Registers on port paths may take part here,
+# since the earlier clock moves them by a few picoseconds at most.
+proc launch_hold {subtree} {
+  set pins {}
+  foreach inst [lindex $subtree 0] {
+    lappend pins [get_pins [$inst getName]/CLK]
+  }
+  set worst 1e9
+  foreach corner $::env(CORNERS) {
+    foreach path_end [find_timing_paths -from $pins -path_delay min -group_path_count 1 -scenes $corner] {
+      set worst [expr {min($worst, [get_property $path_end slack])}]
+    }
+  }
+  return $worst
+}
+
+proc scan_hold {subtree} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set worst [expr {min([subtree_hold $subtree], [launch_hold $subtree])}]
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  return $worst
+}
+
+set faster_clock {R L L SL}
+set slew_swaps {}
+set stream [open $::env(SLEW_DRIVERS)]
+set slew_drivers [split [string trim [read $stream]] \n]
+close $stream
+foreach name $slew_drivers {
+  set cell [$block findInst $name]
+  if {$cell eq "NULL"} {
+    error "clock slew: no cell $name"
+  }
+  set subtree [clock_subtree $cell 1]
+  if {$subtree eq ""} {
+    lappend stage_notes "clock slew: $name left, something other than registers and gates hangs below it"
+    continue
+  }
+  set first [[$cell getMaster] getName]
+  set slew [subtree_slew $subtree]
+  set into [expr {min([lindex [subtree_setup $subtree] 0], $::env(MEND_SETUP_MARGIN))}]
+  set hold [expr {min([scan_hold $subtree], $::env(MEND_HOLD_MARGIN))}]
+  while {$slew > $::env(MEND_CLOCK_SLEW)
+         && [regexp {^(.*_ASAP7_75t_)(R|L)$} [[$cell getMaster] getName] -> stem flavour]} {
+    set old [$cell getMaster]
+    set target [[ord::get_db] findMaster "${stem}[dict get $faster_clock $flavour]"]
+    if {$target eq "NULL" || ![swap_clock_cell $cell $target]} {
+      break
+    }
+    set slew_now [subtree_slew $subtree]
+    if {$slew_now >= $slew || [lindex [subtree_setup $subtree] 0] < $into
+        || [scan_hold $subtree] < $hold} {
+      swap_clock_cell $cell $old
+      break
+    }
+    set slew $slew_now
+  }
+  if {[[$cell getMaster] getName] ne $first} {
+    dict set slew_swaps $name [format "  %s %s to %s (%d registers), worst clock slew at tt %.1f ps" \
+      $name $first [[$cell getMaster] getName] [llength [lindex $subtree 0]] $slew]
+  } else {
+    lappend stage_notes [format "clock slew: %s (%s) left at %.1f ps, a faster flavour fails a check or is not there" $name $first $slew]
+  }
+}
+lappend stage_notes [format "clock cell swaps for slew %4d of %d leaf drivers" [dict size $slew_swaps] [llength $slew_drivers]]
+dict for {name line} $slew_swaps {
+  lappend stage_notes $line
+}
+note_slack "after clock slew swaps"
 
 # HOLD
 # As in the ECO stage: the last data cell ahead of each endpoint under

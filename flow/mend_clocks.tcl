@@ -90,6 +90,18 @@ proc write_split_plan {path nets} {
   close $stream
   puts "split plan: [dict size $nets] nets written to $path"
 }
+# The drivers of those leaves, for the mend stage's slew swaps.
+if {[info exists ::env(SLEW_DRIVERS)]} {
+  set stream [open $::env(SLEW_DRIVERS) w]
+  dict for {name net} $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "clock net $name has no driver"
+    }
+    puts $stream [[$driver getInst] getName]
+  }
+  close $stream
+}
 if {[info exists ::env(SPLIT_PLAN)]} {
   write_split_plan $::env(SPLIT_PLAN) $nets
 }
