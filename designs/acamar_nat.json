@@ -63,8 +63,7 @@
       "+test=moves",
       "+test=ownership",
       "+test=age,pwrloss",
-      "+test=rate +seed=23",
-      "+test=burst"
+      "+test=rate,burst +seed=23"
     ]
   },
   "spec": ["doc/plan.rst", "doc/interface.rst"],

@@ -55,11 +55,14 @@ First review
        takes a second READ behind one that is presenting, the reorder buffer inserts its head first
        and gives back ports oldest first, and sixteen headers are held each way. A new binding's
        map insert goes ahead of the moves' map writes, the issue point has twelve key entries, and
-       a move that has not started gives its entry to a probe that finds none free
+       a move that has not started gives its entry to a probe that finds none free. The map engine
+       starts ops two cycles apart on alternate macros, and the downstream read goes beside it on
+       the other macro
      - Both inputs offered every cycle from the mode write, one new flow in ten drawn at random:
        2,000 input acceptances each way in every 4,000-cycle window from each input's first
-       acceptance, in ``DRAIN`` and ``FILL``, on seeds 1 to 400 (``make rate-seeds``). Top bench
-       ``modes``, held rate: 530.2 Mpps each way
+       acceptance, in ``DRAIN`` and ``FILL``, on seeds 1 to 1,000 (``make rate-seeds``), and the
+       same with eleven new flows in a row soon after each mode write (top bench ``burst``) on seeds
+       1 to 300. Top bench ``modes``, held rate: 530.2 Mpps each way
    * - R7
      - serious
      - Full-width queues and 16-entry reorder buffers need about 14,200 flops in the top

@@ -4,9 +4,10 @@ Integration
 ``acamar_nat`` is the DS-Lite binding engine of one 300 Gb/s slice, and the chip places eight
 identical copies of it. Each copy is a hard block of 525.1 x 489.2 um (runs top-32 to top-36) that
 holds four copies of the pipe partition ``bind_pipe`` and 35 SRAM macros, on two rails, VDD and the
-switchable VDD_PIPE. The top level is not signed off. The current RTL, which adds the issue point's
-rate mend, is laid out on the same outline as run top-37, which misses setup at SS after the mend stage
-(signoff's slack check on the mended database: -9.7 ps in ``func``, -4.9 ps in ``half``). The figures below are those of run top-36 (commit 402359a, the RTL before that
+switchable VDD_PIPE. The top level is not signed off. The current RTL, which mends the reverse map's rate and the
+request register's head select, has not been laid out yet. Run top-37, the RTL before those two
+mends on the same outline, misses setup at SS after the mend stage (signoff's slack check on the
+mended database: -9.7 ps in ``func``, -4.9 ps in ``half``). The figures below are those of run top-36 (commit 402359a, the RTL before that
 mend), whose release files are those of the top's mend stage (``build/acamar_nat/mend.*``), which
 there swapped the flavour of 26 cells on the last setup paths and kept every outline and wire (the
 stage now also swaps clock cells to a slower flavour, where the registers below them allow it); release 1.0 (run top-24, commit 7dfdd35) was built on

@@ -555,6 +555,24 @@ failing test, and is listed here with it.
   every entry, so probes waited. And a pipe that holds its requests for two cycles while its
   inserts wait to commit closed the header input behind a waiting lookup. Every window now holds
   2,000 each way on seeds 1 to 400. The synthesized top grows to 84,112 cells.
+* ``rev_map`` and ``us_rob``: the map engine starts an op in the write cycle of the one before
+  when that one writes the other macro, so ops on alternate macros take two cycles, and the
+  downstream path reads beside the engine from the macro that the engine neither reads nor
+  writes, with an entry select of its own. The engine goes first where both want one macro, and a
+  move's map write waits behind at most fifteen inserts in a row. In ``DRAIN`` and ``FILL`` the
+  engine had taken one op every three to four cycles, shared between new bindings' inserts and
+  the moves' map writes that the mode write starts, and a new binding leaves the upstream reorder
+  buffer only once its insert has started. So a run of new flows soon after the write (ten among
+  seventeen headers) filled the buffer's sixteen entries and closed the upstream input for one or
+  two slots, in about one run in 240 of the ``rate`` workload. The bench's ``burst`` run, eleven
+  new flows in a row 48 headers after the write to ``DRAIN`` and 72 after ``FILL``, held 1,992 to
+  1,997 upstream in its worst window on seeds 1 to 20 before the change.
+* ``req_queue``: the head and the spare are two slots and a head pointer. A word is written only
+  into the slot that is not the head, whenever it is vacant, and the pointer moves when the head
+  loads, so the pipe's ``req_ready`` steers the pointer and the flags but no word register. The
+  cycle behaviour is unchanged. Before, ``req_ready`` (600.7 ps after the pipe's clock pin)
+  selected the D input of all 230 head flops, and run top-37 missed setup there by 9.7 ps after
+  its mend stage.
 
 The ``ds_rebuild``, ``ds_parse`` and ``punt_mux`` items and the bitmap clear were first placed in run
 top-21, the mode copies in run top-22, and the gate supersets above (with the punt register's) in

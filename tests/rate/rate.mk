@@ -1,12 +1,14 @@
 # HELD RATE OVER SEEDS
-# The top bench's rate test over seeds 1 to RATE_SEEDS, RATE_JOBS runs at a
-# time, with a table of the worst 4,000-cycle window of each mode and input.
+# The top bench's rate test (or RATE_TEST=burst) over seeds 1 to RATE_SEEDS,
+# RATE_JOBS runs at a time, with a table of the worst 4,000-cycle window of
+# each mode and input.
 # A sweep of 48 seeds takes a few minutes, so it stays outside CI. test-rate-seeds-bad
 # cuts a copy of seed 1's log short at its fill figures and passes only when the
 # sweep then fails on that seed.
 RATE_DIR := $(BUILD)/rate
 RATE_SEEDS ?= 48
 RATE_JOBS ?= 2
+RATE_TEST ?= rate
 RATE_PYTHON := $(or $(PYTHON_EXE),$(PYTHON))
 RATE_MODELS := tests/gate/fakeram_256x128.sv tests/gate/fakeram7_256x256.sv tests/gate/icg.v \
   $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v models/fakeram7_128x64.sv
@@ -35,7 +37,8 @@ $(RATE_DIR)/bench: designs/acamar_nat.json $(wildcard rtl/*.sv tb/*.sv) $(RATE_M
 	cp $(RATE_DIR)/obj/bench $@
 
 rate-seeds: $(RATE_DIR)/bench
-	$(RATE_PYTHON) tests/rate/rate_seeds.py $< --seeds $(RATE_SEEDS) --jobs $(RATE_JOBS) --out $(RATE_DIR)/logs
+	$(RATE_PYTHON) tests/rate/rate_seeds.py $< --test $(RATE_TEST) --seeds $(RATE_SEEDS) --jobs $(RATE_JOBS) \
+	  --out $(RATE_DIR)/$(if $(filter rate,$(RATE_TEST)),logs,logs_$(RATE_TEST))
 
 test-rate-seeds-bad:
 	@test -f $(RATE_DIR)/logs/seed1.log || { echo "test-rate-seeds-bad: FAIL, no log of seed 1 (make rate-seeds)"; exit 1; }

@@ -13,23 +13,24 @@ WANT = 2000
 FIGURE = re.compile(r"^FIGURE (\w+)_(upstream|downstream)_window_min (-?\d+)\s*$")
 
 
-def run(bench, seed, log):
+def run(bench, test, seed, log):
     # The bench reads its vectors from tests/cases, so it runs from the top of the tree. The error
     # limit keeps a failing drain window from stopping the run before the fill figures.
     command = ["prlimit", "--fsize=50000000", "--core=0", str(bench), "+verilator+seed+1",
-               "+verilator+error+limit+100", "+test=rate", f"+seed={seed}", "+period_ns=0.943"]
+               "+verilator+error+limit+100", f"+test={test}", f"+seed={seed}", "+period_ns=0.943"]
     with open(log, "w") as out:
         return subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, cwd=ROOT).returncode
 
 
-def judge(log):
+def judge(log, prefix=""):
     figures = {}
     passed = False
     text = log.read_text(errors="replace") if log.exists() else ""
     for line in text.splitlines():
         match = FIGURE.match(line)
         if match:
-            figures[(match.group(1), match.group(2))] = int(match.group(3))
+            if match.group(1).startswith(prefix):
+                figures[(match.group(1)[len(prefix):], match.group(2))] = int(match.group(3))
         if line.startswith("BENCH PASS"):
             passed = True
     problems = []
@@ -51,6 +52,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=2, choices=(1, 2, 4, 8, 12), help="runs at a time (2)")
     parser.add_argument("--out", type=pathlib.Path, required=True, help="folder of the logs")
     parser.add_argument("--logs-only", action="store_true", help="judge the logs already in --out")
+    parser.add_argument("--test", default="rate", choices=("rate", "burst"),
+                        help="bench run (rate); burst adds a run of new flows after each mode write")
     args = parser.parse_args()
     if args.seeds < 1:
         parser.error("--seeds must be at least 1")
@@ -63,7 +66,7 @@ def main():
             sys.exit(f"rate_seeds: no bench binary at {args.bench}")
         args.out.mkdir(parents=True, exist_ok=True)
         with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
-            runs = {seed: pool.submit(run, args.bench.resolve(), seed, logs[seed]) for seed in seeds}
+            runs = {seed: pool.submit(run, args.bench.resolve(), args.test, seed, logs[seed]) for seed in seeds}
             codes = {seed: runs[seed].result() for seed in seeds}
 
     # table of the worst windows
@@ -73,7 +76,7 @@ def main():
     lowest = {side: None for side in SIDES}
     failed = 0
     for seed in seeds:
-        figures, problems = judge(logs[seed])
+        figures, problems = judge(logs[seed], "" if args.test == "rate" else f"{args.test}_")
         if codes[seed] != 0:
             problems.append(f"exit code {codes[seed]}")
         for (mode, side), value in figures.items():
@@ -88,7 +91,7 @@ def main():
     # summary
     counts = ", ".join(f"{mode} {side} {failing[(mode, side)]}" for mode in MODES for side in SIDES)
     minimum = ", ".join(f"{side} {'-' if lowest[side] is None else lowest[side]}" for side in SIDES)
-    print(f"rate seeds 1 to {args.seeds}: {failed} runs failed; runs below 2000 by window: {counts}; "
+    print(f"{args.test} seeds 1 to {args.seeds}: {failed} runs failed; runs below 2000 by window: {counts}; "
           f"lowest window: {minimum}")
     return 1 if failed else 0
 

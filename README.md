@@ -6,20 +6,29 @@ downstream IPv4 headers at 530 Mpps each way, and plans tunnel fragments. It is 
 1.06 GHz (SS, 0.63 V, 100 C) as a top level `acamar_nat` that places four copies of the hardened
 partition `bind_pipe`, with 35 SRAM macros. Pipes 2 and 3 sit on the switchable rail VDD_PIPE.
 
-![Top level routed and mended (run top-37, the current RTL)](runs/img/acamar_nat_route_37.png)
+![Top level routed and mended (run top-37, the RTL before the engine and request register mends)](runs/img/acamar_nat_route_37.png)
 
-The design is not signed off. The current RTL mends the held rate in `DRAIN` and `FILL` (the plan
-lists the change under RTL freeze and outlines) and is laid out as run top-37 (pictured), recorded
-in `runs/acamar_nat_route_15.rst`. It routes with no global-route overflow, no router violation
-and no antenna net. After the mend stage it misses setup at SS by 9.7 ps in the flow's own timing
-of the mended database (TNS -61.2 ps), on pipe 2's `req_ready` into its queue's head key, with
-hold met (+2.1 ps at FF). Signoff's slack check on the mended database reads -9.7 ps at SS in
-`func` (16 endpoints) and -4.9 ps in `half` (7 endpoints), with hold met (+2.1 ps at FF); on the
-final database, before the mend stage, it read -21.7 ps in both, the figure of the flow's final
-report. The two setup items stand in `signoff/pending`. Signoff's other checks and the own checks of `make signoff` have not
-been run on run top-37. The partition `bind_pipe` is signed off at its 54% outline as run pipe-10
-(setup +10.7 ps at SS, hold +5.7 ps at FF, 27 checks passed), and its stages rebuild from the
-committed files with the same figures.
+The design is not signed off, and the current RTL has not been laid out yet. It mends two faults
+of the RTL of run top-37. In `DRAIN` and `FILL` the reverse map's engine fell behind a run of new
+bindings, so that the upstream reorder buffer filled and the upstream input lost slots in about
+one run in 240 of the R6 workload. The engine now starts ops two cycles apart on alternate macros,
+and the downstream read goes beside it on the other macro. And each pipe's `req_ready` selected
+the data inputs of all the head registers of its request queue, the path on which run top-37
+misses setup. Head and spare are now two slots and a pointer, so `req_ready` steers the pointer
+and the flags alone. The plan lists both under RTL freeze and outlines. The flow now also gives
+ref_clk registers far from their leaf driver a leg of buffers, and the mend stage moves the
+drivers of leaves over the clock slew limit to a faster flavour. The current RTL synthesizes to
+82,323 top cells.
+
+Run top-37 (pictured, the RTL of commit 7934cb2 and the flow of commit 8d2a69e) is recorded in
+`runs/acamar_nat_route_15.rst`. It routes with no global-route overflow, no router violation and
+no antenna net. Signoff's slack check on its mended database reads -9.7 ps at SS in `func`
+(16 endpoints) and -4.9 ps in `half` (7 endpoints), with hold met (+2.1 ps at FF); on the final
+database, before the mend stage, it read -21.7 ps in both, the figure of the flow's final report.
+The two setup items stand in `signoff/pending`. Signoff's other checks and the own checks of
+`make signoff` have not been run on run top-37. The partition `bind_pipe` is signed off at its
+54% outline as run pipe-10 (setup +10.7 ps at SS, hold +5.7 ps at FF, 27 checks passed), and its
+stages rebuild from the committed files with the same figures.
 
 The RTL before the rate mend (commit 402359a) was laid out as run top-36, recorded in
 `runs/acamar_nat_route_14.rst`: after its mend stage signoff read setup +3.3 ps at SS and hold
@@ -40,14 +49,14 @@ each target with the run or check that measured it.
 | Upstream rate, all pipes | 530 Mpps | 530.5 | top bench, `test=workload` |
 | Downstream rate, all pipes | 530 Mpps | 530.2 | top bench, `test=workload` |
 | Rates in half capacity | 265 Mpps | 265.2 up, 265.2 down | top bench, `test=half` |
-| Upstream rate held in DRAIN and FILL (finding R6) | one header each way every two cycles (530 Mpps), as 2,000 input acceptances in every 4,000 cycles | met: 2,000 input acceptances each way in every 4,000-cycle window from each input's first acceptance after the mode write, in `FULL`, `DRAIN` and `FILL`, on seeds 1 to 400 (400 flows bound in `FULL`, flushed and bound again, both inputs offered a header every cycle from the write, one new flow in ten upstream drawn at random, every output ready). Judged the same way, the RTL before the mend (commit 73a09d9) misses on every one of seeds 1 to 48 (worst 1,969 downstream in `FILL`, 1,995 upstream in `DRAIN` and `FILL`). With the source offering one header every two cycles, `test=modes` holds 530.2 Mpps each way in `DRAIN` and `FILL` | top bench `test=rate` (seed 23 in CI), `make rate-seeds RATE_SEEDS=400`, `test=modes` |
+| Upstream rate held in DRAIN and FILL (finding R6) | one header each way every two cycles (530 Mpps), as 2,000 input acceptances in every 4,000 cycles | met on the current RTL: 2,000 input acceptances each way in every 4,000-cycle window from each input's first acceptance after the mode write, in `FULL`, `DRAIN` and `FILL`, on seeds 1 to 1,000 of `test=rate` (400 flows bound in `FULL`, flushed and bound again, both inputs offered a header every cycle from the write, one new flow in ten upstream drawn at random, every output ready) and on seeds 1 to 300 of `test=burst` (the same with eleven new flows in a row 48 headers after the write to `DRAIN` and 72 after `FILL`). The RTL of run top-37 fails `test=burst` on every one of seeds 1 to 20 (worst upstream windows 1,992 to 1,997) and passes `test=rate` on seeds 1 to 1,200. With the source offering one header every two cycles, `test=modes` holds 530.2 Mpps each way in `DRAIN` and `FILL` | top bench `test=rate,burst` (seed 23 in CI), `make rate-seeds RATE_SEEDS=1000` and `RATE_TEST=burst RATE_SEEDS=300`, `test=modes` |
 | Lookup latency | 8 cycles | 4 | pipe bench, `test=workload` |
-| Cells, pipe / top | 12,500 / 56,000 planned, ceiling twice that | 12,181 / 84,112 synthesized (79,595 on run top-36 before the issue point's rate mend, 76,758 on runs top-33 and top-34, 70,931 on run top-24) | runs pipe-10, top-24, top-34, top-36, top-37 |
+| Cells, pipe / top | 12,500 / 56,000 planned, ceiling twice that | 12,181 / 82,323 synthesized on the current RTL (84,112 on run top-37, 79,595 on run top-36 before the issue point's rate mend, 76,758 on runs top-33 and top-34, 70,931 on run top-24) | runs pipe-10, top-24, top-34, top-36, top-37, the flow's synthesis of the current RTL |
 | Utilization, pipe / top | 54% / 48% | 54.5% / 48.4% on run top-36, final and mended (48.2% on runs top-32 and top-34) on the 488 um core | runs pipe-10, top-32, top-34, top-36, `make power-area` on runs top-32 and top-36 |
 | Die area, pipe / top | 24,990 / 265,600 um2 | 24,947 / 256,898 (194.9 x 128.0 and 525.1 x 489.2 um) | runs pipe-10, top-32 |
 | SLVT share, pipe / top | 32% | 16.8% / 10.5% on run top-36, final and mended (26 cells more SLVT; 11.5% on run top-32) | runs pipe-10, top-32, top-36, `make power-area` |
 | Coverage, lines and branches | 90% | pipe 100% / 100%, top 99.55% / 99.08% | `signoff run --only coverage` |
-| Mutants killed, top / pipe | signoff's bar | 27 of 30 with one proved equivalent (control 19 of 20) on the current RTL / 30 of 30 (control 90%); the top's survivors are listed below | `signoff run --only mutants` |
+| Mutants killed, top / pipe | signoff's bar | 27 of 30 with one proved equivalent (control 18 of 20) on the current RTL / 30 of 30 (control 90%); the top's survivors are listed below | `signoff run --only mutants` |
 | Static IR, both levels added, at 1.25 x peak | 3% (2.4% at peak; top 1.8%, pipe 0.6%) | signoff at peak on run top-36 (the pipes at 48.57 mW each, 260.5 mW in all): top VDD 1.26%, VDD_PIPE 1.38%, VSS 1.55% (the top's IR check passes); on run top-32 1.67%, 1.38% and 1.55%; with run pipe-10 (0.25% VDD, 0.22% VSS) the two levels stay under the 2.4% at peak; release 1.0 (run top-24): VSS 1.95% and VDD_PIPE 1.83% at the top, over its 1.8% share; own step: pipe 0.28% at peak on VDD (final, run pipe-10), the top's own step not run on runs top-28 to top-36 | runs top-24, top-32, top-36, pipe-10, signoff `--only ir`, `make power-ir` |
 | Clamp and reset four-state simulations | no unknown output | RTL: pass, and the power-down and power-up order passes end to end; top netlist: passes on the final databases of runs top-24, top-29, top-31, top-32 and top-36 and on run top-36's mended database (1,763 cycles, 468 clamp cells), where every flop of `u_pipe_power` shifts only with `test_mode` high (design review R10), and its damaged copy with the clamps off fails | `make own-final` of release 1.0, `make gate-clamp-top` on runs top-29, top-31, top-32 and top-36 |
 | Scan shift through every chain | all chains | 8 pipe chains and 41 top chains (the six synchronizer flops on their chains) pass on the final databases of runs pipe-10 and top-36 (958 s) and on run top-36's mended database (1,628 s), and before on runs top-24, top-29 and top-31 | `make gate-scan` on run top-36 |
@@ -75,14 +84,14 @@ document defines, so no test was added for them:
   of the top's final netlist passes pipe 2's chains through these clamps, but it was not run on
   this mutant.
 
-The bench's `rate` run in CI takes seed 23. With seed 34 a control mutant of the issue point
-survived (`distributor.sv:480`, one entry's term inverted in the search for the move that gives its
-entry to a probe). The rate test's script (`tests/rate/rate_seeds.py`) on a copy of the RTL with
-that mutant found seed 23 the one of seeds 1 to 96 on which it loses a slot (1,999 upstream in
-`FILL`). Seed 23 also fails on the RTL before the rate mend, in `DRAIN` and
-`FILL`.
+The bench's `rate` run in CI takes seed 23. A control mutant of the issue point,
+`distributor.sv:480` (one entry's term inverted in the search for the move that gives its entry
+to a probe), survives on the current RTL. On the RTL of run top-37 the rate test's script
+(`tests/rate/rate_seeds.py`) on a copy of the RTL with that mutant found seed 23 the one of seeds
+1 to 96 on which it lost a slot (1,999 upstream in `FILL`). With the faster map engine the bench's runs
+(seed 23 of `rate,burst` among them) pass with it, and no test kills it yet.
 
-One control mutant of the top survives on the current RTL: `move_seq.sv:168` (`state[s] ==
+The other control mutant of the top that survives on the current RTL is `move_seq.sv:168` (`state[s] ==
 SLOT_SEND_OUT` stuck at 0 in the search for moves to drop). That search drops a `MOVE_OUT` whose
 old home has left service, and a pipe leaves service only with a mode step to `HALF`, which is
 refused while a move is in progress. So the branch is not reached from the ports, and the bench's
@@ -165,8 +174,9 @@ Yosys (with read_slang), Verilator, KLayout and the ASAP7 platform of OpenROAD-f
                          final, the top's mend), into build/handoff
     make pictures        layout pictures of the placed databases
     make model           the Murphi models, outside CI
-    make rate-seeds      the top bench's rate test on seeds 1 to RATE_SEEDS (48), with a table of
-                         the worst 4,000-cycle windows, outside CI
+    make rate-seeds      the top bench's rate test (RATE_TEST=burst for the burst run) on seeds 1
+                         to RATE_SEEDS (48), with a table of the worst 4,000-cycle windows,
+                         outside CI
 
 `make ci` runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants`
 at both levels, the pipe's flow through global placement with its constraint, macro, supply,
